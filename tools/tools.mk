@@ -1,0 +1,13 @@
+# Command lines of the synthesis and layout tools
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+PNR_VERSION := $(shell laypnr --version 2>/dev/null | head -1)
+
+# Synthesize one level
+# The stage rule gives the level, files, libraries and constraints in the environment.
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH = gatesyn $(SYNTH_SCRIPT)
+
+# Run one layout script in a session of its own
+# $(1) is the log, $(2) the script.
+PNR = laypnr -exit -no_splash -threads $(THREADS) -log $(1) $(2)
