@@ -1,0 +1,27 @@
+# Slice floorplan settings
+
+# Aim utilization
+# Cells with scan flops over the rows, which leave out the macros and their halos, measured after placement.
+set utilization_target 0.63
+
+# Size the core
+# The width fits four slices and three 40 um channels in the top's 3,400 um. The height follows from the
+# synthesized area until the outline is frozen; a number here freezes it.
+set core_width 820.32
+set core_height {}
+set north_band_least 60.0
+
+# Keep cells off the macros
+set macro_halo 10.0
+
+# Space the two work buffers back to back at the middle
+# Their supply pin rows face each other, so only the grid runs between them.
+set middle_gap 4.8
+
+# Split the scan flops into chains
+# The slice has no synchronizer, so any flop may end a chain.
+set scan_chains 2
+set scan_end_exclude {}
+
+# Spread cells in global placement
+set placement_density 0.70

@@ -1,0 +1,103 @@
+# Reports shared by the stages
+
+source $::env(FLOW_COMMON)/banned_cells.tcl
+
+# Sum standard cells and macros
+# Flops count twice: as they stand, and at the area of the scan flop that replaces them.
+proc report_cell_area {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set scan_master [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+  set scan_area [expr {double([$scan_master getWidth]) * [$scan_master getHeight] / $dbu / $dbu}]
+  set cells 0
+  set area 0.0
+  set flops 0
+  set flop_area 0.0
+  set macros 0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set inst_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      incr macros
+      set macro_area [expr {$macro_area + $inst_area}]
+      continue
+    }
+    if {[string match {sg13g2_fill*} [$master getName]] || [string match {sg13g2_decap*} [$master getName]]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + $inst_area}]
+    if {[string match {sg13g2_*df*} [$master getName]]} {
+      incr flops
+      set flop_area [expr {$flop_area + $inst_area}]
+    }
+  }
+  set scan_counted [expr {$area - $flop_area + $flops * $scan_area}]
+  set out [open $file w]
+  puts $out [format "standard cells          %8d" $cells]
+  puts $out [format "flops                   %8d" $flops]
+  puts $out [format "standard-cell area      %12.1f um2" $area]
+  puts $out [format "area with scan flops    %12.1f um2" $scan_counted]
+  puts $out [format "macros                  %8d" $macros]
+  puts $out [format "macro area              %12.1f um2" $macro_area]
+  close $out
+  puts [exec cat $file]
+  return $scan_counted
+}
+
+# Count cells that the kit update bans
+proc report_banned_cells {file} {
+  set block [ord::get_db_block]
+  set count 0
+  set out [open $file w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::banned_cells} {
+      incr count
+      puts $out "[$inst getName] [[$inst getMaster] getName]"
+    }
+  }
+  puts $out "banned cells $count"
+  close $out
+  puts "banned cells $count"
+  return $count
+}
+
+# Measure utilization
+# Cells over the area of the rows, which excludes macros and their halos.
+proc report_utilization {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match {sg13g2_fill*} [$master getName]] || [string match {sg13g2_decap*} [$master getName]]} {
+      continue
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set core [$block getCoreArea]
+  set out [open $file w]
+  puts $out [format "core                    %8.2f x %8.2f um" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+  puts $out [format "row area                %12.1f um2" $row_area]
+  puts $out [format "standard-cell area      %12.1f um2" $cell_area]
+  puts $out [format "utilization             %8.2f %%" [expr {100.0 * $cell_area / $row_area}]]
+  close $out
+  puts [exec cat $file]
+}
+
+# Report setup timing at the slow corner
+proc report_stage_timing {file} {
+  set out [open $file w]
+  puts $out "worst setup slack [format %.3f [sta::worst_slack -max]] ns"
+  puts $out "total negative slack [format %.3f [sta::total_negative_slack -max]] ns"
+  close $out
+  puts [exec cat $file]
+  report_checks -path_delay max -group_path_count 20 -format end >> $file
+  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} >> $file
+}

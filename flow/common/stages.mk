@@ -1,0 +1,83 @@
+# Stage rules shared by every level
+
+PLATFORM := /opt/orfs/flow/platforms/ihp-sg13g2
+FLOW_COMMON := flow/common
+STAMP := $(FLOW_COMMON)/stamp.sh
+CELL_LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_TYP := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+KIT_FILES := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/setRC.tcl \
+             $(CELL_LIB_SLOW) /opt/signoff/sdc.tcl
+
+# Shared scripts read by each stage
+SYNTH_COMMON := $(FLOW_COMMON)/load.tcl $(FLOW_COMMON)/reports.tcl $(FLOW_COMMON)/banned_cells.tcl \
+                $(FLOW_COMMON)/netlist_report.tcl
+FLOORPLAN_COMMON := $(FLOW_COMMON)/load.tcl $(FLOW_COMMON)/reports.tcl $(FLOW_COMMON)/banned_cells.tcl \
+                    $(FLOW_COMMON)/scan_swap.tcl
+PLACE_COMMON := $(FLOW_COMMON)/load.tcl $(FLOW_COMMON)/reports.tcl $(FLOW_COMMON)/banned_cells.tcl \
+                $(FLOW_COMMON)/scan_stitch.tcl
+VIEWS_COMMON := $(FLOW_COMMON)/load.tcl $(FLOW_COMMON)/views.tcl
+IMAGE_SCRIPT := $(FLOW_COMMON)/image.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# Rules of one level
+# A stage depends on the stamp of its inputs, which changes only with their content.
+define level_rules
+$(1)_BUILD := build/$(1)
+$(1)_ENV = LEVEL=$(1) BUILD=build/$(1) PLATFORM=$(PLATFORM) FLOW_COMMON=$(FLOW_COMMON) THREADS=$(THREADS) \
+           SDC=$$($(1)_SDC) SDC_SHIFT=$$($(1)_SDC_SHIFT) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+           LIBS_SLOW="$$($(1)_MACRO_LIBS_SLOW)" LIBS_TYP="$$($(1)_MACRO_LIBS_TYP)" \
+           LIBS_FAST="$$($(1)_MACRO_LIBS_FAST)" LEVEL_FLOW=flow/$(1)
+
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-check $(1)-image clean-$(1)
+$(1): $(1)-place $(1)-views $(1)-check
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-place: build/$(1)/3_place.odb
+$(1)-views: $$(foreach corner,$$($(1)_VIEWS_CORNERS),build/$(1)/views/$(1)_$$(corner).lib) build/$(1)/views/$(1).lef
+$(1)-image: build/$(1)/reports/3_place.png
+clean-$(1):
+	rm -rf build/$(1)
+
+build/$(1)/stamps/1_synth.hash: $$($(1)_RTL) $$(SYNTH_SCRIPT) $$(SYNTH_COMMON) $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) \
+                               $$($(1)_MACRO_LEFS) $$(KIT_FILES) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "top=$(1)" "blackboxes=$$($(1)_BLACKBOXES)" \
+	  "include=$$($(1)_INCLUDE)" "threads=$$(THREADS)" "$$(SYNTH_VERSION)" "$$(PNR_VERSION)"
+
+build/$(1)/1_synth.v: build/$(1)/stamps/1_synth.hash
+	@mkdir -p build/$(1)/reports build/$(1)/logs
+	@echo "synthesis of $(1)"
+	@env $$($(1)_ENV) SYNTH_TOP=$(1) SYNTH_RTL="$$($(1)_RTL)" SYNTH_INCLUDE="$$($(1)_INCLUDE)" \
+	  SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" SYNTH_LIBS="$$(CELL_LIB_SLOW) $$($(1)_MACRO_LIBS_SLOW)" \
+	  SYNTH_LEF=$$(PLATFORM)/lef/sg13g2_tech.lef SYNTH_SDC=$$($(1)_SDC) SYNTH_OUT=$$@.new \
+	  SYNTH_REPORTS=build/$(1)/reports $$(SYNTH) > build/$(1)/logs/1_synth.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/1_synth.log; exit 1; }
+	@env $$($(1)_ENV) NETLIST=$$@.new $$(call PNR,build/$(1)/logs/1_synth_report.log,$(FLOW_COMMON)/netlist_report.tcl) \
+	  > /dev/null 2>&1 || { tail -20 build/$(1)/logs/1_synth_report.log; exit 1; }
+	@mv $$@.new $$@
+	@cat build/$(1)/reports/1_synth_area.rpt
+	@grep -h "^banned cells 0$$$$" build/$(1)/reports/1_synth_banned.rpt \
+	  || { echo "synthesis of $(1) used banned cells"; exit 1; }
+
+build/$(1)/stamps/2_floorplan.hash: build/$(1)/1_synth.v $$($(1)_FLOORPLAN) $$($(1)_DEPS) $$(FLOORPLAN_COMMON) \
+                                   $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LEFS) $$(KIT_FILES) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "threads=$$(THREADS)" "$$(PNR_VERSION)"
+
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/2_floorplan.hash
+	@echo "floorplan of $(1)"
+	@env $$($(1)_ENV) $$(call PNR,build/$(1)/logs/2_floorplan.log,$$($(1)_FLOORPLAN)) > /dev/null 2>&1 \
+	  || { tail -30 build/$(1)/logs/2_floorplan.log; exit 1; }
+	@cat build/$(1)/reports/2_floorplan_utilization.rpt
+
+build/$(1)/stamps/3_place.hash: build/$(1)/2_floorplan.odb $$($(1)_PLACE) $$($(1)_DEPS) $$(PLACE_COMMON) \
+                               $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LEFS) $$(KIT_FILES) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "threads=$$(THREADS)" "$$(PNR_VERSION)"
+
+build/$(1)/3_place.odb: build/$(1)/stamps/3_place.hash
+	@echo "placement of $(1)"
+	@env $$($(1)_ENV) $$(call PNR,build/$(1)/logs/3_place.log,$$($(1)_PLACE)) > /dev/null 2>&1 \
+	  || { tail -30 build/$(1)/logs/3_place.log; exit 1; }
+	@cat build/$(1)/reports/3_place_utilization.rpt build/$(1)/reports/3_place_timing.rpt | grep -v "^ *$$$$" | head -12
+endef
