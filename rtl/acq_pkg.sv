@@ -26,6 +26,12 @@ package acq_pkg;
   localparam int STEP_BITS = 16;
   localparam int SCALE_BITS = 5;
 
+  // slice memories
+  localparam int MEMORY_BITS = 64;
+  localparam int WORK_ADDRESS_BITS = 8;
+  localparam int ACCUMULATOR_ADDRESS_BITS = 9;
+  localparam int PASSES = 5;
+
   // candidate lists
   localparam int LIST_DEPTH = 8;
   localparam int LIST_BITS = ENERGY_BITS + 2 + INDEX_BITS;
