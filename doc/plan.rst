@@ -1,0 +1,631 @@
+Soapberry-ACQ design plan
+=========================
+
+Soapberry-ACQ finds the code phase and Doppler bin of a 1,023-chip maximum-length
+ranging code in one code period, on IHP SG13G2 at 130 MHz. It uses the fast
+m-sequence transform. Each received chip is written at the address given by the
+code generator's state at that chip's time, a 1,024-point Hadamard transform of
+those chips gives the correlation at every code phase at once, and a second
+mapping turns the transform index back into a code phase. The block is one top
+level and four identical hardened slices. The requirements are those of the
+Soapberry-ACQ block implementation specification, and what you see at the ports
+and registers is in the Soapberry-ACQ interface. This plan adds the structure,
+the sizes and margins behind them, the floorplan and the clocking.
+
+Figures marked as estimates rest on the first floorplan, on the kit's Liberty
+figures for the SRAMs and on cell counts before synthesis. Each is replaced by a
+measured figure in `Measured figures`_ once a run gives it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 16 14 44
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - SRAMs
+   * - top
+     - ``soapberry_acq``
+     - 1
+     - 26,000
+     - 4 x RM_IHPSG13_1P_256x48_c2_bm_bist (chip buffers)
+   * - slice
+     - ``acq_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 24,000 each
+     - 4 x RM_IHPSG13_1P_256x64_c2_bm_bist (work buffers),
+       2 x RM_IHPSG13_1P_512x64_c2_bm_bist (accumulators)
+
+The top holds the clock divider and clock muxes, the reset synchronizers, the
+AXI4-Lite slave and register file, the chip FIFO from the front-end clock, the
+address generator, the ping-pong chip buffers, the broadcast pipeline, the
+period and dwell sequencer, the four-way candidate merge, the index-to-phase
+mapping, the threshold and the record queue. A slice holds the Doppler
+rotators, the radix-4 butterfly with its bank and word selection, the squarers,
+the accumulator read-modify-write and the candidate list.
+
+The sizing parameter ``LANES`` (complex points a slice takes per cycle) is 4.
+The slices are instantiated without a parameter override, so a slice never
+knows its own number, and the top attaches the slice number to each candidate.
+
+Data flow and sizes
+-------------------
+
+Code period
+~~~~~~~~~~~
+
+A code period is 1,023 chips at 10.23 Mchip/s, which is 100 us. At 130 MHz that
+is exactly 13,000 ``clk`` cycles. The front-end clock runs at eight times the
+chip rate (81.84 MHz), so a chip arrives every eighth ``fe_clk`` cycle, or every
+12.7 ``clk`` cycles on average.
+
+Memory map
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 32 34
+
+   * - SRAM
+     - Instances
+     - Content
+     - Location of one item
+   * - chip buffer, 256x48
+     - 2 pairs (ping-pong)
+     - one period of chips, two 24-bit chips a word (index 10 bits, I 4, Q 4,
+       6 unused)
+     - Walsh address ``a`` lies in SRAM ``a[9]`` of the pair, word
+       ``a[7:0]``, half ``a[8]``
+   * - work buffer, 256x64
+     - 4 a slice, sets A and B of two each
+     - 1,024 complex points, 16-bit I and Q, two points a word
+     - point ``P`` with ``k = P >> 1`` lies in SRAM ``k[0] xor k[7]`` of its
+       set, word ``k[8:1]``
+   * - accumulator, 512x64
+     - 2 a slice
+     - four slots of 1,024 16-bit energies, four a word
+     - transform index ``K`` with ``i = K >> 2`` lies in SRAM ``i[0]``, word
+       ``{slot, i[7:1]}``, lane ``K[1:0]``
+
+One read of both SRAMs of a chip buffer pair at word ``w`` gives positions
+``w``, ``w+256``, ``w+512`` and ``w+768``, which is exactly one butterfly of the
+first pass. A chip is written alone through the bit mask. Transform position 0
+is never written, so the top's read path forces lane 0 of beat 0 to zero by
+address. A written flag could not help, because that half powers up unknown.
+
+A pass reads points ``i``, ``i+256``, ``i+512`` and ``i+768`` and writes points
+``4i`` to ``4i+3``. Two neighbouring butterflies (``i`` even and ``i+1``) share
+their four input words ``k0``, ``k0+128``, ``k0+256`` and ``k0+384`` with
+``k0 = i/2``. The first two differ in ``k[7]`` and so lie in different SRAMs,
+and the last two alike, so the pass reads one word from each SRAM in each of two
+cycles. Each butterfly writes words ``2i`` and ``2i+1``, which differ in
+``k[0]`` only, so its two output words go to different SRAMs in one cycle.
+Pass 1 writes set A, pass 2 moves A to B, pass 3 B to A, pass 4 A to B, and
+pass 5 reads B into the squarers. Read data is registered at the SRAM pins.
+
+Accumulator words ``i`` and ``i+1`` lie in different SRAMs, so reads and writes
+alternate between the two, and the read-to-write latency must be odd.
+
+Worked example
+~~~~~~~~~~~~~~
+
+Take the reset code (taps 0x204, seed 0x3FF) and chip 5 of a period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Step
+     - Value
+   * - Walsh address
+     - ``s[5] = 0x3E3`` (binary 11 1110 0011)
+   * - chip buffer
+     - SRAM 1 of the pair, word 227, half 1
+   * - pass 1 input
+     - beat 227, lane 3 (input ``d`` of butterfly 227)
+   * - rotation in bin 11
+     - step 2,100, phase ``5 x 2,100 = 10,500``, table entry ``m = 10``
+   * - pass 1 output ``y3``
+     - point 911 of set A, ``k = 455`` (binary 1 1100 0111), SRAM
+       ``1 xor 1 = 0``, word 227, the odd point of the word
+   * - accumulator, index 329 of bin 11
+     - bin 11 is slot 3 of slice 2, word ``i = 82``, SRAM 0, address
+       ``3 x 128 + 41 = 425``, lane 1
+   * - code phase of index 329
+     - ``t[137] = 0x149 = 329``, so phase 137
+
+You can reproduce every value in this table with the reference model in
+``model/``. The ``single_period`` case in ``tests/cases/`` finds its signal at
+index 329 of bin 11.
+
+Bit growth
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Point
+     - Width
+     - Bound
+   * - chip I, Q
+     - 4 bits signed
+     - -8 to 7
+   * - rotated chip
+     - 7 bits signed
+     - -46 to 46 (checked over every chip and table entry)
+   * - after pass 4 (work buffer)
+     - 15 bits in a 16-bit field
+     - 256 x 46 = 11,776
+   * - after pass 5
+     - 17 bits signed
+     - 1,023 x 46 = 47,058, since position 0 is zero
+   * - ``Re^2 + Im^2``
+     - 33 bits unsigned
+     - 2 x 47,058^2 = 4,428,910,728, above 2^32
+   * - energy, accumulated energy
+     - 16 bits unsigned
+     - saturated at 65,535 after the scale shift and at each addition
+
+Each radix-4 pass adds two bits, so the 16-bit work buffer field keeps one spare
+bit after pass 4 and the transform is exact.
+
+Cycles per slot
+~~~~~~~~~~~~~~~
+
+At four lanes a slice completes one butterfly a cycle, so a pass takes 256
+cycles and the five passes 1,280. The first butterfly of a pass needs outputs of
+butterflies 0, 64, 128 and 192 of the pass before, so each pass waits for the
+last write of the previous one. With about ten cycles of drain at each pass end
+(read, pin register, butterfly, bank selection, write) a slot takes about 1,330
+cycles (estimate) against the specification's 1,600, a margin of about 17%. The
+four slots of a period take about 5,320 of its 13,000 cycles.
+
+The top starts slot 0 of a period once that period's chip buffer is complete,
+and starts each later slot when all four slices report the previous one done.
+At two lanes a slot takes about 2,610 cycles and every slot still runs every
+period. At one lane a slot takes about 5,200 cycles, so slots 0 and 1 run in
+even periods and slots 2 and 3 in odd ones.
+
+Broadcast
+~~~~~~~~~
+
+The top reads 256 beats per slot and sends each beat to the four slices in
+lockstep. The specification allows at most four cycles from the buffer read to
+each slice's input register, and the plan uses exactly four, the same at every
+slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Cycle
+     - Register
+     - Place
+   * - 1
+     - read data
+     - at the chip buffer pins, centre of the top strip
+   * - 2
+     - fan-out
+     - beside the chip buffers
+   * - 3
+     - repeater
+     - in the top strip above each slice
+   * - 4
+     - slice input
+     - in the slice's north band
+
+A beat is 74 bits (``bc_valid``, ``bc_first`` and four lanes of 18 bits). The
+longest leg runs from the chip buffers at the die's centre to the repeater above
+slice 0 or 3, about 1.3 mm (estimate), which a buffered Metal5 route covers
+well inside one cycle.
+
+Candidates and records
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the last period of a dwell, every new sum also enters the slice's candidate
+list, four energies a cycle in beat order. The list keeps the eight strongest
+entries (energy, slot, index) sorted by energy. An equal energy never displaces
+a listed one, and because slots and indices arrive in ascending order, this
+gives the order of the Soapberry-ACQ interface (section Candidates). The four
+energies can be sorted among themselves a cycle earlier, and an energy below
+the list's last entry of the previous cycle can be dropped early, because that
+entry can only rise.
+
+The top reads the four lists, one entry a cycle, and merges them by energy, then
+bin, then index. The mapping runs the transposed code LFSR from ``0x200``
+through its 1,023 states and compares each state with the eight indices at
+once, so it takes 1,023 cycles per dwell.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 14 26
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Drives
+   * - ``clk``
+     - port ``clk``
+     - 7.692 ns (func), 40 ns (shift)
+     - 0.231 ns, 1.2 ns
+     - the engine, chip buffers and slices
+   * - ``axi_clk``
+     - ``clk`` divided by two in the divider wrapper
+     - 15.384 ns
+     - 0.462 ns
+     - the AXI4-Lite slave
+   * - ``axi_aclk``
+     - ``axi_clk`` forwarded to port ``axi_aclk``
+     - 15.384 ns
+     - 0.462 ns
+     - the channel processor's master
+   * - ``fe_clk``
+     - port ``fe_clk``
+     - 12.219 ns
+     - 0.367 ns
+     - chip input register, FIFO write side
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5% OCV
+derates. The register file lives in the ``clk`` domain, and transfers between
+``axi_clk`` and ``clk`` are synchronous, timed as single-cycle ``clk`` paths.
+The front-end clock is asynchronous to both, and only the FIFO crosses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - all four, at the periods above
+   * - shift
+     - 1
+     - 1
+     - ``clk`` alone at 25 MHz. The clock muxes put ``axi_clk`` and the
+       front-end domain on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Domain
+     - Structure
+   * - ``rst_n``
+     - ``clk``
+     - Asserts at once and is released through a synchronizer. It stops the
+       divider through its D input, so ``axi_aclk`` stops low without a short
+       pulse. Its minimum length covers three ``fe_clk`` cycles and the
+       front-end synchronizer.
+   * - ``fe_rst_n``
+     - ``fe_clk``
+     - Asserts at once and is released through a synchronizer. The chip input
+       register and both FIFO sides are reset by either ``rst_n`` or
+       ``fe_rst_n``, synchronized into each domain, so stale chips never lead
+       a period.
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - Synchronized on both edges, so that it never changes the slave's outputs
+       to the register file between two ``clk`` edges.
+
+In test mode each reset wrapper selects its pin in place of the synchronizer
+output, so a shift never resets a domain. The minimum lengths and the effect of
+each reset alone are in the Soapberry-ACQ interface (section Resets).
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Port
+     - External delay
+     - Left inside the block, after uncertainty
+   * - ``chip_*``
+     - 5.5 ns in
+     - 6.35 ns to the chip input register
+   * - ``cand_valid``, ``cand_data``
+     - 3.5 ns out
+     - 3.96 ns from the ``clk`` edge, so both leave from registers
+   * - ``cand_ready``
+     - 3.1 ns in
+     - 4.36 ns
+   * - ``s_axi_*`` inputs
+     - 6.9 ns in
+     - 8.02 ns, less the delay from the slave's clock to the ``axi_aclk`` pin
+   * - ``s_axi_*`` outputs
+     - 7.7 ns out
+     - 7.22 ns, plus that same delay
+
+The AXI4-Lite ports are timed against ``axi_aclk`` at its pin, so the
+forwarded clock's own delay moves margin from the inputs to the outputs. Keep
+that delay short and equal at every corner.
+
+SRAM timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 22 22
+
+   * - SRAM
+     - Clock to output, slow corner
+     - With 5% derate
+     - Slack to the pin register, same clock
+     - With the SRAM clock 1.2 ns early
+   * - 512x64 (accumulator)
+     - 6.42 ns
+     - 6.74 ns
+     - 0.52 ns
+     - 1.72 ns
+   * - 256x64 (work buffer)
+     - 5.15 ns
+     - 5.41 ns
+     - 1.85 ns
+     - 3.05 ns
+
+The slack is the 7.692 ns period less 0.231 ns uncertainty, the derated
+clock-to-output and a register setup of 0.2 ns (estimates, before wires). The
+kit's slow-corner tables reach 6.73 ns for the 512x64 at high input slew and
+output load, which would leave 0.19 ns. The SRAM clock pins therefore take an
+earlier branch of the tree, about 1.2 ns ahead of the registers at the slow
+corner and about 0.5 ns at the fast corner, and the registers that capture read
+data sit at the SRAM pins.
+
+The early branch costs the SRAM inputs 1.2 ns of setup, and they keep over 4 ns
+after the bank and word selection (estimate). It also covers the SRAM input
+hold time, about 1.0 ns on ``A_DIN`` and ``A_BM`` at the slow corner. With the
+branch 0.7 ns early that hold fails by 0.05 to 0.13 ns, so at 1.2 ns the margin
+is about 0.4 ns. Hold is checked at both corners after the clock tree, and the
+count of hold buffers on SRAM inputs is recorded.
+
+Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) stop the rotators,
+the butterfly, the squarers and the candidate list when idle.
+
+Floorplan
+---------
+
+The outline is a rectangle about 1.6 times as wide as tall and within 7.0 mm2,
+fixed at RTL freeze. The first estimate is 3,400 x 2,050 um (6.97 mm2, ratio
+1.66). Every external port sits on the north edge in the pin order of the
+Soapberry-ACQ interface (section Pin order), 203 pins along 3,400 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Region
+     - Size (estimate)
+     - Content
+   * - top strip
+     - 3,400 x 300 um
+     - the pins, the four chip buffers in a row at the centre with their pins
+       facing south, and the broadcast repeaters above each slice
+   * - slice
+     - 820 x 1,750 um, four side by side
+     - see below
+   * - channel
+     - 40 um, three
+     - plain channels between the slices, the specification's maximum
+
+The SRAM sizes are the kit's LEF figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - SRAM
+     - LEF size
+     - Placed as
+     - Area
+   * - 256x48 (chip buffer)
+     - 596.48 x 118.78 um
+     - as drawn, pins south
+     - 0.0709 mm2
+   * - 256x64 (work buffer)
+     - 784.48 x 118.78 um
+     - rotated, 784.48 um tall
+     - 0.0932 mm2
+   * - 512x64 (accumulator)
+     - 784.48 x 191.34 um
+     - rotated, 784.48 um tall
+     - 0.1501 mm2
+
+In a slice the SRAMs stand as vertical strips with their pins facing logic
+columns. The north row holds the four work buffers as two pairs, each pair
+around its own logic column for the butterfly and the bank and word selection
+(475 um of strips and about 345 um for the two columns and halos). The south
+row holds the two accumulators around one wide column for the squarers, the
+accumulator adders and the candidate list (383 um of strips and about 437 um of
+column). The two rows take 1,569 um of the height, which leaves a band of about
+180 um along the north edge for the input registers, the rotators and the
+control. The slice's 187 pins sit on that north edge.
+
+SRAM strips block Metal1 to Metal4. Metal5 runs horizontally, so slice signals
+cross the strips east to west on Metal5, and no slice signal needs to cross a
+strip north to south. A strip is 784.48 um tall, which is 1,868 Metal5 tracks at
+the 0.42 um pitch. About 800 of them lie clear of the SRAM pin rows and the
+supply via stacks, against a demand of about 300 (estimate).
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the standard-cell area over the core area less macros and their
+halos, measured after placement with the scan flops in and before the clock
+tree. The targets are 63% in slices and 61% at the top, where the top's core
+excludes the slices and channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item (estimate)
+     - Slice
+     - Top strip
+   * - core
+     - 1.435 mm2
+     - 1.020 mm2
+   * - SRAMs
+     - 0.673 mm2
+     - 0.283 mm2
+   * - halos, about 6 um wide
+     - 0.07 mm2
+     - 0.04 mm2
+   * - placeable
+     - 0.69 mm2
+     - 0.70 mm2
+   * - cells at the target utilization
+     - 0.436 mm2
+     - 0.425 mm2
+   * - area a cell may average
+     - 18 um2 at 24,000 cells
+     - 16 um2 at 26,000 cells
+
+With the three channels (0.21 mm2) the outline is 6.97 mm2, so the margin to
+7.0 mm2 is 0.03 mm2. Scan replaces each flop with ``sg13g2_sdfrbpq_1``
+(63.5 um2), 14.5 um2 larger than ``sg13g2_dfrbpq_1``. At 3,000 flops a slice that
+adds 0.044 mm2 of cells to each slice, which at 63% would take the outline to
+about 7.25 mm2. The outline is therefore derived from the first synthesis with
+every flop counted as a scan flop. If it still exceeds 7.0 mm2, the floorplan
+is reworked first and ``LANES`` lowered second, before RTL freeze. The top's
+own logic is likely below its estimate, which would shorten the strip.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 20 26
+
+   * - Level
+     - Layers
+     - IR-drop share
+     - Supply pins
+   * - slice
+     - Metal1 rails, vertical TopMetal1 straps, Metal5 only as landing pads
+       over the SRAMs
+     - 1.0%
+     - TopMetal1
+   * - top
+     - Metal1 rails, TopMetal1 straps, horizontal TopMetal2 straps over the
+       whole die, fed at the east and west edges
+     - 1.5%
+     - die edges
+
+The specification's static IR-drop limit of 2.5% per rail is shared between the
+levels because their drops add. Rotated SRAMs have their Metal4 supply pins
+running east to west, parallel to Metal5, so the vertical TopMetal1 straps
+cross those pin rows and reach them through via stacks. Slice signals cross in
+the gaps between the pin rows. The TopMetal2 straps join the slices' TopMetal1
+pins. TopMetal2 lines wider than 5 um keep 5 um from their neighbours wherever
+they run side by side for over 50 um, in straps and rings too. Current density
+is checked against the kit's DC limits.
+
+Scan
+----
+
+Full scan uses ``sg13g2_sdfrbpq_1``, swapped in after the floorplan and stitched
+by location after global placement. A slice has two chains. Each of the eight
+top chains runs through one slice chain and a share of the top's flops (chain
+``c`` through chain ``c mod 2`` of slice ``c / 2``). At about 3,000 flops a
+slice, a slice chain holds about 1,500 flops (estimate). Shift mode holds every
+reset inactive through the reset wrappers, and no chain ends on a
+synchronizer's first stage.
+
+Late kit update
+---------------
+
+After the frozen design closes, a kit update bans some cells and raises wire
+capacitance by 8% on Metal1 to Metal5 and 5% on the top metals. The ECO at each
+level may change at most 10% of its standard-cell instances, leaves no banned
+instance and moves no macro, pin or partition boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Banned type
+     - Kit cells
+   * - four-input multiplexer
+     - ``sg13g2_mux4_1``
+   * - delay gate
+     - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+       ``sg13g2_dlygate4sd3_1``
+   * - drive-1 AND-OR-invert of four or more inputs
+     - ``sg13g2_a22oi_1``, ``sg13g2_a221oi_1``
+
+The kit offers the multiplexer and these AND-OR-invert functions only at
+drive 1, so a replaced instance cannot be resized and costs at least two
+changes. One-hot list muxes, the scale shifter and delay-gate hold padding
+could otherwise reach about 13% of a slice's instances. The frozen design
+therefore keeps the banned types under 3% of each level's standard cells,
+measured at every synthesis and after routing, and repairs hold with buffers
+rather than delay gates. It also keeps room for replacement cells and some setup
+margin at the slow corner for the higher wire capacitance.
+
+Measured figures
+----------------
+
+No run has measured these yet. Each row is filled from the run that measures
+it, and the estimate above is then replaced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 24 32
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - slice cells after synthesis, scan flops counted
+     - 24,000
+     - not yet measured
+   * - top cells after synthesis, scan flops counted
+     - 26,000
+     - not yet measured
+   * - flops a slice
+     - 3,000
+     - not yet measured
+   * - outline
+     - 3,400 x 2,050 um, 6.97 mm2
+     - not yet measured
+   * - slice utilization after placement
+     - 63%
+     - not yet measured
+   * - top utilization after placement
+     - 61%
+     - not yet measured
+   * - slot time (``BIN_CYCLES``)
+     - about 1,330 cycles
+     - not yet measured
+   * - period busy time (``PERIOD_CYCLES``)
+     - about 5,320 cycles
+     - not yet measured
+   * - SRAM read slack, 512x64, slow corner
+     - 1.72 ns
+     - not yet measured
+   * - SRAM input hold slack, slow and fast corners
+     - about 0.4 ns
+     - not yet measured
+   * - Metal5 overflow over the SRAM strips
+     - none
+     - not yet measured
+   * - static IR drop, slice and top
+     - within 1.0% and 1.5%
+     - not yet measured
+   * - banned cell types, slice and top
+     - under 3%
+     - not yet measured
