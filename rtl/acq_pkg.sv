@@ -40,4 +40,13 @@ package acq_pkg;
   localparam int RECORD_BITS = 64;
   localparam int QUEUE_DEPTH = 16;
 
+  // top level
+  localparam int LENGTH_BITS = 6;
+  localparam int BIN_BITS = 4;
+  localparam int RANK_BITS = 3;
+  localparam int COUNT_BITS = 16;
+  localparam logic [INDEX_BITS-1:0] RESET_TAPS = 10'h204;
+  localparam logic [INDEX_BITS-1:0] RESET_SEED = 10'h3FF;
+  localparam logic [INDEX_BITS-1:0] MAP_START = 10'h200;
+
 endpackage

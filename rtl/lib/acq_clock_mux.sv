@@ -1,0 +1,17 @@
+// Clock multiplexer
+module acq_clock_mux (
+  input  logic clock_0,
+  input  logic clock_1,
+  input  logic select,
+  output logic clock_out
+);
+
+  // Use the kit cell so that synthesis keeps one clean mux
+  sg13g2_mux2_2 u_cell (
+    .A0 (clock_0),
+    .A1 (clock_1),
+    .S  (select),
+    .X  (clock_out)
+  );
+
+endmodule

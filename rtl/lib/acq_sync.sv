@@ -1,0 +1,28 @@
+// Two-flop synchronizer
+module acq_sync #(
+  parameter int              WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] first_stage;
+  logic [WIDTH-1:0] second_stage;
+
+  // Sample twice
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      first_stage <= RESET_VALUE;
+      second_stage <= RESET_VALUE;
+    end else begin
+      first_stage <= data_in;
+      second_stage <= first_stage;
+    end
+  end
+
+  assign data_out = second_stage;
+
+endmodule

@@ -1,0 +1,197 @@
+// Four-way candidate merge
+module acq_candidate_merge
+  import acq_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               reset_n,
+  input  logic                               start,
+
+  // slice lists
+  output logic [SLICES-1:0]                  list_read,
+  input  logic [SLICES-1:0]                  list_valid,
+  input  logic [SLICES*LIST_BITS-1:0]        list_data,
+
+  // ranks, strongest first
+  output logic                               done,
+  output logic                               busy,
+  output logic [LIST_DEPTH-1:0]              rank_valid,
+  output logic [LIST_DEPTH*ENERGY_BITS-1:0]  rank_energy,
+  output logic [LIST_DEPTH*BIN_BITS-1:0]     rank_bin,
+  output logic [LIST_DEPTH*INDEX_BITS-1:0]   rank_index
+);
+
+  // key: energy, then bin inverted, then index inverted, so the larger key ranks higher
+  localparam int KEY_BITS = ENERGY_BITS + BIN_BITS + INDEX_BITS;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT,
+    PAIRS,
+    FINAL
+  } state_type;
+
+  state_type                   state;
+  logic [SLICES-1:0]           returned_valid;
+  logic [LIST_BITS-1:0]        returned_data [SLICES];
+  logic [SLICES-1:0]           read_in_flight;
+  logic [SLICES-1:0]           read_returning;
+  logic [SLICES-1:0]           head_valid;
+  logic [KEY_BITS-1:0]         head_key [SLICES];
+  logic                        pair_valid [2];
+  logic [KEY_BITS-1:0]         pair_key [2];
+  logic [1:0]                  pair_slice [2];
+  logic                        best_valid;
+  logic [KEY_BITS-1:0]         best_key;
+  logic [1:0]                  best_slice;
+  logic [RANK_BITS-1:0]        rank;
+  logic [SLICES-1:0]           read_request;
+
+  // Register the slice outputs
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      returned_valid <= '0;
+      for (int k = 0; k < SLICES; k++) begin
+        returned_data[k] <= '0;
+      end
+    end else begin
+      returned_valid <= list_valid;
+      for (int k = 0; k < SLICES; k++) begin
+        returned_data[k] <= list_data[LIST_BITS*k +: LIST_BITS];
+      end
+    end
+  end
+
+  // Track reads on their way
+  // A read leaves on list_read, the slice answers one cycle later, and the answer is registered here.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      list_read <= '0;
+      read_in_flight <= '0;
+      read_returning <= '0;
+    end else begin
+      list_read <= read_request;
+      read_in_flight <= list_read;
+      read_returning <= read_in_flight;
+    end
+  end
+
+  // Load each head as its read returns
+  // The bin is the slice number over the list's slot.
+  for (genvar k = 0; k < SLICES; k++) begin : gen_head
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        head_valid[k] <= 1'b0;
+        head_key[k] <= '0;
+      end else if (read_returning[k]) begin
+        head_valid[k] <= returned_valid[k];
+        head_key[k] <= {returned_data[k][LIST_BITS-1 -: ENERGY_BITS], ~2'(k), ~returned_data[k][INDEX_BITS +: 2], ~returned_data[k][INDEX_BITS-1:0]};
+      end
+    end
+  end
+
+  // Compare the heads in pairs
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int p = 0; p < 2; p++) begin
+        pair_valid[p] <= 1'b0;
+        pair_key[p] <= '0;
+        pair_slice[p] <= '0;
+      end
+    end else if (state == PAIRS) begin
+      for (int p = 0; p < 2; p++) begin
+        if (head_valid[2*p] && (!head_valid[2*p+1] || head_key[2*p] > head_key[2*p+1])) begin
+          pair_valid[p] <= 1'b1;
+          pair_key[p] <= head_key[2*p];
+          pair_slice[p] <= 2'(2 * p);
+        end else begin
+          pair_valid[p] <= head_valid[2*p+1];
+          pair_key[p] <= head_key[2*p+1];
+          pair_slice[p] <= 2'(2 * p + 1);
+        end
+      end
+    end
+  end
+
+  // Pick the strongest head
+  always_comb begin
+    if (pair_valid[0] && (!pair_valid[1] || pair_key[0] > pair_key[1])) begin
+      best_valid = 1'b1;
+      best_key = pair_key[0];
+      best_slice = pair_slice[0];
+    end else begin
+      best_valid = pair_valid[1];
+      best_key = pair_key[1];
+      best_slice = pair_slice[1];
+    end
+  end
+
+  // Step the merge
+  // Each rank reads the winning slice's next entry and waits for it before the next comparison.
+  // The last rank reads nothing more, so no slice is read over eight times.
+  always_comb begin
+    read_request = '0;
+    if (state == IDLE && start) begin
+      read_request = '1;
+    end else if (state == FINAL && best_valid && rank != RANK_BITS'(LIST_DEPTH - 1)) begin
+      read_request[best_slice] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= IDLE;
+      rank <= '0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= WAIT;
+            rank <= '0;
+          end
+        end
+        WAIT: begin
+          if (list_read == '0 && read_in_flight == '0 && read_returning == '0) begin
+            state <= PAIRS;
+          end
+        end
+        PAIRS: begin
+          state <= FINAL;
+        end
+        FINAL: begin
+          rank <= rank + 1'b1;
+          if (rank == RANK_BITS'(LIST_DEPTH - 1) || !best_valid) begin
+            state <= IDLE;
+            done <= 1'b1;
+          end else begin
+            state <= WAIT;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign busy = state != IDLE;
+
+  // Record each rank
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      rank_valid <= '0;
+      rank_energy <= '0;
+      rank_bin <= '0;
+      rank_index <= '0;
+    end else if (state == IDLE && start) begin
+      rank_valid <= '0;
+    end else if (state == FINAL) begin
+      rank_valid[rank] <= best_valid;
+      rank_energy[ENERGY_BITS*rank +: ENERGY_BITS] <= best_key[KEY_BITS-1 -: ENERGY_BITS];
+      rank_bin[BIN_BITS*rank +: BIN_BITS] <= ~best_key[INDEX_BITS +: BIN_BITS];
+      rank_index[INDEX_BITS*rank +: INDEX_BITS] <= ~best_key[INDEX_BITS-1:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,240 @@
+// Period and dwell sequencer
+module acq_sequencer
+  import acq_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        reset_n,
+
+  // completed periods
+  input  logic                        period_done,
+  input  logic                        period_first,
+  input  logic                        period_last,
+  input  logic                        period_code_error,
+  input  logic                        period_pair,
+  input  logic [COUNT_BITS-1:0]       period_dwell,
+  input  logic [INDEX_BITS-1:0]       dwell_taps,
+  input  logic [ENERGY_BITS-1:0]      dwell_threshold,
+  input  logic [SCALE_BITS-1:0]       dwell_scale,
+  input  logic [BINS*STEP_BITS-1:0]   dwell_steps,
+
+  // slices
+  input  logic [SLICES-1:0]           slice_done,
+
+  // beat issue
+  output logic                        issue_valid,
+  output logic                        issue_first,
+  output logic [7:0]                  issue_beat,
+  output logic [1:0]                  slot,
+  output logic                        current_first,
+  output logic                        current_last,
+  output logic                        read_pair,
+
+  // configuration for the slices
+  output logic                        config_load,
+  output logic [BINS*STEP_BITS-1:0]   pending_steps,
+  output logic [SCALE_BITS-1:0]       pending_scale,
+
+  // record build
+  output logic                        records_start,
+  output logic [INDEX_BITS-1:0]       taps,
+  output logic [ENERGY_BITS-1:0]      threshold,
+  output logic [COUNT_BITS-1:0]       dwell,
+  input  logic                        records_busy,
+
+  // status
+  input  logic                        clear,
+  output logic                        busy,
+  output logic                        overrun_event,
+  output logic [COUNT_BITS-1:0]       bin_cycles,
+  output logic [COUNT_BITS-1:0]       period_cycles
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ISSUE,
+    WAIT
+  } state_type;
+
+  state_type                 state;
+  logic                      pending_valid;
+  logic                      pending_first;
+  logic                      pending_last;
+  logic                      pending_code_error;
+  logic                      pending_pair;
+  logic [COUNT_BITS-1:0]     pending_dwell;
+  logic [INDEX_BITS-1:0]     pending_taps;
+  logic [ENERGY_BITS-1:0]    pending_threshold;
+  logic                      current_code_error;
+  logic                      take;
+  logic                      slot_end;
+  logic [SLICES-1:0]         done_returned;
+  logic [SLICES-1:0]         done_seen;
+  logic [COUNT_BITS-1:0]     slot_timer;
+  logic [COUNT_BITS-1:0]     period_timer;
+
+  // Hold the next period to process
+  // A period that completes while the previous one is still waiting or running is an overrun.
+  assign overrun_event = period_done && (pending_valid || state != IDLE);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pending_valid <= 1'b0;
+      pending_first <= 1'b0;
+      pending_last <= 1'b0;
+      pending_code_error <= 1'b0;
+      pending_pair <= 1'b0;
+      pending_dwell <= '0;
+      pending_taps <= '0;
+      pending_threshold <= '0;
+      pending_scale <= '0;
+      pending_steps <= '0;
+    end else if (period_done) begin
+      pending_valid <= 1'b1;
+      pending_first <= period_first;
+      pending_last <= period_last;
+      pending_code_error <= period_code_error;
+      pending_pair <= period_pair;
+      pending_dwell <= period_dwell;
+      pending_taps <= dwell_taps;
+      pending_threshold <= dwell_threshold;
+      pending_scale <= dwell_scale;
+      pending_steps <= dwell_steps;
+    end else if (take) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  // Start a period once the previous dwell's records are built
+  assign take = state == IDLE && pending_valid && !records_busy && !records_start;
+  assign config_load = take && pending_first;
+
+  // Keep the dwell's configuration until its records are out
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      current_first <= 1'b0;
+      current_last <= 1'b0;
+      current_code_error <= 1'b0;
+      read_pair <= 1'b0;
+      dwell <= '0;
+      taps <= '0;
+      threshold <= '0;
+    end else if (take) begin
+      current_first <= pending_first;
+      current_last <= pending_last;
+      current_code_error <= pending_code_error;
+      read_pair <= pending_pair;
+      dwell <= pending_dwell;
+      if (pending_first) begin
+        taps <= pending_taps;
+        threshold <= pending_threshold;
+      end
+    end
+  end
+
+  // Collect the slices' done pulses
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      done_returned <= '0;
+    end else begin
+      done_returned <= slice_done;
+    end
+  end
+
+  assign slot_end = state == WAIT && &(done_seen | done_returned);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      done_seen <= '0;
+    end else if (take || slot_end) begin
+      done_seen <= '0;
+    end else begin
+      done_seen <= done_seen | done_returned;
+    end
+  end
+
+  // Step through the slots and beats
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= IDLE;
+      slot <= '0;
+      issue_valid <= 1'b0;
+      issue_first <= 1'b0;
+      issue_beat <= '0;
+      records_start <= 1'b0;
+    end else begin
+      records_start <= 1'b0;
+      issue_first <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (take) begin
+            state <= ISSUE;
+            slot <= '0;
+            issue_valid <= 1'b1;
+            issue_first <= 1'b1;
+            issue_beat <= '0;
+          end
+        end
+        ISSUE: begin
+          issue_beat <= issue_beat + 1'b1;
+          if (issue_beat == 8'hFF) begin
+            state <= WAIT;
+            issue_valid <= 1'b0;
+          end
+        end
+        WAIT: begin
+          if (slot_end && slot == 2'd3) begin
+            state <= IDLE;
+            records_start <= current_last && !current_code_error;
+          end else if (slot_end) begin
+            state <= ISSUE;
+            slot <= slot + 1'b1;
+            issue_valid <= 1'b1;
+            issue_first <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign busy = state != IDLE || pending_valid;
+
+  // Time each slot and period
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      slot_timer <= '0;
+      period_timer <= '0;
+    end else begin
+      if (take || slot_end) begin
+        slot_timer <= '0;
+      end else if (slot_timer != {COUNT_BITS{1'b1}}) begin
+        slot_timer <= slot_timer + 1'b1;
+      end
+      if (take) begin
+        period_timer <= '0;
+      end else if (period_timer != {COUNT_BITS{1'b1}}) begin
+        period_timer <= period_timer + 1'b1;
+      end
+    end
+  end
+
+  // Keep the longest slot and the last period
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bin_cycles <= '0;
+      period_cycles <= '0;
+    end else begin
+      if (clear) begin
+        bin_cycles <= slot_end ? slot_timer : '0;
+      end else if (slot_end && slot_timer > bin_cycles) begin
+        bin_cycles <= slot_timer;
+      end
+      if (slot_end && slot == 2'd3) begin
+        period_cycles <= period_timer;
+      end
+    end
+  end
+
+endmodule
