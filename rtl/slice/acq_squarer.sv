@@ -10,31 +10,27 @@ module acq_squarer
   output logic [ENERGY_BITS-1:0]  energy
 );
 
-  localparam int MAGNITUDE_BITS = FINAL_BITS - 1;
-  localparam int HALF_BITS = MAGNITUDE_BITS / 2;
+  localparam int LOW_BITS = 8;
+  localparam int HIGH_BITS = FINAL_BITS - LOW_BITS;
+  localparam int SQUARE_BITS = POWER_BITS - 1;
+  localparam int CROSS_BITS = HIGH_BITS + LOW_BITS;
 
-  // Take magnitudes
-  // The transform keeps every value within +-65,535, so a magnitude fits in 16 bits.
-  logic [MAGNITUDE_BITS-1:0] magnitude_i;
-  logic [MAGNITUDE_BITS-1:0] magnitude_q;
+  // Form partial products of the signed high and unsigned low halves
+  // Each value lies within +-65,535, so its square fits in 32 bits and the sums below may wrap at 2^32.
+  logic [2*LOW_BITS-1:0] high_square_i;
+  logic signed [CROSS_BITS-1:0] cross_i;
+  logic [2*LOW_BITS-1:0] low_square_i;
+  logic [2*LOW_BITS-1:0] high_square_q;
+  logic signed [CROSS_BITS-1:0] cross_q;
+  logic [2*LOW_BITS-1:0] low_square_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      magnitude_i <= '0;
-      magnitude_q <= '0;
-    end else begin
-      magnitude_i <= MAGNITUDE_BITS'(point_i[FINAL_BITS-1] ? -point_i : point_i);
-      magnitude_q <= MAGNITUDE_BITS'(point_q[FINAL_BITS-1] ? -point_q : point_q);
-    end
-  end
+  function automatic logic signed [HIGH_BITS-1:0] high_half(input logic [FINAL_BITS-1:0] point);
+    high_half = signed'(point[FINAL_BITS-1:LOW_BITS]);
+  endfunction
 
-  // Form the partial products of each square
-  logic [MAGNITUDE_BITS-1:0] high_square_i;
-  logic [MAGNITUDE_BITS-1:0] cross_i;
-  logic [MAGNITUDE_BITS-1:0] low_square_i;
-  logic [MAGNITUDE_BITS-1:0] high_square_q;
-  logic [MAGNITUDE_BITS-1:0] cross_q;
-  logic [MAGNITUDE_BITS-1:0] low_square_q;
+  function automatic logic signed [LOW_BITS:0] low_half(input logic [FINAL_BITS-1:0] point);
+    low_half = signed'({1'b0, point[LOW_BITS-1:0]});
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -45,12 +41,26 @@ module acq_squarer
       cross_q <= '0;
       low_square_q <= '0;
     end else begin
-      high_square_i <= magnitude_i[MAGNITUDE_BITS-1:HALF_BITS] * magnitude_i[MAGNITUDE_BITS-1:HALF_BITS];
-      cross_i <= magnitude_i[MAGNITUDE_BITS-1:HALF_BITS] * magnitude_i[HALF_BITS-1:0];
-      low_square_i <= magnitude_i[HALF_BITS-1:0] * magnitude_i[HALF_BITS-1:0];
-      high_square_q <= magnitude_q[MAGNITUDE_BITS-1:HALF_BITS] * magnitude_q[MAGNITUDE_BITS-1:HALF_BITS];
-      cross_q <= magnitude_q[MAGNITUDE_BITS-1:HALF_BITS] * magnitude_q[HALF_BITS-1:0];
-      low_square_q <= magnitude_q[HALF_BITS-1:0] * magnitude_q[HALF_BITS-1:0];
+      high_square_i <= 16'(high_half(point_i) * high_half(point_i));
+      cross_i <= high_half(point_i) * low_half(point_i);
+      low_square_i <= point_i[LOW_BITS-1:0] * point_i[LOW_BITS-1:0];
+      high_square_q <= 16'(high_half(point_q) * high_half(point_q));
+      cross_q <= high_half(point_q) * low_half(point_q);
+      low_square_q <= point_q[LOW_BITS-1:0] * point_q[LOW_BITS-1:0];
+    end
+  end
+
+  // Add the partial products of each square
+  logic [SQUARE_BITS-1:0] square_i;
+  logic [SQUARE_BITS-1:0] square_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_i <= '0;
+      square_q <= '0;
+    end else begin
+      square_i <= {high_square_i, low_square_i} + SQUARE_BITS'(signed'({cross_i, {LOW_BITS+1{1'b0}}}));
+      square_q <= {high_square_q, low_square_q} + SQUARE_BITS'(signed'({cross_q, {LOW_BITS+1{1'b0}}}));
     end
   end
 
@@ -61,10 +71,7 @@ module acq_squarer
     if (!rst_n) begin
       power <= '0;
     end else begin
-      power <= POWER_BITS'({high_square_i, low_square_i})
-             + POWER_BITS'({cross_i, {HALF_BITS+1{1'b0}}})
-             + POWER_BITS'({high_square_q, low_square_q})
-             + POWER_BITS'({cross_q, {HALF_BITS+1{1'b0}}});
+      power <= POWER_BITS'(square_i) + POWER_BITS'(square_q);
     end
   end
 
