@@ -210,7 +210,8 @@ period after its last chip. Four lanes process all 16 bins in every period.
 
 The dwell number is a 16-bit count of the dwells fully received since the last
 core reset. The first dwell is number 0, and every record of a dwell carries its
-number.
+number. A dwell with a code error, or one dropped at the record
+queue, is counted like any other, although it sends no records.
 
 Records
 -------
