@@ -10,7 +10,7 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM)/setRC.tcl
 
 # Derive the core height from the synthesized area
-# Rows must hold the cells, with every flop at scan-flop area, at the target utilization. Macros and their
+# Rows must hold the cells, with every flop at scan-flop area and what placement adds, at the target utilization. Macros and their
 # halos take the rest: accumulators flush with the south corners, work buffers in the north row with the
 # middle pair back to back. The height goes up to a whole number of rows.
 set cell_area [report_cell_area $::env(BUILD)/reports/2_floorplan_area.rpt]
@@ -23,7 +23,7 @@ set halo_area [expr {
   (2 * $work_width + $middle_gap + 2 * $macro_halo) * ($strip_height + 2 * $macro_halo)}]
 set row_height 3.78
 set least_height [expr {2 * $strip_height + 3 * $macro_halo + $north_band_least}]
-set derived_height [expr {($cell_area / $utilization_target + $halo_area) / $core_width}]
+set derived_height [expr {($cell_area * $placement_growth / $utilization_target + $halo_area) / $core_width}]
 set derived_height [expr {ceil(max($derived_height, $least_height) / $row_height) * $row_height}]
 puts [format "floorplan: cells with scan flops %.0f um2, derived core height %.2f um" $cell_area $derived_height]
 if {$core_height eq {}} {

@@ -34,9 +34,10 @@ proc on_grid {x y} {
 }
 
 # Turn each strip so that its pins face its logic column
-# The pins lie along one long edge: R90 puts them on the east side, R270 on the west side.
+# The pins lie along one long edge: R90 puts them on the east side, and the mirrored MXR90 on the west
+# side with bit 0 at the south end in both, so the same bit of two strips stands at one height.
 set pins_east R90
-set pins_west R270
+set pins_west MXR90
 
 # Place the accumulators in the south corners around the wide column
 place_macro -macro_name [lindex $accumulators 0] -orientation $pins_east \

@@ -21,11 +21,38 @@ global_placement -timing_driven -virtual_cts -density $placement_density
 # Stitch the scan chains by location
 source $::env(FLOW_COMMON)/scan_stitch.tcl
 
+# Take the placer's buffers off the reset and scan enable
+# Timing-driven placement strings buffers along these nets before the chains exist, which leaves deep
+# chains of them; repair then builds each net's tree anew from the flops' places.
+proc buffers_behind {net} {
+  set found {}
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {[$pin isInputSignal] && [string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
+      lappend found [$inst getName]
+      lappend found {*}[buffers_behind [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+set tree_buffers {}
+foreach port {rst_n scan_en} {
+  lappend tree_buffers {*}[buffers_behind [[[ord::get_db_block] findBTerm $port] getNet]]
+}
+if {[llength $tree_buffers]} {
+  remove_buffers {*}$tree_buffers
+}
+
 # Repair slew, load and fan-out, then legalize
 estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# Repair setup, then legalize again
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 estimate_parasitics -placement
 
 # Report and save

@@ -4,6 +4,11 @@
 # Cells with scan flops over the rows, which leave out the macros and their halos, measured after placement.
 set utilization_target 0.63
 
+# Allow for what placement adds
+# Repair buffers, the reset and scan enable trees and the SRAMs' tie cells came to 11% of the
+# synthesized area with scan flops on the first full-size placement.
+set placement_growth 1.11
+
 # Size the core
 # The width fits four slices and three 40 um channels in the top's 3,400 um. The height follows from the
 # synthesized area until the outline is frozen; a number here freezes it.

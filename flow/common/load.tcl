@@ -7,9 +7,17 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-# Read the slow corner
-read_liberty $::env(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach library $::env(LIBS_SLOW) {
+# Read one corner, the slow one unless the stage names another
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set cell_libraries [dict create \
+  slow sg13g2_stdcell_slow_1p08V_125C.lib \
+  typ sg13g2_stdcell_typ_1p20V_25C.lib \
+  fast sg13g2_stdcell_fast_1p32V_m40C.lib]
+read_liberty $::env(PLATFORM)/lib/[dict get $cell_libraries $corner]
+foreach library $::env(LIBS_[string toupper $corner]) {
   read_liberty $library
 }
 

@@ -22,6 +22,13 @@ IMAGE_SCRIPT := $(FLOW_COMMON)/image.tcl
 .PHONY: FORCE
 FORCE:
 
+# Copy the SRAM views with their output load limit in picofarads
+# The kit writes the A_DOUT limit of 64 fF in farads under a picofarad unit, a limit that no load meets;
+# their delay tables run to 0.064 pF.
+build/kit/%.lib: $(PLATFORM)/lib/%.lib
+	@mkdir -p $(@D)
+	@sed -e 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
 # Rules of one level
 # A stage depends on the stamp of its inputs, which changes only with their content.
 define level_rules
@@ -80,4 +87,22 @@ build/$(1)/3_place.odb: build/$(1)/stamps/3_place.hash
 	@env $$($(1)_ENV) $$(call PNR,build/$(1)/logs/3_place.log,$$($(1)_PLACE)) > /dev/null 2>&1 \
 	  || { tail -30 build/$(1)/logs/3_place.log; exit 1; }
 	@cat build/$(1)/reports/3_place_utilization.rpt build/$(1)/reports/3_place_timing.rpt | grep -v "^ *$$$$" | head -12
+
+build/$(1)/stamps/4_views.hash: build/$(1)/3_place.odb $$(VIEWS_COMMON) $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) \
+                               $$($(1)_MACRO_LIBS_TYP) $$($(1)_MACRO_LIBS_FAST) $$($(1)_MACRO_LEFS) \
+                               $$(KIT_FILES) $$(CELL_LIB_TYP) $$(CELL_LIB_FAST) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "corners=$$($(1)_VIEWS_CORNERS)" "$$(PNR_VERSION)"
+
+build/$(1)/views/$(1)_%.lib: build/$(1)/stamps/4_views.hash
+	@echo "$$* view of $(1)"
+	@env $$($(1)_ENV) CORNER=$$* $$(call PNR,build/$(1)/logs/4_views_$$*.log,$$(FLOW_COMMON)/views.tcl) > /dev/null 2>&1 \
+	  || { tail -30 build/$(1)/logs/4_views_$$*.log; exit 1; }
+
+build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_slow.lib
+
+build/$(1)/reports/3_place.png: build/$(1)/3_place.odb $$(IMAGE_SCRIPT)
+	@env $$($(1)_ENV) IMAGE_DEF=build/$(1)/3_place.def IMAGE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $$(THREADS) $$(IMAGE_SCRIPT) > build/$(1)/logs/3_place_image.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/3_place_image.log; exit 1; }
+	@echo "picture: $$@"
 endef
