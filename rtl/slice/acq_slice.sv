@@ -51,6 +51,11 @@ module acq_slice
     end
   end
 
+  // Start the passes at beat 0
+  logic first_beat;
+
+  assign first_beat = broadcast_valid && broadcast_first;
+
   // Register the slot and its configuration at the start
   logic slot_start;
   logic [1:0] slot;
@@ -161,7 +166,7 @@ module acq_slice
     .clk           (clk),
     .gated_clk     (work_clk),
     .rst_n         (rst_n),
-    .slot_start    (slot_start),
+    .first_beat    (first_beat),
     .rotated_valid (rotated_valid),
     .rotated_i     (rotated_i),
     .rotated_q     (rotated_q),

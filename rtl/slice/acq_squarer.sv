@@ -24,13 +24,15 @@ module acq_squarer
   logic signed [CROSS_BITS-1:0] cross_q;
   logic [2*LOW_BITS-1:0] low_square_q;
 
-  function automatic logic signed [HIGH_BITS-1:0] high_half(input logic [FINAL_BITS-1:0] point);
-    high_half = signed'(point[FINAL_BITS-1:LOW_BITS]);
-  endfunction
+  logic signed [HIGH_BITS-1:0] high_i;
+  logic signed [LOW_BITS:0] low_i;
+  logic signed [HIGH_BITS-1:0] high_q;
+  logic signed [LOW_BITS:0] low_q;
 
-  function automatic logic signed [LOW_BITS:0] low_half(input logic [FINAL_BITS-1:0] point);
-    low_half = signed'({1'b0, point[LOW_BITS-1:0]});
-  endfunction
+  assign high_i = signed'(point_i[FINAL_BITS-1:LOW_BITS]);
+  assign low_i = signed'({1'b0, point_i[LOW_BITS-1:0]});
+  assign high_q = signed'(point_q[FINAL_BITS-1:LOW_BITS]);
+  assign low_q = signed'({1'b0, point_q[LOW_BITS-1:0]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -41,11 +43,11 @@ module acq_squarer
       cross_q <= '0;
       low_square_q <= '0;
     end else begin
-      high_square_i <= 16'(high_half(point_i) * high_half(point_i));
-      cross_i <= high_half(point_i) * low_half(point_i);
+      high_square_i <= (2*LOW_BITS)'(high_i * high_i);
+      cross_i <= high_i * low_i;
       low_square_i <= point_i[LOW_BITS-1:0] * point_i[LOW_BITS-1:0];
-      high_square_q <= 16'(high_half(point_q) * high_half(point_q));
-      cross_q <= high_half(point_q) * low_half(point_q);
+      high_square_q <= (2*LOW_BITS)'(high_q * high_q);
+      cross_q <= high_q * low_q;
       low_square_q <= point_q[LOW_BITS-1:0] * point_q[LOW_BITS-1:0];
     end
   end

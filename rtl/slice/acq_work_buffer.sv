@@ -6,8 +6,8 @@ module acq_work_buffer
   input  logic                                gated_clk,
   input  logic                                rst_n,
 
-  // first pass from the rotators
-  input  logic                                slot_start,
+  // first pass from the broadcast and the rotators
+  input  logic                                first_beat,
   input  logic                                rotated_valid,
   input  logic [LANES-1:0][ROT_BITS-1:0]      rotated_i,
   input  logic [LANES-1:0][ROT_BITS-1:0]      rotated_q,
@@ -40,7 +40,7 @@ module acq_work_buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass <= PASS_IDLE;
-    end else if (slot_start) begin
+    end else if (first_beat) begin
       pass <= PASS_FIRST;
     end else if (last_butterfly) begin
       if (pass == PASS_LAST) begin
@@ -69,7 +69,7 @@ module acq_work_buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       butterfly_count <= '0;
-    end else if (slot_start) begin
+    end else if (first_beat) begin
       butterfly_count <= '0;
     end else if (result_valid) begin
       butterfly_count <= butterfly_count + 1'b1;
