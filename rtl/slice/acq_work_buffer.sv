@@ -282,8 +282,9 @@ module acq_work_buffer
   assign final_i = result_i;
   assign final_q = result_q;
 
-  // Check one access per SRAM and an unbroken first pass
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_valid && read_active && write_set == read_set));
+  // Check one access per SRAM, a drained pipeline at each pass start, and an unbroken first pass
+  assert property (@(posedge clk) disable iff (!rst_n) !(|(write_select & read_select)));
+  assert property (@(posedge clk) disable iff (!rst_n) read_active && read_count == '0 |-> !(operand_valid || result_valid));
   assert property (@(posedge clk) disable iff (!rst_n) rotated_valid |-> pass == PASS_FIRST);
   assert property (@(posedge clk) disable iff (!rst_n) rotated_valid |-> !(even_ready || stash_pending));
 
