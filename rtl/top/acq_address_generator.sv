@@ -50,10 +50,10 @@ module acq_address_generator
 );
 
   logic                     accept;
+  logic                     staged_next;
   logic                     take_staged;
   logic [INDEX_BITS-1:0]    taps_now;
   logic [INDEX_BITS-1:0]    seed_now;
-  logic [LENGTH_BITS-1:0]   length_now;
   logic [INDEX_BITS-1:0]    dwell_seed;
   logic [LENGTH_BITS-1:0]   dwell_length;
   logic [INDEX_BITS-1:0]    chip_index;
@@ -70,11 +70,12 @@ module acq_address_generator
   assign accept = chip_valid && enable;
 
   // Copy the staged fields at a dwell's first chip
-  assign take_staged = accept && !receiving && commit_pending;
+  // The selects come from registers alone, so the chip's arrival only enables the copy.
+  assign staged_next = !receiving && commit_pending;
+  assign take_staged = accept && staged_next;
   assign commit_taken = take_staged;
-  assign taps_now = take_staged ? staged_taps : dwell_taps;
-  assign seed_now = take_staged ? staged_seed : dwell_seed;
-  assign length_now = take_staged ? staged_length : dwell_length;
+  assign taps_now = staged_next ? staged_taps : dwell_taps;
+  assign seed_now = staged_next ? staged_seed : dwell_seed;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -101,11 +102,12 @@ module acq_address_generator
   assign write_valid = accept;
   assign write_chip = {chip_index, chip};
   assign period_end = accept && chip_index == INDEX_BITS'(CODE_LENGTH - 1);
-  assign dwell_end = period_end && period_count == length_now;
+  assign dwell_end = period_end && period_count == dwell_length;
 
   // Check the code
-  // The seed must come back first at step 1,023, so any earlier return is an error.
-  assign period_error = seed_now == '0 || repeat_seen || write_address == seed_now || next_state != seed_now;
+  // The seed must come back first at step 1,023, so any earlier return is an error. Past chip 0 the
+  // copy is already taken, so the checks compare against it directly.
+  assign period_error = dwell_seed == '0 || repeat_seen || write_address == dwell_seed || next_state != dwell_seed;
 
   // Count chips and periods
   // A front-end reset or a disable abandons the dwell being received and keeps the dwell number.
@@ -124,7 +126,7 @@ module acq_address_generator
     end else if (accept) begin
       receiving <= !dwell_end;
       state <= next_state;
-      repeat_seen <= chip_index != '0 && (repeat_seen || write_address == seed_now);
+      repeat_seen <= chip_index != '0 && (repeat_seen || write_address == dwell_seed);
       if (period_end) begin
         chip_index <= '0;
         period_count <= dwell_end ? '0 : period_count + 1'b1;

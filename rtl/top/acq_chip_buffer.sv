@@ -27,28 +27,25 @@ module acq_chip_buffer
   logic [3:0]              read_enable;
   logic [7:0]              address [4];
   logic [LANE_BITS-1:0]    data_chip;
-  logic                    upper_half;
   logic [2*HALF_BITS-1:0]  write_data;
-  logic [2*HALF_BITS-1:0]  write_mask;
 
-  // Share the write word and mask
-  // A chip fills one half of a word, so the mask writes it alone and keeps its neighbour.
+  // Share the write word
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       data_chip <= '0;
-      upper_half <= 1'b0;
     end else if (write_valid) begin
       data_chip <= write_chip;
-      upper_half <= write_address[8];
     end
   end
 
   assign write_data = {6'b0, data_chip, 6'b0, data_chip};
-  assign write_mask = {{HALF_BITS{upper_half}}, {HALF_BITS{!upper_half}}};
 
   for (genvar k = 0; k < 4; k++) begin : gen_memory
     logic                    write_hit;
     logic                    read_hit;
+    logic                    upper_half;
+    logic                    lower_half;
+    logic [2*HALF_BITS-1:0]  write_mask;
     logic [2*HALF_BITS-1:0]  read_data;
 
     // Register the SRAM inputs
@@ -69,6 +66,21 @@ module acq_chip_buffer
         address[k] <= write_hit ? write_address[7:0] : read_beat;
       end
     end
+
+    // Select the half to write
+    // A chip fills one half of a word, so the mask writes it alone and keeps its neighbour. Each
+    // SRAM has its own pair of mask registers to keep the fan-out small.
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        upper_half <= 1'b0;
+        lower_half <= 1'b0;
+      end else if (write_hit) begin
+        upper_half <= write_address[8];
+        lower_half <= !write_address[8];
+      end
+    end
+
+    assign write_mask = {{HALF_BITS{upper_half}}, {HALF_BITS{lower_half}}};
 
     acq_sram_256x48 u_memory (
       .clk          (clk),

@@ -23,46 +23,49 @@ module acq_record_queue
 );
 
   localparam int ENTRY_BITS = COUNT_BITS + 2 + RANK_BITS + BIN_BITS + INDEX_BITS + ENERGY_BITS;
+  localparam int STORE_DEPTH = QUEUE_DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(STORE_DEPTH);
+  localparam int FILL_BITS = $clog2(QUEUE_DEPTH + 1);
 
-  logic [ENTRY_BITS-1:0]   push_entry;
-  logic [ENTRY_BITS-1:0]   entry [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0]  entry_valid;
-  logic [QUEUE_DEPTH-1:0]  shifted_valid;
-  logic [QUEUE_DEPTH-1:0]  load;
-  logic                    pop;
+  logic [ENTRY_BITS-1:0]    push_entry;
+  logic [ENTRY_BITS-1:0]    entry [STORE_DEPTH];
+  logic [POINTER_BITS-1:0]  write_pointer;
+  logic [POINTER_BITS-1:0]  read_pointer;
+  logic [FILL_BITS-1:0]     stored;
+  logic [ENTRY_BITS-1:0]    head;
+  logic                     move;
 
   assign push_entry = {push_dwell, push_empty, push_last, push_rank, push_bin, push_phase, push_energy};
 
-  // Shift toward the head
-  // The head is entry 0, so the stream's valid and data come straight from registers.
-  assign pop = entry_valid[0] && cand_ready;
-  assign shifted_valid = pop ? {1'b0, entry_valid[QUEUE_DEPTH-1:1]} : entry_valid;
-
-  // Load the first free entry after the shift
-  always_comb begin
-    for (int j = 0; j < QUEUE_DEPTH; j++) begin
-      if (j == 0) begin
-        load[j] = push && !shifted_valid[j];
-      end else begin
-        load[j] = push && !shifted_valid[j] && shifted_valid[j-1];
+  // Store every record first
+  // The output register is the sixteenth place, and cand_ready reaches only that register and the read side.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      write_pointer <= '0;
+      for (int j = 0; j < STORE_DEPTH; j++) begin
+        entry[j] <= '0;
       end
+    end else if (push) begin
+      entry[write_pointer] <= push_entry;
+      write_pointer <= write_pointer == POINTER_BITS'(STORE_DEPTH - 1) ? '0 : write_pointer + 1'b1;
     end
   end
 
+  // Move the oldest record to the stream
+  assign move = stored != '0 && (!cand_valid || cand_ready);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      entry_valid <= '0;
-      for (int j = 0; j < QUEUE_DEPTH; j++) begin
-        entry[j] <= '0;
-      end
+      read_pointer <= '0;
+      cand_valid <= 1'b0;
+      head <= '0;
     end else begin
-      entry_valid <= shifted_valid | load;
-      for (int j = 0; j < QUEUE_DEPTH; j++) begin
-        if (load[j]) begin
-          entry[j] <= push_entry;
-        end else if (pop && j < QUEUE_DEPTH - 1) begin
-          entry[j] <= entry[(j + 1) % QUEUE_DEPTH];
-        end
+      if (move) begin
+        read_pointer <= read_pointer == POINTER_BITS'(STORE_DEPTH - 1) ? '0 : read_pointer + 1'b1;
+        head <= entry[read_pointer];
+        cand_valid <= 1'b1;
+      end else if (cand_ready) begin
+        cand_valid <= 1'b0;
       end
     end
   end
@@ -70,24 +73,25 @@ module acq_record_queue
   // Count the records held
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      count <= '0;
-    end else if (push && !pop) begin
-      count <= count + 1'b1;
-    end else if (pop && !push) begin
-      count <= count - 1'b1;
+      stored <= '0;
+    end else if (push && !move) begin
+      stored <= stored + 1'b1;
+    end else if (move && !push) begin
+      stored <= stored - 1'b1;
     end
   end
 
+  assign count = stored + FILL_BITS'(cand_valid);
+
   // Format the head record
-  assign cand_valid = entry_valid[0];
-  assign cand_data = {entry[0][ENTRY_BITS-1 -: COUNT_BITS], 6'b0, entry[0][ENTRY_BITS-COUNT_BITS-1 -: 2], 1'b0,
-                      entry[0][ENTRY_BITS-COUNT_BITS-3 -: RANK_BITS + BIN_BITS], 6'b0, entry[0][INDEX_BITS+ENERGY_BITS-1:0]};
+  assign cand_data = {head[ENTRY_BITS-1 -: COUNT_BITS], 6'b0, head[ENTRY_BITS-COUNT_BITS-1 -: 2], 1'b0,
+                      head[ENTRY_BITS-COUNT_BITS-3 -: RANK_BITS + BIN_BITS], 6'b0, head[INDEX_BITS+ENERGY_BITS-1:0]};
 
   // Check that the queue never overflows and takes each dwell whole
   // With the overflow check, a dwell whose records arrive back to back up to its last record is never split.
   property no_overflow;
     @(posedge clk) disable iff (!reset_n)
-      push |-> !entry_valid[QUEUE_DEPTH-1] || pop;
+      push |-> stored < FILL_BITS'(STORE_DEPTH) || move;
   endproperty
 
   property dwell_whole;
@@ -95,13 +99,7 @@ module acq_record_queue
       push && !push_last |=> push && push_dwell == $past(push_dwell) && push_rank == $past(push_rank) + 1'b1;
   endproperty
 
-  property count_matches;
-    @(posedge clk) disable iff (!reset_n)
-      count == $countones(entry_valid);
-  endproperty
-
   assert property (no_overflow);
   assert property (dwell_whole);
-  assert property (count_matches);
 
 endmodule
