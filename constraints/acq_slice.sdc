@@ -23,8 +23,10 @@ set wide_inputs [get_ports [list rst_n scan_en]]
 set data_outputs [all_outputs]
 
 # Model the top's repeater registers as drivers and its capture registers as loads
-# Each slice port is driven or read by a register of the top standing right above the slice, through a buffer.
+# Each slice port is driven or read by a register of the top standing right above the slice, through a
+# buffer. The clock comes from a leaf buffer of the top's tree.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $data_inputs $wide_inputs]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_load 0.02 $data_outputs
 
 # Share each period between the top and the slice

@@ -16,12 +16,14 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # Collect ports by kind
+set clock_ports [get_ports clk]
 set data_inputs [get_ports [list bc_valid bc_first bc_chip* ctl_start ctl_slot* ctl_first ctl_last \
                                   cfg_step* cfg_scale* list_read scan_in*]]
 set data_outputs [all_outputs]
 
 # Model the top's registers as drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_load 0.02 $data_outputs
 
 # Share each period between the top and the slice

@@ -19,6 +19,9 @@ set north_band_least 60.0
 # Keep cells off the macros
 set macro_halo 10.0
 
+# Stand the SRAMs upright as strips
+set macros_upright 1
+
 # Space the two work buffers back to back at the middle
 # Their supply pin rows face each other, so only the grid runs between them.
 set middle_gap 4.8
@@ -30,3 +33,6 @@ set scan_end_exclude {}
 
 # Spread cells in global placement
 set placement_density 0.70
+
+# Route no higher than TopMetal1
+set top_routing_layer TopMetal1

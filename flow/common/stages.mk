@@ -2,6 +2,7 @@
 
 PLATFORM := /opt/orfs/flow/platforms/ihp-sg13g2
 FLOW_COMMON := flow/common
+SHELL := /bin/bash
 STAMP := $(FLOW_COMMON)/stamp.sh
 CELL_LIB_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_TYP := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -99,6 +100,11 @@ build/$(1)/views/$(1)_%.lib: build/$(1)/stamps/4_views.hash
 	  || { tail -30 build/$(1)/logs/4_views_$$*.log; exit 1; }
 
 build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_slow.lib
+
+$(1)-check: build/$(1)/3_place.odb
+	@env $$($(1)_ENV) CHECK_DEF=build/$(1)/3_place.def openroad -exit -no_splash -threads $$(THREADS) \
+	  scripts/check_layout.tcl 2>&1 | tee build/$(1)/logs/3_place_check.log | grep -E "^(PASS|FAIL|check:)"; \
+	  exit $$$${PIPESTATUS[0]}
 
 build/$(1)/reports/3_place.png: build/$(1)/3_place.odb $$(IMAGE_SCRIPT)
 	@env $$($(1)_ENV) IMAGE_DEF=build/$(1)/3_place.def IMAGE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
