@@ -199,7 +199,9 @@ Dwells and periods
 ~~~~~~~~~~~~~~~~~~
 
 Setting ``CTRL.enable`` starts a dwell at the next chip that enters the engine.
-A dwell is ``DWELL.length + 1`` periods (1 to 64). The next dwell starts at the
+Clearing ``CTRL.enable`` abandons the dwell whose chips are being received,
+as a front-end reset does, and a later enable starts a new dwell. A dwell is
+``DWELL.length + 1`` periods (1 to 64). The next dwell starts at the
 chip after the last chip of the previous one, with no gap, so dwells follow
 each other for as long as the engine stays enabled. Each dwell takes the
 configuration in force at its first chip (see `Staged configuration`_).
@@ -311,7 +313,8 @@ them only after a commit.
      - [2] overrun
      - RO
      - A period was complete before the previous one had been processed.
-       Sticky until ``CTRL.clear``.
+       The newer period replaces the one waiting, and the results of both
+       dwells are not valid. Sticky until ``CTRL.clear``.
    * - 0x08
      - ``DWELL``
      - [5:0] length
@@ -405,8 +408,9 @@ Resets
 ------
 
 Each reset is asserted low on its pin. The block samples every reset on a clock
-edge at both its start and its end, so the minimum lengths include the
-synchronizer delays.
+edge at both its start and its end, through a two-stage synchronizer, so a
+reset acts from the second edge of its domain's clock after the pin falls, and
+the minimum lengths include the synchronizer delays.
 
 .. list-table::
    :header-rows: 1
@@ -420,8 +424,9 @@ synchronizer delays.
      - Returns the whole block to its reset state: registers to their reset
        values, the engine stopped and disabled, the record queue empty, the
        chip FIFO and chip input emptied, the dwell number 0. ``axi_aclk``
-       stops low, without a short pulse, from the second ``clk`` edge after
-       the pin falls, and restarts after the release. The AXI4-Lite slave is
+       makes no rising edge after the second ``clk`` edge that follows the
+       falling pin, stops low by the third, without a short pulse, and
+       restarts after the release. The AXI4-Lite slave is
        held in reset, with every ready and valid output low, and
        ``cand_valid`` is low.
    * - ``fe_rst_n``
