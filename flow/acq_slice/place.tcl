@@ -60,6 +60,8 @@ report_utilization $::env(BUILD)/reports/3_place_utilization.rpt
 report_cell_area $::env(BUILD)/reports/3_place_area.rpt
 report_banned_cells $::env(BUILD)/reports/3_place_banned.rpt
 report_stage_timing $::env(BUILD)/reports/3_place_timing.rpt
+report_long_paths $::env(BUILD)/reports/3_place_paths.rpt
+report_supply_drop $::env(BUILD)/reports/3_place_ir.rpt
 write_db $::env(BUILD)/3_place.odb
 write_def $::env(BUILD)/3_place.def
 write_verilog $::env(BUILD)/3_place.v

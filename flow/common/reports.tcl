@@ -101,3 +101,40 @@ proc report_stage_timing {file} {
   report_checks -path_delay max -group_path_count 20 -format end >> $file
   report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} >> $file
 }
+
+# List the latest paths with their depth
+# The depth counts the cells that a path passes, so a path that is long in logic shows apart from one
+# that is long in wire.
+proc report_long_paths {file {count 30}} {
+  set out [open $file w]
+  puts $out [format "%8s %6s  %s" slack depth "start -> end"]
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set depth 0
+    foreach point [get_property $path points] {
+      if {[get_property [get_property $point pin] direction] eq "output"} {
+        incr depth
+      }
+    }
+    puts $out [format "%8.3f %6d  %s -> %s" [get_property $path slack] $depth \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $out
+}
+
+# Estimate the static supply drop
+# Inputs toggle a tenth of the cycles; the slice's budget is 1% of the supply per net.
+proc report_supply_drop {file} {
+  set_power_activity -input -activity 0.1
+  tee -file $file -quiet {report_power}
+  foreach net {VDD VSS} {
+    tee -variable text -quiet "analyze_power_grid -net $net -error_file $file.$net.errors"
+    set out [open $file a]
+    puts $out $text
+    close $out
+    foreach line [split $text "\n"] {
+      if {[string match {*Percentage drop*} $line] || [string match {*PSM-9101*} $line]} {
+        puts "$net: [string trim $line]"
+      }
+    }
+  }
+}
