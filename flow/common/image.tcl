@@ -8,9 +8,10 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells, macros, pins and the grid, without signal wires
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 900 $::env(IMAGE_PNG)
+# Draw cells and macros over the lower metal, without the top straps and signal wires
+save_image -width 900 \
+  -display_option {Layers/TopMetal1 false} \
+  -display_option {Layers/TopMetal2 false} \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  $::env(IMAGE_PNG)
