@@ -1,0 +1,34 @@
+# Top-level constraints, scan shift mode
+
+# Create the shift clock
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 1.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Derate cells and nets for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold the chains in shift
+# Test mode moves both clock muxes onto clk and every reset wrapper onto its pin, so clk is the only clock.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Model the tester's drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
+
+# Collect the timed ports
+# fe_clk reaches only its clock mux, which test mode turns away from it.
+set data_inputs [get_ports -filter "direction == input" {rst_n fe_rst_n axi_rst_n chip_* cand_ready s_axi_* scan_in*}]
+set data_outputs [all_outputs]
+
+# Give the tester a quarter of the shift period at each edge
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 10.0 $data_inputs
+set_input_delay {*}$core -min 0.0 $data_inputs
+set_output_delay {*}$core -max 10.0 $data_outputs
+set_output_delay {*}$core -min 0.0 $data_outputs

@@ -1,0 +1,49 @@
+# Top-level floorplan and placement settings
+
+# Aim utilization
+# Cells with scan flops over the strip's rows, which leave out the slices, channels, chip buffers and
+# their halos, measured after placement.
+set utilization_target 0.61
+
+# Allow for placement repair
+# Synthesis area grows by the buffers and resizing of placement repair before utilization is measured.
+set placement_growth 0.05
+
+# Space the slices
+# No top cell or signal wire needs the channels, which carry only a supply strap pair each, so they
+# stay narrow.
+set channel_width 20.0
+
+# Keep cells off the macros
+# The halo leaves room to reach the pins of the chip buffers and of the slices' north edges.
+set macro_halo 12.0
+
+# Keep margins to the die edge
+# The west, east and south margins carry only the top straps, which run out to the die edges.
+set die_margin 10.0
+set north_margin 6.0
+
+# Size the strip
+# Its height follows from the synthesized area and the utilization until the outline is frozen; a
+# number here freezes it.
+set strip_height {}
+
+# Row the chip buffers across the middle of the strip
+# Pins face south toward the broadcast registers. The gaps between buffers pass wires and cells from the
+# logic above the row to the logic below it.
+set buffer_gap 40.0
+set buffer_share_below 0.45
+
+# Space the pins along the north edge
+set pin_layer Metal4
+set pin_edge_keep 40.0
+
+# Split the scan flops into chains
+# Each chain runs through one slice chain first, and none ends on a synchronizer's first stage.
+set scan_chains 8
+set scan_end_exclude {*first_stage*}
+
+# Place the cells
+# The repeater fences above the slices are filled to half, which leaves room for repair buffers.
+set place_density 0.70
+set fence_density 0.5
