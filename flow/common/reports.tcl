@@ -104,19 +104,30 @@ proc report_stage_timing {file} {
 
 # List the latest paths with their depth
 # The depth counts the cells that a path passes, so a path that is long in logic shows apart from one
-# that is long in wire.
+# that is long in wire. Paths from flops are listed apart, since SRAM reads fill the top of the list
+# until the clock tree gives the SRAMs their early clock.
 proc report_long_paths {file {count 30}} {
+  set flops [lmap cell [all_registers -cells] {
+    if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} continue
+    set cell
+  }]
   set out [open $file w]
-  puts $out [format "%8s %6s  %s" slack depth "start -> end"]
-  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
-    set depth 0
-    foreach point [get_property $path points] {
-      if {[get_property [get_property $point pin] direction] eq "output"} {
-        incr depth
+  foreach {title paths} [list \
+    "all endpoints" [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] \
+    "from flops" [find_timing_paths -from $flops -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]] {
+    puts $out "Latest paths, $title"
+    puts $out [format "%8s %6s  %s" slack depth "start -> end"]
+    foreach path $paths {
+      set depth 0
+      foreach point [get_property $path points] {
+        if {[get_property [get_property $point pin] direction] eq "output"} {
+          incr depth
+        }
       }
+      puts $out [format "%8.3f %6d  %s -> %s" [get_property $path slack] $depth \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
-    puts $out [format "%8.3f %6d  %s -> %s" [get_property $path slack] $depth \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    puts $out ""
   }
   close $out
 }
