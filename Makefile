@@ -1,10 +1,12 @@
 # Soapberry-ACQ build
 
 THREADS ?= 4
-
-.PHONY: all
-all: acq_slice
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 include flow/common/stages.mk
 include $(wildcard flow/*/level.mk)
+
+# Build every level through placement, views and checks
+.PHONY: all
+all: $(LEVELS)

@@ -33,6 +33,7 @@ build/kit/%.lib: $(PLATFORM)/lib/%.lib
 # Rules of one level
 # A stage depends on the stamp of its inputs, which changes only with their content.
 define level_rules
+LEVELS += $(1)
 $(1)_BUILD := build/$(1)
 $(1)_ENV = LEVEL=$(1) BUILD=build/$(1) PLATFORM=$(PLATFORM) FLOW_COMMON=$(FLOW_COMMON) THREADS=$(THREADS) \
            SDC=$$($(1)_SDC) SDC_SHIFT=$$($(1)_SDC_SHIFT) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
