@@ -107,7 +107,13 @@ $(1)-check: build/$(1)/3_place.odb
 	  scripts/check_layout.tcl 2>&1 | tee build/$(1)/logs/3_place_check.log | grep -E "^(PASS|FAIL|check:)"; \
 	  exit $$$${PIPESTATUS[0]}
 
-build/$(1)/reports/3_place.png: build/$(1)/3_place.odb $$(IMAGE_SCRIPT)
+build/$(1)/2_floorplan.def: build/$(1)/2_floorplan.odb ;
+build/$(1)/3_place.def build/$(1)/3_place.v: build/$(1)/3_place.odb ;
+
+build/$(1)/stamps/3_image.hash: build/$(1)/3_place.def $$(IMAGE_SCRIPT) $$($(1)_MACRO_LEFS) $$(KIT_FILES) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+build/$(1)/reports/3_place.png: build/$(1)/stamps/3_image.hash
 	@env $$($(1)_ENV) IMAGE_DEF=build/$(1)/3_place.def IMAGE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $$(THREADS) $$(IMAGE_SCRIPT) > build/$(1)/logs/3_place_image.log 2>&1 \
 	  || { tail -20 build/$(1)/logs/3_place_image.log; exit 1; }
