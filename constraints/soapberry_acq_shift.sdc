@@ -5,6 +5,10 @@ create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 1.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# Forward it on axi_aclk
+# In test mode the AXI clock mux puts clk itself on axi_aclk, so the port is a clock output, not data.
+create_generated_clock -name axi_aclk -source [get_ports clk] -divide_by 1 [get_ports axi_aclk]
+
 # Derate cells and nets for on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -12,7 +16,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Hold the chains in shift
-# Test mode moves both clock muxes onto clk and every reset wrapper onto its pin, so clk is the only clock.
+# Test mode moves both clock muxes onto clk and every reset wrapper onto its pin, so clk is the only
+# clock source.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
@@ -23,7 +28,7 @@ set_load 0.02 [all_outputs]
 # Collect the timed ports
 # fe_clk reaches only its clock mux, which test mode turns away from it.
 set data_inputs [get_ports -filter "direction == input" {rst_n fe_rst_n axi_rst_n chip_* cand_ready s_axi_* scan_in*}]
-set data_outputs [all_outputs]
+set data_outputs [get_ports -filter "direction == output" {cand_* s_axi_* scan_out*}]
 
 # Give the tester a quarter of the shift period at each edge
 source /opt/signoff/sdc.tcl

@@ -60,10 +60,12 @@ set die_width [snap [expr {2 * $margin_x + 3 * $slice_pitch + $slice_width}] $si
 
 # Size the strip from the synthesized area
 # The rows must hold the cells, with every flop counted as a scan flop and room for placement repair, at
-# the utilization target, beside the chip buffers and their halos.
+# the utilization target, beside the chip buffers and their halos. A buffer stands on a row edge, so its
+# halo cuts whole rows below it and the row that its top halo reaches.
 set cell_area [report_cell_area $::env(BUILD)/reports/2_floorplan_area.rpt]
 set row_length [expr {$die_width - 2 * $margin_x}]
-set buffer_blocked [expr {[llength $buffers] * ($buffer_width + 2 * $macro_halo) * ($buffer_height + 2 * $macro_halo)}]
+set buffer_rows [expr {int(ceil($macro_halo / $row_height)) + int(ceil(($buffer_height + $macro_halo) / $row_height))}]
+set buffer_blocked [expr {[llength $buffers] * ($buffer_width + 2 * $macro_halo) * $buffer_rows * $row_height}]
 if {$strip_height eq ""} {
   set needed [expr {$cell_area * (1.0 + $placement_growth) / $utilization_target + $buffer_blocked}]
   set rows_height [snap [expr {$needed / $row_length}] $row_height ceil]

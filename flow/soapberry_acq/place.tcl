@@ -7,6 +7,7 @@ source $::env(LEVEL_FLOW)/settings.tcl
 read_db $::env(BUILD)/2_floorplan.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM)/setRC.tcl
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -64,11 +65,16 @@ foreach slice $slices {
   puts "place: [llength $registers] registers fenced in $rows rows above [$slice getName]"
 }
 
+# Leave room for routes where pins crowd the lower layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
+
 # Buffer the ports
 buffer_ports -inputs -outputs
 
 # Place the cells
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -virtual_cts -density $place_density
 
 # Stitch the scan chains by location
 # Each chain first runs through its slice's chain, so the scan input port is handed to the slice, and the
@@ -118,13 +124,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Place again with the chains in
-global_placement -timing_driven -density $place_density -incremental
+global_placement -timing_driven -virtual_cts -density $place_density -incremental
 
-# Repair slew, capacitance and fanout, then setup
+# Repair slew, load and fan-out, then legalize
 estimate_parasitics -placement
 repair_design
+detailed_placement
+improve_placement
+
+# Repair setup, then legalize again
+estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+estimate_parasitics -placement
 check_placement
 
 # Report utilization and timing
@@ -153,32 +165,41 @@ foreach clock [all_clocks] {
 close $out
 puts [exec cat $::env(BUILD)/reports/3_place_clocks.rpt]
 
-# List the longest paths for the logic's owners
-# Depth counts the cells after the launching register; logic leaves out buffers and inverters.
-set out [open $::env(BUILD)/reports/3_place_paths.rpt w]
-puts $out [format "%8s %5s %5s  %-8s %s -> %s" slack depth logic clock start end]
-foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
-  set depth 0
-  set logic 0
-  foreach point [lrange [get_property $path points] 2 end] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
-      continue
-    }
-    incr depth
-    if {![string match {sg13g2_buf*} [get_property [$pin instance] ref_name]] \
-        && ![string match {sg13g2_inv*} [get_property [$pin instance] ref_name]]} {
-      incr logic
+# List the latest paths for the logic's owners
+report_long_paths $::env(BUILD)/reports/3_place_paths.rpt
+
+# Estimate the static supply drop with the die fed at both edges
+# Each TopMetal2 strap end on the west and east edges is a source, as the parent will feed it.
+set_power_activity -input -activity 0.1
+tee -file $::env(BUILD)/reports/3_place_ir.rpt -quiet {report_power}
+foreach net {VDD VSS} {
+  set sources $::env(BUILD)/3_place_$net.sources
+  set handle [open $sources w]
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        puts $handle [format "%.3f, %.3f, %.3f, %s" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [expr {[$box dy] / double($dbu)}] \
+          [expr {$net eq "VDD" ? 1.08 : 0.0}]]
+      }
     }
   }
-  set clock [get_property $path endpoint_clock]
-  puts $out [format "%8.3f %5d %5d  %-8s %s -> %s" [get_property $path slack] $depth $logic \
-    [expr {$clock eq "" ? "-" : [get_name $clock]}] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  close $handle
+  tee -variable text -quiet "analyze_power_grid -net $net -vsrc $sources -error_file $::env(BUILD)/reports/3_place_ir.$net.errors"
+  set handle [open $::env(BUILD)/reports/3_place_ir.rpt a]
+  puts $handle $text
+  close $handle
+  foreach line [split $text \n] {
+    if {[string match {*Percentage drop*} $line]} {
+      puts "$net: [string trim $line]"
+    }
+  }
 }
-close $out
 
 # Save
 write_db $::env(BUILD)/3_place.odb
 write_def $::env(BUILD)/3_place.def
 write_verilog $::env(BUILD)/3_place.v
+
+# Judge congestion on a copy routed globally
+check_routability -report_file $::env(BUILD)/reports/3_place_congestion.rpt

@@ -7,7 +7,7 @@ set utilization_target 0.61
 
 # Allow for placement repair
 # Synthesis area grows by the buffers and resizing of placement repair before utilization is measured.
-set placement_growth 0.05
+set placement_growth 0.07
 
 # Space the slices
 # No top cell or signal wire needs the channels, which carry only a supply strap pair each, so they
