@@ -41,7 +41,7 @@ $(1)_ENV = LEVEL=$(1) BUILD=build/$(1) PLATFORM=$(PLATFORM) FLOW_COMMON=$(FLOW_C
            LIBS_FAST="$$($(1)_MACRO_LIBS_FAST)" LEVEL_FLOW=flow/$(1)
 
 .PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-check $(1)-image clean-$(1)
-$(1): $(1)-place $(1)-views $(1)-check
+$(1): $(1)-place $(1)-views $(1)-image $(1)-check
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-place: build/$(1)/3_place.odb
