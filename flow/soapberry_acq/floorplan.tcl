@@ -109,6 +109,10 @@ source $::env(FLOW_COMMON)/scan_swap.tcl
 # Build the power grid
 source $::env(LEVEL_FLOW)/pdn.tcl
 
+# Measure the spacing of wide TopMetal2 lines
+source $::env(LEVEL_FLOW)/tm2_spacing.tcl
+check_top_metal2_spacing $::env(BUILD)/reports/2_floorplan_top_metal2.rpt
+
 # Report and save
 report_utilization $::env(BUILD)/reports/2_floorplan_utilization.rpt
 write_db $::env(BUILD)/2_floorplan.odb

@@ -23,7 +23,7 @@ soapberry_acq_SDC_SHIFT = constraints/soapberry_acq_shift.sdc
 soapberry_acq_FLOORPLAN = flow/soapberry_acq/floorplan.tcl
 soapberry_acq_PLACE = flow/soapberry_acq/place.tcl
 soapberry_acq_DEPS = flow/soapberry_acq/settings.tcl flow/soapberry_acq/macros.tcl flow/soapberry_acq/pins.tcl \
-                     flow/soapberry_acq/pdn.tcl flow/pin_order.txt
+                     flow/soapberry_acq/pdn.tcl flow/soapberry_acq/tm2_spacing.tcl flow/pin_order.txt
 soapberry_acq_VIEWS_CORNERS = slow typ fast
 
 # Write the pin order from the port list

@@ -7,20 +7,14 @@ source $::env(LEVEL_FLOW)/settings.tcl
 read_db $::env(BUILD)/2_floorplan.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM)/setRC.tcl
-set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the slices and the chip buffers
-# As in the floorplan, slices count from west to east.
+# Find the slices, from west to east
 set slices {}
-set buffers {}
 foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {$master_name eq "acq_slice"} {
+  if {[[$inst getMaster] getName] eq "acq_slice"} {
     lappend slices [list [lindex [$inst getLocation] 0] $inst]
-  } elseif {[string match RM_IHPSG13_1P_256x48* $master_name]} {
-    lappend buffers $inst
   }
 }
 set slices [lmap pair [lsort -integer -index 0 $slices] {lindex $pair 1}]
@@ -65,10 +59,14 @@ foreach slice $slices {
   puts "place: [llength $registers] registers fenced in $rows rows above [$slice getName]"
 }
 
+# Route signals up to TopMetal1
+# TopMetal2 holds the supply straps alone, so their wide-line spacing stays as the grid built it.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
 # Leave room for routes where pins crowd the lower layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 # Buffer the ports
 buffer_ports -inputs -outputs
