@@ -75,9 +75,10 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -virtual_cts -density $place_density
 
 # Stitch the scan chains by location
-# Each chain first runs through its slice's chain, so the scan input port is handed to the slice, and the
-# slice's scan output feeds the first top flop. Scan outputs that the netlist drives from a slice are
-# freed before the stitch, which drives every scan output from the last flop of its chain.
+# Chain c runs from scan_in[c] through chain c%2 of slice c/2, which the netlist already joins to the
+# port, and then through the top's flops of the c-th eighth of the die from the west. The slice's scan
+# output therefore feeds the first top flop in place of the port. Scan outputs that the netlist drives
+# from a slice are freed first, since the stitch drives each from the last flop of its chain.
 foreach slice $slices {
   for {set lane 0} {$lane < 2} {incr lane} {
     set net [[$slice findITerm "scan_out\[$lane\]"] getNet]
@@ -92,33 +93,19 @@ source $::env(FLOW_COMMON)/scan_stitch.tcl
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set slice [lindex $slices [expr {$chain / 2}]]
   set lane [expr {$chain % 2}]
-  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set slice_in [$slice findITerm "scan_in\[$lane\]"]
   set slice_out [$slice findITerm "scan_out\[$lane\]"]
   set slice_net [$slice_out getNet]
   if {$slice_net eq "NULL"} {
     set slice_net [odb::dbNet_create $block "[$slice getName]_scan_out_$lane"]
     $slice_out connect $slice_net
   }
-  foreach iterm [$port_net getITerms] {
+  foreach iterm [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       $iterm disconnect
       $iterm connect $slice_net
     }
   }
-  if {[$slice_in getNet] ne $port_net} {
-    set old_net [$slice_in getNet]
-    $slice_in disconnect
-    $slice_in connect $port_net
-    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
-      set tie [[lindex [$old_net getITerms] 0] getInst]
-      if {[string match {sg13g2_tie*} [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $old_net
-    }
-  }
-  puts "scan: chain $chain enters [$slice getName] at scan_in\[$lane\]"
+  puts "scan: chain $chain runs through [$slice getName] scan_out\[$lane\] into [[lindex $chains $chain 0] getName]"
 }
 
 # Place again with the chains in
