@@ -14,6 +14,51 @@ sdc = ["constraints/acq_slice.sdc"]
 name = "shift"
 sdc = ["constraints/acq_slice_shift.sdc"]
 
+# Port budgets of the slice
+# The slice is driven and read by the top's repeater registers right above it. The top takes 60% of
+# the period on data ports, and 40% on the reset and scan enable, whose trees span the slice.
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.1, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.1, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.1, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.1, 4.6]
+output_ns = [0.0, 4.6]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 24.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
