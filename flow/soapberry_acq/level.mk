@@ -12,11 +12,11 @@ soapberry_acq_SLICE_VIEWS ?= build/acq_slice/views
 soapberry_acq_SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist
 soapberry_acq_MACRO_LEFS = $(foreach sram,$(soapberry_acq_SRAMS),$(PLATFORM)/lef/$(sram).lef) \
                            $(soapberry_acq_SLICE_VIEWS)/acq_slice.lef
-soapberry_acq_MACRO_LIBS_SLOW = $(foreach sram,$(soapberry_acq_SRAMS),$(PLATFORM)/lib/$(sram)_slow_1p08V_125C.lib) \
+soapberry_acq_MACRO_LIBS_SLOW = $(foreach sram,$(soapberry_acq_SRAMS),build/kit/$(sram)_slow_1p08V_125C.lib) \
                                 $(soapberry_acq_SLICE_VIEWS)/acq_slice_slow.lib
-soapberry_acq_MACRO_LIBS_TYP = $(foreach sram,$(soapberry_acq_SRAMS),$(PLATFORM)/lib/$(sram)_typ_1p20V_25C.lib) \
+soapberry_acq_MACRO_LIBS_TYP = $(foreach sram,$(soapberry_acq_SRAMS),build/kit/$(sram)_typ_1p20V_25C.lib) \
                                $(soapberry_acq_SLICE_VIEWS)/acq_slice_typ.lib
-soapberry_acq_MACRO_LIBS_FAST = $(foreach sram,$(soapberry_acq_SRAMS),$(PLATFORM)/lib/$(sram)_fast_1p32V_m55C.lib) \
+soapberry_acq_MACRO_LIBS_FAST = $(foreach sram,$(soapberry_acq_SRAMS),build/kit/$(sram)_fast_1p32V_m55C.lib) \
                                 $(soapberry_acq_SLICE_VIEWS)/acq_slice_fast.lib
 soapberry_acq_SDC = constraints/soapberry_acq.sdc
 soapberry_acq_SDC_SHIFT = constraints/soapberry_acq_shift.sdc
