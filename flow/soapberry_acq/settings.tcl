@@ -33,6 +33,7 @@ set strip_height {}
 # logic above the row to the logic below it.
 set buffer_gap 40.0
 set buffer_share_below 0.45
+set macros_upright 0
 
 # Space the pins along the north edge
 set pin_layer Metal4
@@ -42,6 +43,10 @@ set pin_edge_keep 40.0
 # Each chain runs through one slice chain first, and none ends on a synchronizer's first stage.
 set scan_chains 8
 set scan_end_exclude {*first_stage*}
+
+# Route up to TopMetal2
+# TopMetal2 carries the supply straps and their pins alone; signals stop at TopMetal1.
+set top_routing_layer TopMetal2
 
 # Place the cells
 # The repeater fences above the slices are filled to half, which leaves room for repair buffers.
