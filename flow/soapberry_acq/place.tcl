@@ -108,6 +108,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts "scan: chain $chain runs through [$slice getName] scan_out\[$lane\] into [[lindex $chains $chain 0] getName]"
 }
 
+# Give the slices a scan enable branch of their own
+# The slices leave the top 40% of the period for scan enable, port delay included, which the tree to the
+# top's own scan flops uses up. A buffer at the port drives the four slice pins alone, and repair then
+# builds that branch apart from the rest.
+set port [$block findBTerm scan_en]
+set branch_net [odb::dbNet_create $block slice_scan_enable]
+set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] slice_scan_enable]
+[$branch_buffer findITerm A] connect [$port getNet]
+[$branch_buffer findITerm X] connect $branch_net
+foreach slice $slices {
+  set pin [$slice findITerm scan_en]
+  $pin disconnect
+  $pin connect $branch_net
+}
+set port_box [$port getBBox]
+$branch_buffer setLocation [$port_box xMin] [expr {[$port_box yMin] - 20 * $dbu}]
+$branch_buffer setPlacementStatus PLACED
+
 # Place again with the chains in
 global_placement -timing_driven -virtual_cts -density $place_density -incremental
 
