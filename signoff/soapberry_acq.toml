@@ -15,6 +15,32 @@ sdc = ["constraints/soapberry_acq.sdc"]
 name = "shift"
 sdc = ["constraints/soapberry_acq_shift.sdc"]
 
+# Port budgets beyond the specification's
+# The tester drives and samples the scan ports; in functional mode they are held to 1.5 ns outside so
+# that scan paths are repaired with the rest. Every port is driven and loaded like the channel
+# processor's buffers.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
