@@ -10,3 +10,10 @@ include $(wildcard flow/*/level.mk)
 # Build every level through placement, views and checks
 .PHONY: all
 all: $(LEVELS)
+
+# Continuous integration and sign-off
+include $(wildcard checks/checks.mk tools/checks.mk)
+
+.PHONY: ci
+ci:
+	.ci/steps.sh
