@@ -138,13 +138,18 @@ set core_area [expr {[$core dx] * double([$core dy])}]
 set placeable [expr {$core_area - $blocked}]
 
 # Hold utilization to the target
-# The target is met within two points, as the floorplan aims at it exactly.
+# The target holds after placement and before the clock tree, within two points, as the floorplan aims
+# at it exactly. A later layout's figure is only reported.
 set target [dict get $level_targets utilization]
 set utilization [expr {$cell_area / $placeable}]
-verdict [expr {$unplaced == 0 && abs($utilization - $target) <= $utilization_tolerance}] utilization \
-  [format "%.1f%% (%.0f um2 of cells over %.0f um2, the core of %.0f less %.0f under macros, %.0f um halos and channels), target %.0f%%, %d cells unplaced" \
-    [expr {100 * $utilization}] [expr {$cell_area / $dbu / $dbu}] [expr {$placeable / $dbu / $dbu}] \
-    [expr {$core_area / $dbu / $dbu}] [expr {$blocked / $dbu / $dbu}] $macro_halo [expr {100 * $target}] $unplaced]
+set text [format "%.1f%% (%.0f um2 of cells over %.0f um2, the core of %.0f less %.0f under macros, %.0f um halos and channels), target %.0f%%, %d cells unplaced" \
+  [expr {100 * $utilization}] [expr {$cell_area / $dbu / $dbu}] [expr {$placeable / $dbu / $dbu}] \
+  [expr {$core_area / $dbu / $dbu}] [expr {$blocked / $dbu / $dbu}] $macro_halo [expr {100 * $target}] $unplaced]
+if {$::env(TARGETS_STAGE) eq "place"} {
+  verdict [expr {$unplaced == 0 && abs($utilization - $target) <= $utilization_tolerance}] utilization $text
+} else {
+  puts "NOTE  utilization  $text, not judged after placement  ($def_file)"
+}
 
 # Keep the channels between slices narrow
 foreach channel $channels {
