@@ -43,9 +43,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   }
 }
+# The target holds after placement, before the clock tree and repairs add cells, so a final layout only
+# reports it.
 set utilization [expr {$cell_area / $row_area}]
-verdict [expr {abs($utilization - $utilization_target) <= 0.02}] utilization \
-  [format "%.1f%% of the rows, target %.0f%% within 2 points" [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
+set utilization_text [format "%.1f%% of the rows, target %.0f%% within 2 points" [expr {100 * $utilization}] \
+  [expr {100 * $utilization_target}]]
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
+  puts "NOTE  utilization  $utilization_text, judged after placement"
+} else {
+  verdict [expr {abs($utilization - $utilization_target) <= 0.02}] utilization $utilization_text
+}
 
 # Keep cells out of the macro halos
 set halo [expr {round($macro_halo * $dbu) - 1}]
@@ -109,20 +116,28 @@ verdict [expr {$srams > 0 && [llength $wrong] == 0}] macro-orientation \
   "$srams SRAMs, [llength $wrong] facing a die edge or lying down $wrong"
 
 # Follow every chain from its scan input to its scan output
-# Repair may put buffers between a flop and the next scan input, so the walk passes through buffers.
-proc nets_behind_buffers {net} {
-  set nets [list $net]
+# Repair may put buffers, or pairs of inverters, between a flop and the next scan input, so the walk
+# passes through both and takes a scan input only where the inverters cancel.
+proc nets_behind_buffers {net {inverted 0}} {
+  set nets [list [list $net $inverted]]
   foreach pin [$net getITerms] {
     set inst [$pin getInst]
-    if {[$pin isInputSignal] && [string match {sg13g2_buf_*} [[$inst getMaster] getName]]} {
-      lappend nets {*}[nets_behind_buffers [[$inst findITerm X] getNet]]
+    set master [[$inst getMaster] getName]
+    if {[$pin isInputSignal] && [string match {sg13g2_buf_*} $master]} {
+      lappend nets {*}[nets_behind_buffers [[$inst findITerm X] getNet] $inverted]
+    } elseif {[$pin isInputSignal] && [string match {sg13g2_inv_*} $master]} {
+      lappend nets {*}[nets_behind_buffers [[$inst findITerm Y] getNet] [expr {!$inverted}]]
     }
   }
   return $nets
 }
 proc next_scan_flop {net} {
   foreach reached [nets_behind_buffers $net] {
-    foreach pin [$reached getITerms] {
+    lassign $reached reached_net inverted
+    if {$inverted} {
+      continue
+    }
+    foreach pin [$reached_net getITerms] {
       if {[[$pin getMTerm] getName] eq "SCD"} {
         return [$pin getInst]
       }
@@ -152,7 +167,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$next findITerm Q] getNet]
   }
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  if {$last eq "" || [lsearch -exact [nets_behind_buffers $net] $out_net] < 0} {
+  if {$last eq "" || [lsearch -exact [lmap reached [nets_behind_buffers $net] { lindex $reached 0 }] $out_net] < 0} {
     lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
   }
   foreach pattern $scan_end_exclude {

@@ -36,3 +36,16 @@ set placement_density 0.70
 
 # Route no higher than TopMetal1
 set top_routing_layer TopMetal1
+
+# Clock tree
+# The SRAMs lead the registers by about 1.2 ns at the slow corner, which covers the SRAM read time and
+# their input hold time.
+set sram_clock_lead 1.2
+set clock_cluster_size 8
+set clock_max_skew 0.15
+
+# Pad hold into the SRAM inputs with room to spare
+set hold_margin 0.1
+
+# Keep antenna ratios a fifth under the kit's limits
+set antenna_margin 20

@@ -8,17 +8,30 @@ foreach lef $::env(MACRO_LEFS) {
 }
 
 # Read one corner, the slow one unless the stage names another
-set corner slow
-if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
-}
+# A stage that repairs at several corners names them all in CORNERS, and each gets a scene of its own.
 set cell_libraries [dict create \
   slow sg13g2_stdcell_slow_1p08V_125C.lib \
   typ sg13g2_stdcell_typ_1p20V_25C.lib \
   fast sg13g2_stdcell_fast_1p32V_m40C.lib]
-read_liberty $::env(PLATFORM)/lib/[dict get $cell_libraries $corner]
-foreach library $::env(LIBS_[string toupper $corner]) {
-  read_liberty $library
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $::env(PLATFORM)/lib/[dict get $cell_libraries $corner]
+    foreach library $::env(LIBS_[string toupper $corner]) {
+      read_liberty -corner $corner $library
+    }
+  }
+  set corner [lindex $corners 0]
+} else {
+  set corner slow
+  if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+  }
+  read_liberty $::env(PLATFORM)/lib/[dict get $cell_libraries $corner]
+  foreach library $::env(LIBS_[string toupper $corner]) {
+    read_liberty $library
+  }
 }
 
 # Bar the cells that the kit update bans

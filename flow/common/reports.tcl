@@ -133,12 +133,17 @@ proc report_long_paths {file {count 30}} {
 }
 
 # Estimate the static supply drop
-# Inputs toggle a tenth of the cycles; the slice's budget is 1% of the supply per net.
-proc report_supply_drop {file} {
+# Inputs toggle a tenth of the cycles; the slice's budget is 1% of the supply per net. A session with
+# several corners names the one to use.
+proc report_supply_drop {file {scene ""}} {
+  set corner_option {}
+  if {$scene ne ""} {
+    set corner_option [list -corner $scene]
+  }
   set_power_activity -input -activity 0.1
-  tee -file $file -quiet {report_power}
+  tee -file $file -quiet [list report_power {*}$corner_option]
   foreach net {VDD VSS} {
-    tee -variable text -quiet "analyze_power_grid -net $net -error_file $file.$net.errors"
+    tee -variable text -quiet [list analyze_power_grid -net $net -error_file $file.$net.errors {*}$corner_option]
     set out [open $file a]
     puts $out $text
     close $out
@@ -147,5 +152,152 @@ proc report_supply_drop {file} {
         puts "$net: [string trim $line]"
       }
     }
+  }
+}
+
+# Find the clock gate that a clock pin sits behind
+# The walk goes back through the tree's buffers and inverters to a gate or the clock port.
+proc clock_branch {pin} {
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return free
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      return free
+    }
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {[string match {sg13g2_*gcp*} $master]} {
+      return [get_full_name $inst]
+    }
+    if {![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_inv_*} $master]} {
+      return free
+    }
+    set pin [get_pins -of_objects $inst -filter "direction == input"]
+  }
+}
+
+# Read the rising clock edge at a pin, midway between early and late
+proc clock_arrival_at {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  if {[regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text match early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+# Report the clock tree at each corner
+# Registers are grouped by the clock gate they sit behind; the SRAM lead is the registers' mean less
+# the arrival at each SRAM clock pin.
+proc report_clock_tree {file sram_clock_pins} {
+  set block [ord::get_db_block]
+  set sinks [::clock_arrival::sinks clk]
+  set out [open $file w]
+  dict for {scene pins} $sinks {
+    set all {}
+    set branches {}
+    dict for {pin time} $pins {
+      set branch [clock_branch $pin]
+      dict lappend branches $branch $time
+      lappend all $time
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    puts $out [format "%s: %d registers, latency %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" $scene [llength $all] \
+      [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] $mean \
+      [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+    foreach branch [lsort [dict keys $branches]] {
+      set times [dict get $branches $branch]
+      puts $out [format "  %-28s %5d registers, mean %.3f ns, %.3f to %.3f ns" $branch [llength $times] \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    foreach pin $sram_clock_pins {
+      set arrival [clock_arrival_at $pin $scene]
+      if {$arrival ne ""} {
+        puts $out [format "  %-60s arrival %.3f ns, lead %.3f ns" [get_full_name $pin] $arrival [expr {$mean - $arrival}]]
+      }
+    }
+  }
+  close $out
+  puts [exec cat $file]
+}
+
+# Count the hold buffers, and those on SRAM inputs
+# A new buffer counts for an SRAM when its chain of new buffers ends on a macro pin.
+proc report_hold_buffers {file cells_before} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach name $cells_before {
+    dict set before $name 1
+  }
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  set on_srams 0
+  set sram_pins {}
+  foreach inst $added {
+    set reaches 0
+    set frontier [list $inst]
+    while {[llength $frontier]} {
+      set next {}
+      foreach buffer $frontier {
+        set net [[$buffer findITerm X] getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach pin [$net getITerms] {
+          if {![$pin isInputSignal]} {
+            continue
+          }
+          if {[[[$pin getInst] getMaster] isBlock]} {
+            set reaches 1
+            dict set sram_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]" 1
+          } elseif {![dict exists $before [[$pin getInst] getName]]} {
+            lappend next [$pin getInst]
+          }
+        }
+      }
+      set frontier $next
+    }
+    incr on_srams $reaches
+  }
+  set out [open $file w]
+  puts $out "hold buffers            [llength $added]"
+  puts $out "on SRAM inputs          $on_srams buffers before [dict size $sram_pins] SRAM pins"
+  set masters [dict create]
+  foreach inst $added {
+    dict incr masters [[$inst getMaster] getName]
+  }
+  dict for {master count} $masters {
+    puts $out [format "  %-24s %6d" $master $count]
+  }
+  close $out
+  puts [exec cat $file]
+}
+
+# Report setup and hold at each corner
+proc report_corner_timing {file} {
+  set out [open $file w]
+  foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    foreach side {max min} kind {setup hold} {
+      set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000 -slack_max 0]
+      set worst [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack]
+      set wns [expr {[llength $worst] ? [tcl::mathfunc::min {*}[lmap path $worst { get_property $path slack }]] : 0.0}]
+      set tns 0.0
+      foreach path $paths {
+        set tns [expr {$tns + [get_property $path slack]}]
+      }
+      puts $out [format "%-5s %-5s worst slack %8.3f ns, failing %5d, total negative %9.3f ns" $scene $kind $wns [llength $paths] $tns]
+    }
+  }
+  close $out
+  puts [exec cat $file]
+  foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -format end >> $file
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -format end >> $file
   }
 }

@@ -17,8 +17,12 @@ FLOORPLAN_COMMON := $(FLOW_COMMON)/load.tcl $(FLOW_COMMON)/reports.tcl $(FLOW_CO
                     $(FLOW_COMMON)/scan_swap.tcl
 PLACE_COMMON := $(FLOW_COMMON)/load.tcl $(FLOW_COMMON)/reports.tcl $(FLOW_COMMON)/banned_cells.tcl \
                 $(FLOW_COMMON)/scan_stitch.tcl
+ROUTE_COMMON := $(FLOW_COMMON)/load.tcl $(FLOW_COMMON)/reports.tcl $(FLOW_COMMON)/banned_cells.tcl
 VIEWS_COMMON := $(FLOW_COMMON)/load.tcl $(FLOW_COMMON)/views.tcl
 IMAGE_SCRIPT := $(FLOW_COMMON)/image.tcl
+GDS_SCRIPT := $(FLOW_COMMON)/gds.tcl
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds
+EXTRACTION_RULES := $(PLATFORM)/rcx_patterns.rules
 
 .PHONY: FORCE
 FORCE:
@@ -38,15 +42,27 @@ $(1)_BUILD := build/$(1)
 $(1)_ENV = LEVEL=$(1) BUILD=build/$(1) PLATFORM=$(PLATFORM) FLOW_COMMON=$(FLOW_COMMON) THREADS=$(THREADS) \
            SDC=$$($(1)_SDC) SDC_SHIFT=$$($(1)_SDC_SHIFT) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
            LIBS_SLOW="$$($(1)_MACRO_LIBS_SLOW)" LIBS_TYP="$$($(1)_MACRO_LIBS_TYP)" \
-           LIBS_FAST="$$($(1)_MACRO_LIBS_FAST)" LEVEL_FLOW=flow/$(1)
+           LIBS_FAST="$$($(1)_MACRO_LIBS_FAST)" MACRO_GDS="$$($(1)_MACRO_GDS)" LEVEL_FLOW=flow/$(1) \
+           VIEWS_STAGE=$$($(1)_VIEWS_STAGE)
 
-.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-check $(1)-image clean-$(1)
-$(1): $(1)-place $(1)-views $(1)-image $(1)-check
+# Route a level that names its clock tree, routing and finish scripts
+# Until it does, the level ends at placement and its views come from there.
+$(1)_ROUTED := $$(if $$($(1)_CTS),1)
+$(1)_VIEWS_STAGE := $$(if $$($(1)_ROUTED),6_final,3_place)
+
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views \
+        $(1)-check $(1)-image $(1)-final-check $(1)-final-image clean-$(1)
+$(1): $(1)-place $(1)-views $(1)-image $(1)-check $$(if $$($(1)_ROUTED),$(1)-gds $(1)-final-check $(1)-final-image)
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-place: build/$(1)/3_place.odb
 $(1)-views: $$(foreach corner,$$($(1)_VIEWS_CORNERS),build/$(1)/views/$(1)_$$(corner).lib) build/$(1)/views/$(1).lef
 $(1)-image: build/$(1)/reports/3_place.png
+$(1)-cts: build/$(1)/4_cts.odb
+$(1)-route: build/$(1)/5_route.odb
+$(1)-final: build/$(1)/6_final.odb
+$(1)-gds: build/$(1)/final.gds
+$(1)-final-image: build/$(1)/reports/6_final.png
 clean-$(1):
 	rm -rf build/$(1)
 
@@ -90,15 +106,63 @@ build/$(1)/3_place.odb: build/$(1)/stamps/3_place.hash
 	  || { tail -30 build/$(1)/logs/3_place.log; exit 1; }
 	@cat build/$(1)/reports/3_place_utilization.rpt build/$(1)/reports/3_place_timing.rpt | grep -v "^ *$$$$" | head -12
 
-build/$(1)/stamps/4_views.hash: build/$(1)/3_place.odb $$(VIEWS_COMMON) $$($(1)_SDC) $$($(1)_MACRO_LIBS_SLOW) \
-                               $$($(1)_MACRO_LIBS_TYP) $$($(1)_MACRO_LIBS_FAST) $$($(1)_MACRO_LEFS) \
-                               $$(KIT_FILES) $$(CELL_LIB_TYP) $$(CELL_LIB_FAST) FORCE
+build/$(1)/stamps/4_cts.hash: build/$(1)/3_place.odb $$($(1)_CTS) $$($(1)_DEPS) $$(ROUTE_COMMON) $$($(1)_SDC) \
+                             $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST) $$($(1)_MACRO_LEFS) $$(KIT_FILES) \
+                             $$(CELL_LIB_FAST) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "threads=$$(THREADS)" "$$(PNR_VERSION)"
+
+build/$(1)/4_cts.odb: build/$(1)/stamps/4_cts.hash
+	@echo "clock tree of $(1)"
+	@env $$($(1)_ENV) CORNERS="slow fast" $$(call PNR,build/$(1)/logs/4_cts.log,$$($(1)_CTS)) > /dev/null 2>&1 \
+	  || { tail -30 build/$(1)/logs/4_cts.log; exit 1; }
+	@cat build/$(1)/reports/4_cts_hold_buffers.rpt build/$(1)/reports/4_cts_timing.rpt | grep -E "^(hold|on|slow|fast)"
+
+build/$(1)/stamps/5_route.hash: build/$(1)/4_cts.odb $$($(1)_ROUTE) $$($(1)_DEPS) $$(ROUTE_COMMON) $$($(1)_SDC) \
+                               $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST) $$($(1)_MACRO_LEFS) $$(KIT_FILES) \
+                               $$(CELL_LIB_FAST) $$(EXTRACTION_RULES) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "threads=$$(THREADS)" "$$(PNR_VERSION)"
+
+build/$(1)/5_route.odb: build/$(1)/stamps/5_route.hash
+	@echo "routing of $(1)"
+	@env $$($(1)_ENV) CORNERS="slow fast" $$(call PNR,build/$(1)/logs/5_route.log,$$($(1)_ROUTE)) > /dev/null 2>&1 \
+	  || { tail -30 build/$(1)/logs/5_route.log; exit 1; }
+	@grep -hE "^(slow|fast)" build/$(1)/reports/5_route_timing.rpt
+
+build/$(1)/stamps/6_final.hash: build/$(1)/5_route.odb $$($(1)_FINISH) $$($(1)_DEPS) $$(ROUTE_COMMON) $$($(1)_SDC) \
+                               $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST) $$($(1)_MACRO_LEFS) $$(KIT_FILES) \
+                               $$(CELL_LIB_FAST) $$(EXTRACTION_RULES) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "threads=$$(THREADS)" "$$(PNR_VERSION)"
+
+build/$(1)/6_final.odb: build/$(1)/stamps/6_final.hash
+	@echo "finish of $(1)"
+	@env $$($(1)_ENV) CORNERS="slow fast" $$(call PNR,build/$(1)/logs/6_final.log,$$($(1)_FINISH)) > /dev/null 2>&1 \
+	  || { tail -30 build/$(1)/logs/6_final.log; exit 1; }
+	@cat build/$(1)/reports/6_final_checks.rpt
+	@grep -hE "^(slow|fast)" build/$(1)/reports/6_final_timing.rpt
+
+build/$(1)/4_cts.def: build/$(1)/4_cts.odb ;
+build/$(1)/5_route.def: build/$(1)/5_route.odb ;
+build/$(1)/6_final.def build/$(1)/6_final.v: build/$(1)/6_final.odb ;
+
+build/$(1)/stamps/6_gds.hash: build/$(1)/6_final.odb $$(GDS_SCRIPT) $$(CELL_GDS) $$($(1)_MACRO_GDS) \
+                             $$($(1)_MACRO_LEFS) $$(KIT_FILES) $$(PLATFORM)/sg13g2.lyt FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "$$(PNR_VERSION)"
+
+build/$(1)/final.gds: build/$(1)/stamps/6_gds.hash
+	@echo "layout stream of $(1)"
+	@env $$($(1)_ENV) $$(call PNR,build/$(1)/logs/6_gds.log,$$(GDS_SCRIPT)) > /dev/null 2>&1 \
+	  || { tail -20 build/$(1)/logs/6_gds.log; exit 1; }
+
+build/$(1)/stamps/views.hash: build/$(1)/$$($(1)_VIEWS_STAGE).odb $$(VIEWS_COMMON) $$($(1)_SDC) \
+                             $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_TYP) $$($(1)_MACRO_LIBS_FAST) \
+                             $$($(1)_MACRO_LEFS) $$(KIT_FILES) $$(CELL_LIB_TYP) $$(CELL_LIB_FAST) \
+                             $$(EXTRACTION_RULES) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "corners=$$($(1)_VIEWS_CORNERS)" "$$(PNR_VERSION)"
 
-build/$(1)/views/$(1)_%.lib: build/$(1)/stamps/4_views.hash
+build/$(1)/views/$(1)_%.lib: build/$(1)/stamps/views.hash
 	@echo "$$* view of $(1)"
-	@env $$($(1)_ENV) CORNER=$$* $$(call PNR,build/$(1)/logs/4_views_$$*.log,$$(FLOW_COMMON)/views.tcl) > /dev/null 2>&1 \
-	  || { tail -30 build/$(1)/logs/4_views_$$*.log; exit 1; }
+	@env $$($(1)_ENV) CORNER=$$* $$(call PNR,build/$(1)/logs/views_$$*.log,$$(FLOW_COMMON)/views.tcl) > /dev/null 2>&1 \
+	  || { tail -30 build/$(1)/logs/views_$$*.log; exit 1; }
 
 build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_slow.lib
 
@@ -106,6 +170,11 @@ $(1)-check: build/$(1)/3_place.odb
 	@env $$($(1)_ENV) CHECK_DEF=build/$(1)/3_place.def openroad -exit -no_splash -threads $$(THREADS) \
 	  scripts/check_layout.tcl 2>&1 | tee build/$(1)/logs/3_place_check.log | grep -E "^(PASS|FAIL|check:)"; \
 	  exit $$$${PIPESTATUS[0]}
+
+$(1)-final-check: build/$(1)/6_final.odb
+	@env $$($(1)_ENV) CHECK_DEF=build/$(1)/6_final.def CHECK_STAGE=final openroad -exit -no_splash \
+	  -threads $$(THREADS) scripts/check_layout.tcl 2>&1 | tee build/$(1)/logs/6_final_check.log \
+	  | grep -E "^(PASS|FAIL|NOTE|check:)"; exit $$$${PIPESTATUS[0]}
 
 build/$(1)/2_floorplan.def: build/$(1)/2_floorplan.odb ;
 build/$(1)/3_place.def build/$(1)/3_place.v: build/$(1)/3_place.odb ;
@@ -117,5 +186,14 @@ build/$(1)/reports/3_place.png: build/$(1)/stamps/3_image.hash
 	@env $$($(1)_ENV) IMAGE_DEF=build/$(1)/3_place.def IMAGE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $$(THREADS) $$(IMAGE_SCRIPT) > build/$(1)/logs/3_place_image.log 2>&1 \
 	  || { tail -20 build/$(1)/logs/3_place_image.log; exit 1; }
+	@echo "picture: $$@"
+
+build/$(1)/stamps/6_image.hash: build/$(1)/6_final.def $$(IMAGE_SCRIPT) $$($(1)_MACRO_LEFS) $$(KIT_FILES) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+build/$(1)/reports/6_final.png: build/$(1)/stamps/6_image.hash
+	@env $$($(1)_ENV) IMAGE_DEF=build/$(1)/6_final.def IMAGE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $$(THREADS) $$(IMAGE_SCRIPT) > build/$(1)/logs/6_final_image.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/6_final_image.log; exit 1; }
 	@echo "picture: $$@"
 endef

@@ -1,15 +1,38 @@
-# Abstract and timing views of a placed level
+# Abstract and timing views of a level
 
-# Read the placed level at one corner
+# Read the level at one corner
+# Views come from the final layout once a level routes, else from the placement.
 source $::env(FLOW_COMMON)/load.tcl
-read_db $::env(BUILD)/3_place.odb
-read_sdc $::env(SDC)
+read_db $::env(BUILD)/$::env(VIEWS_STAGE).odb
 source $::env(PLATFORM)/setRC.tcl
-estimate_parasitics -placement
+
+# Read the constraints without their driving cells
+# A driving cell on the clock port would count into every arc of the model, and one named from the
+# slow library would give every corner its slow edges; the top drives the ports with its own cells.
+file mkdir $::env(BUILD)/views
+set constraints [open $::env(SDC)]
+set lines [split [read $constraints] "\n"]
+close $constraints
+set view_sdc $::env(BUILD)/views/$::env(LEVEL)_$corner.sdc
+set out [open $view_sdc w]
+puts $out [join [lsearch -all -inline -not -glob $lines {set_driving_cell *}] "\n"]
+close $out
+if {$::env(VIEWS_STAGE) ne "3_place"} {
+  set ::clock_tree_built 1
+}
+read_sdc $view_sdc
+
+# Take wire loads from the extracted routes, or from the placement
+if {$::env(VIEWS_STAGE) ne "3_place"} {
+  set_propagated_clock [all_clocks]
+  set_extraction_rules_file $::env(PLATFORM)/rcx_patterns.rules
+  extract_parasitics -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing model of this corner
 # Each corner has a session of its own, so no other corner's delays reach the model.
-file mkdir $::env(BUILD)/views
 write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) \
   $::env(BUILD)/views/$::env(LEVEL)_$corner.lib
 
