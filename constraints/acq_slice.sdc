@@ -29,6 +29,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [concat $data_inputs $wide_inputs
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_load 0.02 $data_outputs
 
+# Limit the load on the SRAM read data
+# The kit's Liberty writes the A_DOUT limit of 64 fF in farads under a picofarad unit, which no load
+# meets; the pins are held to 0.064 pF, where their delay tables end.
+set_max_capacitance 0.064 [get_pins -hierarchical */A_DOUT*]
+
 # Share each period between the top and the slice
 # The broadcast gives each stage one cycle. The top spends its share on clock-to-output of its repeater
 # register and on the wire through its strip, the slice only on the path from its edge to the input

@@ -26,6 +26,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X $clock_ports
 set_load 0.02 $data_outputs
 
+# Limit the load on the SRAM read data
+# The kit's Liberty writes the A_DOUT limit of 64 fF in farads under a picofarad unit, which no load
+# meets; the pins are held to 0.064 pF, where their delay tables end.
+set_max_capacitance 0.064 [get_pins -hierarchical */A_DOUT*]
+
 # Share each period between the top and the slice
 # The top's share is 60% of the period, as in functional mode.
 source /opt/signoff/sdc.tcl

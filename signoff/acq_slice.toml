@@ -3,7 +3,7 @@ design = "designs/acq_slice.json"
 
 [files]
 synth = "build/acq_slice/1_synth.v"
-def = "build/acq_slice/final.def"
+def = "build/acq_slice/6_final.def"
 gds = "build/acq_slice/final.gds"
 
 [[mode]]
@@ -58,6 +58,13 @@ input_ns = [0.1, 24.0]
 output_ns = [0.0, 24.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# SRAM read data limit
+# The kit's Liberty gives A_DOUT a load limit of 6.4e-14 under a picofarad unit, a limit that no load
+# meets. The pins are held to the SDC's 0.064 pF, where their delay tables end.
+[[timing.macro_pin]]
+name = ["*/A_DOUT*"]
+reason = "the kit's Liberty writes the 64 fF read data limit in farads under a picofarad unit; the SDC holds the pins to 0.064 pF, where the delay tables end"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
