@@ -43,6 +43,11 @@ if {[llength $tree_buffers]} {
   remove_buffers {*}$tree_buffers
 }
 
+# Buffer every port
+# Sign-off asks for a buffer between each switching port and the logic behind it, so the top sees one
+# cell at every pin whatever the logic behind it.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fan-out, then legalize
 estimate_parasitics -placement
 repair_design
