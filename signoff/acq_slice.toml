@@ -66,11 +66,24 @@ load_ff = 20
 name = ["*/A_DOUT*"]
 reason = "the kit's Liberty writes the 64 fF read data limit in farads under a picofarad unit; the SDC holds the pins to 0.064 pF, where the delay tables end"
 
+# Test mode in the slice
+# The slice's reset comes released synchronously from the top, which selects its reset pin in test mode,
+# and the slice has no clock mux, so test mode selects nothing inside it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice keeps the test port of the slice interface, but it has no reset synchronizer or clock mux of its own: the top selects the reset pin in test mode, and scan shift in the slice needs scan_en alone"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The chip buffers of the top level
+# The slice is tested where it stands, in the top level's bench, which reads the chip buffers' model.
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0 }
