@@ -39,6 +39,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
+# Limit the load on the chip buffers' read data
+# The kit's Liberty writes the A_DOUT limit of 64 fF in farads under a picofarad unit, which no load
+# meets; the pins are held to 0.064 pF, where their delay tables end.
+set_max_capacitance 0.064 [get_pins -hierarchical */A_DOUT*]
+
 # Count port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 

@@ -25,6 +25,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
+# Limit the load on the chip buffers' read data
+# The kit's Liberty writes the A_DOUT limit of 64 fF in farads under a picofarad unit, which no load
+# meets; the pins are held to 0.064 pF, where their delay tables end.
+set_max_capacitance 0.064 [get_pins -hierarchical */A_DOUT*]
+
 # Collect the timed ports
 # fe_clk reaches only its clock mux, which test mode turns away from it.
 set data_inputs [get_ports -filter "direction == input" {rst_n fe_rst_n axi_rst_n chip_* cand_ready s_axi_* scan_in*}]

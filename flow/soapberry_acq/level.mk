@@ -18,10 +18,15 @@ soapberry_acq_MACRO_LIBS_TYP = $(foreach sram,$(soapberry_acq_SRAMS),build/kit/$
                                $(soapberry_acq_SLICE_VIEWS)/acq_slice_typ.lib
 soapberry_acq_MACRO_LIBS_FAST = $(foreach sram,$(soapberry_acq_SRAMS),build/kit/$(sram)_fast_1p32V_m55C.lib) \
                                 $(soapberry_acq_SLICE_VIEWS)/acq_slice_fast.lib
+soapberry_acq_MACRO_GDS = $(foreach sram,$(soapberry_acq_SRAMS),$(PLATFORM)/gds/$(sram).gds) \
+                          build/acq_slice/final.gds
 soapberry_acq_SDC = constraints/soapberry_acq.sdc
 soapberry_acq_SDC_SHIFT = constraints/soapberry_acq_shift.sdc
 soapberry_acq_FLOORPLAN = flow/soapberry_acq/floorplan.tcl
 soapberry_acq_PLACE = flow/soapberry_acq/place.tcl
+soapberry_acq_CTS = flow/soapberry_acq/cts.tcl
+soapberry_acq_ROUTE = flow/soapberry_acq/route.tcl
+soapberry_acq_FINISH = flow/soapberry_acq/finish.tcl
 soapberry_acq_DEPS = flow/soapberry_acq/settings.tcl flow/soapberry_acq/macros.tcl flow/soapberry_acq/pins.tcl \
                      flow/soapberry_acq/pdn.tcl flow/soapberry_acq/tm2_spacing.tcl flow/pin_order.txt
 soapberry_acq_VIEWS_CORNERS = slow typ fast

@@ -52,3 +52,18 @@ set top_routing_layer TopMetal2
 # The repeater fences above the slices are filled to half, which leaves room for repair buffers.
 set place_density 0.70
 set fence_density 0.5
+
+# Clock the chip buffers ahead of the registers
+# Their input hold time missed by 0.46 ns with ideal clocks, so they take an early branch that leads
+# the registers by about 1.2 ns at the slow corner, about half that at the fast corner.
+set sram_clock_lead 1.2
+
+# Build the tree within the fan-out limit of 8
+set clock_cluster_size 8
+set clock_max_skew 0.15
+
+# Pad hold into the SRAM inputs with room to spare
+set hold_margin 0.1
+
+# Keep antenna ratios a fifth under the kit's limits
+set antenna_margin 20

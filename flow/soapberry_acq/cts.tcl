@@ -1,0 +1,106 @@
+# Top-level clock tree
+
+# Read the placed top at the slow and fast corners
+source $::env(FLOW_COMMON)/load.tcl
+source $::env(FLOW_COMMON)/reports.tcl
+source $::env(LEVEL_FLOW)/settings.tcl
+read_db $::env(BUILD)/3_place.odb
+read_sdc $::env(SDC)
+source $::env(PLATFORM)/setRC.tcl
+set_signoff_aim
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set block [ord::get_db_block]
+
+# Clock the chip buffers ahead of the registers
+# The tree builds the latency set on their pins as skew and then removes it. The slices need no such
+# setting: their Liberty views carry the latency of their own trees, and the tree gives their clock pins
+# that much lead, so that their registers are clocked with the top's.
+set sram_clock_pins [get_pins -hier */A_CLK]
+set slice_clock_pins [get_pins u_slice*/clk]
+set_clock_latency [expr {-$sram_clock_lead}] $sram_clock_pins
+
+# Build the tree
+# The fan-out limit of 8 binds clock nets too, so no leaf drives more than 8 pins.
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
+  -latency_as_skew -no_timing
+unset_clock_latency $sram_clock_pins
+
+# Take the scan path off the divided clock
+# The divider register sits in a scan chain, so its output also feeds the next flop's scan input, and
+# the tree builder buffered that load with the clock. The divider is clocked early to line axi_clk up
+# with clk, so that scan step misses hold, and hold repair does not pad clock nets. A buffer of its own
+# between the tree and each such data pin gives hold repair a data net to pad.
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[string match *clock_divider* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend frontier [$inst findITerm Q]
+  }
+}
+set data_pins {}
+while {[llength $frontier]} {
+  set next {}
+  foreach driver $frontier {
+    foreach load [[$driver getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[string match clkbuf* [$inst getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next $output
+          }
+        }
+      } elseif {[[$load getMTerm] getName] in {D SCD}} {
+        lappend data_pins $load
+      }
+    }
+  }
+  set frontier $next
+}
+set index 0
+foreach pin $data_pins {
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
+    -buffer_name divider_scan_$index -net_name divider_scan_$index
+  puts "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] takes the divider through a buffer of its own"
+  incr index
+}
+
+# Time the ports against the tree
+# The port budgets count from the mean arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree $::env(BUILD)/reports/4_cts_clock.rpt [concat $sram_clock_pins $slice_clock_pins]
+
+# Repair fan-out and slew of the reset and scan enable trees
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+
+# Repair hold at both corners with buffers
+# Delay gates are barred, so hold repair pads with buffers. Hold into the SRAM inputs needs a margin.
+set cells_before [lmap inst [$block getInsts] { $inst getName }]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+check_placement
+report_hold_buffers $::env(BUILD)/reports/4_cts_hold_buffers.rpt $cells_before
+
+# Report and save
+report_utilization $::env(BUILD)/reports/4_cts_utilization.rpt
+report_cell_area $::env(BUILD)/reports/4_cts_area.rpt
+report_banned_cells $::env(BUILD)/reports/4_cts_banned.rpt
+report_corner_timing $::env(BUILD)/reports/4_cts_timing.rpt
+report_check_types -max_fanout -max_slew -max_capacitance -violators > $::env(BUILD)/reports/4_cts_electrical.rpt
+write_db $::env(BUILD)/4_cts.odb
+write_def $::env(BUILD)/4_cts.def
