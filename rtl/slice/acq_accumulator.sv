@@ -156,6 +156,6 @@ module acq_accumulator
   assign slot_complete = squarer_valid[3] && (write_word == '1);
 
   // Check one access per accumulator per cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(|(read_select & write_select)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(read_select & write_select)));
 
 endmodule

@@ -217,7 +217,7 @@ module acq_cand_list
 
   // Check that the list stays sorted with its entries first
   for (genvar j = 1; j < LIST_DEPTH; j++) begin : g_order
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       entry_valid[j] |-> entry_valid[j-1] && entry[j-1][LIST_BITS-1 -: ENERGY_BITS] >= entry[j][LIST_BITS-1 -: ENERGY_BITS]);
   end
 

@@ -54,9 +54,9 @@ module acq_slice_control
   end
 
   // Check the broadcast: beat 0 with the start, then 256 beats without a gap
-  assert property (@(posedge clk) disable iff (!rst_n) slot_start == (broadcast_valid && broadcast_first));
-  assert property (@(posedge clk) disable iff (!rst_n) broadcast_valid && !broadcast_first |-> $past(broadcast_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) $past(slot_start, BEATS - 1) |-> broadcast_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) $past(slot_start, BEATS) |-> !broadcast_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slot_start == (broadcast_valid && broadcast_first));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) broadcast_valid && !broadcast_first |-> $past(broadcast_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(slot_start, BEATS - 1) |-> broadcast_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(slot_start, BEATS) |-> !broadcast_valid);
 
 endmodule

@@ -283,9 +283,9 @@ module acq_work_buffer
   assign final_q = result_q;
 
   // Check one access per SRAM, a drained pipeline at each pass start, and an unbroken first pass
-  assert property (@(posedge clk) disable iff (!rst_n) !(|(write_select & read_select)));
-  assert property (@(posedge clk) disable iff (!rst_n) read_active && read_count == '0 |-> !(operand_valid || result_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) rotated_valid |-> pass == PASS_FIRST);
-  assert property (@(posedge clk) disable iff (!rst_n) rotated_valid |-> !(even_ready || stash_pending));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(write_select & read_select)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_active && read_count == '0 |-> !(operand_valid || result_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rotated_valid |-> pass == PASS_FIRST);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rotated_valid |-> !(even_ready || stash_pending));
 
 endmodule

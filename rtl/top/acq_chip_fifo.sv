@@ -114,12 +114,12 @@ module acq_chip_fifo
 
   // Check that each Gray pointer moves one bit at a time
   property write_gray_one_bit;
-    @(posedge write_clk) disable iff (!write_reset_n)
+    @(posedge write_clk) disable iff (write_reset_n !== 1'b1)
       $countones(write_gray ^ $past(write_gray)) <= 1;
   endproperty
 
   property read_gray_one_bit;
-    @(posedge read_clk) disable iff (!read_reset_n)
+    @(posedge read_clk) disable iff (read_reset_n !== 1'b1)
       $countones(read_gray ^ $past(read_gray)) <= 1;
   endproperty
 

@@ -90,12 +90,12 @@ module acq_record_queue
   // Check that the queue never overflows and takes each dwell whole
   // With the overflow check, a dwell whose records arrive back to back up to its last record is never split.
   property no_overflow;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
       push |-> stored < FILL_BITS'(STORE_DEPTH) || move;
   endproperty
 
   property dwell_whole;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
       push && !push_last |=> push && push_dwell == $past(push_dwell) && push_rank == $past(push_rank) + 1'b1;
   endproperty
 

@@ -211,12 +211,12 @@ module acq_register_file
 
   // Check one register write for each slave write
   property write_on_each_request;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
       $rose(write_request) |-> write_pulse;
   endproperty
 
   property write_once_per_request;
-    @(posedge clk) disable iff (!reset_n)
+    @(posedge clk) disable iff (reset_n !== 1'b1)
       write_pulse |-> !$past(write_pulse) && !$past(write_pulse, 2);
   endproperty
 
