@@ -4,14 +4,20 @@
 source $::env(FLOW_COMMON)/load.tcl
 source $::env(FLOW_COMMON)/reports.tcl
 source $::env(LEVEL_FLOW)/settings.tcl
+source $::env(LEVEL_FLOW)/modes.tcl
 read_db $::env(BUILD)/3_place.odb
-read_sdc $::env(SDC)
+read_sdc -mode func $::env(SDC)
 source $::env(PLATFORM)/setRC.tcl
 set_signoff_aim
+
+# Leave out the cures of crosstalk
+# Sign-off sets no limit on noise, and sharpening every edge into and over the slices and chip buffers
+# took about 2,000 buffers, which crowded the strip's routes past their capacity.
+set_signoff_parts -noise_cures 0
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+foreach {layers adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 set block [ord::get_db_block]
 
 # Clock the chip buffers ahead of the registers
@@ -28,11 +34,18 @@ clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_
   -latency_as_skew -no_timing
 unset_clock_latency $sram_clock_pins
 
-# Take the scan path off the divided clock
+# Time the ports against the tree
+# The port budgets count from the mean arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+report_clock_tree $::env(BUILD)/reports/4_cts_clock.rpt [concat $sram_clock_pins $slice_clock_pins]
+
+# Delay the divider's scan step by hand
 # The divider register sits in a scan chain, so its output also feeds the next flop's scan input, and
 # the tree builder buffered that load with the clock. The divider is clocked early to line axi_clk up
-# with clk, so that scan step misses hold, and hold repair does not pad clock nets. A buffer of its own
-# between the tree and each such data pin gives hold repair a data net to pad.
+# with clk, so in shift mode that step misses hold, and hold repair leaves it alone because it hangs on
+# the clock. Buffers are added one at a time until it meets the hold margin at both corners.
 set frontier {}
 foreach inst [$block getInsts] {
   if {[string match *clock_divider* [$inst getName]] && [[$inst getMaster] isSequential]} {
@@ -63,19 +76,21 @@ while {[llength $frontier]} {
 }
 set index 0
 foreach pin $data_pins {
-  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
-    -buffer_name divider_scan_$index -net_name divider_scan_$index
-  puts "cts: [[$pin getInst] getName]/[[$pin getMTerm] getName] takes the divider through a buffer of its own"
-  incr index
+  set load [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+  while {1} {
+    set slack [tcl::mathfunc::min {*}[lmap path [find_timing_paths -to $load -path_delay min -scenes {shift_slow shift_fast}] {
+      get_property $path slack
+    }]]
+    if {$slack >= $hold_margin || $index >= 16} {
+      break
+    }
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $load -buffer_name divider_scan_$index -net_name divider_scan_$index
+    estimate_parasitics -placement
+    incr index
+  }
+  puts [format "cts: %s/%s takes the divider through %d buffers, hold slack %.3f ns in shift mode" \
+    [[$pin getInst] getName] [[$pin getMTerm] getName] $index $slack]
 }
-
-# Time the ports against the tree
-# The port budgets count from the mean arrival at the registers, which exists only now.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_tree $::env(BUILD)/reports/4_cts_clock.rpt [concat $sram_clock_pins $slice_clock_pins]
 
 # Repair fan-out and slew of the reset and scan enable trees
 repair_design
@@ -87,7 +102,7 @@ repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 
-# Repair hold at both corners with buffers
+# Repair hold at both corners in both modes with buffers
 # Delay gates are barred, so hold repair pads with buffers. Hold into the SRAM inputs needs a margin.
 set cells_before [lmap inst [$block getInsts] { $inst getName }]
 repair_timing -hold -hold_margin $hold_margin

@@ -4,14 +4,15 @@
 source $::env(FLOW_COMMON)/load.tcl
 source $::env(FLOW_COMMON)/reports.tcl
 source $::env(LEVEL_FLOW)/settings.tcl
+source $::env(LEVEL_FLOW)/modes.tcl
 source $::env(LEVEL_FLOW)/tm2_spacing.tcl
 read_db $::env(BUILD)/5_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_modes
 source $::env(PLATFORM)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM)/rcx_patterns.rules
 set_signoff_aim
+set_signoff_parts -noise_cures 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -28,7 +28,8 @@ soapberry_acq_CTS = flow/soapberry_acq/cts.tcl
 soapberry_acq_ROUTE = flow/soapberry_acq/route.tcl
 soapberry_acq_FINISH = flow/soapberry_acq/finish.tcl
 soapberry_acq_DEPS = flow/soapberry_acq/settings.tcl flow/soapberry_acq/macros.tcl flow/soapberry_acq/pins.tcl \
-                     flow/soapberry_acq/pdn.tcl flow/soapberry_acq/tm2_spacing.tcl flow/pin_order.txt
+                     flow/soapberry_acq/pdn.tcl flow/soapberry_acq/tm2_spacing.tcl flow/soapberry_acq/modes.tcl \
+                     flow/pin_order.txt
 soapberry_acq_VIEWS_CORNERS = slow typ fast
 
 # Write the pin order from the port list

@@ -64,9 +64,9 @@ foreach slice $slices {
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # Leave room for routes where pins crowd the lower layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+foreach {layers adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # Buffer the ports
 buffer_ports -inputs -outputs

@@ -1,16 +1,17 @@
 # Top-level routing
 
-# Read the top with its clock tree at the slow and fast corners
+# Read the top with its clock tree at the slow and fast corners in both modes
 source $::env(FLOW_COMMON)/load.tcl
 source $::env(FLOW_COMMON)/reports.tcl
 source $::env(LEVEL_FLOW)/settings.tcl
+source $::env(LEVEL_FLOW)/modes.tcl
 read_db $::env(BUILD)/4_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_modes
 source $::env(PLATFORM)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM)/rcx_patterns.rules
 set_signoff_aim
+set_signoff_parts -noise_cures 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -19,9 +20,9 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # Leave room for routes where pins crowd the lower layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+foreach {layers adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # Put a diode beside each slice input and each gate that a slice drives
 # The slice's abstract has no antenna values, so the router sees neither the gates behind its inputs
@@ -71,7 +72,8 @@ detailed_placement
 check_placement
 
 # Route globally
-global_route -verbose -congestion_report_file $::env(BUILD)/reports/5_route_congestion.rpt
+# The rounds against congestion run their full count, since the last few overflowing edges clear late.
+global_route -verbose -congestion_iterations 100 -congestion_report_file $::env(BUILD)/reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_timing $::env(BUILD)/reports/5_route_global_timing.rpt
 

@@ -30,8 +30,9 @@ set strip_height {}
 
 # Row the chip buffers across the middle of the strip
 # Pins face south toward the broadcast registers. The gaps between buffers pass wires and cells from the
-# logic above the row to the logic below it.
-set buffer_gap 40.0
+# logic above the row to the logic below it. Over a buffer only TopMetal1 runs north to south, so the
+# gaps carry most of that traffic; at 40 um global routes overflowed on the vertical layers over the row.
+set buffer_gap 80.0
 set buffer_share_below 0.45
 set macros_upright 0
 
@@ -67,3 +68,10 @@ set hold_margin 0.1
 
 # Keep antenna ratios a fifth under the kit's limits
 set antenna_margin 20
+
+# Reserve routing capacity where pins crowd the lower layers
+# The strip carries long east-west buses over a short height, and north-south traffic crosses the chip
+# buffer row over TopMetal1 or through the gaps, so tracks are reserved only on the layers that reach
+# cell pins (Metal2, Metal3) and port and slice pins (Metal4). With the slice's reserves (0.65, 0.5 and
+# 0.15 above) global routes overflowed on Metal3 in the strip and on TopMetal1 over the chip buffers.
+set routing_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5-TopMetal1 0.0}
