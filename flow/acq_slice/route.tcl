@@ -35,8 +35,10 @@ set antenna_violations [check_antennas -report_file $::env(BUILD)/reports/5_rout
 puts "antenna violations $antenna_violations"
 
 # Repair timing on extracted wires
+set cells_before [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
 repair_routed_timing -hold_margin $hold_margin \
   -route_args [list -output_drc $::env(BUILD)/reports/5_route_drc.rpt]
+report_hold_buffers $::env(BUILD)/reports/5_route_hold_buffers.rpt $cells_before
 
 # Save before extraction
 # Extraction drops the router's patches from the database, so the layout is written first.

@@ -224,7 +224,8 @@ proc report_clock_tree {file sram_clock_pins} {
 }
 
 # Count the hold buffers, and those on SRAM inputs
-# A new buffer counts for an SRAM when its chain of new buffers ends on a macro pin.
+# Hold repair names its buffers hold*; other cells that the step added are counted apart. A hold buffer
+# counts for an SRAM when its chain of new cells ends on a macro pin.
 proc report_hold_buffers {file cells_before} {
   set block [ord::get_db_block]
   set before [dict create]
@@ -232,14 +233,18 @@ proc report_hold_buffers {file cells_before} {
     dict set before $name 1
   }
   set added {}
+  set hold {}
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
       lappend added $inst
+      if {[string match hold* [$inst getName]]} {
+        lappend hold $inst
+      }
     }
   }
   set on_srams 0
-  set sram_pins {}
-  foreach inst $added {
+  set sram_pins [dict create]
+  foreach inst $hold {
     set reaches 0
     set frontier [list $inst]
     while {[llength $frontier]} {
@@ -266,10 +271,11 @@ proc report_hold_buffers {file cells_before} {
     incr on_srams $reaches
   }
   set out [open $file w]
-  puts $out "hold buffers            [llength $added]"
+  puts $out "cells added             [llength $added]"
+  puts $out "hold buffers            [llength $hold]"
   puts $out "on SRAM inputs          $on_srams buffers before [dict size $sram_pins] SRAM pins"
   set masters [dict create]
-  foreach inst $added {
+  foreach inst $hold {
     dict incr masters [[$inst getMaster] getName]
   }
   dict for {master count} $masters {
