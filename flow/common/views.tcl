@@ -41,3 +41,10 @@ write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(BUILD)/views/$::env(LEVEL).lef
 }
+
+# Write the netlist and parasitics of a routed level once, for flat timing above it
+# The extraction rules hold one nominal model, so the parasitics are the same at every corner.
+if {$corner eq "slow" && $::env(VIEWS_STAGE) ne "3_place"} {
+  write_verilog $::env(BUILD)/views/$::env(LEVEL).v
+  write_spef $::env(BUILD)/views/$::env(LEVEL).spef
+}
