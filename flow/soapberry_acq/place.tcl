@@ -114,7 +114,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # builds that branch apart from the rest.
 set port [$block findBTerm scan_en]
 set branch_net [odb::dbNet_create $block slice_scan_enable]
-set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] slice_scan_enable]
+set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] slice_scan_enable_driver]
 [$branch_buffer findITerm A] connect [$port getNet]
 [$branch_buffer findITerm X] connect $branch_net
 foreach slice $slices {
