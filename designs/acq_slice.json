@@ -30,7 +30,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "soapberry_acq_tb",
@@ -71,6 +71,7 @@
   "spec": "doc/interface.rst",
   "model": "model/acq_model.py",
   "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x64_c2_bm_bist"
   ],
