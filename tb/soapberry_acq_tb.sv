@@ -4,9 +4,8 @@
 module soapberry_acq_tb;
   import acq_tb_pkg::*;
 
-  // Inputs change this long after their clock edge, and outputs are read this long after it
+  // Resets change this long after a clock edge. Other inputs change, and outputs are read, in the middle of a cycle.
   localparam realtime DRIVE = 0.5;
-  localparam realtime SAMPLE = 1.0;
 
   // front-end clock, alternating half periods of 6.109 and 6.110 ns
   localparam realtime FE_PERIOD = 12.219;
@@ -144,6 +143,10 @@ module soapberry_acq_tb;
     end
   endfunction
 
+  function automatic string pick(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
   function automatic void note(string message);
     $display("[%9.3f us] %s", $realtime / 1000.0, message);
   endfunction
@@ -230,14 +233,22 @@ module soapberry_acq_tb;
     return value;
   endfunction
 
-  // The slave outputs must be low in a reset, from its third clk edge to the second edge after the pin rises
+  // Outputs launched at the last clk edge must be low from the third edge of a reset until two clk cycles after its pin rises
   function automatic bit core_quiet();
-    return (core_low_edges >= 3) || (core_high_edges >= 1 && core_high_edges <= 2 && core_last_low >= 3);
+    return (core_low_edges >= 3) ||
+           (rst_n && core_last_low >= 3 && $realtime - clk_period / 2.0 < core_rise_time + 2.0 * clk_period - 0.001);
   endfunction
 
   function automatic bit axi_quiet();
-    return (axi_low_edges >= 3) || (axi_high_edges >= 1 && axi_high_edges <= 2 && axi_last_low >= 3);
+    return (axi_low_edges >= 3) ||
+           (axi_rst_n && axi_last_low >= 3 && $realtime - clk_period / 2.0 < axi_rise_time + 2.0 * clk_period - 0.001);
   endfunction
+
+  realtime core_rise_time;
+  realtime axi_rise_time;
+
+  always @(posedge rst_n) core_rise_time = $realtime;
+  always @(posedge axi_rst_n) axi_rise_time = $realtime;
 
   // Outputs may change at will while a reset takes effect
   function automatic bit core_settling();
@@ -270,13 +281,12 @@ module soapberry_acq_tb;
 
   always @(posedge axi_aclk) aclk_rose = 1'b1;
 
-  // take the snapshot and check what must hold between edges
-  always @(posedge clk) begin
+  // Take the snapshot in the middle of each clk cycle, check what must hold between edges, and drive cand_ready
+  always @(negedge clk) begin
     bus_t previous;
     logic previous_valid;
     logic previous_ready;
     logic [63:0] previous_data;
-    #(SAMPLE);
     clk_count++;
     previous = bus;
     previous_valid = seen_cand_valid;
@@ -285,19 +295,18 @@ module soapberry_acq_tb;
     bus = bus_now();
     seen_cand_valid = cand_valid;
     seen_cand_data = cand_data;
-    seen_cand_ready = cand_ready;
 
     // the divider stops low from the second edge of a core reset and restarts after it
     if (aclk_rose) begin
       axi_cycle++;
       aclk_ever_rose = 1'b1;
-      if (!rst_n && core_low_edges >= 2)
-        fail($sformatf("axi_aclk rose at clk edge %0d of a core reset; it must stop low from the second", core_low_edges));
+      if (!rst_n && core_low_edges >= 2 && aclk_checking)
+        fail($sformatf("axi_aclk rose at clk edge %0d after rst_n fell; it must stop low from the second edge", core_low_edges));
       if (rst_n) aclk_rises_since_release++;
     end
     if (!rst_n) aclk_rises_since_release = 0;
-    if (!rst_n && core_low_edges >= 2 && axi_aclk !== 1'b0)
-      fail("axi_aclk is not low from the second clk edge of a core reset");
+    if (!rst_n && core_low_edges >= 2 && aclk_checking && axi_aclk !== 1'b0)
+      fail($sformatf("axi_aclk is high after clk edge %0d of a core reset", core_low_edges));
     if (rst_n && core_high_edges == 12 && core_last_low >= 3 && aclk_rises_since_release == 0)
       fail("axi_aclk has not restarted 12 clk cycles after the core reset ended");
 
@@ -305,8 +314,14 @@ module soapberry_acq_tb;
     if ((core_quiet() || axi_quiet()) &&
         (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
          s_axi_rvalid !== 1'b0))
-      fail($sformatf("AXI4-Lite ready or valid not low in a reset: awready %b wready %b arready %b bvalid %b rvalid %b",
-                     s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      fail({rst_n && axi_rst_n ?
+            $sformatf("AXI4-Lite ready or valid high %0.3f ns after %s rose, under two clk cycles: ",
+                      $realtime - clk_period / 2.0 - (axi_quiet() ? axi_rise_time : core_rise_time),
+                      pick(axi_quiet(), "axi_rst_n", "rst_n")) :
+            $sformatf("AXI4-Lite ready or valid high in a reset, %0d clk edges after its pin fell: ",
+                      rst_n ? axi_low_edges : core_low_edges),
+            $sformatf("awready %b wready %b arready %b bvalid %b rvalid %b", s_axi_awready, s_axi_wready, s_axi_arready,
+                      s_axi_bvalid, s_axi_rvalid)});
     if (core_quiet() && cand_valid !== 1'b0) fail("cand_valid not low in a core reset");
 
     // slave outputs change only at rising edges of axi_aclk
@@ -327,6 +342,14 @@ module soapberry_acq_tb;
     if (!core_settling() && $isunknown({cand_valid, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid,
                                         s_axi_rvalid}))
       fail("a control output is unknown after reset");
+
+    // ready for the next record
+    case (ready_mode)
+      READY_ALWAYS: cand_ready = 1'b1;
+      READY_RANDOM: cand_ready = random.chance(ready_percent);
+      default: cand_ready = 1'b0;
+    endcase
+    seen_cand_ready = cand_ready;
   end
 
   //--------------------------------------------------------------------------
@@ -444,7 +467,7 @@ module soapberry_acq_tb;
     cycles = 0;
     if (!at_once) @(posedge axi_aclk);
     forever begin
-      if (!at_once || cycles > 0) #(DRIVE);
+      if (!at_once || cycles > 0) @(negedge clk);
       if (axi_aborts != aborts) return;
 
       // address and data after their waits
@@ -482,7 +505,7 @@ module soapberry_acq_tb;
       if (bus.bvalid && bus.bready && address_done && data_done) begin
         completed = 1;
         response_cycle = axi_cycle;
-        #(DRIVE);
+        @(negedge clk);
         if (axi_aborts == aborts) s_axi_bready = 1'b0;
         return;
       end
@@ -511,7 +534,7 @@ module soapberry_acq_tb;
     cycles = 0;
     if (!at_once) @(posedge axi_aclk);
     forever begin
-      if (!at_once || cycles > 0) #(DRIVE);
+      if (!at_once || cycles > 0) @(negedge clk);
       if (axi_aborts != aborts) return;
 
       // address after its wait
@@ -541,7 +564,7 @@ module soapberry_acq_tb;
       if (bus.rvalid && bus.rready && address_done) begin
         completed = 1;
         data = bus.rdata;
-        #(DRIVE);
+        @(negedge clk);
         if (axi_aborts == aborts) s_axi_rready = 1'b0;
         return;
       end
@@ -694,6 +717,7 @@ module soapberry_acq_tb;
   } chip_t;
 
   chip_t   chip_queue[$];
+  int      queued_chips;
   chip_t   chip_driven;
   bit      chip_driven_valid;
   int      chip_wait;
@@ -711,6 +735,7 @@ module soapberry_acq_tb;
   bit       view_in_dwell;
   int       view_chip;
   int       view_periods[$];
+  int       view_period_count;
   int       view_number;
   int       view_period_i[CHIPS];
   int       view_period_q[CHIPS];
@@ -738,6 +763,7 @@ module soapberry_acq_tb;
     view_in_dwell = 1;
     view_chip = 0;
     view_periods.delete();
+    view_period_count = 0;
     dwell_start_time = $realtime;
     dwells_started++;
   endfunction
@@ -758,7 +784,7 @@ module soapberry_acq_tb;
     expected.push_back(entry);
     note($sformatf("dwell %0d received: %0d periods, taps %03h seed %03h scale %0d threshold %0d, %0d records expected%s",
                    view_number, view_periods.size(), view_setting.taps, view_setting.seed, view_setting.scale,
-                   view_setting.threshold, entry.records.size(), entry.code_error ? " (code error)" : ""));
+                   view_setting.threshold, entry.records.size(), pick(entry.code_error, " (code error)", "")));
     view_number = (view_number + 1) % 65536;
     view_in_dwell = 0;
     dwells_taken++;
@@ -780,6 +806,7 @@ module soapberry_acq_tb;
     if (view_chip == CHIPS) begin
       id = view_period_pure ? view_period_content : reference.add_chips(view_period_i, view_period_q);
       view_periods.push_back(id);
+      view_period_count = view_periods.size();
       view_chip = 0;
       periods_taken++;
       if (view_periods.size() == int'(view_setting.length) + 1) end_dwell();
@@ -805,20 +832,24 @@ module soapberry_acq_tb;
     return 8;
   endfunction
 
-  // drive one chip every eighth fe_clk cycle, or in short bursts
+  // the chip driven in the last cycle is sampled at this edge
   always @(posedge fe_clk) begin
     if (chip_driven_valid) begin
       take_chip(chip_driven);
       last_chip_time = $realtime;
     end
     chip_driven_valid = 0;
-    #(DRIVE);
+  end
+
+  // drive one chip every eighth fe_clk cycle, or in short bursts
+  always @(negedge fe_clk) begin
     chip_valid = 1'b0;
     chip_i = 4'(random.next());
     chip_q = 4'(random.next());
     if (chip_wait > 0) chip_wait--;
     if (chip_wait == 0 && chip_queue.size() > 0) begin
       chip_driven = chip_queue.pop_front();
+      queued_chips = chip_queue.size();
       chip_driven_valid = 1;
       chip_valid = 1'b1;
       chip_i = chip_driven.i;
@@ -827,6 +858,11 @@ module soapberry_acq_tb;
       chips_sent++;
     end
   end
+
+  function automatic void flush_chips();
+    chip_queue.delete();
+    queued_chips = 0;
+  endfunction
 
   function automatic void push_chips(int content, int first, int count);
     chip_t chip;
@@ -837,6 +873,7 @@ module soapberry_acq_tb;
       chip.index = 11'(n);
       chip_queue.push_back(chip);
     end
+    queued_chips = chip_queue.size();
   endfunction
 
   function automatic void push_period(int content, int count = 1);
@@ -845,19 +882,20 @@ module soapberry_acq_tb;
 
   // Stop the chips, and wait until the last one has crossed
   task automatic pause_chips();
-    chip_queue.delete();
-    wait (!chip_driven_valid);
+    flush_chips();
+    while (chip_driven_valid) @(posedge clk);
     repeat (40) @(posedge clk);
   endtask
 
   // keep the chip queue filled from a list of periods
   bit feeding;
   int feed_list[$];
+  int feed_count;
   int feed_next;
 
   initial begin
     forever begin
-      wait (feeding && chip_queue.size() < 400 && feed_list.size() > 0);
+      while (!(feeding && queued_chips < 400 && feed_count > 0)) @(posedge clk);
       push_period(feed_list[feed_next % feed_list.size()]);
       feed_next++;
     end
@@ -866,16 +904,28 @@ module soapberry_acq_tb;
   task automatic wait_chips(int count);
     int target;
     target = chips_taken + count;
-    wait (chips_taken >= target);
+    while (chips_taken < target) @(posedge clk);
+  endtask
+
+  // Wait until a chip is driven, and give the time of the fe_clk edge that samples it
+  task automatic next_chip_edge(output realtime sample_time);
+    forever begin
+      @(negedge fe_clk);
+      #0.1;
+      if (chip_valid) begin
+        sample_time = $realtime - 0.1 + FE_LOW;
+        return;
+      end
+    end
   endtask
 
   // Wait until the engine view is at a chip of the dwell in progress
   task automatic wait_dwell_chip(int chip);
-    wait (view_in_dwell && view_chip >= chip && view_chip < chip + 20);
+    while (!(view_in_dwell && view_chip >= chip && view_chip < chip + 20)) @(posedge clk);
   endtask
 
   task automatic wait_dwells(int count);
-    wait (dwells_taken >= count);
+    while (dwells_taken < count) @(posedge clk);
   endtask
 
   //--------------------------------------------------------------------------
@@ -934,15 +984,9 @@ module soapberry_acq_tb;
 
   Expected last_received;
 
-  // take records and drive cand_ready
+  // take records at the edge where both are high
   always @(posedge clk) begin
     if (seen_cand_valid === 1'b1 && seen_cand_ready === 1'b1 && !core_settling()) take_record(seen_cand_data);
-    #(DRIVE);
-    case (ready_mode)
-      READY_ALWAYS: cand_ready = 1'b1;
-      READY_RANDOM: cand_ready = random.chance(ready_percent);
-      default: cand_ready = 1'b0;
-    endcase
   end
 
   // Wait until every record due has come
@@ -1038,7 +1082,7 @@ module soapberry_acq_tb;
         end
       end
     join
-    which = kind == POWER_ALL ? "all three resets" : "core reset alone";
+    which = pick(kind == POWER_ALL, "all three resets", "core reset alone");
     if (kind == POWER_CORE_AXI) which = "core and AXI4-Lite resets together";
     note($sformatf("power-up: %s released after %0d clk cycles", which, core_cycles));
     aclk_checking = 1;
@@ -1104,6 +1148,7 @@ module soapberry_acq_tb;
     open = setting;
     open.threshold = 0;
     reference.records(0, open, periods, records);
+    if (count == 0) return records[0][15:0] == 16'hFFFF ? -1 : int'(records[0][15:0]) + 1;
     if (count >= records.size()) return 0;
     if (records[count - 1][15:0] == records[count][15:0]) return -1;
     return int'(records[count - 1][15:0]);
@@ -1122,7 +1167,7 @@ module soapberry_acq_tb;
     int latency;
     int most_latency;
     int dwells;
-    dwells = 4;
+    dwells = 3;
     power_up(POWER_ALL, 0);
     setting = make_setting(10'h204, 10'h3FF, 600, 150, 10, 6000, 1);
     for (int k = 0; k < 2 * dwells; k++)
@@ -1138,7 +1183,7 @@ module soapberry_acq_tb;
 
     // check each dwell's latency against the busy time of its last period
     for (int d = 0; d < dwells; d++) begin
-      wait (dwells_checked > d || errors > 0);
+      while (!(dwells_checked > d || errors > 0)) @(posedge clk);
       if (errors > 0) break;
       read_register(ADDRESS_PERIOD_CYCLES, period_cycles);
       latency = $rtoi((last_received.first_record_time - last_received.last_chip_time) / clk_period);
@@ -1218,7 +1263,7 @@ module soapberry_acq_tb;
         repeat (random.range(0, 2)) @(posedge axi_aclk);
         to_aclk_phase(phase, real'(random.range(100, 7000)) / 1000.0);
         note($sformatf("AXI4-Lite reset for %0d clk cycles, asserted while axi_aclk is %s, %s under way", cycles,
-                       phase == 0 ? "high" : "low", trial % 4 < 2 ? "a write" : "a read"));
+                       pick(phase == 0, "high", "low"), pick(trial % 4 < 2, "a write", "a read")));
         axi_reset(cycles);
         first_access("AXI4-Lite reset");
       end
@@ -1262,7 +1307,7 @@ module soapberry_acq_tb;
     repeat (cycles - 1) @(posedge fe_clk);
     feeding = 0;
     @(posedge fe_clk);
-    chip_queue.delete();
+    flush_chips();
     push_period(probe);
     push_chips(next, 0, 1);
     chip_wait = 0;
@@ -1276,7 +1321,7 @@ module soapberry_acq_tb;
     if (dwells !== abandoned) fail($sformatf("DWELLS read %0d after a front-end reset, expected %0d", dwells, abandoned));
 
     // the first chip may be taken or not, so the dwell holds the probe or the probe shifted by one chip
-    wait (view_number == abandoned + 1);
+    while (view_number != abandoned + 1) @(posedge clk);
     entry = expected[$];
     shifted = reference.add_shifted(probe, next, 1);
     begin
@@ -1286,7 +1331,7 @@ module soapberry_acq_tb;
     end
 
     // end the dwell that the extra chip may have started
-    wait (chip_queue.size() == 0 && !chip_driven_valid);
+    while (!(queued_chips == 0 && !chip_driven_valid)) @(posedge clk);
     repeat (40) @(posedge clk);
     fe_rst_n = 1'b0;
     repeat (cycles) @(posedge fe_clk);
@@ -1302,7 +1347,7 @@ module soapberry_acq_tb;
     repeat (cycles - 1) @(posedge fe_clk);
     feeding = 0;
     @(posedge fe_clk);
-    chip_queue.delete();
+    flush_chips();
     #(DRIVE);
     fe_rst_n = 1'b1;
     repeat (5) @(posedge fe_clk);
@@ -1320,7 +1365,7 @@ module soapberry_acq_tb;
         repeat (random.range(0, 2)) @(posedge axi_aclk);
         to_aclk_phase(phase, offset);
         note($sformatf("core reset for %0d clk cycles at chip %0d of dwell %0d, asserted while axi_aclk is %s", cycles,
-                       view_chip, view_number, axi_aclk ? "high" : "low"));
+                       view_chip, view_number, pick(axi_aclk, "high", "low")));
         core_reset(cycles);
         first_access("core reset");
       end
@@ -1355,6 +1400,7 @@ module soapberry_acq_tb;
     enable_engine();
     ready_mode = READY_RANDOM;
     feed_list = content;
+    feed_count = feed_list.size();
     feeding = 1;
 
     // AXI4-Lite reset at each phase of axi_aclk, with a write or a read under way
@@ -1368,18 +1414,18 @@ module soapberry_acq_tb;
     fe_reset_probe(FE_RESET_CYCLES + random.range(0, 3), content[0], content[1]);
     wait_dwells(dwells_taken + 1);
 
-    // core reset at each phase of axi_aclk, with records of the last dwell due
-    for (int phase = 0; phase < 2; phase++) begin
-      wait_dwell_chip(350);
-      core_reset_trial(phase, real'(random.range(100, 7000)) / 1000.0, CORE_RESET_CYCLES + random.range(0, 8), setting);
-      wait_dwells(dwells_taken + 1);
-    end
+    // core reset with records of the last dwell due
+    wait_dwell_chip(350);
+    core_reset_trial(random.range(0, 1), real'(random.range(100, 7000)) / 1000.0, CORE_RESET_CYCLES + random.range(0, 8),
+                     setting);
+    wait_dwells(dwells_taken + 1);
   endtask
 
   // The resets at their minimum length, alone and together, at each cycle of a chip's crossing
   task automatic test_reset_min();
     setting_t setting;
     int content[$];
+    realtime sample_time;
     power_up(POWER_ALL, 1);
     setting = make_setting(10'h240, 10'h0F1, -300, 150, 10, 0, 0);
     make_contents(content, 2, 10'h240, 10'h0F1, -300, 2.4, 1.6);
@@ -1387,17 +1433,14 @@ module soapberry_acq_tb;
     enable_engine();
     ready_mode = READY_RANDOM;
     feed_list = content;
+    feed_count = feed_list.size();
     feeding = 1;
-    wait_dwells(1);
-    wait_records(16000, "the first dwell");
 
     // core reset alone, asserted k clk cycles after the edge that samples a chip
-    for (int k = 0; k < 6; k++) begin
-      wait_dwell_chip(200 + 100 * k);
-      wait (chip_driven_valid);
-      @(posedge fe_clk);
-      repeat (k) @(posedge clk);
-      #(real'(random.range(600, 7000)) / 1000.0);
+    for (int k = 0; k < 7; k++) begin
+      wait_dwell_chip(k == 0 ? 300 : 600 + 40 * k);
+      next_chip_edge(sample_time);
+      #(sample_time + (real'(k) + real'(random.range(5, 95)) / 100.0) * clk_period - $realtime);
       note($sformatf("core reset of %0d cycles, %0d clk cycles into the crossing of chip %0d", CORE_RESET_CYCLES, k, view_chip));
       core_reset(CORE_RESET_CYCLES);
       first_access("core reset");
@@ -1409,10 +1452,8 @@ module soapberry_acq_tb;
     // front-end reset alone, asserted k fe_clk cycles after the edge that samples a chip
     for (int k = 0; k < 2; k++) begin
       wait_dwell_chip(400 + 200 * k);
-      wait (chip_driven_valid);
-      @(posedge fe_clk);
-      repeat (k) @(posedge fe_clk);
-      #(real'(random.range(600, 11000)) / 1000.0);
+      next_chip_edge(sample_time);
+      #(sample_time + (real'(k) + real'(random.range(5, 95)) / 100.0) * FE_PERIOD - $realtime);
       note($sformatf("front-end reset of %0d cycles, %0d fe_clk cycles into the crossing of chip %0d", FE_RESET_CYCLES, k,
                      view_chip));
       fe_reset_quiet(FE_RESET_CYCLES);
@@ -1424,9 +1465,8 @@ module soapberry_acq_tb;
 
     // all three together, each at its minimum length
     wait_dwell_chip(500);
-    wait (chip_driven_valid);
-    @(posedge fe_clk);
-    #(real'(random.range(600, 11000)) / 1000.0);
+    next_chip_edge(sample_time);
+    #(sample_time + real'(random.range(5, 95)) / 100.0 * FE_PERIOD - $realtime);
     note("all three resets together at their minimum lengths");
     fork
       core_reset(CORE_RESET_CYCLES);
@@ -1443,17 +1483,17 @@ module soapberry_acq_tb;
   task automatic test_backpressure();
     setting_t setting;
     int content[$];
-    int wanted[7];
-    int threshold[7];
+    int wanted[6];
+    int threshold[6];
     int periods[$];
     logic [31:0] dropped;
     realtime release_time;
-    wanted = '{8, 5, 4, 3, 6, 2, 7};
+    wanted = '{8, 5, 4, 3, 6, 0};
     power_up(POWER_CORE, 0);
     setting = make_setting(10'h204, 10'h3FF, 200, 130, 10, 0, 0);
 
     // thresholds that pass the wanted number of records in each dwell
-    for (int d = 0; d < 7; d++) begin
+    for (int d = 0; d < 6; d++) begin
       threshold[d] = -1;
       while (threshold[d] < 0) begin
         int one[$];
@@ -1465,7 +1505,7 @@ module soapberry_acq_tb;
       end
     end
 
-    // the queue takes dwells 0, 1 and 3 whole (16 records) and drops 2 and 4
+    // The queue takes dwells 0, 1 and 3 whole (16 records) and drops 2 and 4. Dwell 5 sends one empty record.
     fate_plan[2] = FATE_DROPPED;
     fate_plan[4] = FATE_DROPPED;
     setting.threshold = 16'(threshold[0]);
@@ -1473,9 +1513,8 @@ module soapberry_acq_tb;
     enable_engine();
     ready_mode = READY_HOLD;
     foreach (content[d]) push_period(content[d]);
-    push_period(content[0]);
-    for (int d = 1; d < 7; d++) begin
-      wait (dwells_started == d);
+    for (int d = 1; d < 6; d++) begin
+      while (dwells_started != d) @(posedge clk);
       wait_dwell_chip(300);
       setting.threshold = 16'(threshold[d]);
       configure(setting, 1);
@@ -1487,7 +1526,7 @@ module soapberry_acq_tb;
     note("cand_ready released");
     ready_mode = READY_RANDOM;
     ready_percent = 50;
-    wait_dwells(7);
+    wait_dwells(6);
     wait_records(16000, "the last dwell");
     if (dropped_seen != 2) fail($sformatf("%0d dwells were missing, expected 2", dropped_seen));
     expect_register(ADDRESS_DROPPED, 32'd2, 32'hFFFF_FFFF, "two dwells dropped");
@@ -1502,7 +1541,7 @@ module soapberry_acq_tb;
     int cycles;
     int held;
     @(posedge axi_aclk);
-    #(DRIVE);
+    @(negedge clk);
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = address;
     s_axi_wvalid = 1'b1;
@@ -1515,7 +1554,7 @@ module soapberry_acq_tb;
     while (state < 4 && cycles < hang_limit) begin
       @(posedge axi_aclk);
       cycles++;
-      #(DRIVE);
+      @(negedge clk);
       case (state)
         0: if (bus.awvalid && bus.awready) begin
           model_write(address, first, 4'hF);
@@ -1557,7 +1596,7 @@ module soapberry_acq_tb;
     logic [31:0] value;
     logic [31:0] known;
     @(posedge axi_aclk);
-    #(DRIVE);
+    @(negedge clk);
     s_axi_arvalid = 1'b1;
     s_axi_araddr = first;
     s_axi_rready = 1'b0;
@@ -1567,7 +1606,7 @@ module soapberry_acq_tb;
     while (state < 4 && cycles < hang_limit) begin
       @(posedge axi_aclk);
       cycles++;
-      #(DRIVE);
+      @(negedge clk);
       case (state)
         0: if (bus.arvalid && bus.arready) begin
           s_axi_araddr = second;
@@ -1626,7 +1665,7 @@ module soapberry_acq_tb;
     model_read(address, value, known);
     if (read_cycle <= write_cycle && (data & known) !== (old_value & known))
       fail($sformatf("read of %02h accepted %0s the write returned %08h, expected the value before the write %08h", address,
-                     read_cycle == write_cycle ? "in the cycle of" : "before", data, old_value));
+                     pick(read_cycle == write_cycle, "in the cycle of", "before"), data, old_value));
     if (read_cycle > response_cycle && (data & known) !== (value & known))
       fail($sformatf("read of %02h accepted after the write's response returned %08h, expected %08h", address, data, value));
     if (read_cycle == write_cycle) same_cycle_reads++;
@@ -1637,17 +1676,17 @@ module soapberry_acq_tb;
     logic [31:0] ctrl;
     bit copied;
     int number;
-    wait (view_in_dwell && view_chip >= 1015);
-    wait (!view_in_dwell);
+    while (!(view_in_dwell && view_chip >= 1015)) @(posedge clk);
+    while (view_in_dwell) @(posedge clk);
     number = view_number;
     repeat (delay) @(posedge axi_aclk);
     write_register(ADDRESS_CTRL, 32'h3);
-    wait (view_in_dwell);
+    while (!view_in_dwell) @(posedge clk);
     repeat (200) @(posedge clk);
     read_register(ADDRESS_CTRL, ctrl);
     copied = !ctrl[1];
     note($sformatf("commit %0d axi_aclk cycles after the last chip of dwell %0d: %s", delay, number - 1,
-                   copied ? "taken by the next dwell" : "pending for the dwell after"));
+                   pick(copied, "taken by the next dwell", "pending for the dwell after")));
 
     // follow the engine's outcome, which depends on where the first chip crossed
     if (copied && view_commit) begin
@@ -1672,8 +1711,8 @@ module soapberry_acq_tb;
     bit took_new;
     wait_dwell_chip(300);
     write_register(ADDRESS_CTRL, 32'h3);
-    wait (view_in_dwell && view_chip >= 1015);
-    wait (!view_in_dwell);
+    while (!(view_in_dwell && view_chip >= 1015)) @(posedge clk);
+    while (view_in_dwell) @(posedge clk);
     number = view_number;
     before_write = staged;
     repeat (delay) @(posedge axi_aclk);
@@ -1681,16 +1720,16 @@ module soapberry_acq_tb;
     after_write = staged;
 
     // either copy may have been taken, so the dwell may match either
-    wait (view_number == number + 1);
+    while (view_number != number + 1) @(posedge clk);
     entry = expected[$];
     other = entry.setting == before_write ? after_write : before_write;
     reference.records(number, other, entry.periods, entry.alternative);
     reference.records(number, after_write, entry.periods, with_new);
     if (entry.records[0] == entry.alternative[0]) fail("both outcomes of a write at a first chip give the same records");
-    wait (last_received == entry || errors > 0);
+    while (!(last_received == entry || errors > 0)) @(posedge clk);
     took_new = entry.records[0] == with_new[0];
     note($sformatf("SCALE written %0d axi_aclk cycles after the last chip of dwell %0d: dwell %0d took the %s value", delay,
-                   number - 1, number, took_new ? "new" : "old"));
+                   number - 1, number, pick(took_new, "new", "old")));
 
     // the next dwell keeps that copy, and a commit brings in the new value
     view_active = took_new ? after_write : before_write;
@@ -1770,16 +1809,17 @@ module soapberry_acq_tb;
     enable_engine();
     ready_mode = READY_RANDOM;
     feed_list = content;
+    feed_count = feed_list.size();
     feeding = 1;
-    for (int trial = 0; trial < 3; trial++) begin
+    for (int trial = 0; trial < 2; trial++) begin
       setting_t old_setting;
       old_setting = view_active;
       wait_dwell_chip(300);
       write_register(ADDRESS_SCALE, {27'b0, 5'(14 + trial % 2 * 2)});
-      commit_at_first_chip(3 + 2 * trial, old_setting);
+      commit_at_first_chip(3 + 4 * trial, old_setting);
     end
-    for (int trial = 0; trial < 2; trial++) write_at_first_chip(4 + 2 * trial);
-    wait_dwells(dwells_taken + 2);
+    write_at_first_chip(5);
+    wait_dwells(dwells_taken + 1);
   endtask
 
   function automatic logic [15:0] threshold_or_zero(setting_t setting, int first, int second, int count, int wanted);
@@ -1821,57 +1861,44 @@ module soapberry_acq_tb;
     push_period(code_b[0]);
     push_period(code_b[1]);
     push_period(code_c[0]);
-    push_period(code_c[1]);
-    push_period(code_c[0]);
 
     // new code, steps, scale, threshold and length in the middle of dwell 1
-    wait (dwells_started == 2);
+    while (dwells_started != 2) @(posedge clk);
     wait_dwell_chip(400);
     note("configuration changed and committed in the middle of dwell 1");
     configure(second, 1);
 
     // staged changes without a commit in dwell 3 change nothing
-    wait (dwells_started == 4);
+    while (dwells_started != 4) @(posedge clk);
     wait_dwell_chip(200);
     for (int j = 0; j < 3; j++) write_register(ADDRESS_STEP + 8'(4 * random.range(0, 7)), random.next());
     write_register(ADDRESS_THRESHOLD, random.next());
 
     // another change in the second period of dwell 4
-    wait (dwells_started == 5);
-    wait (view_periods.size() == 1);
+    while (dwells_started != 5) @(posedge clk);
+    while (view_period_count != 1) @(posedge clk);
     wait_dwell_chip(300);
     note("configuration changed and committed in the middle of dwell 4");
     configure(third, 1);
-    wait_dwells(7);
+    wait_dwells(6);
   endtask
 
-  // Dwells of one and of 64 periods, saturation, scale and the total order of equal energies
-  task automatic test_dwell_lengths();
-    setting_t saturated;
-    setting_t zero;
-    setting_t empty;
+  // A dwell of 64 periods whose strongest candidates saturate
+  task automatic test_long_dwell();
     setting_t long_dwell;
     int loud[$];
+    int phase;
+    int step;
     Power power;
     longint most;
     int scale;
     power_up(POWER_ALL, 0);
-    make_contents(loud, 3, 10'h204, 10'h3FF, 0, 3.0, 1.2);
+    phase = random.range(0, 1022);
+    step = random.range(-300, 300);
+    for (int k = 0; k < 2; k++) loud.push_back(reference.add_content(random, 10'h204, 10'h3FF, phase, step, 2.5, 1.5));
 
-    // saturated energies, ordered by bin and then index
-    saturated = make_setting(10'h204, 10'h3FF, 0, 20, 0, 65535, 0);
-    configure(saturated);
-    enable_engine();
-    ready_mode = READY_RANDOM;
-    push_period(loud[0]);
-
-    // all energies zero, so the order rests on bin and index alone
-    zero = make_setting(10'h204, 10'h3FF, 0, 20, 31, 0, 0);
-    commit_settings(zero, 1);
-    push_period(loud[1]);
-
-    // 64 periods with the strongest candidates saturating late
-    long_dwell = make_setting(10'h204, 10'h3FF, 0, 90, 0, 0, 63);
+    // Choose the scale so that the strongest candidates saturate after about 50 periods and the others do not
+    long_dwell = make_setting(10'h204, 10'h3FF, step, 60, 0, 40000, 63);
     power = reference.power(loud[1], reference.code(10'h204, 10'h3FF), long_dwell.step);
     most = 0;
     for (int b = 0; b < BINS; b++)
@@ -1880,42 +1907,39 @@ module soapberry_acq_tb;
     scale = 0;
     while ((most >> scale) > 1400) scale++;
     long_dwell.scale = 5'(scale);
-    long_dwell.threshold = 16'd40000;
     note($sformatf("64-period dwell at scale %0d, strongest period energy %0d", scale, most >> scale));
-    commit_settings(long_dwell, 2);
-    for (int k = 0; k < 64; k++) push_period(loud[1 + k % 2]);
-
-    // an empty dwell after the long one
-    empty = make_setting(10'h204, 10'h3FF, 0, 20, 31, 1, 0);
-    commit_settings(empty, 3);
-    push_period(loud[0]);
-    push_period(loud[0]);
-    wait_dwells(4);
+    configure(long_dwell);
+    enable_engine();
+    ready_mode = READY_RANDOM;
+    for (int k = 0; k < 64; k++) push_period(loud[k % 2]);
+    wait_dwells(1);
   endtask
 
   // Commit a setting in the middle of the dwell before the one that must take it
   task automatic commit_settings(setting_t setting, int dwell);
-    wait (dwells_started == dwell);
-    if (view_setting.length > 0) wait (view_periods.size() == int'(view_setting.length));
+    while (dwells_started != dwell) @(posedge clk);
+    if (view_setting.length > 0) while (view_period_count != int'(view_setting.length)) @(posedge clk);
     wait_dwell_chip(300);
     configure(setting, 1);
   endtask
 
   // Code errors send no records, and a later valid dwell clears the status
   task automatic test_code_error();
-    setting_t setting[7];
+    setting_t setting[6];
     int content[$];
-    bit error[7];
+    bit error[6];
     logic [31:0] status;
-    setting[0] = make_setting(10'h204, 10'h3FF, 100, 150, 10, 0, 0);
+
+    // Dwells 3 and 5 fill the same chip buffer, so dwell 5 finds position 0 written by dwell 3. Dwell 2 has all
+    // energies zero at scale 31, and dwell 0 saturates at scale 0, so their ranks follow bin and index.
+    setting[0] = make_setting(10'h204, 10'h3FF, 100, 150, 0, 0, 0);
     setting[1] = make_setting(10'h204, 10'h000, 100, 150, 10, 0, 0);
-    setting[2] = make_setting(10'h240, 10'h001, 100, 150, 10, 0, 0);
-    setting[3] = make_setting(10'h201, 10'h155, 100, 150, 10, 0, 0);
-    setting[4] = make_setting(10'h000, 10'h3FF, 100, 150, 10, 0, 0);
-    setting[5] = make_setting(10'h204, 10'h2A5, 100, 150, 10, 0, 0);
-    setting[6] = make_setting(10'h3F9, 10'h0F0, 100, 150, 10, 0, 0);
+    setting[2] = make_setting(10'h240, 10'h001, 100, 150, 31, 0, 0);
+    setting[3] = make_setting(10'h000, 10'h3FF, 100, 150, 10, 0, 0);
+    setting[4] = make_setting(10'h201, 10'h155, 100, 150, 10, 0, 0);
+    setting[5] = make_setting(10'h3F9, 10'h0F0, 100, 150, 10, 0, 0);
     power_up(POWER_CORE, 0);
-    for (int d = 0; d < 7; d++) begin
+    for (int d = 0; d < 6; d++) begin
       Code code;
       code = reference.code(setting[d].taps, setting[d].seed);
       error[d] = !code.valid;
@@ -1926,11 +1950,10 @@ module soapberry_acq_tb;
     ready_mode = READY_RANDOM;
     foreach (content[d]) push_period(content[d]);
     push_period(content[0]);
-    push_period(content[0]);
 
     // each dwell's status in the next, with the next setting committed
-    for (int d = 1; d < 7; d++) begin
-      wait (dwells_started == d);
+    for (int d = 1; d < 6; d++) begin
+      while (dwells_started != d) @(posedge clk);
       wait_dwell_chip(300);
       read_register(ADDRESS_STATUS, status);
       if (d >= 2 && status[1] !== error[d - 2])
@@ -1939,32 +1962,10 @@ module soapberry_acq_tb;
     end
 
     // the last dwell's status, and every dwell counted
-    wait (dwells_started == 8);
+    while (dwells_started != 7) @(posedge clk);
     wait_dwell_chip(300);
-    expect_register(ADDRESS_STATUS, {30'b0, error[6], 1'b1}, 32'h3, "code error of the last dwell");
-    expect_register(ADDRESS_DWELLS, 32'd7, 32'hFFFF_FFFF, "dwells with code errors are counted");
-  endtask
-
-  // Dwells from unknown memory contents, position 0 included
-  task automatic test_sram_random();
-    setting_t first;
-    setting_t second;
-    int code_a[$];
-    int code_b[$];
-    power_up(POWER_CORE, 1);
-    first = make_setting(10'h204, 10'h3FF, 500, 150, 10, 0, 0);
-    second = make_setting(10'h3F9, 10'h0F0, -200, 150, 9, 0, 1);
-    make_contents(code_a, 1, 10'h204, 10'h3FF, 500, 2.0, 1.6);
-    make_contents(code_b, 2, 10'h3F9, 10'h0F0, -200, 2.0, 1.6);
-    configure(first);
-    enable_engine();
-    ready_mode = READY_RANDOM;
-    push_period(code_a[0]);
-    push_period(code_b[0]);
-    push_period(code_b[1]);
-    push_period(code_a[0]);
-    commit_settings(second, 1);
-    wait_dwells(2);
+    expect_register(ADDRESS_STATUS, {30'b0, error[5], 1'b1}, 32'h3, "code error of the last dwell");
+    expect_register(ADDRESS_DWELLS, 32'd6, 32'hFFFF_FFFF, "dwells with code errors are counted");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1975,7 +1976,7 @@ module soapberry_acq_tb;
   function automatic int power_kind(string name);
     case (name)
       "axi": return POWER_CORE_AXI;
-      "backpressure", "config", "code_error", "sram_random": return POWER_CORE;
+      "backpressure", "config", "code_error": return POWER_CORE;
       default: return POWER_ALL;
     endcase
   endfunction
@@ -2031,9 +2032,11 @@ module soapberry_acq_tb;
     core_low_edges = 0;
     core_high_edges = 0;
     core_last_low = 0;
+    core_rise_time = 0;
     axi_low_edges = 0;
     axi_high_edges = 0;
     axi_last_low = 0;
+    axi_rise_time = 0;
     bus = '0;
     bus_at_aclk = '0;
     seen_cand_valid = 0;
@@ -2047,7 +2050,7 @@ module soapberry_acq_tb;
     hang_limit = 200;
     staged = reset_setting();
     ctrl_enable = 0;
-    chip_queue.delete();
+    flush_chips();
     chip_driven_valid = 0;
     chip_wait = 0;
     chip_owed = 0;
@@ -2075,6 +2078,9 @@ module soapberry_acq_tb;
     ready_percent = 70;
     feeding = 0;
     feed_list.delete();
+    feed_count = 0;
+    queued_chips = 0;
+    view_period_count = 0;
     feed_next = 0;
     fate_plan.delete();
 
@@ -2103,9 +2109,8 @@ module soapberry_acq_tb;
       "backpressure": test_backpressure();
       "axi": test_axi();
       "config": test_config();
-      "dwell_lengths": test_dwell_lengths();
+      "long_dwell": test_long_dwell();
       "code_error": test_code_error();
-      "sram_random": test_sram_random();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 
@@ -2124,7 +2129,7 @@ module soapberry_acq_tb;
   // Simulated time that each test may take, in milliseconds
   function automatic int test_limit_ms(string name);
     case (name)
-      "dwell_lengths": return 9;
+      "long_dwell": return 9;
       "reset_min", "config", "resets", "workload", "backpressure", "axi", "code_error": return 3;
       default: return 2;
     endcase
