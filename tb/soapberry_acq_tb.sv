@@ -151,9 +151,7 @@ module soapberry_acq_tb;
     $display("[%9.3f us] %s", $realtime / 1000.0, message);
   endfunction
 
-  //--------------------------------------------------------------------------
   // Clocks
-  //--------------------------------------------------------------------------
 
   task automatic run_clocks(realtime fe_start);
     fork
@@ -173,9 +171,7 @@ module soapberry_acq_tb;
     join_none
   endtask
 
-  //--------------------------------------------------------------------------
   // Snapshots of the ports after each clk edge
-  //--------------------------------------------------------------------------
 
   typedef struct packed {
     logic        awvalid;
@@ -199,7 +195,6 @@ module soapberry_acq_tb;
   int      axi_cycle;
   bit      aclk_rose;
   bit      aclk_ever_rose;
-  int      clk_count;
 
   // candidate stream values held since the last clk edge
   logic        seen_cand_valid;
@@ -287,7 +282,6 @@ module soapberry_acq_tb;
     logic previous_valid;
     logic previous_ready;
     logic [63:0] previous_data;
-    clk_count++;
     previous = bus;
     previous_valid = seen_cand_valid;
     previous_ready = seen_cand_ready;
@@ -352,9 +346,7 @@ module soapberry_acq_tb;
     seen_cand_ready = cand_ready;
   end
 
-  //--------------------------------------------------------------------------
   // axi_aclk pulse widths
-  //--------------------------------------------------------------------------
 
   realtime aclk_rise_time;
   realtime aclk_fall_time;
@@ -373,9 +365,7 @@ module soapberry_acq_tb;
     aclk_fall_time = $realtime;
   end
 
-  //--------------------------------------------------------------------------
   // AXI4-Lite rules, checked at each rising edge of axi_aclk
-  //--------------------------------------------------------------------------
 
   bit write_open;
   bit read_open;
@@ -423,9 +413,7 @@ module soapberry_acq_tb;
     end
   end
 
-  //--------------------------------------------------------------------------
   // AXI4-Lite master on axi_aclk
-  //--------------------------------------------------------------------------
 
   int axi_aborts;
   int hang_limit;
@@ -575,9 +563,7 @@ module soapberry_acq_tb;
     end
   endtask
 
-  //--------------------------------------------------------------------------
   // Register model
-  //--------------------------------------------------------------------------
 
   setting_t staged;
   bit       ctrl_enable;
@@ -705,9 +691,7 @@ module soapberry_acq_tb;
     if (commit) write_register(ADDRESS_CTRL, {29'b0, 1'b0, 1'b1, ctrl_enable});
   endtask
 
-  //--------------------------------------------------------------------------
   // Chip input and the bench's view of the engine
-  //--------------------------------------------------------------------------
 
   typedef struct packed {
     logic [3:0]  i;
@@ -724,7 +708,6 @@ module soapberry_acq_tb;
   int      chip_owed;
   int      burst_left;
   int      burst_percent;
-  int      chips_sent;
   realtime last_chip_time;
 
   // engine view: what the engine has taken, dwell by dwell
@@ -742,11 +725,9 @@ module soapberry_acq_tb;
   int       view_period_content;
   bit       view_period_pure;
   int       chips_taken;
-  int       periods_taken;
   int       dwells_started;
   int       dwells_taken;
   int       fate_plan[int];
-  realtime  dwell_start_time;
 
   // records still to come
   Expected  expected[$];
@@ -764,7 +745,6 @@ module soapberry_acq_tb;
     view_chip = 0;
     view_periods.delete();
     view_period_count = 0;
-    dwell_start_time = $realtime;
     dwells_started++;
   endfunction
 
@@ -808,7 +788,6 @@ module soapberry_acq_tb;
       view_periods.push_back(id);
       view_period_count = view_periods.size();
       view_chip = 0;
-      periods_taken++;
       if (view_periods.size() == int'(view_setting.length) + 1) end_dwell();
     end
   endfunction
@@ -855,7 +834,6 @@ module soapberry_acq_tb;
       chip_i = chip_driven.i;
       chip_q = chip_driven.q;
       chip_wait = next_gap();
-      chips_sent++;
     end
   end
 
@@ -901,12 +879,6 @@ module soapberry_acq_tb;
     end
   end
 
-  task automatic wait_chips(int count);
-    int target;
-    target = chips_taken + count;
-    while (chips_taken < target) @(posedge clk);
-  endtask
-
   // Wait until a chip is driven, and give the time of the fe_clk edge that samples it
   task automatic next_chip_edge(output realtime sample_time);
     forever begin
@@ -928,9 +900,7 @@ module soapberry_acq_tb;
     while (dwells_taken < count) @(posedge clk);
   endtask
 
-  //--------------------------------------------------------------------------
   // Record stream
-  //--------------------------------------------------------------------------
 
   int ready_mode;
   int ready_percent;
@@ -1004,9 +974,7 @@ module soapberry_acq_tb;
     end
   endtask
 
-  //--------------------------------------------------------------------------
   // Resets
-  //--------------------------------------------------------------------------
 
   // A core reset returns the block and the bench's view of it to the reset state
   always @(negedge rst_n) begin
@@ -1111,9 +1079,7 @@ module soapberry_acq_tb;
     check_register(ADDRESS_STEP + 8'h1C, $sformatf("after a write in the first cycle after the %s", why));
   endtask
 
-  //--------------------------------------------------------------------------
   // Settings and stimulus
-  //--------------------------------------------------------------------------
 
   // Bins centred on a step, spread by a spacing
   function automatic setting_t make_setting(bit [9:0] taps, bit [9:0] seed, int centre, int spacing, int scale,
@@ -1135,12 +1101,6 @@ module soapberry_acq_tb;
     repeat (8) @(posedge clk);
   endtask
 
-  // Commit the staged fields in the middle of a dwell
-  task automatic commit_mid_dwell();
-    wait_dwell_chip(300);
-    write_register(ADDRESS_CTRL, {29'b0, 1'b0, 1'b1, ctrl_enable});
-  endtask
-
   // Threshold that passes exactly count records of a dwell, if the energies allow it
   function automatic int threshold_for(setting_t setting, int periods[$], int count);
     logic [63:0] records[$];
@@ -1154,9 +1114,7 @@ module soapberry_acq_tb;
     return int'(records[count - 1][15:0]);
   endfunction
 
-  //--------------------------------------------------------------------------
   // Tests
-  //--------------------------------------------------------------------------
 
   // Sustained workload at the chip rate, and the throughput figures
   task automatic test_workload();
@@ -1204,8 +1162,10 @@ module soapberry_acq_tb;
     note($sformatf("BIN_CYCLES %0d, PERIOD_CYCLES %0d, longest record latency %0d", bin_cycles, period_cycles, most_latency));
     if (bin_cycles[15:0] == 0 || period_cycles[15:0] == 0) fail("BIN_CYCLES or PERIOD_CYCLES is zero after processing");
     if (int'(bin_cycles[15:0]) > int'(period_cycles[15:0])) fail("BIN_CYCLES exceeds PERIOD_CYCLES");
-    if (4 * int'(bin_cycles[15:0]) > int'(period_cycles[15:0]) + 64) fail("four slots of BIN_CYCLES exceed PERIOD_CYCLES");
-    if (int'(period_cycles[15:0]) > 4 * int'(bin_cycles[15:0]) + 256) fail("PERIOD_CYCLES exceeds four slots by over 256 cycles");
+    if (4 * int'(bin_cycles[15:0]) > int'(period_cycles[15:0]) + 64)
+      fail("four times BIN_CYCLES exceeds PERIOD_CYCLES by over 64 cycles");
+    if (int'(period_cycles[15:0]) > 4 * int'(bin_cycles[15:0]) + 256)
+      fail("PERIOD_CYCLES exceeds four times BIN_CYCLES by over 256 cycles");
     if (bin_cycles[15:0] > 1600) fail($sformatf("BIN_CYCLES %0d is over 1,600", bin_cycles[15:0]));
     if (period_cycles[15:0] > 13000) fail($sformatf("PERIOD_CYCLES %0d is over 13,000", period_cycles[15:0]));
     $display("FIGURE bin_cycles %0d", bin_cycles[15:0]);
@@ -1241,8 +1201,6 @@ module soapberry_acq_tb;
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] data;
-    logic [31:0] value;
-    logic [31:0] known;
     bit write_done;
     bit read_done;
     int accept_cycle;
@@ -1289,7 +1247,6 @@ module soapberry_acq_tb;
     for (int j = 0; j < 8; j++) check_register(ADDRESS_STEP + 8'(4 * j), "after an AXI4-Lite reset");
     check_register(ADDRESS_CODE, "after an AXI4-Lite reset");
     check_register(ADDRESS_CTRL, "after an AXI4-Lite reset");
-    model_read(ADDRESS_STATUS, value, known);
     expect_register(ADDRESS_STATUS, 32'h1, 32'h1, "running after an AXI4-Lite reset");
   endtask
 
@@ -1486,8 +1443,6 @@ module soapberry_acq_tb;
     int wanted[6];
     int threshold[6];
     int periods[$];
-    logic [31:0] dropped;
-    realtime release_time;
     wanted = '{8, 5, 4, 3, 6, 0};
     power_up(POWER_CORE, 0);
     setting = make_setting(10'h204, 10'h3FF, 200, 130, 10, 0, 0);
@@ -1968,9 +1923,7 @@ module soapberry_acq_tb;
     expect_register(ADDRESS_DWELLS, 32'd6, 32'hFFFF_FFFF, "dwells with code errors are counted");
   endtask
 
-  //--------------------------------------------------------------------------
   // Main
-  //--------------------------------------------------------------------------
 
   // How each test powers up, and how long it may run
   function automatic int power_kind(string name);
@@ -2021,7 +1974,6 @@ module soapberry_acq_tb;
     errors = 0;
     records_checked = 0;
     dwells_checked = 0;
-    clk_count = 0;
     axi_cycle = 0;
     aclk_rose = 0;
     aclk_ever_rose = 0;
@@ -2056,7 +2008,6 @@ module soapberry_acq_tb;
     chip_owed = 0;
     burst_left = 0;
     burst_percent = 0;
-    chips_sent = 0;
     last_chip_time = 0;
     view_enabled = 0;
     view_commit = 0;
@@ -2066,10 +2017,8 @@ module soapberry_acq_tb;
     view_chip = 0;
     view_number = 0;
     chips_taken = 0;
-    periods_taken = 0;
     dwells_started = 0;
     dwells_taken = 0;
-    dwell_start_time = 0;
     expected.delete();
     receiving = null;
     last_received = null;

@@ -1,0 +1,184 @@
+Verification
+============
+
+The top-level testbench checks Soapberry-ACQ at its ports against the
+interface specification. It plays the front end and the channel processor: it
+sends chips at the specified rate, takes records from the candidate stream, and
+drives the AXI4-Lite port from ``axi_aclk``. Every record is compared bit for
+bit with a record that the bench computes itself. The bench is in ``tb/``: the
+top module ``soapberry_acq_tb`` and the package ``acq_tb_pkg`` with its
+reference.
+
+Reference
+---------
+
+The bench makes each period of chips itself: a code at a chosen phase and
+Doppler step, sometimes with a weaker second phase, plus noise, rounded to 4-bit
+I and Q. It keeps a view of the engine, which follows every chip that the engine
+takes, the start and end of each dwell, the dwell number and the configuration
+that each dwell copied at its first chip. When a dwell ends, the reference
+rotates the chips of each period by each bin's Doppler phase and sums chip times
+code chip at every one of the 1,023 phases. No fast transform is used. It then
+applies the scale, the saturation, the accumulation over the dwell, the order of
+candidates, the threshold and the record format exactly as the interface
+specification gives them. A period of chips that repeats is correlated once.
+
+Stimulus
+--------
+
+Chips arrive one every eighth ``fe_clk`` cycle. Some runs add bursts of up to
+eight chips one every two cycles, followed by a longer gap so that the average
+rate stays the specified one. The AXI4-Lite master waits a random number of
+cycles before each valid and each ready, and keeps at most one write and one
+read outstanding unless a test asks for more. All inputs change in the middle
+of their clock cycle, and outputs are read there, so that no edge is shared.
+Resets are applied at chosen phases of the clocks.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - What must hold
+   * - Records
+     - Each record equals the reference's, in dwell order and rank order. A
+       dwell arrives whole or not at all, and only a dwell that the test allows
+       to be dropped may be missing.
+   * - Record stream
+     - ``cand_valid`` stays high and ``cand_data`` unchanged until the record
+       is taken. ``cand_valid`` is low during a core reset.
+   * - AXI4-Lite
+     - ``awready`` and ``wready`` rise together and only while both valids are
+       high. No new write or read is accepted before the previous response has
+       been taken. Responses are OKAY and hold until taken. Outputs change only
+       at rising edges of ``axi_aclk``. Read data matches the register model.
+   * - Resets
+     - The slave's ready and valid outputs are low from the third ``clk`` edge
+       of ``rst_n`` or ``axi_rst_n`` until two ``clk`` cycles after the pin
+       rises. ``axi_aclk`` is high for exactly one ``clk`` period and low for
+       at least one, stops low from the second ``clk`` edge of a core reset, and
+       runs again within 12 cycles of its end.
+   * - Unknowns
+     - No control output is unknown once the resets have acted.
+   * - Watchdog
+     - Each run ends within its simulated time, or fails.
+
+Runs
+----
+
+Each run is one ``+test=NAME`` plusarg. A run whose plusargs ask for a random
+or all-ones start begins with every register and memory bit, position 0 of the
+chip buffers included, at that value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``workload``
+     - Three dwells of two periods at the chip rate, with bursts. The first
+       record of each dwell must come at least ``PERIOD_CYCLES`` and at most
+       ``PERIOD_CYCLES`` plus 1,500 cycles after the dwell's last chip.
+       ``PERIOD_CYCLES`` must lie between four times ``BIN_CYCLES`` less 64
+       and four times ``BIN_CYCLES`` plus 256, and the two must be within
+       1,600 and 13,000. Prints
+       ``FIGURE bin_cycles`` and ``FIGURE period_cycles``. Its activity gives
+       the power.
+     - Throughput targets
+   * - ``resets``
+     - Each reset alone in mid-traffic, with a write and a read in the first
+       cycle after it. The AXI4-Lite reset at both phases of ``axi_aclk``
+       during a write or a read: no register torn, registers and engine
+       unchanged. The front-end reset while the last dwell is processed: that
+       dwell completes, the next takes the abandoned dwell's number, and a
+       chip in the first cycle after the reset may be taken or not. The core
+       reset during a write with records due: every register at its reset
+       value, ``DWELLS`` 0, and the next dwell numbered 0.
+     - DR-2, resets
+   * - ``reset_min``
+     - From a random start: all three resets together at their minimum
+       lengths at power-up. The core reset alone at 16 cycles, asserted in
+       each of the seven ``clk`` cycles after the edge that samples a chip,
+       each followed by a full period compared with the reference. The
+       front-end reset alone at six cycles in the first two ``fe_clk`` cycles
+       of a crossing, the AXI4-Lite reset alone at four cycles, and all three
+       together in mid-traffic.
+     - DR-1, DR-3, resets
+   * - ``backpressure``
+     - ``cand_ready`` held low over five dwells of 8, 5, 4, 3 and 6 records.
+       Dwells 0, 1 and 3 fill the 16 places exactly and arrive, dwells 2 and 4
+       are dropped whole, ``DROPPED`` reads 2 and ``CTRL.clear`` clears it. The
+       sixth dwell sends one empty record.
+     - DR-11
+   * - ``axi``
+     - Power-up with ``rst_n`` and ``axi_rst_n`` together and a write and a
+       read in the first cycle after them, with no response while
+       ``axi_aclk`` is stopped. Reset values, byte strobes on every staged
+       register, read-only and unlisted addresses, commit pending and clear.
+       A read and a write of one register in one cycle return the value
+       before the write. Writes and reads presented while a response waits.
+       Random traffic on both channels. A commit and a staged write near a
+       dwell's first chip: the dwell takes the old or the new copy, which must
+       agree with ``CTRL.commit``, and the next commit brings the new value.
+     - Requests on one address, power-up case of the review
+   * - ``config``
+     - New code, steps, scale, threshold and length staged and committed in
+       the middle of dwell 1 and of the second period of dwell 4, and staged
+       writes without a commit in dwell 3. Every dwell matches the reference
+       with the copy that it took at its first chip, also while the previous
+       dwell is processed under the new copy.
+     - DR-5
+   * - ``long_dwell``
+     - One dwell of 64 periods, scaled so that its strongest candidates
+       saturate at 65,535 and tie, and the others do not.
+     - Dwell length, saturation, order of equal energies
+   * - ``code_error``
+     - From an all-ones start: a valid dwell saturating at scale 0, seed 0, a
+       valid dwell with all energies zero at scale 31, taps 0, taps with a
+       period of 889, and a valid dwell. Dwells with a code error send no
+       record and are counted, ``STATUS.code_error`` follows each dwell's first
+       period, and the last dwell finds position 0 of its chip buffer written
+       by the taps-0 dwell.
+     - DR-12, DR-1
+
+Not covered
+-----------
+
+The bench does not build the design at one lane, since it may not override a
+parameter, so DR-6 needs its own build. ``STATUS.overrun`` is checked to stay
+clear but never set, because setting it needs chips faster than the
+specification allows. A ``CTRL.clear`` in the cycle in which ``DROPPED``
+counts, and a write exactly in the cycle of a first chip, cannot be aimed at
+from the ports, so the bench sweeps those requests across the event and
+accepts either order where the specification allows both.
+
+Interpretations
+---------------
+
+Where the interface specification leaves a choice, the bench takes the
+following view.
+
+- A chip in the first ``fe_clk`` cycle after ``fe_rst_n`` rises may be taken
+  or discarded.
+- Chips keep flowing into the engine during an AXI4-Lite reset, as the resets
+  table says.
+- A write whose handshake passed before an AXI4-Lite reset holds either its
+  old or its new value afterwards, never part of each.
+- Bits that a listed register does not name read as 0.
+- The record on ``cand_data`` is one of the 16 that the queue holds.
+- ``BIN_CYCLES`` and ``PERIOD_CYCLES`` read 0 after a core reset.
+- A dwell with a code error takes a dwell number and counts in ``DWELLS``.
+
+Running
+-------
+
+The sign-off configuration lists the runs. To run one by hand, build the bench
+with the design's files and the SRAM models, and start the program with its
+plusargs from the project's root, for example ``+test=axi``. A run prints its
+progress, an ``ERROR`` line for each fault with the simulated time, what was
+expected and what was seen, and ``BENCH PASS`` or ``BENCH FAIL`` last.
