@@ -1,0 +1,74 @@
+# Equivalence of each level's last netlist with its RTL
+
+EQCHECK_JOB := tools/eqcheck/job.yaml.in
+EQCHECK_REMOVE_PORTS := tools/eqcheck/remove_ports.py
+
+# Compare in functional mode
+# The layout adds scan flops and chains that the RTL lacks: scan enable and test mode are held at 0,
+# and the scan outputs, tied in the RTL and stitched in the layout, leave both designs.
+EQCHECK_CONSTANTS := scan_en: 0, test_mode: 0
+EQCHECK_REMOVED_PORTS := scan_out
+EQCHECK_BUDGET := 1200
+
+# Name every clock input of each level
+acq_slice_EQCHECK_CLOCKS ?= clk
+soapberry_acq_EQCHECK_CLOCKS ?= clk fe_clk
+
+# Let an x of the top's reference take any value
+# The top's reference holds x where the sequencer's and the merge's case statements leave a value
+# unassigned, and where the record queue reads one entry past its 15 (a pointer value that it never reaches).
+soapberry_acq_EQCHECK_GOLDEN_X ?= dont_care
+
+# Say what a pass leaves out
+EQCHECK_NOTE_CLOCKS = several clocks, so glitches and clock crossings go unchecked (control_rule off)
+EQCHECK_NOTE_X = an x of the reference may take any value (golden_x dont_care, see ref.findings)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+quoted_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
+
+# Rules of one level
+# The reference is the level's RTL with its black boxes kept at their pins; SRAMs are library cells.
+# The check runs in the folder's real path, as the checker refuses paths through links and inputs beside its job.
+define eqcheck_rules
+$(1)_EQCHECK_NETLIST ?= build/$(1)/$$($(1)_VIEWS_STAGE).v
+$(1)_EQCHECK_DIR ?= build/eqcheck/$(1)
+$(1)_EQCHECK_GOLDEN_X ?= free
+$(1)_EQCHECK_LIBS = $$(CELL_LIB_SLOW) \
+                    $$(filter-out $$(foreach box,$$($(1)_BLACKBOXES),%/$$(box)_slow.lib),$$($(1)_MACRO_LIBS_SLOW))
+$(1)_EQCHECK_CONTROL_RULE = $$(if $$(word 2,$$($(1)_EQCHECK_CLOCKS)),off,on)
+
+.PHONY: $(1)-eqcheck
+$(1)-eqcheck: $$(filter build/kit/%,$$($(1)_EQCHECK_LIBS))
+	@test -f $$($(1)_EQCHECK_NETLIST) || { echo "equivalence of $(1): no netlist $$($(1)_EQCHECK_NETLIST)"; exit 1; }
+	@echo "equivalence of $(1): $$($(1)_EQCHECK_NETLIST) against the RTL"
+	@rm -rf $$($(1)_EQCHECK_DIR)
+	@mkdir -p $$($(1)_EQCHECK_DIR)/in
+	@gatesyn ref --top $(1) $$(foreach lib,$$($(1)_EQCHECK_LIBS),--lib $$(lib)) \
+	  $$(foreach box,$$($(1)_BLACKBOXES),--blackbox $$(box)) $$(foreach folder,$$($(1)_INCLUDE),-I $$(folder)) \
+	  $$(foreach port,$$(EQCHECK_REMOVED_PORTS),--remove-port $$(port)) --threads $$(THREADS) \
+	  -o $$($(1)_EQCHECK_DIR)/in/ref.v --findings $$($(1)_EQCHECK_DIR)/in/ref.findings $$($(1)_RTL) \
+	  > $$($(1)_EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $$($(1)_EQCHECK_DIR)/ref.log; exit 1; }
+	@python3 $$(EQCHECK_REMOVE_PORTS) $$($(1)_EQCHECK_NETLIST) $$($(1)_EQCHECK_DIR)/in/net.v $$(EQCHECK_REMOVED_PORTS)
+	@sed -e "s|@TOP@|$(1)|" \
+	  -e "s|@LIBRARIES@|$$(call quoted_list,$$(realpath $$($(1)_EQCHECK_LIBS)))|" \
+	  -e "s|@GOLDEN_X@|$$($(1)_EQCHECK_GOLDEN_X)|" \
+	  -e "s|@CLOCKS@|$$(call quoted_list,$$($(1)_EQCHECK_CLOCKS))|" \
+	  -e "s|@CONTROL_RULE@|$$($(1)_EQCHECK_CONTROL_RULE)|" \
+	  -e "s|@CONSTANTS@|$$(EQCHECK_CONSTANTS)|" \
+	  -e "s|@THREADS@|$$(THREADS)|" \
+	  -e "s|@BUDGET@|$$(EQCHECK_BUDGET)|" \
+	  $$(EQCHECK_JOB) > $$($(1)_EQCHECK_DIR)/job.yaml
+	@echo "equivalence of $(1): functional mode, $$(EQCHECK_CONSTANTS), without $$(EQCHECK_REMOVED_PORTS)"
+	@$$(if $$(filter off,$$($(1)_EQCHECK_CONTROL_RULE)),echo "equivalence of $(1): $$(EQCHECK_NOTE_CLOCKS)")
+	@$$(if $$(filter dont_care,$$($(1)_EQCHECK_GOLDEN_X)),echo "equivalence of $(1): $$(EQCHECK_NOTE_X)")
+	@(cd $$$$(readlink -f $$($(1)_EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1); \
+	  status=$$$$?; \
+	  grep -h "Verdict:" $$($(1)_EQCHECK_DIR)/eqcheck.out | sed 's/^.*Verdict: /equivalence of $(1): /'; \
+	  grep -h "diagnosis:" $$($(1)_EQCHECK_DIR)/eqcheck.out | head -8; \
+	  echo "equivalence of $(1): exit $$$$status, report $$($(1)_EQCHECK_DIR)/report.json"; \
+	  exit $$$$status
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
