@@ -6,6 +6,7 @@ THREADS ?= 4
 include tools/tools.mk
 include flow/common/stages.mk
 include $(wildcard flow/*/level.mk)
+include tools/eqcheck.mk
 
 # Build every level through placement, views and checks
 .PHONY: all
