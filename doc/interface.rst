@@ -113,8 +113,9 @@ Chip input
 The front end presents a chip by holding ``chip_valid`` high for one ``fe_clk``
 cycle, nominally every eighth cycle (10.23 Mchip/s). Chips may arrive closer
 together, down to one every two ``fe_clk`` cycles, for short bursts of up to
-eight chips. A chip that arrives while the engine is disabled, or while any reset
-is asserted, is discarded.
+eight chips. A chip that arrives while the engine is disabled, while ``rst_n``
+or ``fe_rst_n`` is asserted, or before the second ``fe_clk`` edge after the
+later of the two rises, is discarded. An AXI reset does not affect the chips.
 
 Operation
 ---------
@@ -207,8 +208,9 @@ each other for as long as the engine stays enabled. Each dwell takes the
 configuration in force at its first chip (see `Staged configuration`_).
 
 Processing of a period starts once its last chip has been stored and runs
-while the next period is received, so a dwell's records leave roughly one
-period after its last chip. Four lanes process all 16 bins in every period.
+while the next period is received, so the first record of a dwell leaves
+at most ``PERIOD_CYCLES`` plus 1,100 ``clk`` cycles after the dwell's last chip
+has been stored. The 1,100 cycles are mostly the code-phase mapping. Four lanes process all 16 bins in every period.
 
 The dwell number is a 16-bit count of the dwells fully received since the last
 core reset. The first dwell is number 0, and every record of a dwell carries its
@@ -258,7 +260,7 @@ Records
 
 ``cand_valid`` stays high, and ``cand_data`` stays unchanged, until the record
 is taken. Records leave in dwell order and in rank order within a dwell. The
-record queue holds 16 records. A dwell's records enter the queue only if all of
+record queue holds 16 records, the one on ``cand_data`` included. A dwell's records enter the queue only if all of
 them fit at once. Otherwise the whole dwell is dropped, ``DROPPED`` counts it,
 and no record of that dwell leaves the block. A dropped dwell never leaves a
 partial set of records.
@@ -267,7 +269,9 @@ Registers
 ---------
 
 The AXI4-Lite port has an 8-bit byte address and 32-bit data. Addresses that the
-table does not list read as 0 and ignore writes. Both responses are always
+table does not list read as 0 and ignore writes. Address bits [1:0] are
+ignored. Bits that the table does not name read as 0, and every register,
+counters included, resets to the value given or else to 0. Both responses are always
 OKAY. Writes honour ``s_axi_wstrb`` byte by byte. Fields marked S are staged:
 writes go to a staged copy, reads return the staged copy, and the engine uses
 them only after a commit.
@@ -440,14 +444,18 @@ the minimum lengths include the synchronizer delays.
        the configuration in force (a pending commit applies there).
    * - ``axi_rst_n``
      - 4 ``clk`` cycles (31 ns)
-     - Returns the AXI4-Lite slave's handshakes to idle. A transfer under way
-       is abandoned with no register written. The registers and the engine
+     - Returns the AXI4-Lite slave's handshakes to idle. A write whose address
+       and data handshakes have both completed at least two ``clk`` cycles
+       before the pin falls is written; a transfer under way is abandoned
+       with no register written. A write completed within those two cycles
+       lands whole or not at all. The registers and the engine
        keep running.
 
 No port accepts a transfer while the logic behind it is in reset. During
 ``rst_n`` or ``axi_rst_n`` the slave's ``awready``, ``wready``, ``arready``,
-``bvalid`` and ``rvalid`` are low, and for at least two ``clk`` cycles after
-the pin rises. During ``rst_n`` or ``fe_rst_n`` chips are discarded. A master
+``bvalid`` and ``rvalid`` are low from the second ``clk`` edge after the pin
+falls until the second ``clk`` edge after it rises, and a transfer is taken at
+the earliest on the edge after that. During ``rst_n`` or ``fe_rst_n`` chips are discarded. A master
 that starts a transfer in the first cycle after a reset ends sees it completed
 normally once the slave raises its ready.
 
