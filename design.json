@@ -73,7 +73,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=backpressure",
+      "+test=axi",
+      "+test=config",
+      "+test=long_dwell",
+      "+test=code_error +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/interface.rst",
