@@ -48,6 +48,23 @@ load_ff = 20
 name = ["*/A_DOUT*"]
 reason = "the kit's Liberty writes the 64 fF read data limit in farads under a picofarad unit; the SDC holds the pins to 0.064 pF, where the delay tables end"
 
+# Outputs that the interface fixes at 0
+# The record format leaves bits 31:26, 39 and 47:42 at 0, and every AXI4-Lite response is OKAY.
+[[allow]]
+what = "constant_output"
+names = ["cand_data[26]", "cand_data[27]", "cand_data[28]", "cand_data[29]", "cand_data[30]", "cand_data[31]", "cand_data[39]",
+         "cand_data[42]", "cand_data[43]", "cand_data[44]", "cand_data[45]", "cand_data[46]", "cand_data[47]",
+         "s_axi_bresp", "s_axi_rresp"]
+reason = "the record format's unused bits are 0 and every AXI4-Lite response is OKAY, as the interface specification states"
+
+# Inputs that the interface ignores
+# Registers are 32-bit words, so the two low address bits are not decoded, and the protection bits are
+# ignored.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "word-aligned register addresses leave the two low address bits unread, and awprot and arprot are ignored, as the interface specification states"
+
 # Chip FIFO between fe_clk and clk
 # Each Gray pointer enters a two-stage synchronizer in the other domain. The read side takes a word
 # only after the synchronized write pointer shows it written, so the words are held while they cross.
