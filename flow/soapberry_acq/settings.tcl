@@ -41,9 +41,11 @@ set pin_layer Metal4
 set pin_edge_keep 40.0
 
 # Split the scan flops into chains
-# Each chain runs through one slice chain first, and none ends on a synchronizer's first stage.
+# Each chain runs through one slice chain first, and none ends on a synchronizer's first stage or on a
+# flop of the front-end domain, whose output would reach a scan output timed against clk.
 set scan_chains 8
-set scan_end_exclude {*first_stage*}
+set scan_end_exclude {*first_stage* u_chip_fifo.memory* u_chip_fifo.input_* u_chip_fifo.write_*
+  u_chip_fifo.u_read_pointer_sync.* u_front_reset_sync.*}
 
 # Route up to TopMetal2
 # TopMetal2 carries the supply straps and their pins alone; signals stop at TopMetal1.
