@@ -42,6 +42,7 @@ package acq_tb_pkg;
   localparam int FATE_SENT = 0;
   localparam int FATE_DROPPED = 1;
   localparam int FATE_EITHER = 2;
+  localparam int FATE_UNCHECKED = 3;
 
   // Records that a dwell must send
   class Expected;

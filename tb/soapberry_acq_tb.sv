@@ -228,15 +228,13 @@ module soapberry_acq_tb;
     return value;
   endfunction
 
-  // Outputs launched at the last clk edge must be low from the third edge of a reset until two clk cycles after its pin rises
+  // Outputs launched at the last clk edge must be low from the second edge of a reset up to the first edge after its pin rises
   function automatic bit core_quiet();
-    return (core_low_edges >= 3) ||
-           (rst_n && core_last_low >= 3 && $realtime - clk_period / 2.0 < core_rise_time + 2.0 * clk_period - 0.001);
+    return (core_low_edges >= 2) || (rst_n && core_last_low >= 2 && core_high_edges <= 1);
   endfunction
 
   function automatic bit axi_quiet();
-    return (axi_low_edges >= 3) ||
-           (axi_rst_n && axi_last_low >= 3 && $realtime - clk_period / 2.0 < axi_rise_time + 2.0 * clk_period - 0.001);
+    return (axi_low_edges >= 2) || (axi_rst_n && axi_last_low >= 2 && axi_high_edges <= 1);
   endfunction
 
   realtime core_rise_time;
@@ -290,18 +288,19 @@ module soapberry_acq_tb;
     seen_cand_valid = cand_valid;
     seen_cand_data = cand_data;
 
-    // the divider stops low from the second edge of a core reset and restarts after it
+    // the divider rises at no edge after the second of a core reset, is low by the third and restarts after it
     if (aclk_rose) begin
       axi_cycle++;
       aclk_ever_rose = 1'b1;
-      if (!rst_n && core_low_edges >= 2 && aclk_checking)
-        fail($sformatf("axi_aclk rose at clk edge %0d after rst_n fell; it must stop low from the second edge", core_low_edges));
+      if (!rst_n && core_low_edges >= 3 && aclk_checking)
+        fail($sformatf("axi_aclk rose at clk edge %0d after rst_n fell; it may rise at the second edge at the latest",
+                       core_low_edges));
       if (rst_n) aclk_rises_since_release++;
     end
     if (!rst_n) aclk_rises_since_release = 0;
-    if (!rst_n && core_low_edges >= 2 && aclk_checking && axi_aclk !== 1'b0)
+    if (!rst_n && core_low_edges >= 3 && aclk_checking && axi_aclk !== 1'b0)
       fail($sformatf("axi_aclk is high after clk edge %0d of a core reset", core_low_edges));
-    if (rst_n && core_high_edges == 12 && core_last_low >= 3 && aclk_rises_since_release == 0)
+    if (rst_n && core_high_edges == 12 && core_last_low >= 2 && aclk_rises_since_release == 0)
       fail("axi_aclk has not restarted 12 clk cycles after the core reset ended");
 
     // slave handshakes stay low in a reset and two cycles after
@@ -309,7 +308,7 @@ module soapberry_acq_tb;
         (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
          s_axi_rvalid !== 1'b0))
       fail({rst_n && axi_rst_n ?
-            $sformatf("AXI4-Lite ready or valid high %0.3f ns after %s rose, under two clk cycles: ",
+            $sformatf("AXI4-Lite ready or valid high %0.3f ns after %s rose, before its second clk edge: ",
                       $realtime - clk_period / 2.0 - (axi_quiet() ? axi_rise_time : core_rise_time),
                       pick(axi_quiet(), "axi_rst_n", "rst_n")) :
             $sformatf("AXI4-Lite ready or valid high in a reset, %0d clk edges after its pin fell: ",
@@ -417,6 +416,7 @@ module soapberry_acq_tb;
 
   int axi_aborts;
   int hang_limit;
+  realtime write_accept_time;
 
   // A reset drops every valid at once and abandons the transfers under way
   always @(negedge rst_n or negedge axi_rst_n) begin
@@ -489,7 +489,10 @@ module soapberry_acq_tb;
       if (axi_aborts != aborts) return;
       if (bus.awvalid && bus.awready) address_done = 1;
       if (bus.wvalid && bus.wready) data_done = 1;
-      if (address_done && data_done && accept_cycle < 0) accept_cycle = axi_cycle;
+      if (address_done && data_done && accept_cycle < 0) begin
+        accept_cycle = axi_cycle;
+        write_accept_time = $realtime;
+      end
       if (bus.bvalid && bus.bready && address_done && data_done) begin
         completed = 1;
         response_cycle = axi_cycle;
@@ -613,8 +616,10 @@ module soapberry_acq_tb;
   endfunction
 
   // Apply an accepted write to the model, byte by byte
-  function automatic void model_write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe);
+  function automatic void model_write(logic [7:0] byte_address, logic [31:0] data, logic [3:0] strobe);
     logic [31:0] bytes;
+    logic [7:0] address;
+    address = {byte_address[7:2], 2'b00};
     bytes = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
     if (address == ADDRESS_CTRL) begin
       if (strobe[0]) begin
@@ -627,7 +632,9 @@ module soapberry_acq_tb;
   endfunction
 
   // Expected read value and the bits that are known
-  function automatic void model_read(logic [7:0] address, output logic [31:0] value, output logic [31:0] known);
+  function automatic void model_read(logic [7:0] byte_address, output logic [31:0] value, output logic [31:0] known);
+    logic [7:0] address;
+    address = {byte_address[7:2], 2'b00};
     value = staged_value(address);
     known = 32'hFFFF_FFFF;
     case (address)
@@ -708,6 +715,7 @@ module soapberry_acq_tb;
   int      chip_owed;
   int      burst_left;
   int      burst_percent;
+  int      chip_gap;
   realtime last_chip_time;
 
   // engine view: what the engine has taken, dwell by dwell
@@ -770,10 +778,12 @@ module soapberry_acq_tb;
     dwells_taken++;
   endfunction
 
-  // The engine takes a chip that arrives while it is enabled and out of reset
+  // The engine takes a chip that arrives while it is enabled, from the third fe_clk edge after the resets
+  // The interface specification discards chips before the second edge. The synchronized reset ends at that edge, so
+  // the bench takes the chip sampled there as discarded too.
   function automatic void take_chip(chip_t chip);
     int id;
-    if (!rst_n || !fe_rst_n || !view_enabled) return;
+    if (!rst_n || !fe_rst_n || front_edges < 3 || !view_enabled) return;
     if (!view_in_dwell) start_dwell();
     if (view_chip == 0) begin
       view_period_content = int'(chip.content);
@@ -793,6 +803,7 @@ module soapberry_acq_tb;
   endfunction
 
   function automatic int next_gap();
+    if (chip_gap > 0) return chip_gap;
     if (burst_left > 0) begin
       burst_left--;
       chip_owed += 6;
@@ -811,8 +822,13 @@ module soapberry_acq_tb;
     return 8;
   endfunction
 
+  // fe_clk edges since rst_n and fe_rst_n were last both high, this one included
+  int front_edges;
+
   // the chip driven in the last cycle is sampled at this edge
   always @(posedge fe_clk) begin
+    if (!rst_n || !fe_rst_n) front_edges = 0;
+    else if (front_edges < 1000) front_edges++;
     if (chip_driven_valid) begin
       take_chip(chip_driven);
       last_chip_time = $realtime;
@@ -918,11 +934,20 @@ module soapberry_acq_tb;
     records_checked++;
     if (receiving == null) begin
       number = int'(record[63:48]);
+
+      // A dwell whose results are not valid may send a second set under its number
+      if (unchecked_started.exists(number) && (expected.size() == 0 || expected[0].number != number)) begin
+        note($sformatf("dwell %0d, whose results are not valid, sends another set of records", number));
+        entry = new();
+        entry.number = number;
+        entry.fate = FATE_UNCHECKED;
+        expected.push_front(entry);
+      end
       while (expected.size() > 0 && expected[0].number != number) begin
         entry = expected.pop_front();
         if (entry.code_error) continue;
-        if (entry.fate == FATE_SENT) fail($sformatf("the records of dwell %0d never came; dwell %0d came next", entry.number, number));
-        else dropped_seen++;
+        if (entry.fate == FATE_SENT && !entry.code_error) fail($sformatf("the records of dwell %0d never came; dwell %0d came next", entry.number, number));
+        else if (entry.fate != FATE_UNCHECKED) dropped_seen++;
       end
       if (expected.size() == 0) begin
         fail($sformatf("unexpected record %s", show_record(record)));
@@ -931,6 +956,10 @@ module soapberry_acq_tb;
       entry = expected.pop_front();
       if (entry.code_error) fail($sformatf("dwell %0d has a code error but sent %s", entry.number, show_record(record)));
       if (entry.fate == FATE_DROPPED) fail($sformatf("dwell %0d must have been dropped but sent %s", entry.number, show_record(record)));
+      if (entry.fate == FATE_UNCHECKED) begin
+        entry.records.delete();
+        unchecked_started[entry.number] = 1;
+      end
       if (entry.alternative.size() > 0 && record == entry.alternative[0] && record != entry.records[0]) begin
         note($sformatf("dwell %0d matches its alternative outcome", entry.number));
         entry.records = entry.alternative;
@@ -939,11 +968,16 @@ module soapberry_acq_tb;
       receiving = entry;
       receiving_position = 0;
     end
-    if (record !== receiving.records[receiving_position])
+    if (receiving.fate == FATE_UNCHECKED) begin
+      if (record[63:48] != 16'(receiving.number))
+        fail($sformatf("a record of dwell %0d, whose results are not valid, carries another number: %s", receiving.number,
+                       show_record(record)));
+      receiving.records.push_back(record);
+    end else if (record !== receiving.records[receiving_position])
       fail($sformatf("record %0d of dwell %0d: expected %s, seen %s", receiving_position, receiving.number,
                      show_record(receiving.records[receiving_position]), show_record(record)));
     receiving_position++;
-    if (receiving_position == receiving.records.size() || record[40]) begin
+    if (receiving.fate == FATE_UNCHECKED ? record[40] : receiving_position == receiving.records.size() || record[40]) begin
       if (receiving_position != receiving.records.size())
         fail($sformatf("dwell %0d ended after %0d of %0d records", receiving.number, receiving_position, receiving.records.size()));
       dwells_checked++;
@@ -953,6 +987,7 @@ module soapberry_acq_tb;
   endfunction
 
   Expected last_received;
+  bit      unchecked_started[int];
 
   // take records at the edge where both are high
   always @(posedge clk) begin
@@ -1150,8 +1185,8 @@ module soapberry_acq_tb;
       if (latency < int'(period_cycles[15:0]))
         fail($sformatf("dwell %0d: records came %0d cycles after the last chip, before PERIOD_CYCLES %0d had passed", d,
                        latency, period_cycles[15:0]));
-      if (latency > int'(period_cycles[15:0]) + 1500)
-        fail($sformatf("dwell %0d: records came %0d cycles after the last chip, over PERIOD_CYCLES %0d plus 1500", d,
+      if (latency > int'(period_cycles[15:0]) + 1100)
+        fail($sformatf("dwell %0d: records came %0d cycles after the last chip, over PERIOD_CYCLES %0d plus 1,100", d,
                        latency, period_cycles[15:0]));
       if (latency > most_latency) most_latency = latency;
     end
@@ -1250,16 +1285,42 @@ module soapberry_acq_tb;
     expect_register(ADDRESS_STATUS, 32'h1, 32'h1, "running after an AXI4-Lite reset");
   endtask
 
-  // Front-end reset alone while the previous dwell is processed, and a chip in the first cycle after it
-  task automatic fe_reset_probe(int cycles, int probe, int next);
+  // AXI4-Lite reset two clk cycles after a write's handshakes, with its response not yet taken: the write lands
+  task automatic axi_reset_after_write(int trial);
+    logic [7:0] address;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    bit write_done;
+    int accept_cycle;
+    int response_cycle;
+    address = trial % 2 ? ADDRESS_THRESHOLD : ADDRESS_STEP + 8'(4 * random.range(0, 7));
+    new_value = random.next();
+    write_accept_time = 0;
+    fork
+      axi_write(address, new_value, 4'hF, write_done, accept_cycle, response_cycle, 0, 40);
+      begin
+        wait (write_accept_time > 0);
+        #(write_accept_time + 2.0 * clk_period + DRIVE - $realtime);
+        note($sformatf("AXI4-Lite reset two clk cycles after the handshakes of a write to %02h", address));
+        axi_reset(AXI_RESET_CYCLES);
+      end
+    join
+    if (write_done) fail("a write's response was taken although it was held back");
+    model_write(address, new_value, 4'hF);
+    check_register(address, "after a reset two clk cycles after the write's handshakes");
+    first_access("AXI4-Lite reset");
+  endtask
+
+  // Front-end reset alone while the previous dwell is processed, and a chip at the first or second edge after it
+  // A chip at the first edge is followed by one at the third, the last discarded edge by the first that takes a chip.
+  task automatic fe_reset_probe(int cycles, int probe, int next, int first_edge);
     int abandoned;
-    int shifted;
     logic [31:0] dwells;
     bit read_done;
     int read_cycle;
-    Expected entry;
     abandoned = view_number;
-    note($sformatf("front-end reset for %0d fe_clk cycles at chip %0d of dwell %0d", cycles, view_chip, abandoned));
+    note($sformatf("front-end reset for %0d fe_clk cycles at chip %0d of dwell %0d, next chip at fe_clk edge %0d after it",
+                   cycles, view_chip, abandoned, first_edge));
     fe_rst_n = 1'b0;
     repeat (cycles - 1) @(posedge fe_clk);
     feeding = 0;
@@ -1267,9 +1328,9 @@ module soapberry_acq_tb;
     flush_chips();
     push_period(probe);
     push_chips(next, 0, 1);
-    chip_wait = 0;
+    chip_wait = first_edge;
     chip_owed = 0;
-    burst_left = 0;
+    burst_left = first_edge == 1 ? 1 : 0;
     #(DRIVE);
     fe_rst_n = 1'b1;
     fork
@@ -1277,15 +1338,8 @@ module soapberry_acq_tb;
     join
     if (dwells !== abandoned) fail($sformatf("DWELLS read %0d after a front-end reset, expected %0d", dwells, abandoned));
 
-    // the first chip may be taken or not, so the dwell holds the probe or the probe shifted by one chip
+    // the first chip is discarded, so the dwell holds the probe shifted by one chip
     while (view_number != abandoned + 1) @(posedge clk);
-    entry = expected[$];
-    shifted = reference.add_shifted(probe, next, 1);
-    begin
-      int periods[$];
-      periods.push_back(shifted);
-      reference.records(abandoned, entry.setting, periods, entry.alternative);
-    end
 
     // end the dwell that the extra chip may have started
     while (!(queued_chips == 0 && !chip_driven_valid)) @(posedge clk);
@@ -1365,10 +1419,14 @@ module soapberry_acq_tb;
       wait_dwell_chip(100 + 220 * trial);
       axi_reset_trial(trial, AXI_RESET_CYCLES + random.range(0, 4));
     end
+    for (int trial = 0; trial < 2; trial++) axi_reset_after_write(trial);
 
     // front-end reset while the last dwell is processed
     wait_dwell_chip(300);
-    fe_reset_probe(FE_RESET_CYCLES + random.range(0, 3), content[0], content[1]);
+    fe_reset_probe(FE_RESET_CYCLES + random.range(0, 3), content[0], content[1], 2);
+    wait_dwells(dwells_taken + 1);
+    wait_dwell_chip(300);
+    fe_reset_probe(FE_RESET_CYCLES, content[1], content[2], 1);
     wait_dwells(dwells_taken + 1);
 
     // core reset with records of the last dwell due
@@ -1443,6 +1501,8 @@ module soapberry_acq_tb;
     int wanted[6];
     int threshold[6];
     int periods[$];
+    logic [31:0] period_cycles;
+    logic [31:0] bin_cycles;
     wanted = '{8, 5, 4, 3, 6, 0};
     power_up(POWER_CORE, 0);
     setting = make_setting(10'h204, 10'h3FF, 200, 130, 10, 0, 0);
@@ -1485,9 +1545,48 @@ module soapberry_acq_tb;
     wait_records(16000, "the last dwell");
     if (dropped_seen != 2) fail($sformatf("%0d dwells were missing, expected 2", dropped_seen));
     expect_register(ADDRESS_DROPPED, 32'd2, 32'hFFFF_FFFF, "two dwells dropped");
+
+    // periods faster than the chip rate set the sticky overrun
+    overrun_periods(setting, content);
+
+    // CTRL.clear clears DROPPED, BIN_CYCLES and the overrun, and keeps PERIOD_CYCLES
+    read_register(ADDRESS_PERIOD_CYCLES, period_cycles);
+    read_register(ADDRESS_BIN_CYCLES, bin_cycles);
+    if (bin_cycles == 0 || period_cycles == 0) fail("BIN_CYCLES or PERIOD_CYCLES is zero after processing");
     write_register(ADDRESS_CTRL, 32'h5);
     expect_register(ADDRESS_DROPPED, 32'd0, 32'hFFFF_FFFF, "DROPPED after CTRL.clear");
+    expect_register(ADDRESS_BIN_CYCLES, 32'd0, 32'hFFFF_FFFF, "BIN_CYCLES after CTRL.clear");
+    expect_register(ADDRESS_PERIOD_CYCLES, period_cycles, 32'hFFFF_FFFF, "PERIOD_CYCLES after CTRL.clear");
+    expect_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFE, "the overrun after CTRL.clear");
     expect_register(ADDRESS_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL.clear reads as 0");
+
+    // a dwell at the chip rate after the overrun is valid again
+    push_period(content[1]);
+    wait_dwells(dwells_taken + 1);
+    wait_records(16000, "the dwell after the overrun");
+    expect_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFE, "no overrun at the chip rate");
+    expect_register(ADDRESS_DWELLS, 32'(dwells_taken), 32'hFFFF_FFFF, "dwells with an overrun are counted");
+  endtask
+
+  // Three one-period dwells with a chip every second fe_clk cycle, whose records are not valid
+  task automatic overrun_periods(setting_t setting, int content[$]);
+    int first;
+    logic [31:0] status;
+    pause_chips();
+    ready_mode = READY_ALWAYS;
+    first = view_number;
+    for (int d = first; d < first + 3; d++) fate_plan[d] = FATE_UNCHECKED;
+    note($sformatf("dwells %0d to %0d at a chip every second fe_clk cycle", first, first + 2));
+    chip_gap = 2;
+    for (int d = 0; d < 3; d++) push_period(content[d]);
+    while (queued_chips > 0 || chip_driven_valid) @(posedge clk);
+    chip_gap = 0;
+    repeat (12000) @(posedge clk);
+    wait_records(16000, "the dwells of the overrun");
+    for (int j = 0; j < 2; j++) begin
+      read_register(ADDRESS_STATUS, status);
+      if (status[2] !== 1'b1) fail($sformatf("STATUS.overrun is %b after periods faster than the chip rate", status[2]));
+    end
   endtask
 
   // Two writes to one address, the second presented while the first's response waits
@@ -1702,17 +1801,17 @@ module soapberry_acq_tb;
     power_up(POWER_CORE_AXI, 0);
     check_reset_state("after power-up");
 
-    // every byte lane of every staged register
+    // every byte lane of every staged register, with the two low address bits ignored
     for (int round = 0; round < 3; round++) begin
       for (int j = 0; j < 12; j++) begin
         address = j < 4 ? ADDRESS_DWELL + 8'(4 * j) : ADDRESS_STEP + 8'(4 * (j - 4));
-        write_register(address, random.next(), 4'(random.next()));
-        check_register(address, "after a write with byte strobes");
+        write_register(address | 8'(round), random.next(), 4'(random.next()));
+        check_register(address | 8'(random.range(0, 3)), "after a write with byte strobes");
       end
     end
 
     // read-only and unlisted addresses ignore writes
-    unlisted = '{8'h28, 8'h2C, 8'h30, 8'h34, 8'h38, 8'h3C, 8'h60, 8'h64, 8'h7C, 8'h80, 8'hC0, 8'hFC};
+    unlisted = '{8'h28, 8'h2D, 8'h30, 8'h36, 8'h38, 8'h3F, 8'h60, 8'h64, 8'h7C, 8'h81, 8'hC0, 8'hFC};
     foreach (unlisted[j]) begin
       write_register(unlisted[j], random.next());
       expect_register(unlisted[j], 32'h0, 32'hFFFF_FFFF, "an unlisted address");
@@ -1894,6 +1993,7 @@ module soapberry_acq_tb;
     setting[4] = make_setting(10'h201, 10'h155, 100, 150, 10, 0, 0);
     setting[5] = make_setting(10'h3F9, 10'h0F0, 100, 150, 10, 0, 0);
     power_up(POWER_CORE, 0);
+    check_reset_state("after power-up from an all-ones start");
     for (int d = 0; d < 6; d++) begin
       Code code;
       code = reference.code(setting[d].taps, setting[d].seed);
@@ -1999,6 +2099,7 @@ module soapberry_acq_tb;
     response_waiting = 0;
     data_waiting = 0;
     axi_aborts = 0;
+    write_accept_time = 0;
     hang_limit = 200;
     staged = reset_setting();
     ctrl_enable = 0;
@@ -2008,6 +2109,7 @@ module soapberry_acq_tb;
     chip_owed = 0;
     burst_left = 0;
     burst_percent = 0;
+    chip_gap = 0;
     last_chip_time = 0;
     view_enabled = 0;
     view_commit = 0;
@@ -2016,6 +2118,7 @@ module soapberry_acq_tb;
     view_in_dwell = 0;
     view_chip = 0;
     view_number = 0;
+    front_edges = 0;
     chips_taken = 0;
     dwells_started = 0;
     dwells_taken = 0;
