@@ -215,9 +215,19 @@ module acq_cand_list
 
   assign list_data = entry[0];
 
+  // Count three reset edges for the checks
+  // The synchronized reset is unknown for two edges after power-up. Only checks read this, so it has no cells.
+  logic [1:0] reset_age = '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_age < 2'd3) begin
+      reset_age <= reset_age + 1'b1;
+    end
+  end
+
   // Check that the list stays sorted with its entries first
   for (genvar j = 1; j < LIST_DEPTH; j++) begin : g_order
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < 2'd3)
       entry_valid[j] |-> entry_valid[j-1] && entry[j-1][LIST_BITS-1 -: ENERGY_BITS] >= entry[j][LIST_BITS-1 -: ENERGY_BITS]);
   end
 

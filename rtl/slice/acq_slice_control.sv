@@ -53,10 +53,26 @@ module acq_slice_control
     end
   end
 
+  // Count three reset edges, then the checks' past depth
+  // The synchronized reset is unknown for two edges after power-up. Only checks read this, so it has no cells.
+  localparam int AGE_BITS = $clog2(BEATS + 4);
+
+  logic [AGE_BITS-1:0] reset_age = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_age < AGE_BITS'(BEATS + 3) && (!rst_n || reset_age >= AGE_BITS'(3))) begin
+      reset_age <= reset_age + 1'b1;
+    end
+  end
+
   // Check the broadcast: beat 0 with the start, then 256 beats without a gap
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slot_start == (broadcast_valid && broadcast_first));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) broadcast_valid && !broadcast_first |-> $past(broadcast_valid));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(slot_start, BEATS - 1) |-> broadcast_valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(slot_start, BEATS) |-> !broadcast_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < AGE_BITS'(3))
+    slot_start == (broadcast_valid && broadcast_first));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < AGE_BITS'(4))
+    broadcast_valid && !broadcast_first |-> $past(broadcast_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < AGE_BITS'(BEATS + 2))
+    $past(slot_start, BEATS - 1) |-> broadcast_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < AGE_BITS'(BEATS + 3))
+    $past(slot_start, BEATS) |-> !broadcast_valid);
 
 endmodule

@@ -282,10 +282,24 @@ module acq_work_buffer
   assign final_i = result_i;
   assign final_q = result_q;
 
+  // Count three reset edges for the checks
+  // The synchronized reset is unknown for two edges after power-up. Only checks read this, so it has no cells.
+  logic [1:0] reset_age = '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && reset_age < 2'd3) begin
+      reset_age <= reset_age + 1'b1;
+    end
+  end
+
   // Check one access per SRAM, a drained pipeline at each pass start, and an unbroken first pass
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(write_select & read_select)));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_active && read_count == '0 |-> !(operand_valid || result_valid));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rotated_valid |-> pass == PASS_FIRST);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rotated_valid |-> !(even_ready || stash_pending));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < 2'd3)
+    !(|(write_select & read_select)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < 2'd3)
+    read_active && read_count == '0 |-> !(operand_valid || result_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < 2'd3)
+    rotated_valid |-> pass == PASS_FIRST);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < 2'd3)
+    rotated_valid |-> !(even_ready || stash_pending));
 
 endmodule

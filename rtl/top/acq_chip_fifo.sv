@@ -112,14 +112,31 @@ module acq_chip_fifo
     end
   end
 
+  // Count three reset edges, then the checks' past depth
+  // A synchronized reset is unknown for two edges after power-up. Only checks read these, so they have no cells.
+  logic [2:0] write_reset_age = '0;
+  logic [2:0] read_reset_age = '0;
+
+  always_ff @(posedge write_clk) begin
+    if (write_reset_age < 3'd4 && (!write_reset_n || write_reset_age >= 3'd3)) begin
+      write_reset_age <= write_reset_age + 1'b1;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (read_reset_age < 3'd4 && (!read_reset_n || read_reset_age >= 3'd3)) begin
+      read_reset_age <= read_reset_age + 1'b1;
+    end
+  end
+
   // Check that each Gray pointer moves one bit at a time
   property write_gray_one_bit;
-    @(posedge write_clk) disable iff (write_reset_n !== 1'b1)
+    @(posedge write_clk) disable iff (write_reset_n !== 1'b1 || write_reset_age < 3'd4)
       $countones(write_gray ^ $past(write_gray)) <= 1;
   endproperty
 
   property read_gray_one_bit;
-    @(posedge read_clk) disable iff (read_reset_n !== 1'b1)
+    @(posedge read_clk) disable iff (read_reset_n !== 1'b1 || read_reset_age < 3'd4)
       $countones(read_gray ^ $past(read_gray)) <= 1;
   endproperty
 

@@ -87,15 +87,25 @@ module acq_record_queue
   assign cand_data = {head[ENTRY_BITS-1 -: COUNT_BITS], 6'b0, head[ENTRY_BITS-COUNT_BITS-1 -: 2], 1'b0,
                       head[ENTRY_BITS-COUNT_BITS-3 -: RANK_BITS + BIN_BITS], 6'b0, head[INDEX_BITS+ENERGY_BITS-1:0]};
 
+  // Count three reset edges, then the checks' past depth
+  // The synchronized reset is unknown for two edges after power-up. Only checks read this, so it has no cells.
+  logic [2:0] reset_age = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_age < 3'd4 && (!reset_n || reset_age >= 3'd3)) begin
+      reset_age <= reset_age + 1'b1;
+    end
+  end
+
   // Check that the queue never overflows and takes each dwell whole
   // With the overflow check, a dwell whose records arrive back to back up to its last record is never split.
   property no_overflow;
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || reset_age < 3'd3)
       push |-> stored < FILL_BITS'(STORE_DEPTH) || move;
   endproperty
 
   property dwell_whole;
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || reset_age < 3'd4)
       push && !push_last |=> push && push_dwell == $past(push_dwell) && push_rank == $past(push_rank) + 1'b1;
   endproperty
 

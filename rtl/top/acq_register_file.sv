@@ -209,14 +209,24 @@ module acq_register_file
     end
   end
 
+  // Count three reset edges, then the checks' past depth
+  // The synchronized reset is unknown for two edges after power-up. Only checks read this, so it has no cells.
+  logic [2:0] reset_age = '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_age < 3'd5 && (!reset_n || reset_age >= 3'd3)) begin
+      reset_age <= reset_age + 1'b1;
+    end
+  end
+
   // Check one register write for each slave write
   property write_on_each_request;
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || reset_age < 3'd4)
       $rose(write_request) |-> write_pulse;
   endproperty
 
   property write_once_per_request;
-    @(posedge clk) disable iff (reset_n !== 1'b1)
+    @(posedge clk) disable iff (reset_n !== 1'b1 || reset_age < 3'd5)
       write_pulse |-> !$past(write_pulse) && !$past(write_pulse, 2);
   endproperty
 
