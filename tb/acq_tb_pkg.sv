@@ -189,6 +189,33 @@ package acq_tb_pkg;
       return id;
     endfunction
 
+    // Make a period of chips: a code at several phases with their own amplitudes, one Doppler step, and noise
+    function int add_paths(Random random, bit [9:0] taps, bit [9:0] seed, int phase[$], real amplitude[$], int step,
+                           real noise);
+      Code c;
+      real angle;
+      real start;
+      real i_value;
+      real q_value;
+      int id;
+      c = code(taps, seed);
+      id = contents;
+      contents++;
+      start = real'(random.range(0, 1023)) / 1024.0 * 6.283185307;
+      for (int n = 0; n < CHIPS; n++) begin
+        angle = start + 6.283185307 * real'(n * step % 65536) / 65536.0;
+        i_value = 0.0;
+        q_value = 0.0;
+        foreach (phase[j]) begin
+          i_value += amplitude[j] * real'(c.sign[n + phase[j]]) * $cos(angle);
+          q_value += amplitude[j] * real'(c.sign[n + phase[j]]) * $sin(angle);
+        end
+        chip_i[id][n] = quantize(i_value + noise * random.normal());
+        chip_q[id][n] = quantize(q_value + noise * random.normal());
+      end
+      return id;
+    endfunction
+
     // Make a period of chips from a fixed pattern
     function int add_pattern(int i_value, int q_value);
       int id;

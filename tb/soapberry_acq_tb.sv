@@ -1874,6 +1874,73 @@ module soapberry_acq_tb;
     end
     write_at_first_chip(5);
     wait_dwells(dwells_taken + 1);
+
+    // candidates of the first slice, in every lane of two words
+    slice_paths(3, 2);
+  endtask
+
+  // Dwells whose strongest candidates lie in the first slice's bins: eight code phases in the four lanes of an odd and
+  // an even word, the odd one the last of the slot in the first dwell. Each period has its own amplitudes and each of the four bins its own step, so the sums differ by
+  // slot, word and lane, and the strongest saturate in the second period, where equal sums meet in one word.
+  task automatic slice_paths(int dwells, int periods);
+    setting_t setting;
+    Code code;
+    Power power;
+    int phase_of[int];
+    int phases[$];
+    real amplitude[$];
+    int content[$];
+    int step;
+    int word;
+    int words[2];
+    longint most;
+    int scale;
+    code = reference.code(10'h204, 10'h3FF);
+    for (int p = 0; p < CHIPS; p++) phase_of[code.index[p]] = p;
+    feeding = 0;
+    pause_chips();
+    for (int d = 0; d < dwells; d++) begin
+      phases.delete();
+      content.delete();
+      for (int w = 0; w < 2; w++) begin
+        word = 2 * random.range(1, 127) + w;
+        if (d == 0 && w == 1) word = 255;
+        for (int k = 0; k < 4; k++) phases.push_back(phase_of[4 * word + k]);
+        words[w] = word;
+      end
+
+      // bin 0 matched, bins 1 to 3 a little off, the other slices' bins far off
+      step = random.range(-3000, 3000);
+      setting = make_setting(10'h204, 10'h3FF, step + 9000, 600, 0, 0, periods - 1);
+      setting.step[0] = 16'(step);
+      setting.step[1] = 16'(step + 40);
+      setting.step[2] = 16'(step - 60);
+      setting.step[3] = 16'(step + 90);
+      for (int n = 0; n < periods; n++) begin
+        amplitude.delete();
+        foreach (phases[j]) amplitude.push_back(real'(random.range(60, 110)) / 100.0);
+        content.push_back(reference.add_paths(random, 10'h204, 10'h3FF, phases, amplitude, step, 0.4));
+      end
+
+      // Scale the strongest point of the first period to about 45,000. The first period is drawn again until the sum
+      // that it leaves in lane 1 of the odd word has bit 7 clear, so that a bit stuck at 1 there changes a record.
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        power = reference.power(content[0], code, setting.step);
+        most = 0;
+        for (int b = 0; b < 4; b++)
+          for (int p = 0; p < CHIPS; p++)
+            if (power.value[b][p] > most) most = power.value[b][p];
+        scale = 0;
+        while ((most >> scale) > 45000) scale++;
+        if (((power.value[0][phase_of[4 * word + 1]] >> scale) & 128) == 0) break;
+        content[0] = reference.add_paths(random, 10'h204, 10'h3FF, phases, amplitude, step, 0.4);
+      end
+      setting.scale = 5'(scale);
+      note($sformatf("dwell in the first slice's bins: words %0d and %0d, scale %0d", words[0], words[1], scale));
+      configure(setting, 1);
+      foreach (content[n]) push_period(content[n]);
+      wait_dwells(dwells_taken + 1);
+    end
   endtask
 
   function automatic logic [15:0] threshold_or_zero(setting_t setting, int first, int second, int count, int wanted);
