@@ -54,13 +54,18 @@ Checks in every run
      - ``awready`` and ``wready`` rise together and only while both valids are
        high. No new write or read is accepted before the previous response has
        been taken. Responses are OKAY and hold until taken. Outputs change only
-       at rising edges of ``axi_aclk``. Read data matches the register model.
+       at rising edges of ``axi_aclk``. Read data matches the register model in
+       all 32 bits, so bits that no field names must read 0, and address bits
+       [1:0] select nothing.
    * - Resets
-     - The slave's ready and valid outputs are low from the third ``clk`` edge
-       of ``rst_n`` or ``axi_rst_n`` until two ``clk`` cycles after the pin
-       rises. ``axi_aclk`` is high for exactly one ``clk`` period and low for
-       at least one, stops low from the second ``clk`` edge of a core reset, and
-       runs again within 12 cycles of its end.
+     - The slave's ready and valid outputs are low from the second ``clk`` edge
+       after ``rst_n`` or ``axi_rst_n`` falls up to the second ``clk`` edge
+       after it rises, so no transfer is taken before the edge after that.
+       ``axi_aclk`` is high for exactly one ``clk`` period and low for at least
+       one, rises at no ``clk`` edge after the second of a core reset, is low
+       from the third, and runs again within 12 cycles of the reset's end.
+       Chips sampled during ``rst_n`` or ``fe_rst_n``, or at the first two
+       ``fe_clk`` edges after the later of the two rises, are discarded.
    * - Unknowns
      - No control output is unknown once the resets have acted.
    * - Watchdog
@@ -83,7 +88,10 @@ chip buffers included, at that value.
    * - ``workload``
      - Three dwells of two periods at the chip rate, with bursts. The first
        record of each dwell must come at least ``PERIOD_CYCLES`` and at most
-       ``PERIOD_CYCLES`` plus 1,500 cycles after the dwell's last chip.
+       ``PERIOD_CYCLES`` plus 1,100 cycles after the ``fe_clk`` edge that
+       samples the dwell's last chip. The bench cannot see the chip being
+       stored, so it counts from that edge, which makes the bound a few
+       cycles tighter than the specification's.
        ``PERIOD_CYCLES`` must lie between four times ``BIN_CYCLES`` less 64
        and four times ``BIN_CYCLES`` plus 256, and the two must be within
        1,600 and 13,000. Prints
@@ -94,12 +102,16 @@ chip buffers included, at that value.
      - Each reset alone in mid-traffic, with a write and a read in the first
        cycle after it. The AXI4-Lite reset at both phases of ``axi_aclk``
        during a write or a read: no register torn, registers and engine
-       unchanged. The front-end reset while the last dwell is processed: that
-       dwell completes, the next takes the abandoned dwell's number, and a
-       chip in the first cycle after the reset may be taken or not. The core
-       reset during a write with records due: every register at its reset
-       value, ``DWELLS`` 0, and the next dwell numbered 0.
-     - DR-2, resets
+       unchanged. The AXI4-Lite reset exactly two ``clk`` cycles after a
+       write's handshakes, with its response held back: the write lands. Two
+       front-end resets while the last dwell is processed: that dwell
+       completes and the next takes the abandoned dwell's number. The first
+       chip after the reset comes at the second ``fe_clk`` edge in one, and at
+       the first with the next chip at the third in the other, so both sides
+       of the last discarded edge are checked. The core reset during a write
+       with records due: every register and counter at its reset value,
+       ``DWELLS`` 0, and the next dwell numbered 0.
+     - DR-2, DR-3, resets
    * - ``reset_min``
      - From a random start: all three resets together at their minimum
        lengths at power-up. The core reset alone at 16 cycles, asserted in
@@ -112,9 +124,15 @@ chip buffers included, at that value.
    * - ``backpressure``
      - ``cand_ready`` held low over five dwells of 8, 5, 4, 3 and 6 records.
        Dwells 0, 1 and 3 fill the 16 places exactly and arrive, dwells 2 and 4
-       are dropped whole, ``DROPPED`` reads 2 and ``CTRL.clear`` clears it. The
-       sixth dwell sends one empty record.
-     - DR-11
+       are dropped whole and ``DROPPED`` reads 2. The sixth dwell sends one
+       empty record. Then three one-period dwells arrive with a chip every
+       second ``fe_clk`` cycle, faster than the engine processes them:
+       ``STATUS.overrun`` sets and stays set, and their records are not
+       compared, since the specification makes them invalid. ``CTRL.clear``
+       then clears ``DROPPED``, ``BIN_CYCLES`` and the overrun and keeps
+       ``PERIOD_CYCLES``, and a dwell at the chip rate is valid again and
+       counted with the others.
+     - DR-11, overrun
    * - ``axi``
      - Power-up with ``rst_n`` and ``axi_rst_n`` together and a write and a
        read in the first cycle after them, with no response while
@@ -125,7 +143,14 @@ chip buffers included, at that value.
        Random traffic on both channels. A commit and a staged write near a
        dwell's first chip: the dwell takes the old or the new copy, which must
        agree with ``CTRL.commit``, and the next commit brings the new value.
-     - Requests on one address, power-up case of the review
+       Writes and reads at unaligned addresses. Last, three dwells of two
+       periods whose strongest candidates all lie in bin 0, in the four lanes
+       of an odd and an even transform word (the slot's last word in the first
+       dwell), with the other bins of the first slice a little off in Doppler,
+       each period at its own amplitudes, and the strongest sums saturating in
+       the second period. The first slice's accumulator and candidate list
+       then decide every record.
+     - Requests on one address, power-up case of the review, first slice
    * - ``config``
      - New code, steps, scale, threshold and length staged and committed in
        the middle of dwell 1 and of the second period of dwell 4, and staged
@@ -138,7 +163,8 @@ chip buffers included, at that value.
        saturate at 65,535 and tie, and the others do not.
      - Dwell length, saturation, order of equal energies
    * - ``code_error``
-     - From an all-ones start: a valid dwell saturating at scale 0, seed 0, a
+     - From an all-ones start: every register and counter at its reset value
+       after the core reset, then a valid dwell saturating at scale 0, seed 0, a
        valid dwell with all energies zero at scale 31, taps 0, taps with a
        period of 889, and a valid dwell. Dwells with a code error send no
        record and are counted, ``STATUS.code_error`` follows each dwell's first
@@ -150,12 +176,17 @@ Not covered
 -----------
 
 The bench does not build the design at one lane, since it may not override a
-parameter, so DR-6 needs its own build. ``STATUS.overrun`` is checked to stay
-clear but never set, because setting it needs chips faster than the
-specification allows. A ``CTRL.clear`` in the cycle in which ``DROPPED``
-counts, and a write exactly in the cycle of a first chip, cannot be aimed at
-from the ports, so the bench sweeps those requests across the event and
-accepts either order where the specification allows both.
+parameter, so DR-6 needs its own build. A ``CTRL.clear`` in the cycle in which
+``DROPPED`` counts, and a write exactly in the cycle of a first chip, cannot be
+aimed at from the ports, so the bench sweeps those requests across the event and
+accepts either order where the specification allows both. ``DROPPED`` is not
+driven to its saturation at 0xFFFF, which takes 65,535 dropped dwells, and the
+slot and period timers are not driven to theirs.
+
+Two changes inside the slice cannot reach a port. The last transform pass gives
+the accumulator the 256 words of a slot without a gap, so its read and write
+word counters never hold in mid-slot. A counter bit forced while it holds
+therefore changes nothing that the slice sends, and no test can show it.
 
 Interpretations
 ---------------
@@ -163,16 +194,16 @@ Interpretations
 Where the interface specification leaves a choice, the bench takes the
 following view.
 
-- A chip in the first ``fe_clk`` cycle after ``fe_rst_n`` rises may be taken
-  or discarded.
-- Chips keep flowing into the engine during an AXI4-Lite reset, as the resets
-  table says.
-- A write whose handshake passed before an AXI4-Lite reset holds either its
-  old or its new value afterwards, never part of each.
-- Bits that a listed register does not name read as 0.
-- The record on ``cand_data`` is one of the 16 that the queue holds.
-- ``BIN_CYCLES`` and ``PERIOD_CYCLES`` read 0 after a core reset.
-- A dwell with a code error takes a dwell number and counts in ``DWELLS``.
+- The specification discards a chip that arrives before the second ``fe_clk``
+  edge after the resets rise. The synchronized reset ends at that edge, so a
+  chip sampled there is discarded as well. The bench discards chips at the
+  first two edges and takes them from the third.
+- The slave's ready and valid outputs may rise at the second ``clk`` edge after
+  a reset pin rises. The handshake then completes at the next ``axi_aclk`` edge
+  at the earliest.
+- The dwells whose results an overrun makes invalid may send records or none,
+  and one of them may send more than one set under its number. The bench checks
+  only that their records carry their own numbers and come in dwell order.
 
 Running
 -------
