@@ -65,14 +65,22 @@ module acq_slice_control
     end
   end
 
+  // Keep the slot starts of the checks' past depth
+  // Only checks read this, so it has no cells. A shift of one wide word keeps the simulator fast.
+  logic [BEATS-1:0] start_history = '0;
+
+  always_ff @(posedge clk) begin
+    start_history <= {start_history[BEATS-2:0], slot_start};
+  end
+
   // Check the broadcast: beat 0 with the start, then 256 beats without a gap
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < AGE_BITS'(3))
     slot_start == (broadcast_valid && broadcast_first));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < AGE_BITS'(4))
     broadcast_valid && !broadcast_first |-> $past(broadcast_valid));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < AGE_BITS'(BEATS + 2))
-    $past(slot_start, BEATS - 1) |-> broadcast_valid);
+    start_history[BEATS-2] |-> broadcast_valid);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < AGE_BITS'(BEATS + 3))
-    $past(slot_start, BEATS) |-> !broadcast_valid);
+    start_history[BEATS-1] |-> !broadcast_valid);
 
 endmodule

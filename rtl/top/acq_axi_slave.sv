@@ -1,5 +1,6 @@
 // AXI4-Lite slave
 module acq_axi_slave (
+  input  logic        clk,
   input  logic        axi_clk,
   input  logic        reset_n,
 
@@ -33,21 +34,54 @@ module acq_axi_slave (
 );
 
   logic write_accept;
+  logic write_request_held;
   logic write_response;
   logic read_accept;
+  logic read_request_held;
   logic read_response;
+  logic handshake_enable;
+  logic state_enable;
+  logic known_write_accept;
+  logic known_write_request;
+  logic known_write_response;
+  logic known_read_accept;
+  logic known_read_request;
+  logic known_read_response;
+
+  // Open the handshakes one clk edge after the reset ends, and trust the state one edge later
+  // These flops run on clk, which the core reset leaves running, so they clear even where the reset is low
+  // from power-up. The core reset stops axi_clk, and the flops below may keep power-up values until its
+  // first edge, the one that opens the handshakes; the edge that trusts them is never an axi_clk edge.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      handshake_enable <= 1'b0;
+      state_enable <= 1'b0;
+    end else begin
+      handshake_enable <= 1'b1;
+      state_enable <= handshake_enable;
+    end
+  end
+
+  // Ignore the state held while it is not trusted
+  assign known_write_accept = write_accept && state_enable;
+  assign known_write_request = write_request_held && state_enable;
+  assign known_write_response = write_response && state_enable;
+  assign known_read_accept = read_accept && state_enable;
+  assign known_read_request = read_request_held && state_enable;
+  assign known_read_response = read_response && state_enable;
 
   // Step the write channel
-  // Each state is its own flop, so that the ready and valid outputs come straight from registers.
+  // Each state is its own flop, so that each ready and valid output is a register and one gate.
   always_ff @(posedge axi_clk or negedge reset_n) begin
     if (!reset_n) begin
       write_accept <= 1'b0;
-      write_request <= 1'b0;
+      write_request_held <= 1'b0;
       write_response <= 1'b0;
     end else begin
-      write_accept <= !write_accept && !write_request && !write_response && s_axi_awvalid && s_axi_wvalid;
-      write_request <= write_accept;
-      write_response <= write_request || (write_response && !s_axi_bready);
+      write_accept <= !known_write_accept && !known_write_request && !known_write_response && s_axi_awvalid &&
+                      s_axi_wvalid;
+      write_request_held <= known_write_accept;
+      write_response <= known_write_request || (known_write_response && !s_axi_bready);
     end
   end
 
@@ -68,12 +102,12 @@ module acq_axi_slave (
   always_ff @(posedge axi_clk or negedge reset_n) begin
     if (!reset_n) begin
       read_accept <= 1'b0;
-      read_request <= 1'b0;
+      read_request_held <= 1'b0;
       read_response <= 1'b0;
     end else begin
-      read_accept <= !read_accept && !read_request && !read_response && s_axi_arvalid;
-      read_request <= read_accept;
-      read_response <= read_request || (read_response && !s_axi_rready);
+      read_accept <= !known_read_accept && !known_read_request && !known_read_response && s_axi_arvalid;
+      read_request_held <= known_read_accept;
+      read_response <= known_read_request || (known_read_response && !s_axi_rready);
     end
   end
 
@@ -90,18 +124,23 @@ module acq_axi_slave (
   always_ff @(posedge axi_clk or negedge reset_n) begin
     if (!reset_n) begin
       s_axi_rdata <= '0;
-    end else if (read_request) begin
+    end else if (read_request_held) begin
       s_axi_rdata <= read_data;
     end
   end
 
   // Drive the outputs
-  assign s_axi_awready = write_accept;
-  assign s_axi_wready = write_accept;
-  assign s_axi_bvalid = write_response;
+  // The opening reaches a port on an axi_clk edge, or while the handshake registers are low.
+  assign s_axi_awready = write_accept && handshake_enable;
+  assign s_axi_wready = write_accept && handshake_enable;
+  assign s_axi_bvalid = write_response && handshake_enable;
   assign s_axi_bresp = 2'b00;
-  assign s_axi_arready = read_accept;
-  assign s_axi_rvalid = read_response;
+  assign s_axi_arready = read_accept && handshake_enable;
+  assign s_axi_rvalid = read_response && handshake_enable;
   assign s_axi_rresp = 2'b00;
+
+  // Request the register file
+  assign write_request = write_request_held && handshake_enable;
+  assign read_request = read_request_held && handshake_enable;
 
 endmodule

@@ -45,6 +45,7 @@ module acq_candidate_merge
   logic [1:0]                  best_slice;
   logic [RANK_BITS-1:0]        rank;
   logic [SLICES-1:0]           read_request;
+  logic [LIST_DEPTH-1:0]       next_rank_valid;
 
   // Register the slice outputs
   always_ff @(posedge clk or negedge reset_n) begin
@@ -178,16 +179,31 @@ module acq_candidate_merge
   assign busy = state != IDLE;
 
   // Record each rank
+  // The next flags start from the registers' own, so no selection leaves a value open.
+  always_comb begin
+    next_rank_valid = rank_valid;
+    if (state == IDLE && start) begin
+      next_rank_valid = '0;
+    end else if (state == FINAL) begin
+      next_rank_valid[rank] = best_valid;
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       rank_valid <= '0;
+    end else begin
+      rank_valid <= next_rank_valid;
+    end
+  end
+
+  // Keep the candidate of each rank
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       rank_energy <= '0;
       rank_bin <= '0;
       rank_index <= '0;
-    end else if (state == IDLE && start) begin
-      rank_valid <= '0;
     end else if (state == FINAL) begin
-      rank_valid[rank] <= best_valid;
       rank_energy[ENERGY_BITS*rank +: ENERGY_BITS] <= best_key[KEY_BITS-1 -: ENERGY_BITS];
       rank_bin[BIN_BITS*rank +: BIN_BITS] <= ~best_key[INDEX_BITS +: BIN_BITS];
       rank_index[INDEX_BITS*rank +: INDEX_BITS] <= ~best_key[INDEX_BITS-1:0];

@@ -32,6 +32,7 @@ module acq_record_queue
   logic [POINTER_BITS-1:0]  write_pointer;
   logic [POINTER_BITS-1:0]  read_pointer;
   logic [FILL_BITS-1:0]     stored;
+  logic [ENTRY_BITS-1:0]    oldest;
   logic [ENTRY_BITS-1:0]    head;
   logic                     move;
 
@@ -51,6 +52,17 @@ module acq_record_queue
     end
   end
 
+  // Read the oldest record
+  // The pointer wraps after entry 14, so it never holds 15; that code reads entry 14, and no read passes the end.
+  always_comb begin
+    oldest = entry[STORE_DEPTH-1];
+    for (int j = 0; j < STORE_DEPTH - 1; j++) begin
+      if (read_pointer == POINTER_BITS'(j)) begin
+        oldest = entry[j];
+      end
+    end
+  end
+
   // Move the oldest record to the stream
   assign move = stored != '0 && (!cand_valid || cand_ready);
 
@@ -62,7 +74,7 @@ module acq_record_queue
     end else begin
       if (move) begin
         read_pointer <= read_pointer == POINTER_BITS'(STORE_DEPTH - 1) ? '0 : read_pointer + 1'b1;
-        head <= entry[read_pointer];
+        head <= oldest;
         cand_valid <= 1'b1;
       end else if (cand_ready) begin
         cand_valid <= 1'b0;
@@ -74,10 +86,8 @@ module acq_record_queue
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       stored <= '0;
-    end else if (push && !move) begin
-      stored <= stored + 1'b1;
-    end else if (move && !push) begin
-      stored <= stored - 1'b1;
+    end else if (push != move) begin
+      stored <= push ? stored + 1'b1 : stored - 1'b1;
     end
   end
 

@@ -56,6 +56,12 @@ module acq_sequencer
   } state_type;
 
   state_type                 state;
+  state_type                 next_state;
+  logic [1:0]                next_slot;
+  logic                      next_issue_valid;
+  logic                      next_issue_first;
+  logic [7:0]                next_issue_beat;
+  logic                      next_records_start;
   logic                      pending_valid;
   logic                      pending_first;
   logic                      pending_last;
@@ -153,6 +159,48 @@ module acq_sequencer
   end
 
   // Step through the slots and beats
+  // Every next value starts from a defined default, so no selection leaves a value open.
+  always_comb begin
+    next_state = state;
+    next_slot = slot;
+    next_issue_valid = issue_valid;
+    next_issue_first = 1'b0;
+    next_issue_beat = issue_beat;
+    next_records_start = 1'b0;
+    case (state)
+      IDLE: begin
+        if (take) begin
+          next_state = ISSUE;
+          next_slot = '0;
+          next_issue_valid = 1'b1;
+          next_issue_first = 1'b1;
+          next_issue_beat = '0;
+        end
+      end
+      ISSUE: begin
+        next_issue_beat = issue_beat + 1'b1;
+        if (issue_beat == 8'hFF) begin
+          next_state = WAIT;
+          next_issue_valid = 1'b0;
+        end
+      end
+      WAIT: begin
+        if (slot_end && slot == 2'd3) begin
+          next_state = IDLE;
+          next_records_start = current_last && !current_code_error;
+        end else if (slot_end) begin
+          next_state = ISSUE;
+          next_slot = slot + 1'b1;
+          next_issue_valid = 1'b1;
+          next_issue_first = 1'b1;
+        end
+      end
+      default: begin
+        next_state = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       state <= IDLE;
@@ -162,40 +210,12 @@ module acq_sequencer
       issue_beat <= '0;
       records_start <= 1'b0;
     end else begin
-      records_start <= 1'b0;
-      issue_first <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (take) begin
-            state <= ISSUE;
-            slot <= '0;
-            issue_valid <= 1'b1;
-            issue_first <= 1'b1;
-            issue_beat <= '0;
-          end
-        end
-        ISSUE: begin
-          issue_beat <= issue_beat + 1'b1;
-          if (issue_beat == 8'hFF) begin
-            state <= WAIT;
-            issue_valid <= 1'b0;
-          end
-        end
-        WAIT: begin
-          if (slot_end && slot == 2'd3) begin
-            state <= IDLE;
-            records_start <= current_last && !current_code_error;
-          end else if (slot_end) begin
-            state <= ISSUE;
-            slot <= slot + 1'b1;
-            issue_valid <= 1'b1;
-            issue_first <= 1'b1;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= next_state;
+      slot <= next_slot;
+      issue_valid <= next_issue_valid;
+      issue_first <= next_issue_first;
+      issue_beat <= next_issue_beat;
+      records_start <= next_records_start;
     end
   end
 

@@ -246,6 +246,7 @@ module soapberry_acq
 
   // Serve AXI4-Lite
   acq_axi_slave u_axi_slave (
+    .clk           (clk),
     .axi_clk       (axi_clk),
     .reset_n       (slave_reset_n),
     .s_axi_awvalid (s_axi_awvalid),
