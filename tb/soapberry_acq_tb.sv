@@ -1880,7 +1880,8 @@ module soapberry_acq_tb;
   endtask
 
   // Dwells whose strongest candidates lie in the first slice's bins: eight code phases in the four lanes of an odd and
-  // an even word, the odd one the last of the slot in the first dwell. Each period has its own amplitudes and each of the four bins its own step, so the sums differ by
+  // an even word, the odd one the last of the slot in the first dwell. The last dwell has the odd word alone, so that
+  // weak sums of bin 0 follow its four strong ones in the list. Each period has its own amplitudes and each of the four bins its own step, so the sums differ by
   // slot, word and lane, and the strongest saturate in the second period, where equal sums meet in one word.
   task automatic slice_paths(int dwells, int periods);
     setting_t setting;
@@ -1905,7 +1906,8 @@ module soapberry_acq_tb;
       for (int w = 0; w < 2; w++) begin
         word = 2 * random.range(1, 127) + w;
         if (d == 0 && w == 1) word = 255;
-        for (int k = 0; k < 4; k++) phases.push_back(phase_of[4 * word + k]);
+        if (w == 1 || d < dwells - 1)
+          for (int k = 0; k < 4; k++) phases.push_back(phase_of[4 * word + k]);
         words[w] = word;
       end
 
@@ -1936,7 +1938,8 @@ module soapberry_acq_tb;
         content[0] = reference.add_paths(random, 10'h204, 10'h3FF, phases, amplitude, step, 0.4);
       end
       setting.scale = 5'(scale);
-      note($sformatf("dwell in the first slice's bins: words %0d and %0d, scale %0d", words[0], words[1], scale));
+      note($sformatf("dwell in the first slice's bins: code phases in odd word %0d%s, scale %0d", words[1],
+                     phases.size() > 4 ? $sformatf(" and even word %0d", words[0]) : "", scale));
       configure(setting, 1);
       foreach (content[n]) push_period(content[n]);
       wait_dwells(dwells_taken + 1);
