@@ -41,6 +41,14 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# Divider register clocked ahead
+# The tree clocks the divider register about 1.1 ns ahead of the other registers at the slow corner, so
+# that axi_clk, which leaves it through a buffer and the clock mux, reaches the AXI4-Lite registers with
+# clk. Its output is a clock; its only data load is one scan step, padded for hold in shift mode.
+[[timing.offset]]
+name = ["u_clock_divider.divided*"]
+reason = "clocked ahead of the other registers so that the divided clock reaches the AXI4-Lite registers together with clk; its output is a clock and feeds data only as a scan step"
+
 # Chip buffer read data limit
 # The kit's Liberty gives A_DOUT a load limit of 6.4e-14 under a picofarad unit, a limit that no load
 # meets. The pins are held to the SDC's 0.064 pF, where their delay tables end.
