@@ -18,3 +18,12 @@ include $(wildcard checks/checks.mk tools/checks.mk)
 .PHONY: ci
 ci:
 	.ci/steps.sh
+
+# Sign off every level from its final layout
+# The slice runs first, because the top's levels check reads its run.
+.PHONY: signoff
+signoff: all
+	signoff lock
+	signoff run signoff/acq_slice.toml --out build/signoff/acq_slice -j $(THREADS)
+	signoff run signoff/soapberry_acq.toml --out build/signoff/soapberry_acq -j $(THREADS)
+	$(MAKE) -k checks CHECK_STAGE=final
