@@ -37,6 +37,24 @@ of each run that decided something is linked in the last column.
      - not routed
      - 369,044 (60.4%)
      - `Top placement`_
+   * - acq_slice at a46fbd5
+     - GDS, whole sign-off
+     - +0.639 (sign-off)
+     - 0
+     - +0.122 (fast)
+     - 2 tracks (global)
+     - 0
+     - 429,722 (65.4% of rows)
+     - `Slice routing and sign-off`_
+   * - soapberry_acq at c2d90bb
+     - GDS, sign-off timing
+     - +1.044 (sign-off)
+     - 0
+     - +0.132 (fast)
+     - 5 tracks (global)
+     - 0
+     - 66.4% of rows
+     - `Top routing`_
 
 Slice placement
 ---------------
@@ -82,3 +100,77 @@ and 0.62% on VSS against the top's 1.5% share; it leaves out the slices'
 current, which their views do not carry. The narrowest gap beside a TopMetal2
 line wider than 5 um was 10 um. Hold into the chip buffers misses by 0.46 ns
 with ideal clocks and is left to the clock tree stage.
+
+Slice routing and sign-off
+--------------------------
+
+The slice was taken from placement through the clock tree, routing, fill and
+GDS, and then through one whole run of the sign-off command
+(``build/signoff/acq_slice``, 19:25 to 19:43). The clock tree puts the SRAM
+clock pins 1.14 to 1.17 ns ahead of the registers at the slow corner and
+0.50 ns at the fast one, and the four gated branches sit within 45 ps of each
+other. Hold repair at both corners added 1,051 buffers and no delay cell, none
+of them on an SRAM input, because the early SRAM clock covers their hold time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup slow / fast (ns)
+     - Hold slow / fast (ns)
+     - Cells
+   * - placement (ideal clocks)
+     - +0.191
+     - not timed
+     - 26,061
+   * - clock tree
+     - +0.157 / +1.694
+     - +0.154 / +0.100
+     - 27,136
+   * - routed, extracted
+     - +0.154 / +1.735
+     - +0.318 / +0.138
+     - 28,066
+
+Sign-off passed 23 checks, among them slack (setup +0.639 ns, hold
++0.122 ns), clocks (skew 0.099 ns, clock slew 55 ps), drc (0 markers), lvs, ir
+(0.032% at 13.4 mW), antenna and routing (0 violations). It failed six:
+
+.. code-block:: text
+
+   FAIL design   1 macros of the RTL are missing from "macros": RM_IHPSG13_1P_256x48_c2_bm_bist
+   FAIL rtl      the design's JSON says "sync": true, but rst_n resets registers only asynchronously
+   FAIL gatesim  fails from seed1, seed2, seed3, ones: acq_chip_fifo.sv:127: Assertion failed
+   FAIL coverage lines 86.885 % (at least 90), branches 87.755 % (at least 90)
+   FAIL mutants  control: 65 % (at least 70), 13 of 20 caught
+   ERROR record  runs/signoff.csv has no row for acq_slice
+
+The first two were errors in the slice's design description, corrected in
+4411500. The gate-level failure came from the RTL's assertions, which fired at
+the first clock edge of a random start before the synchronized reset had acted;
+they were held back until the reset has been seen low (6b5c5e5), after which a
+gate-level run of all eight bench runs passed 16 of 16 items
+(``build/signoff/assert_slice_gatesim``). Coverage and mutants are the bench's
+and get more tests. Global routing ends two tracks over on two Metal2 edges
+with free physical tracks; detailed routing has no violation.
+
+Top routing
+-----------
+
+The top was taken through the clock tree, routing and GDS on the routed slice
+views. The tree gives the slices' clock pins their 1.95 to 2.00 ns latency
+from the views, and puts the chip buffers 1.23 ns ahead of the registers at the
+slow corner. Global-route overflow came down from 1,928 tracks to 5 by
+reserving tracks only on the pin layers and widening the gaps between chip
+buffers from 40 to 80 um; routability-driven placement and a lower density in
+the repeater bands did not help. Detailed routing ends with no violation and
+no antenna violation, and the stricter antenna deck on the GDS found none.
+
+The whole sign-off run on this layout was stopped after 80 minutes, before
+DRC, LVS, IR and gate simulation had reported. Its timing checks passed
+(setup +1.044 ns and hold +0.132 ns on ``clk``). It failed structure (constant
+record bits and ignored AXI inputs that the interface fixes, now listed with
+reasons), crossings (scan chain 0 ended on a FIFO word flop, so ``scan_out[0]``
+read front-end data; chains now end elsewhere), clocks (the divider register is
+clocked 1.15 ns early on purpose, now listed as an offset) and coverage. The
+top is being built again with these changes and the AXI slave fix.
