@@ -183,10 +183,22 @@ accepts either order where the specification allows both. ``DROPPED`` is not
 driven to its saturation at 0xFFFF, which takes 65,535 dropped dwells, and the
 slot and period timers are not driven to theirs.
 
+Coverage over all eight runs is 100% of lines at both levels, and 99.5% of
+branches at the top and 99.4% in the slice. The branch that no run takes is the
+reset synchronizers' test-mode select, since every run is functional. The
+slice's mutant bars are met (28 of 30, and 18 of 20 in control logic). The
+top's mutant check does not yet run, because the ``workload`` run fails on the
+design as the mutation step reads it: the first record of each dwell comes
+marked as the last, although the run passes on the sources. This stays open as a
+miss until the cause is found.
+
 Two changes inside the slice cannot reach a port. The last transform pass gives
 the accumulator the 256 words of a slot without a gap, so its read and write
 word counters never hold in mid-slot. A counter bit forced while it holds
-therefore changes nothing that the slice sends, and no test can show it.
+therefore changes nothing that the slice sends, and no test can show it. The
+top changes a slice's ``ctl_first`` only when it starts a period, after every
+slice has reported its last slot done, so a slice that reloads it in every cycle
+behaves the same.
 
 Interpretations
 ---------------
