@@ -1876,7 +1876,7 @@ module soapberry_acq_tb;
     wait_dwells(dwells_taken + 1);
 
     // candidates of the first slice, in every lane of two words
-    slice_paths(3, 2);
+    slice_paths(4, 2);
   endtask
 
   // Dwells whose strongest candidates lie in the first slice's bins: eight code phases in the four lanes of an odd and
