@@ -68,6 +68,19 @@ set_input_delay -clock axi_aclk -min 0.0 $axi_inputs
 set_output_delay -clock axi_aclk -max 7.7 $axi_outputs
 set_output_delay -clock axi_aclk -min 0.0 $axi_outputs
 
+# Give the handshake opening one whole axi_clk cycle
+# handshake_enable runs on clk and gates the five handshake outputs. The slave's reset clears it together
+# with the handshake registers, so its fall never changes a port by itself, and its D is 1 with scan enable
+# low, so the clock edge only raises it. It rises one clk edge after the slave's reset ends. After a core
+# reset that edge also starts axi_clk, or comes while the handshake registers are still clear when the two
+# reset synchronizers resolve one clk edge apart. After an AXI4-Lite reset alone it is an axi_clk edge, or
+# again a clk edge at which the registers are still clear. A port therefore changes on this path only at an
+# axi_clk edge, and the next axi_clk edge captures it. Shift mode runs axi_clk on clk and needs no exception.
+set handshake_enable [get_cells -hierarchical *axi_slave*handshake_enable*]
+set handshake_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
+set_multicycle_path -setup -start 2 -from $handshake_enable -to $handshake_outputs
+set_multicycle_path -hold -start 1 -from $handshake_enable -to $handshake_outputs
+
 # Time the scan ports against the core clock
 # Scan enable is held low in this mode, so the ports get only a fifth of the core period outside. That
 # leaves its tree the time to reach the far slices by the slices' own input budget of 4.6 ns.
