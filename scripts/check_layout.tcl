@@ -117,7 +117,8 @@ verdict [expr {$srams > 0 && [llength $wrong] == 0}] macro-orientation \
 
 # Follow every chain from its scan input to its scan output
 # Repair may put buffers, or pairs of inverters, between a flop and the next scan input, so the walk
-# passes through both and takes a scan input only where the inverters cancel.
+# passes through both and takes a scan input only where the inverters cancel. A chain that enters a
+# hardened block at its scan_in[n] continues from the block's scan_out[n].
 proc nets_behind_buffers {net {inverted 0}} {
   set nets [list [list $net $inverted]]
   foreach pin [$net getITerms] {
@@ -131,15 +132,20 @@ proc nets_behind_buffers {net {inverted 0}} {
   }
   return $nets
 }
-proc next_scan_flop {net} {
+proc next_scan_output {net} {
   foreach reached [nets_behind_buffers $net] {
     lassign $reached reached_net inverted
     if {$inverted} {
       continue
     }
     foreach pin [$reached_net getITerms] {
-      if {[[$pin getMTerm] getName] eq "SCD"} {
-        return [$pin getInst]
+      set inst [$pin getInst]
+      set name [[$pin getMTerm] getName]
+      if {$name eq "SCD"} {
+        return [$inst findITerm Q]
+      }
+      if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $name -> lane]} {
+        return [$inst findITerm "scan_out\[$lane\]"]
       }
     }
   }
@@ -152,22 +158,29 @@ foreach inst $cells {
   }
 }
 set in_chains 0
+set block_passes 0
 set chain_faults {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
+  set steps 0
   set last ""
-  while {$length <= $scan_flops} {
-    set next [next_scan_flop $net]
-    if {$next eq ""} {
+  while {$net ne "NULL" && $steps <= $scan_flops + [llength $macros]} {
+    set output [next_scan_output $net]
+    if {$output eq ""} {
       break
     }
-    incr length
-    set last $next
-    set net [[$next findITerm Q] getNet]
+    incr steps
+    set last [$output getInst]
+    if {[[$last getMaster] isBlock]} {
+      incr block_passes
+    } else {
+      incr length
+    }
+    set net [$output getNet]
   }
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  if {$last eq "" || [lsearch -exact [lmap reached [nets_behind_buffers $net] { lindex $reached 0 }] $out_net] < 0} {
+  if {$last eq "" || $net eq "NULL" || [lsearch -exact [lmap reached [nets_behind_buffers $net] { lindex $reached 0 }] $out_net] < 0} {
     lappend chain_faults "chain $chain does not reach scan_out\[$chain\]"
   }
   foreach pattern $scan_end_exclude {
@@ -178,7 +191,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   incr in_chains $length
 }
 verdict [expr {[llength $chain_faults] == 0 && $in_chains == $scan_flops}] chains \
-  "$scan_chains chains hold $in_chains of $scan_flops scan flops [join $chain_faults {; }]"
+  "$scan_chains chains hold $in_chains of $scan_flops scan flops and pass $block_passes block chains [join $chain_faults {; }]"
 
 # Keep wires and pins at or below the top routing layer
 # Signal wires are read from the DEF's routed segments, supply wires and pins from the database.

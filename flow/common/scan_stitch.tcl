@@ -74,8 +74,28 @@ proc output_net {inst} {
   return $net
 }
 
+# Tell a tie cell, or a buffer behind one, from other drivers
+proc holds_constant {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match {sg13g2_tie*} $master]} {
+    return 1
+  }
+  if {[string match {sg13g2_buf_*} $master]} {
+    set net [[$inst findITerm A] getNet]
+    if {$net ne "NULL"} {
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [holds_constant [$pin getInst]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Stitch each chain from scan_in to scan_out
-# The RTL ties each scan output low; the port leaves its tie for the last flop of its chain.
+# The port leaves its old driver for the last flop of its chain. Only a driver that holds the RTL's
+# constant goes with its net, so a hardened block's scan output stays connected for the level to chain on.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$previous eq "NULL"} {
@@ -87,13 +107,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [output_net $inst]
   }
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$port getNet]
+  set old_net [$port getNet]
   $port disconnect
   $port connect $previous
-  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-    set tie [[lindex [$tie_net getITerms] 0] getInst]
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $tie_net
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {[holds_constant $driver]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
   }
   puts "scan: chain $chain has [llength [lindex $chains $chain]] flops, from [[lindex $chains $chain 0] getName] to [[lindex $chains $chain end] getName]"
 }
