@@ -68,27 +68,14 @@ foreach {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
-# Buffer the ports
-buffer_ports -inputs -outputs
-
 # Place the cells
 global_placement -timing_driven -virtual_cts -density $place_density
 
 # Stitch the scan chains by location
 # Chain c runs from scan_in[c] through chain c%2 of slice c/2, which the netlist already joins to the
 # port, and then through the top's flops of the c-th eighth of the die from the west. The slice's scan
-# output therefore feeds the first top flop in place of the port. Scan outputs that the netlist drives
-# from a slice are freed first, since the stitch drives each from the last flop of its chain.
-foreach slice $slices {
-  for {set lane 0} {$lane < 2} {incr lane} {
-    set net [[$slice findITerm "scan_out\[$lane\]"] getNet]
-    if {$net ne "NULL"} {
-      foreach bterm [$net getBTerms] {
-        $bterm disconnect
-      }
-    }
-  }
-}
+# output therefore feeds the first top flop in place of the port, which the stitch drives from the last
+# flop of its chain. The slice's net loses the port's name, so that no netlist reads it as the port.
 source $::env(FLOW_COMMON)/scan_stitch.tcl
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set slice [lindex $slices [expr {$chain / 2}]]
@@ -98,6 +85,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$slice_net eq "NULL"} {
     set slice_net [odb::dbNet_create $block "[$slice getName]_scan_out_$lane"]
     $slice_out connect $slice_net
+  } else {
+    $slice_net rename "[$slice getName]_scan_out_$lane"
   }
   foreach iterm [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms] {
     if {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -107,6 +96,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   puts "scan: chain $chain runs through [$slice getName] scan_out\[$lane\] into [[lindex $chains $chain 0] getName]"
 }
+
+# Buffer the ports
+# The stitch comes first, so that each scan output gets its buffer at the end of its chain.
+buffer_ports -inputs -outputs
 
 # Give the slices a scan enable branch of their own
 # The slices leave the top 40% of the period for scan enable, port delay included, which the tree to the
@@ -196,6 +189,16 @@ foreach net {VDD VSS} {
     if {[string match {*Percentage drop*} $line]} {
       puts "$net: [string trim $line]"
     }
+  }
+}
+
+# Rename nets that bear a port's name off the port
+# Repair names a buffer's new net after the port that the netlist once joined to a slice's scan output,
+# and a netlist or parasitics file would read that net as the port's.
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename "[string map {[ _ ] _} [$net getName]]chain"
   }
 }
 
