@@ -143,13 +143,13 @@ chip buffers included, at that value.
        Random traffic on both channels. A commit and a staged write near a
        dwell's first chip: the dwell takes the old or the new copy, which must
        agree with ``CTRL.commit``, and the next commit brings the new value.
-       Writes and reads at unaligned addresses. Last, three dwells of two
+       Writes and reads at unaligned addresses. Last, four dwells of two
        periods whose strongest candidates all lie in bin 0, in the four lanes
        of an odd and an even transform word (the slot's last word in the first
-       dwell), with the other bins of the first slice a little off in Doppler,
-       each period at its own amplitudes, and the strongest sums saturating in
-       the second period. The first slice's accumulator and candidate list
-       then decide every record.
+       dwell, the odd word alone in the fourth), with the other bins of the
+       first slice a little off in Doppler, each period at its own amplitudes,
+       and the strongest sums saturating in the second period. The first
+       slice's accumulator and candidate list then decide every record.
      - Requests on one address, power-up case of the review, first slice
    * - ``config``
      - New code, steps, scale, threshold and length staged and committed in
@@ -186,7 +186,7 @@ slot and period timers are not driven to theirs.
 Coverage over all eight runs is 100% of lines at both levels, and 99.5% of
 branches at the top and 99.4% in the slice. The branch that no run takes is the
 reset synchronizers' test-mode select, since every run is functional. The
-slice's mutant bars are met (28 of 30, and 18 of 20 in control logic). The
+slice's mutant bars are met (28 of 30, and 19 of 20 in control logic). The
 top's mutant check does not yet run, because the ``workload`` run fails on the
 design as the mutation step reads it: the first record of each dwell comes
 marked as the last, although the run passes on the sources. This stays open as a
