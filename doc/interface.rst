@@ -114,8 +114,8 @@ The front end presents a chip by holding ``chip_valid`` high for one ``fe_clk``
 cycle, nominally every eighth cycle (10.23 Mchip/s). Chips may arrive closer
 together, down to one every two ``fe_clk`` cycles, for short bursts of up to
 eight chips. A chip that arrives while the engine is disabled, while ``rst_n``
-or ``fe_rst_n`` is asserted, or before the second ``fe_clk`` edge after the
-later of the two rises, is discarded. An AXI reset does not affect the chips.
+or ``fe_rst_n`` is asserted, or at or before the second ``fe_clk`` edge after
+the later of the two rises, is discarded. An AXI reset does not affect the chips.
 
 Operation
 ---------
@@ -317,8 +317,10 @@ them only after a commit.
      - [2] overrun
      - RO
      - A period was complete before the previous one had been processed.
-       The newer period replaces the one waiting, and the results of both
-       dwells are not valid. Sticky until ``CTRL.clear``.
+       The newer period replaces the one waiting, and the records of the
+       dwells involved are not valid: a dwell may send none, or records that
+       carry the number of a later dwell, so a number can repeat. Sticky
+       until ``CTRL.clear``. Chips at the specified rate never set it.
    * - 0x08
      - ``DWELL``
      - [5:0] length
