@@ -1,0 +1,15 @@
+name,figure,value
+acq_slice,bench_bin_cycles,1322
+acq_slice,bench_period_cycles,5291
+acq_slice,cell_area_um2,429722
+acq_slice,core_area_um2,1.39847e+06
+acq_slice,die_area_um2,1.41124e+06
+acq_slice,excepted_endpoints,0
+acq_slice,exceptions,3
+acq_slice,hold_slack_ns,0.12173
+acq_slice,period_ns,7.692
+acq_slice,power_mw,13.164
+acq_slice,setup_slack_ns,0.638749
+acq_slice,synth_cells,21809
+acq_slice,timed_endpoints,22095
+acq_slice,wire_length_um,1.27165e+06
