@@ -198,15 +198,21 @@ module acq_candidate_merge
   end
 
   // Keep the candidate of each rank
+  // Each rank is written at a fixed place when its number matches: a slice at an offset computed from
+  // the rank reads differently once the design is written back out as Verilog.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       rank_energy <= '0;
       rank_bin <= '0;
       rank_index <= '0;
     end else if (state == FINAL) begin
-      rank_energy[ENERGY_BITS*rank +: ENERGY_BITS] <= best_key[KEY_BITS-1 -: ENERGY_BITS];
-      rank_bin[BIN_BITS*rank +: BIN_BITS] <= ~best_key[INDEX_BITS +: BIN_BITS];
-      rank_index[INDEX_BITS*rank +: INDEX_BITS] <= ~best_key[INDEX_BITS-1:0];
+      for (int r = 0; r < LIST_DEPTH; r++) begin
+        if (rank == RANK_BITS'(r)) begin
+          rank_energy[ENERGY_BITS*r +: ENERGY_BITS] <= best_key[KEY_BITS-1 -: ENERGY_BITS];
+          rank_bin[BIN_BITS*r +: BIN_BITS] <= ~best_key[INDEX_BITS +: BIN_BITS];
+          rank_index[INDEX_BITS*r +: INDEX_BITS] <= ~best_key[INDEX_BITS-1:0];
+        end
+      end
     end
   end
 
