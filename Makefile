@@ -27,3 +27,8 @@ signoff: all
 	signoff run signoff/acq_slice.toml --out build/signoff/acq_slice -j $(THREADS)
 	signoff run signoff/soapberry_acq.toml --out build/signoff/soapberry_acq -j $(THREADS)
 	$(MAKE) -k checks CHECK_STAGE=final
+
+# Draw the README's picture from the top's GDS
+doc/images/soapberry_acq.png: build/soapberry_acq/final.gds doc/images/render_gds.py
+	klayout -zz -r doc/images/render_gds.py -rd gds=$< -rd png=$@ \
+	  -rd lyp=$(PLATFORM)/sg13g2.lyp -rd width=600
