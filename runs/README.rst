@@ -55,6 +55,24 @@ of each run that decided something is linked in the last column.
      - 0
      - 66.4% of rows
      - `Top routing`_
+   * - acq_slice at 2fca09e
+     - GDS, whole sign-off: PASS
+     - +0.639 (sign-off)
+     - 0
+     - +0.122 (fast)
+     - 2 tracks (global)
+     - 0
+     - 429,722 (62.9% placed)
+     - `Slice sign-off pass`_
+   * - soapberry_acq at 92a42b3
+     - GDS, sign-off timing and logic
+     - +0.804 (sign-off)
+     - 0
+     - +0.092 (fast)
+     - 3 tracks (global)
+     - 0
+     - 400,358 (61.1% placed)
+     - `Top rebuild`_
 
 Slice placement
 ---------------
@@ -174,3 +192,53 @@ reasons), crossings (scan chain 0 ended on a FIFO word flop, so ``scan_out[0]``
 read front-end data; chains now end elsewhere), clocks (the divider register is
 clocked 1.15 ns early on purpose, now listed as an offset) and coverage. The
 top is being built again with these changes and the AXI slave fix.
+
+Slice sign-off pass
+-------------------
+
+After the assertion fix, the bench's new slice tests and the design file
+corrections, a whole run of the sign-off command on the unchanged slice layout
+gave SIGNOFF PASS (``build/signoff/acq_slice``, started at 2fca09e), and its
+figures are in ``runs/signoff.csv``. The run before it failed only its record
+check, because that check's row in the list of open items no longer matched a
+failure.
+
+.. code-block:: text
+
+   PASS  gatesim      16 of 16 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS acq_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Coverage reached 100% of lines and 99.4% of branches, and the mutant draws
+caught 28 of 30 and 19 of 20.
+
+Top rebuild
+-----------
+
+The top was built again for the AXI4-Lite slave fix, whose outputs are now
+gated by a ``clk``-domain register so that they are low from a random power-up
+start. The gate made a half-cycle path from that register to the five
+handshake ports against their 7.7 ns output delay, which no layout could meet.
+The register rises only while the slave's handshake registers are clear and
+falls only with their asynchronous clear, so no port changes on that path
+between two ``axi_clk`` edges; the path was given one whole ``axi_clk`` cycle,
+with that proof beside the exception in the SDC. The same rebuild ended every
+scan chain away from the front-end flops, so no FIFO word reaches a scan output.
+
+Synthesis gave 12,853 cells. Global routing ends 3 tracks over on three edges
+that still have free tracks; detailed routing has no violation and no antenna
+violation, and the stricter antenna deck found no marker in the GDS. A run of
+the sign-off command limited to crossings, structure, clocks, slack,
+electrical, sdc, constrained, exceptions and equiv passed all nine
+(``build/signoff/top_close``): setup +0.804 ns and hold +0.092 ns, port skew
+0.075 ns, clock slew 61 ps. A rebuild from an empty folder at four threads gave
+the same DEF byte for byte. The whole run on this layout is recorded below
+once it ends.
+
+RTL freeze
+----------
+
+The RTL is frozen at 24af85a. The outline that the utilization targets give is
+3,377.28 x 2,036.16 um (6.877 mm2) for the die, with slices of 824.16 x
+1,712.34 um. Later RTL changes need a reason from a report, a review or a
+failing test.
