@@ -13,7 +13,7 @@ OPENROAD_CHECK = openroad -exit -no_splash -threads $(THREADS)
 
 ifeq ($(CHECK_STAGE),final)
 check_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
-check_def = build/$(1)/final.def
+check_def = build/$(1)/6_final.def
 else
 check_netlist = build/$(1)/3_place.v
 check_def = build/$(1)/3_place.def
@@ -111,7 +111,7 @@ check-tm2-spacing:
 # Hold each supply segment and via to the kit's DC limit
 define current_rule
 CURRENT_CSVS_$(1) ?= $$(SIGNOFF_OUT)/$(1)/ir/VDD.current.csv $$(SIGNOFF_OUT)/$(1)/ir/VSS.current.csv
-CURRENT_DEF_$(1) ?= build/$(1)/final.def
+CURRENT_DEF_$(1) ?= build/$(1)/6_final.def
 check-current-density-$(1):
 	@env LEVEL=$(1) PLATFORM=$$(PLATFORM) MACRO_LEFS="$$($(1)_MACRO_LEFS)" CURRENT_DEF=$$(CURRENT_DEF_$(1)) \
 	  CURRENT_CSVS="$$(CURRENT_CSVS_$(1))" openroad -python -exit -no_splash checks/current_density.py 2>&1 \
