@@ -434,7 +434,8 @@ the minimum lengths include the synchronizer delays.
        falling pin, stops low by the third, without a short pulse, and
        restarts after the release. The AXI4-Lite slave is
        held in reset, with every ready and valid output low, and
-       ``cand_valid`` is low.
+       ``cand_valid`` is low. ``cand_data`` is 0 from the second ``clk`` edge after the
+       pin falls until the first record after the reset.
    * - ``fe_rst_n``
      - 6 ``fe_clk`` cycles (73 ns)
      - Empties the chip input register and the chip FIFO, and abandons the
@@ -465,7 +466,8 @@ Test mode
 ---------
 
 With ``test_mode`` high, ``axi_clk`` and the front-end domain run from ``clk``,
-and every reset of the block follows its pin directly, so that a shift never
+so ``axi_aclk`` is ``clk`` itself and the chip inputs are sampled on the rising
+edge of ``clk``. Every reset of the block then follows its pin directly, so that a shift never
 resets a domain. With ``scan_en`` high as well, the eight chains shift on
 ``clk`` at up to 25 MHz. Chain ``c`` runs from ``scan_in[c]`` through chain
 ``c mod 2`` of slice ``c / 2`` and a share of the top level's registers to
