@@ -201,6 +201,9 @@ module soapberry_acq_tb;
   logic [63:0] seen_cand_data;
   logic        seen_cand_ready;
 
+  // set from the second edge of a core reset until the first record after it
+  bit          cand_data_cleared;
+
   // clk edges in the present low or high phase of each reset pin
   int      core_low_edges;
   int      core_high_edges;
@@ -316,6 +319,12 @@ module soapberry_acq_tb;
             $sformatf("awready %b wready %b arready %b bvalid %b rvalid %b", s_axi_awready, s_axi_wready, s_axi_arready,
                       s_axi_bvalid, s_axi_rvalid)});
     if (core_quiet() && cand_valid !== 1'b0) fail("cand_valid not low in a core reset");
+
+    // cand_data is 0 from the second edge of a core reset until the first record after it
+    if (core_quiet()) cand_data_cleared = 1;
+    if (cand_valid === 1'b1) cand_data_cleared = 0;
+    if (cand_data_cleared && cand_data !== 64'h0)
+      fail($sformatf("cand_data is %016h after a core reset, before the first record; expected 0", cand_data));
 
     // slave outputs change only at rising edges of axi_aclk
     if (!aclk_rose && !axi_settling() && aclk_ever_rose &&
@@ -825,8 +834,13 @@ module soapberry_acq_tb;
   // fe_clk edges since rst_n and fe_rst_n were last both high, this one included
   int front_edges;
 
+  // The chip input runs on fe_clk, and on clk in test mode
+  wire chip_clk;
+
+  assign chip_clk = test_mode ? clk : fe_clk;
+
   // the chip driven in the last cycle is sampled at this edge
-  always @(posedge fe_clk) begin
+  always @(posedge chip_clk) begin
     if (!rst_n || !fe_rst_n) front_edges = 0;
     else if (front_edges < 1000) front_edges++;
     if (chip_driven_valid) begin
@@ -836,8 +850,8 @@ module soapberry_acq_tb;
     chip_driven_valid = 0;
   end
 
-  // drive one chip every eighth fe_clk cycle, or in short bursts
-  always @(negedge fe_clk) begin
+  // drive one chip every eighth cycle of the chip clock, or in short bursts
+  always @(negedge chip_clk) begin
     chip_valid = 1'b0;
     chip_i = 4'(random.next());
     chip_q = 4'(random.next());
@@ -1875,15 +1889,17 @@ module soapberry_acq_tb;
     write_at_first_chip(5);
     wait_dwells(dwells_taken + 1);
 
-    // candidates of the first slice, in every lane of two words
-    slice_paths(4, 2);
+    // candidates of each slice, in every lane of two words
+    slice_paths(0, 4, 2);
+    for (int slice = 1; slice < 4; slice++) slice_paths(slice, 2, 2);
   endtask
 
-  // Dwells whose strongest candidates lie in the first slice's bins: eight code phases in the four lanes of an odd and
-  // an even word, the odd one the last of the slot in the first dwell. The last dwell has the odd word alone, so that
-  // weak sums of bin 0 follow its four strong ones in the list. Each period has its own amplitudes and each of the four bins its own step, so the sums differ by
-  // slot, word and lane, and the strongest saturate in the second period, where equal sums meet in one word.
-  task automatic slice_paths(int dwells, int periods);
+  // Dwells whose strongest candidates lie in one slice's bins: eight code phases in the four lanes of an odd and an
+  // even word, the odd one the last of the slot in the first dwell. The last dwell has the odd word alone, so that
+  // weak sums of the slice's first bin follow its four strong ones in the list. Each period has its own amplitudes and
+  // each of the four bins its own step, so the sums differ by slot, word and lane, and the strongest saturate in the
+  // second period, where equal sums meet in one word. The slice's list then holds all eight ranks.
+  task automatic slice_paths(int slice, int dwells, int periods);
     setting_t setting;
     Code code;
     Power power;
@@ -1896,6 +1912,8 @@ module soapberry_acq_tb;
     int words[2];
     longint most;
     int scale;
+    int bin;
+    bin = 4 * slice;
     code = reference.code(10'h204, 10'h3FF);
     for (int p = 0; p < CHIPS; p++) phase_of[code.index[p]] = p;
     feeding = 0;
@@ -1911,13 +1929,13 @@ module soapberry_acq_tb;
         words[w] = word;
       end
 
-      // bin 0 matched, bins 1 to 3 a little off, the other slices' bins far off
+      // the slice's first bin matched, its other three a little off, the other slices' bins far off
       step = random.range(-3000, 3000);
       setting = make_setting(10'h204, 10'h3FF, step + 9000, 600, 0, 0, periods - 1);
-      setting.step[0] = 16'(step);
-      setting.step[1] = 16'(step + 40);
-      setting.step[2] = 16'(step - 60);
-      setting.step[3] = 16'(step + 90);
+      setting.step[bin] = 16'(step);
+      setting.step[bin + 1] = 16'(step + 40);
+      setting.step[bin + 2] = 16'(step - 60);
+      setting.step[bin + 3] = 16'(step + 90);
       for (int n = 0; n < periods; n++) begin
         amplitude.delete();
         foreach (phases[j]) amplitude.push_back(real'(random.range(60, 110)) / 100.0);
@@ -1929,16 +1947,16 @@ module soapberry_acq_tb;
       for (int attempt = 0; attempt < 8; attempt++) begin
         power = reference.power(content[0], code, setting.step);
         most = 0;
-        for (int b = 0; b < 4; b++)
+        for (int b = bin; b < bin + 4; b++)
           for (int p = 0; p < CHIPS; p++)
             if (power.value[b][p] > most) most = power.value[b][p];
         scale = 0;
         while ((most >> scale) > 45000) scale++;
-        if (((power.value[0][phase_of[4 * word + 1]] >> scale) & 128) == 0) break;
+        if (((power.value[bin][phase_of[4 * word + 1]] >> scale) & 128) == 0) break;
         content[0] = reference.add_paths(random, 10'h204, 10'h3FF, phases, amplitude, step, 0.4);
       end
       setting.scale = 5'(scale);
-      note($sformatf("dwell in the first slice's bins: code phases in odd word %0d%s, scale %0d", words[1],
+      note($sformatf("dwell in the bins of slice %0d: code phases in odd word %0d%s, scale %0d", slice, words[1],
                      phases.size() > 4 ? $sformatf(" and even word %0d", words[0]) : "", scale));
       configure(setting, 1);
       foreach (content[n]) push_period(content[n]);
@@ -2093,6 +2111,85 @@ module soapberry_acq_tb;
     expect_register(ADDRESS_DWELLS, 32'd6, 32'hFFFF_FFFF, "dwells with code errors are counted");
   endtask
 
+  // Test mode: axi_aclk is clk, the chips are sampled on clk, and every reset follows its pin
+  task automatic test_test_mode();
+    setting_t setting;
+    int content[$];
+    int cycles;
+    power_up(POWER_ALL, 0);
+    setting = make_setting(10'h204, 10'h3FF, 500, 150, 10, 0, 0);
+    make_contents(content, 2, 10'h204, 10'h3FF, 500, 2.2, 1.5);
+    setting.threshold = threshold_or_zero(setting, content[0], content[0], 1, 4);
+    configure(setting);
+    enable_engine();
+
+    // Switch in the low phase of clk with the chips stopped and no transfer under way. The divided clock no longer
+    // reaches axi_aclk, so its pulse widths are not checked in test mode.
+    @(negedge clk);
+    aclk_checking = 0;
+    test_mode = 1'b1;
+    note("test mode on");
+
+    // axi_aclk follows clk in both phases
+    repeat (2) @(posedge clk);
+    for (int j = 0; j < 16; j++) begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+      if (axi_aclk !== 1'b1) fail("axi_aclk is not high in the high phase of clk in test mode");
+      @(negedge clk);
+      #(clk_period / 4.0);
+      if (axi_aclk !== 1'b0) fail("axi_aclk is not low in the low phase of clk in test mode");
+    end
+
+    // two one-period dwells of chips sampled on clk, every eighth cycle or in bursts
+    ready_mode = READY_ALWAYS;
+    burst_percent = 10;
+    push_period(content[0]);
+    push_period(content[1]);
+    wait_dwells(dwells_taken + 1);
+    cycles = 0;
+    while (dwells_checked < 1 && errors == 0 && cycles < 20000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (dwells_checked < 1) fail("no records of the first dwell in test mode");
+
+    // hold the second dwell's first record on the stream
+    ready_mode = READY_HOLD;
+    wait_dwells(dwells_taken + 1);
+    cycles = 0;
+    while (seen_cand_valid !== 1'b1 && cycles < 20000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (seen_cand_valid !== 1'b1 || expected.size() == 0) fail("no record of the second dwell in test mode");
+    else if (seen_cand_data !== expected[0].records[0])
+      fail($sformatf("record 0 of dwell %0d in test mode: expected %s, seen %s", expected[0].number,
+                     show_record(expected[0].records[0]), show_record(seen_cand_data)));
+
+    // The core reset acts at once in test mode, between clk edges
+    @(negedge clk);
+    #(clk_period / 4.0);
+    note("core reset in test mode, between clk edges");
+    rst_n = 1'b0;
+    #(DRIVE);
+    if (cand_valid !== 1'b0 || cand_data !== 64'h0)
+      fail($sformatf("cand_valid %b, cand_data %016h before a clk edge after rst_n fell in test mode", cand_valid,
+                     cand_data));
+
+    // Leave test mode once the reset synchronizers hold the reset, and find the reset state after it
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    note("test mode off");
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    #(DRIVE);
+    rst_n = 1'b1;
+    aclk_checking = 1;
+    first_access("core reset after test mode");
+    check_reset_state("after test mode");
+  endtask
+
   // Main
 
   // How each test powers up, and how long it may run
@@ -2164,6 +2261,7 @@ module soapberry_acq_tb;
     seen_cand_valid = 0;
     seen_cand_ready = 0;
     seen_cand_data = '0;
+    cand_data_cleared = 0;
     write_open = 0;
     read_open = 0;
     response_waiting = 0;
@@ -2233,6 +2331,7 @@ module soapberry_acq_tb;
       "config": test_config();
       "long_dwell": test_long_dwell();
       "code_error": test_code_error();
+      "test_mode": test_test_mode();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 
@@ -2252,7 +2351,8 @@ module soapberry_acq_tb;
   function automatic int test_limit_ms(string name);
     case (name)
       "long_dwell": return 9;
-      "reset_min", "config", "resets", "workload", "backpressure", "axi", "code_error": return 3;
+      "axi": return 4;
+      "reset_min", "config", "resets", "workload", "backpressure", "code_error", "test_mode": return 3;
       default: return 2;
     endcase
   endfunction
