@@ -80,7 +80,8 @@
       "+test=axi",
       "+test=config",
       "+test=long_dwell",
-      "+test=code_error +verilator+rand+reset+1"
+      "+test=code_error +verilator+rand+reset+1",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",
