@@ -26,9 +26,9 @@ specification gives them. A period of chips that repeats is correlated once.
 Stimulus
 --------
 
-Chips arrive one every eighth ``fe_clk`` cycle. Some runs add bursts of up to
-eight chips one every two cycles, followed by a longer gap so that the average
-rate stays the specified one. The AXI4-Lite master waits a random number of
+Chips arrive one every eighth ``fe_clk`` cycle, or of ``clk`` in test mode. Some
+runs add bursts of up to eight chips one every two cycles, followed by a longer
+gap so that the average rate stays the specified one. The AXI4-Lite master waits a random number of
 cycles before each valid and each ready, and keeps at most one write and one
 read outstanding unless a test asks for more. All inputs change in the middle
 of their clock cycle, and outputs are read there, so that no edge is shared.
@@ -49,7 +49,9 @@ Checks in every run
        to be dropped may be missing.
    * - Record stream
      - ``cand_valid`` stays high and ``cand_data`` unchanged until the record
-       is taken. ``cand_valid`` is low during a core reset.
+       is taken. ``cand_valid`` is low during a core reset, and ``cand_data``
+       is 0 from the second ``clk`` edge of a core reset until the first
+       record after it.
    * - AXI4-Lite
      - ``awready`` and ``wready`` rise together and only while both valids are
        high. No new write or read is accepted before the previous response has
@@ -143,14 +145,17 @@ chip buffers included, at that value.
        Random traffic on both channels. A commit and a staged write near a
        dwell's first chip: the dwell takes the old or the new copy, which must
        agree with ``CTRL.commit``, and the next commit brings the new value.
-       Writes and reads at unaligned addresses. Last, four dwells of two
-       periods whose strongest candidates all lie in bin 0, in the four lanes
-       of an odd and an even transform word (the slot's last word in the first
-       dwell, the odd word alone in the fourth), with the other bins of the
-       first slice a little off in Doppler, each period at its own amplitudes,
-       and the strongest sums saturating in the second period. The first
-       slice's accumulator and candidate list then decide every record.
-     - Requests on one address, power-up case of the review, first slice
+       Writes and reads at unaligned addresses. Last, dwells of two periods
+       whose strongest candidates all lie in the first bin of one slice, in
+       the four lanes of an odd and an even transform word (the slot's last
+       word in the first dwell, the odd word alone in the last), with the
+       slice's other bins a little off in Doppler, each period at its own
+       amplitudes, and the strongest sums saturating in the second period:
+       four such dwells for the first slice and two for each of the others.
+       That slice's accumulator and candidate list then decide all eight
+       records of the dwell.
+     - Requests on one address, power-up case of the review, each slice's
+       list in all eight places
    * - ``config``
      - New code, steps, scale, threshold and length staged and committed in
        the middle of dwell 1 and of the second period of dwell 4, and staged
@@ -171,6 +176,15 @@ chip buffers included, at that value.
        period, and the last dwell finds position 0 of its chip buffer written
        by the taps-0 dwell.
      - DR-12, DR-1
+   * - ``test_mode``
+     - With the engine enabled and idle, ``test_mode`` rises: ``axi_aclk``
+       must follow ``clk`` in both phases. Two one-period dwells then arrive
+       with their chips sampled on ``clk``, every eighth cycle or in bursts,
+       and match the reference. With a record waiting, ``rst_n`` falls between
+       two ``clk`` edges: ``cand_valid`` and ``cand_data`` must be 0 before the
+       next edge. Test mode ends inside that reset, and the block is in its
+       reset state after it.
+     - Test mode, chip FIFO on one clock
 
 Not covered
 -----------
@@ -183,14 +197,39 @@ accepts either order where the specification allows both. ``DROPPED`` is not
 driven to its saturation at 0xFFFF, which takes 65,535 dropped dwells, and the
 slot and period timers are not driven to theirs.
 
-Coverage over all eight runs is 100% of lines at both levels, and 99.5% of
-branches at the top and 99.4% in the slice. The branch that no run takes is the
-reset synchronizers' test-mode select, since every run is functional. The
-slice's mutant bars are met (28 of 30, and 19 of 20 in control logic). The
-top's mutant check does not yet run, because the ``workload`` run fails on the
-design as the mutation step reads it: the first record of each dwell comes
-marked as the last, although the run passes on the sources. This stays open as a
-miss until the cause is found.
+Coverage over all nine runs is 100% of lines at both levels, and 99.8% of
+branches at the top and 99.4% in the slice. The one branch at the top that no
+run takes is a ``CTRL.clear`` in the cycle in which a slot ends, which cannot be
+aimed at from the ports. The ``test_mode`` run takes the reset synchronizers'
+test-mode select. The slice's mutant bars are met (28 of 30, and 19 of 20 in
+control logic).
+
+At the top, the nine runs catch 25 of 30 changes over all modules, one short of
+the bar of 26, and 17 of 20 in control logic, which meets its bar of 14. This
+stays open as a miss. No port test reaches the eight changes that survive, for
+these reasons:
+
+- The slot and period timers are read only at the end of a slot, at most about
+  1,500 and 6,000 cycles after they restart. A change that shows only once a
+  timer saturates at 65,535 while idle, or passes 32,767, never reaches
+  ``BIN_CYCLES`` or ``PERIOD_CYCLES``.
+- The chip FIFO's full flag, and bit 0 of the read pointer that the front-end
+  side synchronizes, matter only when the front-end side sees seven or eight
+  chips outstanding. The core side takes a chip in every ``clk`` cycle, so at
+  most five are ever outstanding, even with a chip in every cycle of the chip
+  clock.
+- A first slice whose reset synchronizer never asserts keeps running its slot
+  through a core reset. Every slice register that outlives a slot is loaded
+  again at the next slot's start, and the next slot starts only after a full
+  period of chips, long after the abandoned one has ended.
+- The sequencer's copy of a period's last flag is loaded at the start of every
+  period, before anything reads it, so a copy that is never reset behaves the
+  same.
+- A chip buffer SRAM whose read enable is stuck high returns the word being
+  written. Its read data are used only while its pair is read, and a write to
+  that pair then needs an overrun, whose records the specification leaves
+  undefined. An accumulator SRAM whose enable is stuck high while its write and
+  read enables are low does nothing.
 
 Two changes inside the slice cannot reach a port. The last transform pass gives
 the accumulator the 256 words of a slot without a gap, so its read and write
@@ -216,6 +255,16 @@ following view.
 - The dwells whose results an overrun makes invalid may send records or none,
   and one of them may send more than one set under its number. The bench checks
   only that their records carry their own numbers and come in dwell order.
+- The specification does not give ``cand_data`` while ``cand_valid`` is low.
+  A core reset returns the record queue to its reset state, so the bench takes
+  ``cand_data`` as 0 from the second ``clk`` edge of a core reset until the first
+  record after it. Once a record has been taken, ``cand_data`` is not checked
+  while ``cand_valid`` is low.
+- In test mode the specification runs the AXI4-Lite and front-end domains from
+  ``clk``. The bench takes ``axi_aclk`` as ``clk`` itself, in phase, and drives
+  and samples the chip input on ``clk`` as it does on ``fe_clk`` in normal
+  operation. Since every reset follows its pin, a core reset in test mode acts
+  without a clock edge.
 
 Running
 -------
