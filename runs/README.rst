@@ -232,8 +232,27 @@ the sign-off command limited to crossings, structure, clocks, slack,
 electrical, sdc, constrained, exceptions and equiv passed all nine
 (``build/signoff/top_close``): setup +0.804 ns and hold +0.092 ns, port skew
 0.075 ns, clock slew 61 ps. A rebuild from an empty folder at four threads gave
-the same DEF byte for byte. The whole run on this layout is recorded below
-once it ends.
+the same DEF byte for byte. A whole run of the sign-off command on this layout
+(``build/signoff/soapberry_acq``, started at 22:08 on 1006393) had not ended
+when this record was written, 115 minutes in. By then these checks had
+passed and none had failed:
+
+.. code-block:: text
+
+   PASS  lock, design, size, placement, structure, antenna, grid, parasitics
+   PASS  electrical (19 of 19), slack (48 of 48), bench (12 of 12), corners
+   PASS  crossings (6 of 6), equiv, clocks (16 of 16), constrained, exceptions
+   PASS  sdc, macros (11 of 11), coverage (3 of 3)
+
+Not yet reported: gatesim, mutants, rtl, power, ir, drc, lvs, routing, levels
+and record. The run does not outlive the session that started it, so these
+are unchecked at the top level and stand in the list of open items. The
+project's own checks on this final layout passed: flat timing across the
+hierarchy (func setup +1.248 ns slow, hold +0.104 ns fast; shift +22.294 ns and
++0.104 ns), the scan shift through all eight chains, the targets check
+(channels 20.16 um, 6.877 mm2, 1.659:1, all 203 pins in order, no banned cell)
+and the TopMetal2 spacing check (least gap 10 um). The current density check
+of the top needs the whole run's current files and could not run.
 
 RTL freeze
 ----------
