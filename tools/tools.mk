@@ -11,3 +11,6 @@ SYNTH = gatesyn $(SYNTH_SCRIPT)
 # Run one layout script in a session of its own
 # $(1) is the log, $(2) the script.
 PNR = laypnr -exit -no_splash -threads $(THREADS) -log $(1) $(2)
+
+# The layout tool's own commands, as procedures that the ECO scripts call
+LAYOUT_TOOL := tools/layout.tcl
