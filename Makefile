@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/common/stages.mk
 include $(wildcard flow/*/level.mk)
 include tools/eqcheck.mk
+include flow/eco/eco.mk
 
 # Build every level through placement, views and checks
 .PHONY: all

@@ -1,0 +1,106 @@
+# Late kit update and its ECO
+# The update is applied at build time to a platform folder of its own; the frozen levels build as before
+# from the installed kit. Each level's ECO starts from its frozen final layout and writes its results as
+# the final stage of build/LEVEL/eco, where the frozen flow's GDS, views, picture and checks read them.
+
+KIT_UPDATE := build/kit_update
+KIT_UPDATE_SCRIPT := flow/eco/kit_update.py
+KIT_UPDATE_FILES := $(KIT_UPDATE)/banned_cells.txt
+ECO_SCRIPT := flow/eco/eco.tcl
+ECO_LEVELS := acq_slice soapberry_acq
+
+.PHONY: kit-update eco $(foreach level,$(ECO_LEVELS),$(level)-eco $(level)-eco-views $(level)-eco-check)
+kit-update: $(KIT_UPDATE_FILES)
+eco: $(foreach level,$(ECO_LEVELS),$(level)-eco)
+
+# Apply the kit update to a platform folder of links, with the changed files written anew
+$(KIT_UPDATE)/stamp.hash: $(KIT_UPDATE_SCRIPT) $(wildcard $(PLATFORM)/lib/sg13g2_stdcell_*.lib) \
+                          $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/setRC.tcl \
+                          $(PLATFORM)/rcx_patterns.rules $(PLATFORM)/IHP_rcx_patterns.rules FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(KIT_UPDATE_FILES): $(KIT_UPDATE)/stamp.hash
+	@python3 $(KIT_UPDATE_SCRIPT) $(PLATFORM) $(KIT_UPDATE)
+	@touch $@
+
+# The updated kit's files that the ECO stages read
+KIT_UPDATE_READ = $(KIT_UPDATE_FILES) $(KIT_UPDATE)/lef/sg13g2_tech.lef $(KIT_UPDATE)/lef/sg13g2_stdcell.lef \
+                  $(KIT_UPDATE)/setRC.tcl $(KIT_UPDATE)/rcx_patterns.rules \
+                  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(KIT_UPDATE)/lib/sg13g2_stdcell_$(corner).lib)
+$(filter-out $(KIT_UPDATE_FILES),$(KIT_UPDATE_READ)): $(KIT_UPDATE_FILES) ;
+
+# The top's ECO reads the slice's ECO views and layout
+acq_slice_ECO_MACROS =
+soapberry_acq_ECO_MACROS = MACRO_LEFS="$(subst build/acq_slice/views/,build/acq_slice/eco/views/,$(soapberry_acq_MACRO_LEFS))" \
+  LIBS_SLOW="$(subst build/acq_slice/views/,build/acq_slice/eco/views/,$(soapberry_acq_MACRO_LIBS_SLOW))" \
+  LIBS_TYP="$(subst build/acq_slice/views/,build/acq_slice/eco/views/,$(soapberry_acq_MACRO_LIBS_TYP))" \
+  LIBS_FAST="$(subst build/acq_slice/views/,build/acq_slice/eco/views/,$(soapberry_acq_MACRO_LIBS_FAST))" \
+  MACRO_GDS="$(subst build/acq_slice/final.gds,build/acq_slice/eco/final.gds,$(soapberry_acq_MACRO_GDS))"
+acq_slice_ECO_INPUTS =
+soapberry_acq_ECO_INPUTS = $(foreach corner,slow typ fast,build/acq_slice/eco/views/acq_slice_$(corner).lib) \
+                           build/acq_slice/eco/views/acq_slice.lef
+soapberry_acq_ECO_GDS_INPUTS = build/acq_slice/eco/final.gds
+
+# Rules of one level's ECO
+define eco_rules
+$(1)_ECO_ENV = $$($(1)_ENV) BUILD=build/$(1)/eco PLATFORM=$(KIT_UPDATE) FROZEN_BUILD=build/$(1) \
+               ECO_LEVEL=flow/eco/$(1).tcl LAYOUT_TOOL=$(LAYOUT_TOOL) $$($(1)_ECO_MACROS)
+
+$(1)-eco: build/$(1)/eco/6_final.odb build/$(1)/eco/final.gds $(1)-eco-views $(1)-eco-check build/$(1)/eco/reports/6_final.png
+$(1)-eco-views: $$(foreach corner,$$($(1)_VIEWS_CORNERS),build/$(1)/eco/views/$(1)_$$(corner).lib) build/$(1)/eco/views/$(1).lef
+
+build/$(1)/eco/stamps/7_eco.hash: build/$(1)/6_final.odb $(ECO_SCRIPT) $(LAYOUT_TOOL) flow/eco/$(1).tcl $$($(1)_DEPS) $$(ROUTE_COMMON) \
+                                 $$($(1)_SDC) $$($(1)_SDC_SHIFT) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST) \
+                                 $$($(1)_MACRO_LEFS) $$($(1)_ECO_INPUTS) $$(KIT_UPDATE_READ) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "threads=$$(THREADS)" "$$(PNR_VERSION)"
+
+build/$(1)/eco/6_final.odb: build/$(1)/eco/stamps/7_eco.hash
+	@mkdir -p build/$(1)/eco/reports build/$(1)/eco/logs
+	@echo "kit-update ECO of $(1)"
+	@env $$($(1)_ECO_ENV) CORNERS="slow fast" $$(call PNR,build/$(1)/eco/logs/7_eco.log,$(ECO_SCRIPT)) > /dev/null 2>&1 \
+	  || { tail -30 build/$(1)/eco/logs/7_eco.log; exit 1; }
+	@cat build/$(1)/eco/reports/7_eco_changes.rpt build/$(1)/eco/reports/6_final_checks.rpt
+	@grep -hE "^(slow|fast)" build/$(1)/eco/reports/6_final_timing.rpt
+	@grep -q "^banned cells 0$$$$" build/$(1)/eco/reports/6_final_banned.rpt \
+	  || { echo "the ECO of $(1) left banned cells"; exit 1; }
+
+build/$(1)/eco/6_final.def build/$(1)/eco/6_final.v: build/$(1)/eco/6_final.odb ;
+
+build/$(1)/eco/stamps/6_gds.hash: build/$(1)/eco/6_final.odb $$(GDS_SCRIPT) $$(CELL_GDS) $$($(1)_MACRO_GDS) \
+                                 $$($(1)_ECO_GDS_INPUTS) $$($(1)_MACRO_LEFS) $$(KIT_UPDATE_READ) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "$$(PNR_VERSION)"
+
+build/$(1)/eco/final.gds: build/$(1)/eco/stamps/6_gds.hash
+	@echo "layout stream of the $(1) ECO"
+	@env $$($(1)_ECO_ENV) $$(call PNR,build/$(1)/eco/logs/6_gds.log,$$(GDS_SCRIPT)) > /dev/null 2>&1 \
+	  || { tail -20 build/$(1)/eco/logs/6_gds.log; exit 1; }
+
+build/$(1)/eco/stamps/views.hash: build/$(1)/eco/6_final.odb $$(VIEWS_COMMON) $$($(1)_SDC) \
+                                 $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_TYP) $$($(1)_MACRO_LIBS_FAST) \
+                                 $$($(1)_MACRO_LEFS) $$($(1)_ECO_INPUTS) $$(KIT_UPDATE_READ) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "corners=$$($(1)_VIEWS_CORNERS)" "$$(PNR_VERSION)"
+
+build/$(1)/eco/views/$(1)_%.lib: build/$(1)/eco/stamps/views.hash
+	@echo "$$* view of the $(1) ECO"
+	@env $$($(1)_ECO_ENV) VIEWS_STAGE=6_final CORNER=$$* \
+	  $$(call PNR,build/$(1)/eco/logs/views_$$*.log,$$(FLOW_COMMON)/views.tcl) > /dev/null 2>&1 \
+	  || { tail -30 build/$(1)/eco/logs/views_$$*.log; exit 1; }
+
+build/$(1)/eco/views/$(1).lef: build/$(1)/eco/views/$(1)_slow.lib
+
+$(1)-eco-check: build/$(1)/eco/6_final.odb
+	@env $$($(1)_ECO_ENV) CHECK_DEF=build/$(1)/eco/6_final.def CHECK_STAGE=final openroad -exit -no_splash \
+	  -threads $$(THREADS) scripts/check_layout.tcl 2>&1 | tee build/$(1)/eco/logs/6_final_check.log \
+	  | grep -E "^(PASS|FAIL|NOTE|check:)"; exit $$$${PIPESTATUS[0]}
+
+build/$(1)/eco/stamps/6_image.hash: build/$(1)/eco/6_final.def $$(IMAGE_SCRIPT) $$($(1)_MACRO_LEFS) $$(KIT_UPDATE_READ) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
+
+build/$(1)/eco/reports/6_final.png: build/$(1)/eco/stamps/6_image.hash
+	@env $$($(1)_ECO_ENV) IMAGE_DEF=build/$(1)/eco/6_final.def IMAGE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $$(THREADS) $$(IMAGE_SCRIPT) > build/$(1)/eco/logs/6_final_image.log 2>&1 \
+	  || { tail -20 build/$(1)/eco/logs/6_final_image.log; exit 1; }
+	@echo "picture: $$@"
+endef
+
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
