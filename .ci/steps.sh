@@ -39,6 +39,13 @@ step flow_soapberry_acq 60 make soapberry_acq
 step early_soapberry_acq 20 signoff run signoff/soapberry_acq.toml --early build/soapberry_acq/3_place.def --out build/signoff/ci_early_soapberry_acq
 step equivalence_soapberry_acq 30 make soapberry_acq-eqcheck
 
+# late kit update: the ECO of each level, its equivalence and its timing under the updated kit
+step eco 30 make eco
+step eco_equivalence_acq_slice 30 make acq_slice-eco-eqcheck
+step eco_equivalence_soapberry_acq 30 make soapberry_acq-eco-eqcheck
+step eco_timing_acq_slice 30 signoff run signoff/acq_slice_eco.toml --only slack,electrical,clocks --out build/signoff/ci_eco_timing_acq_slice
+step eco_timing_soapberry_acq 30 signoff run signoff/soapberry_acq_eco.toml --only frozen,placement,slack,electrical,clocks --out build/signoff/ci_eco_timing_soapberry_acq
+
 echo "CI failed steps:${failed_names:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -9,7 +9,7 @@ KIT_UPDATE_FILES := $(KIT_UPDATE)/banned_cells.txt
 ECO_SCRIPT := flow/eco/eco.tcl
 ECO_LEVELS := acq_slice soapberry_acq
 
-.PHONY: kit-update eco $(foreach level,$(ECO_LEVELS),$(level)-eco $(level)-eco-views $(level)-eco-check)
+.PHONY: kit-update eco $(foreach level,$(ECO_LEVELS),$(level)-eco $(level)-eco-views $(level)-eco-check $(level)-eco-eqcheck)
 kit-update: $(KIT_UPDATE_FILES)
 eco: $(foreach level,$(ECO_LEVELS),$(level)-eco)
 
@@ -87,6 +87,11 @@ build/$(1)/eco/views/$(1)_%.lib: build/$(1)/eco/stamps/views.hash
 	  || { tail -30 build/$(1)/eco/logs/views_$$*.log; exit 1; }
 
 build/$(1)/eco/views/$(1).lef: build/$(1)/eco/views/$(1)_slow.lib
+
+# Prove the ECO's netlist equal to the RTL, as the frozen netlist is
+$(1)-eco-eqcheck: build/$(1)/eco/6_final.v
+	@$$(MAKE) --no-print-directory $(1)-eqcheck $(1)_EQCHECK_NETLIST=build/$(1)/eco/6_final.v \
+	  $(1)_EQCHECK_DIR=build/eqcheck/$(1)_eco
 
 $(1)-eco-check: build/$(1)/eco/6_final.odb
 	@env $$($(1)_ECO_ENV) CHECK_DEF=build/$(1)/eco/6_final.def CHECK_STAGE=final openroad -exit -no_splash \
