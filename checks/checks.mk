@@ -72,12 +72,13 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call targets_rule,$(level))))
 # Time the top and the four slices flat, per mode and corner
 # At the placed stage, parasitics are estimated from each level's DEF; at the final stage, sign-off's
 # extracted files are read.
+FLAT_OUT ?= build/checks/flat_timing
 FLAT_SPEF_CORNER_slow := slow_1p08V_125C
 FLAT_SPEF_CORNER_fast := fast_1p32V_m40C
 ifeq ($(CHECK_STAGE),final)
 flat_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(FLAT_SPEF_CORNER_$(2)).spef
 else
-flat_spef = build/checks/flat_timing/$(1).spef
+flat_spef = $(FLAT_OUT)/$(1).spef
 endif
 FLAT_ENV = PLATFORM=$(PLATFORM) FLOW_COMMON=$(FLOW_COMMON) THREADS=$(THREADS) FLAT_TOP=soapberry_acq FLAT_BLOCK=acq_slice \
   FLAT_PARASITICS=$(if $(filter final,$(CHECK_STAGE)),final,estimate) \
@@ -86,19 +87,19 @@ FLAT_ENV = PLATFORM=$(PLATFORM) FLOW_COMMON=$(FLOW_COMMON) THREADS=$(THREADS) FL
   LIBS_SLOW="$(acq_slice_MACRO_LIBS_SLOW) $(TOP_SRAM_LIBS_SLOW)" LIBS_FAST="$(acq_slice_MACRO_LIBS_FAST) $(TOP_SRAM_LIBS_FAST)"
 
 check-flat-timing: $(acq_slice_MACRO_LIBS_SLOW) $(acq_slice_MACRO_LIBS_FAST) $(TOP_SRAM_LIBS_SLOW) $(TOP_SRAM_LIBS_FAST)
-	@mkdir -p build/checks/flat_timing
+	@mkdir -p $(FLAT_OUT)
 	@status=0; \
 	$(if $(filter final,$(CHECK_STAGE)),,$(foreach level,$(CHECK_LEVELS), \
 	  env $($(level)_ENV) FLAT_DEF=$(call check_def,$(level)) FLAT_SPEF=$(call flat_spef,$(level),slow) \
-	    $(call PNR,build/checks/flat_timing/estimate_$(level).log,checks/flat_estimate.tcl) > /dev/null 2>&1 \
-	    || { grep "^FAIL" build/checks/flat_timing/estimate_$(level).log || echo "FAIL  estimate of $(level), see build/checks/flat_timing/estimate_$(level).log"; status=1; };)) \
+	    $(call PNR,$(FLAT_OUT)/estimate_$(level).log,checks/flat_estimate.tcl) > /dev/null 2>&1 \
+	    || { grep "^FAIL" $(FLAT_OUT)/estimate_$(level).log || echo "FAIL  estimate of $(level), see $(FLAT_OUT)/estimate_$(level).log"; status=1; };)) \
 	if [ $$status -eq 0 ]; then \
 	  $(foreach mode,func shift,$(foreach corner,slow fast, \
 	  env $(FLAT_ENV) FLAT_MODE=$(mode) CORNER=$(corner) FLAT_SDC=$(soapberry_acq_SDC$(if $(filter shift,$(mode)),_SHIFT)) \
 	    FLAT_TOP_SPEF=$(call flat_spef,soapberry_acq,$(corner)) FLAT_BLOCK_SPEF=$(call flat_spef,acq_slice,$(corner)) \
-	    $(call PNR,build/checks/flat_timing/$(mode)_$(corner).log,checks/flat_timing.tcl) > /dev/null 2>&1 || status=1; \
-	  grep -E "^(FAIL|parasitics:|flat timing)" build/checks/flat_timing/$(mode)_$(corner).log \
-	    || echo "flat timing $(mode) $(corner): FAIL, see build/checks/flat_timing/$(mode)_$(corner).log";)) \
+	    $(call PNR,$(FLAT_OUT)/$(mode)_$(corner).log,checks/flat_timing.tcl) > /dev/null 2>&1 || status=1; \
+	  grep -E "^(FAIL|parasitics:|flat timing)" $(FLAT_OUT)/$(mode)_$(corner).log \
+	    || echo "flat timing $(mode) $(corner): FAIL, see $(FLAT_OUT)/$(mode)_$(corner).log";)) \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL"; exit 1; fi
 

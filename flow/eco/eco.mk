@@ -14,12 +14,13 @@ kit-update: $(KIT_UPDATE_FILES)
 eco: $(foreach level,$(ECO_LEVELS),$(level)-eco)
 
 # Apply the kit update to a platform folder of links, with the changed files written anew
-$(KIT_UPDATE)/stamp.hash: $(KIT_UPDATE_SCRIPT) $(wildcard $(PLATFORM)/lib/sg13g2_stdcell_*.lib) \
+# The stamp stands outside the folder, which the script empties first.
+build/stamps/kit_update.hash: $(KIT_UPDATE_SCRIPT) $(wildcard $(PLATFORM)/lib/sg13g2_stdcell_*.lib) \
                           $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/setRC.tcl \
                           $(PLATFORM)/rcx_patterns.rules $(PLATFORM)/IHP_rcx_patterns.rules FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
-$(KIT_UPDATE_FILES): $(KIT_UPDATE)/stamp.hash
+$(KIT_UPDATE_FILES): build/stamps/kit_update.hash
 	@python3 $(KIT_UPDATE_SCRIPT) $(PLATFORM) $(KIT_UPDATE)
 	@touch $@
 
@@ -60,6 +61,9 @@ build/$(1)/eco/6_final.odb: build/$(1)/eco/stamps/7_eco.hash
 	@env $$($(1)_ECO_ENV) CORNERS="slow fast" $$(call PNR,build/$(1)/eco/logs/7_eco.log,$(ECO_SCRIPT)) > /dev/null 2>&1 \
 	  || { tail -30 build/$(1)/eco/logs/7_eco.log; exit 1; }
 	@cat build/$(1)/eco/reports/7_eco_changes.rpt build/$(1)/eco/reports/6_final_checks.rpt
+	@if cmp -s build/$(1)/6_final.def build/$(1)/eco/6_final.def; then \
+	  echo "the ECO DEF of $(1) equals the frozen DEF byte for byte"; \
+	else echo "the ECO DEF of $(1) differs from the frozen DEF"; fi
 	@grep -hE "^(slow|fast)" build/$(1)/eco/reports/6_final_timing.rpt
 	@grep -q "^banned cells 0$$$$" build/$(1)/eco/reports/6_final_banned.rpt \
 	  || { echo "the ECO of $(1) left banned cells"; exit 1; }
@@ -109,3 +113,21 @@ build/$(1)/eco/reports/6_final.png: build/$(1)/eco/stamps/6_image.hash
 endef
 
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
+
+# The project's own checks on the ECO layouts
+# Flat timing across the hierarchy under the updated kit, the scan shift through every chain of the ECO
+# netlists, the current density of each level and the TopMetal2 spacing of the top's GDS. They read the
+# ECO sign-off runs' netlists, parasitics and currents, which build/checks/eco_signoff links under the
+# level names that the checks use.
+ECO_SIGNOFF_LINKS := build/checks/eco_signoff
+.PHONY: eco-checks
+eco-checks:
+	@mkdir -p $(ECO_SIGNOFF_LINKS)
+	@ln -sfn ../../signoff/acq_slice_eco $(ECO_SIGNOFF_LINKS)/acq_slice
+	@ln -sfn ../../signoff/soapberry_acq_eco $(ECO_SIGNOFF_LINKS)/soapberry_acq
+	@$(MAKE) --no-print-directory -k check-flat-timing check-scan-acq_slice check-scan-soapberry_acq \
+	  check-current-density-acq_slice check-current-density-soapberry_acq check-tm2-spacing \
+	  CHECK_STAGE=final SIGNOFF_OUT=$(ECO_SIGNOFF_LINKS) PLATFORM=$(abspath $(KIT_UPDATE)) \
+	  FLAT_OUT=build/checks/eco_flat_timing \
+	  CURRENT_DEF_acq_slice=build/acq_slice/eco/6_final.def CURRENT_DEF_soapberry_acq=build/soapberry_acq/eco/6_final.def \
+	  TM2_GDS=build/soapberry_acq/eco/final.gds
