@@ -13,3 +13,17 @@ acq_slice,setup_slack_ns,0.638749
 acq_slice,synth_cells,21809
 acq_slice,timed_endpoints,22095
 acq_slice,wire_length_um,1.27165e+06
+acq_slice_eco,bench_bin_cycles,1322
+acq_slice_eco,bench_period_cycles,5291
+acq_slice_eco,cell_area_um2,429722
+acq_slice_eco,core_area_um2,1.39847e+06
+acq_slice_eco,die_area_um2,1.41124e+06
+acq_slice_eco,excepted_endpoints,0
+acq_slice_eco,exceptions,3
+acq_slice_eco,hold_slack_ns,0.122855
+acq_slice_eco,period_ns,7.692
+acq_slice_eco,power_mw,13.2699
+acq_slice_eco,setup_slack_ns,0.613822
+acq_slice_eco,synth_cells,21809
+acq_slice_eco,timed_endpoints,22095
+acq_slice_eco,wire_length_um,1.27165e+06
