@@ -29,7 +29,11 @@ signoff: all
 	signoff run signoff/soapberry_acq.toml --out build/signoff/soapberry_acq -j $(THREADS)
 	$(MAKE) -k checks CHECK_STAGE=final
 
-# Draw the README's picture from the top's GDS
+# Draw the pictures of each level from its GDS
 doc/images/soapberry_acq.png: build/soapberry_acq/final.gds doc/images/render_gds.py
 	klayout -zz -r doc/images/render_gds.py -rd gds=$< -rd png=$@ \
 	  -rd lyp=$(PLATFORM)/sg13g2.lyp -rd width=600
+
+doc/images/acq_slice.png: build/acq_slice/final.gds doc/images/render_gds.py
+	klayout -zz -r doc/images/render_gds.py -rd gds=$< -rd png=$@ \
+	  -rd lyp=$(PLATFORM)/sg13g2.lyp -rd width=300
