@@ -95,7 +95,9 @@ Findings of the first review
      - medium
      - Synthesis and repair never use the cell types that the update bans.
      - The banned-cell count at every synthesis and placement.
-     - closed: 0 banned instances at every stage of both levels
+     - closed: 0 banned instances at every stage of both levels; the
+       kit-update ECO changed 0 slice cells and 58 top cells (0.31%), none
+       of them to replace a banned cell (see "Late kit update and its ECO")
    * - DR-11
      - A queue that takes part of a dwell loses its last-record flag.
      - medium
