@@ -11,12 +11,13 @@ synth = "build/soapberry_acq/1_synth.v"
 def = "build/soapberry_acq/eco/6_final.def"
 gds = "build/soapberry_acq/eco/final.gds"
 
-# The slices after their ECO, with views written under the updated kit
+# The slices after their ECO, with views written under the updated kit and the slice ECO's own run
 [[macro]]
 name = "acq_slice"
 lef = "build/acq_slice/eco/views/acq_slice.lef"
 gds = "build/acq_slice/eco/final.gds"
 lib = { slow = "build/acq_slice/eco/views/acq_slice_slow.lib", typical = "build/acq_slice/eco/views/acq_slice_typ.lib", fast = "build/acq_slice/eco/views/acq_slice_fast.lib" }
+report = "build/signoff/acq_slice_eco/report.json"
 
 # The updated kit
 # The cell abstracts lack the banned cells and the technology has the raised wire capacitance; each
