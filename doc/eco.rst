@@ -176,3 +176,28 @@ The sign-off command refuses a ``[frozen]`` start that equals the final
 layout, which is exactly what a zero-change ECO gives. The goal reads the
 figures of that check. The ECO stage's own comparison (0 cells changed, 0
 macros moved) and the byte comparison of the two DEFs stand in for both.
+
+The top ECO's whole run under the updated kit ran out of the machine's memory
+after 3 h 35 min. Its checks were then run in groups, each with ``--only``
+(see "Runs", section "Kit-update ECO"). Passed so far: frozen (6 of 6: ports,
+logic, clock tree, pins, pin order and outline kept), placement, goals
+(``eco_changed_percent`` 0.324 against 10), slack, electrical, clocks, sdc,
+constrained, exceptions, corners, parasitics, bench, coverage, macros,
+structure, crossings, equiv, rtl, gatesim, grid, antenna, power (82.2 mW) and
+ir (0.264%). Levels fails because it reads the slice ECO's run, whose verdict
+is FAIL only for the two refused checks; it stands in ``signoff/pending`` with
+a ``tool:`` reason. Mutants, DRC, LVS and the routing check are listed as open
+until their runs end.
+
+Open points
+-----------
+
+- The ECO replaces no banned cell, because the frozen design has none. It stops
+  instead of repairing one, so a design that held banned cells would need a
+  replacement step that this ECO does not have.
+- The 44 hold buffers of the top restore the frozen flow's 0.1 ns margin. The
+  updated kit alone did not make hold fail: the frozen top's hold stayed at
+  +0.087 ns fast in the flow's view.
+- ``make eco-checks`` reads the top's currents from a whole run of the ECO
+  top, which has not finished on this machine. The current-density figure
+  above comes from the power and IR run given to the target by hand.
