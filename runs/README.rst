@@ -402,7 +402,8 @@ command, one group at a time, each with ``--only`` and its own folder:
    * - ``build/signoff/top_eco_rtl``, ``build/signoff/top_eco_gatesim``
      - PASS rtl and gatesim (every gate-level run), their stale rows removed
    * - ``build/signoff/top_eco_mutants``
-     - started at 04:54; not ended when this record was written
+     - OPEN mutants: 25 of 30 caught (83% against 85%), the frozen top's draw
+       and survivors; control 17 of 20 passes
    * - ``build/signoff/top_eco_decks``
      - drc, lvs and routing, started at 04:04; not ended when this record was
        written
