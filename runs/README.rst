@@ -416,3 +416,34 @@ density of the slice. The top's current density needs the currents of a whole
 run, which the target reads by default. On the currents of
 ``build/signoff/top_eco_power`` it passed: 0 of 271,394 segments and vias
 over the limit.
+
+
+Top layout checks
+-----------------
+
+The previous runs of drc, lvs and routing on both tops had not ended when the
+work stopped. They were started again, each check in a run of its own with
+its own folder, under signoff 1.6d:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - ``build/signoff/top_routing``
+     - PASS routing (7 of 7; 1.946 m of wire), 92 s. Its stale row is removed.
+   * - ``build/signoff/top_eco_routing``
+     - PASS routing (7 of 7; 1.946 m of wire), 91 s. Its stale row is removed.
+   * - ``build/signoff/top_drc``
+     - drc of the frozen top with the kit's main and extra rules, started at
+       07:15; running when this record was written
+   * - ``build/signoff/top_lvs``
+     - lvs of the frozen top, started at 07:15; running when this record was
+       written
+
+Both runs of the whole sign-off on a top ran out of memory with the extra
+design rules in them. The top has over 10,000 cells, so its configurations
+now check the main rules alone, as a release run does (``[decks]
+extra_rules = false``, printed by every run); ``build/signoff/top_drc``, which
+started before that setting, judges the extra rules as well.

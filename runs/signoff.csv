@@ -42,6 +42,7 @@ soapberry_acq,power_mw,81.6137
 soapberry_acq,setup_slack_ns,0.804179
 soapberry_acq,synth_cells,12853
 soapberry_acq,timed_endpoints,29329
+soapberry_acq,wire_length_um,1.9459e+06
 soapberry_acq_eco,bench_bin_cycles,1322
 soapberry_acq_eco,bench_period_cycles,5291
 soapberry_acq_eco,cell_area_um2,400712
@@ -58,3 +59,4 @@ soapberry_acq_eco,power_mw,82.2086
 soapberry_acq_eco,setup_slack_ns,0.621361
 soapberry_acq_eco,synth_cells,12853
 soapberry_acq_eco,timed_endpoints,29329
+soapberry_acq_eco,wire_length_um,1.94637e+06

@@ -166,3 +166,10 @@ sources.VSS = [
   ["TopMetal2", 3376.28, 1771.34], ["TopMetal2", 3376.28, 1831.34], ["TopMetal2", 3376.28, 1891.34],
   ["TopMetal2", 3376.28, 1951.34], ["TopMetal2", 3376.28, 2011.34],
 ]
+
+# Design rules
+# The top has over 10,000 cells, so its runs check the kit's main rules alone, as a release run does;
+# signoff prints this on every run. The extra rules are judged by a drc run of their own on the frozen
+# top (see runs/README.rst, "Top layout checks").
+[decks]
+extra_rules = false
