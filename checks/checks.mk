@@ -24,11 +24,12 @@ TOP_SRAM_LEFS = $(filter-out %/acq_slice.lef,$(soapberry_acq_MACRO_LEFS))
 TOP_SRAM_LIBS_SLOW = $(filter-out %/acq_slice_slow.lib,$(soapberry_acq_MACRO_LIBS_SLOW))
 TOP_SRAM_LIBS_FAST = $(filter-out %/acq_slice_fast.lib,$(soapberry_acq_MACRO_LIBS_FAST))
 
-.PHONY: checks check-scan-acq_slice check-scan-soapberry_acq check-four-state check-flat-timing check-tm2-spacing \
+.PHONY: checks check-scan-acq_slice check-scan-soapberry_acq check-four-state check-handshake-edges \
+        check-handshake-edges-bad check-flat-timing check-tm2-spacing \
         $(foreach level,$(CHECK_LEVELS),check-targets-$(level) check-current-density-$(level))
 
 checks: $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-targets-$(level) check-current-density-$(level)) \
-        check-four-state check-flat-timing check-tm2-spacing
+        check-four-state check-handshake-edges check-flat-timing check-tm2-spacing
 
 # Shift through every chain of the slice
 check-scan-acq_slice: $(acq_slice_MACRO_LIBS_SLOW)
@@ -57,6 +58,47 @@ check-four-state:
 	  status=$$?; cat build/checks/four_state/run.log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^four-state: PASS" build/checks/four_state/run.log; then \
 	    echo "four-state: FAIL (simulator exit $$status)"; exit 1; fi
+
+# Hold the AXI4-Lite handshake outputs to rising edges of axi_aclk through every reset
+# The bench runs the top's RTL with the four-state run's kit models. A run that hangs is stopped and fails.
+HANDSHAKE_SEED ?= 1
+HANDSHAKE_TIMEOUT ?= 600
+HANDSHAKE_OUT = build/checks/handshake_edges
+HANDSHAKE_FILES = $(filter-out checks/four_state/%,$(FOUR_STATE_FILES)) checks/handshake_edges/handshake_edges_tb.sv
+
+check-handshake-edges:
+	@mkdir -p $(HANDSHAKE_OUT)
+	@echo "handshake edge simulation of soapberry_acq, seed $(HANDSHAKE_SEED)"
+	@timeout $(HANDSHAKE_TIMEOUT) $(call HANDSHAKE_SIM,$(HANDSHAKE_FILES),$(HANDSHAKE_SEED)) \
+	  > $(HANDSHAKE_OUT)/run_$(HANDSHAKE_SEED).log 2>&1; \
+	  status=$$?; cat $(HANDSHAKE_OUT)/run_$(HANDSHAKE_SEED).log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^handshake-edges: PASS" $(HANDSHAKE_OUT)/run_$(HANDSHAKE_SEED).log; then \
+	    echo "handshake-edges: FAIL (simulator exit $$status)"; exit 1; fi
+
+# Show that the bench fails on a slave whose handshake opening comes one clk edge late
+# The copy swaps the two opening registers, so that handshake_enable follows state_enable. After a core
+# reset it then rises one edge after the first axi_clk edge, which is never an axi_clk edge, with the
+# handshake registers already set. The target passes only where the bench fails there.
+HANDSHAKE_BAD_OUT = build/checks/handshake_edges_bad
+HANDSHAKE_BAD_SLAVE = $(HANDSHAKE_BAD_OUT)/acq_axi_slave.sv
+HANDSHAKE_BAD_FILES = $(patsubst rtl/top/acq_axi_slave.sv,$(HANDSHAKE_BAD_SLAVE),$(HANDSHAKE_FILES))
+HANDSHAKE_BAD_MESSAGE = which is not a rising edge of axi_aclk (rst_n alone,
+
+check-handshake-edges-bad:
+	@mkdir -p $(HANDSHAKE_BAD_OUT)
+	@echo "handshake edge simulation on a slave with a late opening, seed $(HANDSHAKE_SEED)"
+	@sed -e "s/handshake_enable <= 1'b1;/handshake_enable <= state_enable;/" \
+	  -e "s/state_enable <= handshake_enable;/state_enable <= 1'b1;/" rtl/top/acq_axi_slave.sv > $(HANDSHAKE_BAD_SLAVE)
+	@if [ "$$(diff rtl/top/acq_axi_slave.sv $(HANDSHAKE_BAD_SLAVE) | grep -c '^>')" != 2 ]; then \
+	  echo "handshake-edges bad input: FAIL, the fault could not be written into the slave"; exit 1; fi
+	@timeout $(HANDSHAKE_TIMEOUT) $(call HANDSHAKE_SIM,$(HANDSHAKE_BAD_FILES),$(HANDSHAKE_SEED)) \
+	  > $(HANDSHAKE_BAD_OUT)/run.log 2>&1; \
+	  status=$$?; cat $(HANDSHAKE_BAD_OUT)/run.log; \
+	  if [ $$status -ne 0 ] && grep -q "^handshake-edges: FAIL" $(HANDSHAKE_BAD_OUT)/run.log && \
+	     grep -qF "$(HANDSHAKE_BAD_MESSAGE)" $(HANDSHAKE_BAD_OUT)/run.log; then \
+	    echo "handshake-edges bad input: PASS, the bench failed after a core reset (simulator exit $$status)"; \
+	  else echo "handshake-edges bad input: FAIL, the bench did not fail as expected (simulator exit $$status)"; \
+	    exit 1; fi
 
 # Hold each level's layout to the floorplan targets
 define targets_rule
