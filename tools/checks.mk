@@ -7,3 +7,21 @@ FOUR_STATE_SIM = poppy sim $(1) --top four_state_tb --seed $(2) -nospecify --thr
 # Run the handshake edge bench
 # $(1) is the file list, $(2) the seed.
 HANDSHAKE_SIM = poppy sim $(1) --top handshake_edges_tb --seed $(2) -nospecify --threads $(THREADS)
+
+# Run the handshake edge bench on the routed top with its SDF
+# $(1) is the file list, $(2) the seed, $(3) the SDF, $(4) its column (min or max), $(5) the list of
+# timing-check violations to write, $(6) the bench's plusargs. The SDF is read at the top's instance with
+# every timing check on. A violation is listed and leaves the flop's state alone, so the list is judged
+# after the run.
+HANDSHAKE_TIMED_SIM = poppy sim $(1) --top handshake_edges_tb --seed $(2) -DHANDSHAKE_NETLIST \
+  -sdf $(4):handshake_edges_tb.dut=$(3) -tchk_report $(5) --threads $(THREADS) $(6)
+
+# Write the SDF with values for the arcs that timing leaves out, such as reset to Q
+HANDSHAKE_SDF_OPTIONS = -compute_unused_arcs
+
+# The simulator's annotation summary, and the words it holds where every SDF cell was found
+HANDSHAKE_SDF_SUMMARY = [sdf]
+HANDSHAKE_SDF_COMPLETE = matched (0 not found, 0 CELLTYPE mismatch)
+
+# Picoseconds in a unit of the time columns of the simulator's violation list
+HANDSHAKE_TCHK_UNIT_PS = 1
