@@ -29,7 +29,7 @@ TOP_SRAM_LIBS_FAST = $(filter-out %/acq_slice_fast.lib,$(soapberry_acq_MACRO_LIB
         $(foreach level,$(CHECK_LEVELS),check-targets-$(level) check-current-density-$(level))
 
 checks: $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-targets-$(level) check-current-density-$(level)) \
-        check-four-state check-handshake-edges check-flat-timing check-tm2-spacing
+        check-four-state check-handshake-edges check-handshake-edges-timed check-flat-timing check-tm2-spacing
 
 # Shift through every chain of the slice
 check-scan-acq_slice: $(acq_slice_MACRO_LIBS_SLOW)
@@ -99,6 +99,117 @@ check-handshake-edges-bad:
 	    echo "handshake-edges bad input: PASS, the bench failed after a core reset (simulator exit $$status)"; \
 	  else echo "handshake-edges bad input: FAIL, the bench did not fail as expected (simulator exit $$status)"; \
 	    exit 1; fi
+
+# Run the handshake edge bench on the routed top with the delays of its layout
+# Both corners run, each with its early and its late delays. The SDF is written from the final layout and
+# sign-off's extracted parasitics, so the check runs after a whole sign-off run of the top, and fails where
+# its parasitics are missing. The slices run as their RTL, timed at their pins through their timing models.
+# The outputs are read later than in the RTL run, after every change that one clk edge launches has
+# reached the ports and before the next edge's changes can; the bench fails where a change comes near.
+HANDSHAKE_TIMED_OUT = build/checks/handshake_timed
+HANDSHAKE_TIMED_LAYOUT ?= build/soapberry_acq
+HANDSHAKE_TIMED_SLICE_VIEWS ?= $(soapberry_acq_SLICE_VIEWS)
+HANDSHAKE_TIMED_TRIALS ?= 400
+HANDSHAKE_TIMED_TIMEOUT ?= 1800
+HANDSHAKE_TIMED_CORNERS := slow fast
+HANDSHAKE_TIMED_DELAYS := min max
+HANDSHAKE_SPEF_slow := slow_1p08V_125C
+HANDSHAKE_SPEF_fast := fast_1p32V_m40C
+HANDSHAKE_LIBS_slow = $(TOP_SRAM_LIBS_SLOW) $(HANDSHAKE_TIMED_SLICE_VIEWS)/acq_slice_slow.lib
+HANDSHAKE_LIBS_fast = $(TOP_SRAM_LIBS_FAST) $(HANDSHAKE_TIMED_SLICE_VIEWS)/acq_slice_fast.lib
+HANDSHAKE_READ_DELAY_slow := 10.2
+HANDSHAKE_READ_DELAY_fast := 6.0
+HANDSHAKE_TIMED_FILES = $(acq_slice_RTL) $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach sram,$(soapberry_acq_SRAMS) $(acq_slice_SRAMS),$(KIT_MODELS)/sg13g2_sram/verilog/$(sram).v) \
+  $(HANDSHAKE_TIMED_LAYOUT)/6_final.v checks/handshake_edges/handshake_edges_tb.sv
+
+# Allow setup and hold violations only where they lie outside the path under test
+# The reset pins are asynchronous and enter the first stage of each reset synchronizer, which may see
+# them change at its clock edge. The flops that the SDF script lists take scan data from the other side of
+# the fe_clk boundary, and the kit's model checks that pin even with scan enable low. Violations in the
+# span in which a reset takes hold (the bench lists them) are left out, because flops there see their
+# data cleared at any instant. Every other violation fails, and so does a recovery, removal or width
+# violation outside those spans. The slave, its reset synchronizer's second stage and the AXI4-Lite clock's
+# divider and multiplexer are allowed no violation outside those spans, not even on a scan pin.
+HANDSHAKE_TCHK_ALLOW = *_reset_sync*.first_stage*
+HANDSHAKE_TCHK_PROTECT = u_axi_slave.* u_axi_reset_sync.second_stage* u_clock_divider.* u_axi_clock_mux.*
+
+.PHONY: handshake-sdf check-handshake-edges-timed check-handshake-edges-timed-bad \
+        $(foreach corner,$(HANDSHAKE_TIMED_CORNERS),check-handshake-edges-timed-$(corner))
+
+# Write the SDF of each corner from the final layout
+handshake-sdf: $(foreach corner,$(HANDSHAKE_TIMED_CORNERS),handshake-sdf-$(corner))
+
+define handshake_sdf_rule
+.PHONY: handshake-sdf-$(1)
+handshake-sdf-$(1): $$(HANDSHAKE_LIBS_$(1))
+	@mkdir -p $$(HANDSHAKE_TIMED_OUT)
+	@echo "writing the $(1) corner's SDF of soapberry_acq"
+	@env PLATFORM=$$(PLATFORM) FLOW_COMMON=$$(FLOW_COMMON) THREADS=$$(THREADS) CORNER=$(1) \
+	  MACRO_LEFS="$$(TOP_SRAM_LEFS) $$(HANDSHAKE_TIMED_SLICE_VIEWS)/acq_slice.lef" \
+	  LIBS_$$(shell echo $(1) | tr a-z A-Z)="$$(HANDSHAKE_LIBS_$(1))" \
+	  HANDSHAKE_ODB=$$(HANDSHAKE_TIMED_LAYOUT)/6_final.odb HANDSHAKE_SDC=$$(soapberry_acq_SDC) \
+	  HANDSHAKE_SPEF=$$(SIGNOFF_OUT)/soapberry_acq/parasitics/$$(HANDSHAKE_SPEF_$(1)).spef \
+	  HANDSHAKE_SDF=$$(HANDSHAKE_TIMED_OUT)/soapberry_acq_$(1).sdf \
+	  HANDSHAKE_CROSSINGS=$$(HANDSHAKE_TIMED_OUT)/scan_crossings_$(1).txt \
+	  HANDSHAKE_SDF_OPTIONS="$$(HANDSHAKE_SDF_OPTIONS)" \
+	  $$(call PNR,$$(HANDSHAKE_TIMED_OUT)/sdf_$(1).log,checks/handshake_edges/write_sdf.tcl) > /dev/null 2>&1; \
+	  status=$$$$?; grep -E "^(FAIL|handshake SDF)" $$(HANDSHAKE_TIMED_OUT)/sdf_$(1).log \
+	    || echo "handshake SDF $(1): FAIL, see $$(HANDSHAKE_TIMED_OUT)/sdf_$(1).log"; exit $$$$status
+endef
+$(foreach corner,$(HANDSHAKE_TIMED_CORNERS),$(eval $(call handshake_sdf_rule,$(corner))))
+
+# Run the bench with one SDF and judge its log and its timing-check violations
+# $(1) is the SDF, $(2) its column (min or max), $(3) the log without its extension, $(4) the read delay,
+# $(5) the list of flops whose scan data crosses the fe_clk boundary.
+define handshake_timed_run
+echo "handshake edge simulation of the routed soapberry_acq with $(notdir $(1)), $(2) delays, seed $(HANDSHAKE_SEED)"; \
+timeout $(HANDSHAKE_TIMED_TIMEOUT) $(call HANDSHAKE_TIMED_SIM,$(HANDSHAKE_TIMED_FILES),$(HANDSHAKE_SEED),$(1),$(2),$(3).tchk,+read_delay=$(4) +random_trials=$(HANDSHAKE_TIMED_TRIALS) +assertion_file=$(3).spans) \
+  > $(3).log 2>&1; status=$$?; \
+grep -v "^\s*Time:" $(3).log | grep -E "^(ERROR|handshake-edges|outputs read|closest|axi_rst_n|rst_n|both|  |armed)" | head -60; \
+grep -F "$(HANDSHAKE_SDF_SUMMARY)" $(3).log | head -1; \
+if ! grep -F "$(HANDSHAKE_SDF_SUMMARY)" $(3).log | grep -qF "$(HANDSHAKE_SDF_COMPLETE)"; then \
+  echo "handshake-edges: FAIL, the SDF was not applied to every cell"; status=1; fi; \
+$(CHECK_PYTHON) checks/handshake_edges/timing_checks.py $(3).tchk --scope handshake_edges_tb.dut. \
+  $(foreach pattern,$(HANDSHAKE_TCHK_ALLOW),--allow '$(pattern)') --allow-list $(5) \
+  $(foreach pattern,$(HANDSHAKE_TCHK_PROTECT),--protect '$(pattern)') \
+  --spans $(3).spans --unit-ps $(HANDSHAKE_TCHK_UNIT_PS) \
+  --title "timing checks $(notdir $(3))" > $(3).tchk.log || status=1; \
+cat $(3).tchk.log; \
+if [ $$status -ne 0 ] || ! grep -q "^handshake-edges: PASS" $(3).log; then \
+  echo "handshake-edges timed $(notdir $(3)): FAIL (simulator exit $$status)"; false; \
+else echo "handshake-edges timed $(notdir $(3)): PASS"; fi
+endef
+
+define handshake_timed_rule
+check-handshake-edges-timed-$(1): handshake-sdf-$(1)
+	@status=0; $$(foreach delays,$$(HANDSHAKE_TIMED_DELAYS), \
+	  { $$(call handshake_timed_run,$$(HANDSHAKE_TIMED_OUT)/soapberry_acq_$(1).sdf,$$(delays),$$(HANDSHAKE_TIMED_OUT)/$(1)_$$(delays)_$$(HANDSHAKE_SEED),$$(HANDSHAKE_READ_DELAY_$(1)),$$(HANDSHAKE_TIMED_OUT)/scan_crossings_$(1).txt); } || status=1;) \
+	  exit $$$$status
+endef
+$(foreach corner,$(HANDSHAKE_TIMED_CORNERS),$(eval $(call handshake_timed_rule,$(corner))))
+
+check-handshake-edges-timed:
+	@status=0; $(foreach corner,$(HANDSHAKE_TIMED_CORNERS),$(MAKE) --no-print-directory check-handshake-edges-timed-$(corner) || status=1;) \
+	  if [ $$status -eq 0 ]; then echo "handshake-edges timed: PASS"; else echo "handshake-edges timed: FAIL"; exit 1; fi
+
+# Show that the timed check fails where the removal check on the handshake registers fails
+# A copy of the fast corner's SDF delays the clock into the four registers behind the outputs by 1 ns,
+# so the slave's reset reaches them ahead of the axi_clk edge at which it is released, as in the RTL run.
+# The target passes only where the bench then fails after an AXI4-Lite reset alone.
+HANDSHAKE_LATE_PINS = $(foreach flop,write_accept write_response read_accept read_response,u_axi_slave\.$(flop)\$$_DFF_PP0_/CLK)
+HANDSHAKE_TIMED_BAD_MESSAGE = which is not a rising edge of axi_aclk (axi_rst_n alone,
+
+check-handshake-edges-timed-bad: handshake-sdf-fast
+	@$(CHECK_PYTHON) checks/handshake_edges/delay_pins.py $(HANDSHAKE_TIMED_OUT)/soapberry_acq_fast.sdf \
+	  $(HANDSHAKE_TIMED_OUT)/soapberry_acq_fast_late_clock.sdf --add 1.0 $(foreach pin,$(HANDSHAKE_LATE_PINS),--pin '$(pin)')
+	@{ $(call handshake_timed_run,$(HANDSHAKE_TIMED_OUT)/soapberry_acq_fast_late_clock.sdf,min,$(HANDSHAKE_TIMED_OUT)/bad_fast_min_$(HANDSHAKE_SEED),$(HANDSHAKE_READ_DELAY_fast),$(HANDSHAKE_TIMED_OUT)/scan_crossings_fast.txt); }; \
+	  status=$$?; log=$(HANDSHAKE_TIMED_OUT)/bad_fast_min_$(HANDSHAKE_SEED).log; \
+	  if [ $$status -ne 0 ] && grep -q "^handshake-edges: FAIL" $$log && grep -qF "$(HANDSHAKE_TIMED_BAD_MESSAGE)" $$log; then \
+	    echo "handshake-edges timed bad input: PASS, the bench failed after an AXI4-Lite reset alone"; \
+	  else echo "handshake-edges timed bad input: FAIL, the bench did not fail as expected"; exit 1; fi
 
 # Hold each level's layout to the floorplan targets
 define targets_rule

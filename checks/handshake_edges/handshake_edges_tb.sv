@@ -60,6 +60,28 @@ module handshake_edges_tb;
                                           "s_axi_rvalid"};
   realtime     release_offsets [6] = '{0.3, 1.5, 2.9, 4.2, 5.6, 7.3};
 
+  // Read the outputs this long after each rising clk edge, half a cycle unless +read_delay=NS says otherwise
+  // A routed netlist needs a later instant, after every change that the edge launches has reached the
+  // ports and before any change of the next edge can reach them.
+  realtime     read_delay = HALF_PERIOD;
+  int          random_trials = RANDOM_TRIALS;
+
+  // List the spans in which a reset takes hold, with +assertion_file=PATH
+  // Each span runs from a pin's fall for the minimum length of its reset, by which the reset has reached
+  // every flop. Timing checks of a timed netlist fire there on flops whose data is cleared
+  // asynchronously, so their judge leaves these spans out.
+  int          assertion_file = 0;
+  string       assertion_path;
+
+  initial begin
+    if ($value$plusargs("read_delay=%f", read_delay)) $display("outputs read %0.3f ns after each rising clk edge", read_delay);
+    if ($value$plusargs("random_trials=%d", random_trials)) $display("%0d random resets", random_trials);
+    if ($value$plusargs("assertion_file=%s", assertion_path)) begin
+      assertion_file = $fopen(assertion_path, "w");
+      if (assertion_file == 0) $fatal(1, "handshake-edges: FAIL, cannot write %s", assertion_path);
+    end
+  end
+
   soapberry_acq dut (
     .clk           (clk),
     .fe_clk        (fe_clk),
@@ -104,18 +126,28 @@ module handshake_edges_tb;
   always #(HALF_PERIOD) clk = !clk;
   always #(FE_PERIOD / 2) fe_clk = !fe_clk;
 
-  // Record the reset pins at each rising clk edge
+  // Delay the clock and the reset pins to the read instant
+  // Transport delays keep every edge, so the reset pins are seen as they were at the clk edge that is read.
+  logic        read_clk = 1'b0;
+  logic [1:0]  delayed_pins = 2'b00;
+
+  always @(clk) read_clk <= #(read_delay) clk;
+  always @(rst_n or axi_rst_n) delayed_pins <= #(read_delay) {rst_n, axi_rst_n};
+
+  // Probe the opening register, in the RTL or in the routed netlist
+  wire         handshake_enable;
+`ifdef HANDSHAKE_NETLIST
+  assign handshake_enable = dut.\u_axi_slave.handshake_enable$_DFF_PP0_ .Q;
+`else
+  assign handshake_enable = dut.u_axi_slave.handshake_enable;
+`endif
+
+  // Count the clk edges and keep the reset pins as they were at the edge that is read
   int          edge_count = 0;
   logic [1:0]  pins_at_edge = 2'b00;
   logic [1:0]  pins_at_last_edge = 2'b00;
 
-  always @(posedge clk) begin
-    edge_count++;
-    pins_at_last_edge = pins_at_edge;
-    pins_at_edge = {rst_n, axi_rst_n};
-  end
-
-  // Count the rises of axi_aclk between two falling clk edges
+  // Count the rises of axi_aclk between two reads
   int          aclk_rises = 0;
 
   always @(posedge axi_aclk) aclk_rises++;
@@ -146,6 +178,20 @@ module handshake_edges_tb;
   int          longest [KINDS];
   int          handshakes = 0;
 
+  // Find how close a watched change comes to a read instant
+  // A change that the read could race, or that lands on the wrong side of it, makes the check unsound, so
+  // the bench fails where one comes within EDGE_MARGIN.
+  realtime     closest_change = CLK_PERIOD;
+
+  always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_arready or s_axi_rvalid or axi_aclk or
+           handshake_enable) begin
+    realtime phase;
+    phase = $realtime - HALF_PERIOD - read_delay;
+    phase = phase - CLK_PERIOD * $floor(phase / CLK_PERIOD);
+    if (phase > CLK_PERIOD - phase) phase = CLK_PERIOD - phase;
+    if (started && phase < closest_change) closest_change = phase;
+  end
+
   function automatic bit chance(int percent);
     return $urandom_range(99) < percent;
   endfunction
@@ -165,19 +211,22 @@ module handshake_edges_tb;
     kind_faults[current_kind][enable_rose]++;
     if (kind_faults[current_kind][enable_rose] <= REPORTED_FAULTS)
       $error("%s changed from %b to %b at the clk edge at %0.3f ns, which is not a rising edge of axi_aclk (%s, clk edge %0d after both reset pins were seen high%s)",
-             output_names[index], old_value, new_value, $realtime - HALF_PERIOD, kind_names[current_kind],
+             output_names[index], old_value, new_value, $realtime - read_delay, kind_names[current_kind],
              edge_count - release_edge + 1, enable_rose ? ", the edge at which handshake_enable rose" : "");
   endtask
 
-  // Check, count and drive in the middle of every clk cycle
-  always @(negedge clk) begin
+  // Check, count and drive at the read instant of every clk cycle
+  always @(posedge read_clk) begin
     logic [4:0] outputs;
     logic       enable;
     bit         armed;
     bit         opening;
 
+    edge_count++;
+    pins_at_last_edge = pins_at_edge;
+    pins_at_edge = delayed_pins;
     outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid};
-    enable = dut.u_axi_slave.handshake_enable;
+    enable = handshake_enable;
     if (aclk_rises > 1) begin
       other_errors++;
       $error("axi_aclk rose %0d times in the clk cycle that ends at %0.3f ns", aclk_rises, $realtime);
@@ -257,7 +306,7 @@ module handshake_edges_tb;
     release_index = now_edge + length + 3;
     opening_rises_at_edge = ((release_index + 3 - now_edge) % 2 == 0) == now_rose;
     if (opening_rises_at_edge != (phase == 1)) release_index++;
-    last_release = $realtime - HALF_PERIOD + (release_index - now_edge) * CLK_PERIOD + offset;
+    last_release = $realtime - read_delay + (release_index - now_edge) * CLK_PERIOD + offset;
     assertion = last_release - length * CLK_PERIOD - extra;
     while (!off_edge(assertion)) begin
       extra += 0.25;
@@ -299,6 +348,9 @@ module handshake_edges_tb;
         axi_rst_n = 1'b0;
       end
     endcase
+    if (assertion_file != 0)
+      $fdisplay(assertion_file, "%0.3f %0.3f", $realtime,
+                $realtime + (kind == AXI_ALONE ? AXI_RESET_CYCLES : CORE_RESET_CYCLES) * CLK_PERIOD);
 
     // Release them
     case (kind)
@@ -364,6 +416,7 @@ module handshake_edges_tb;
     $asserton(0, dut);
     started = 1'b1;
     $display("power-up resets released at %0.3f ns", $realtime);
+    if (assertion_file != 0) $fdisplay(assertion_file, "0.000 %0.3f", $realtime);
     repeat (20) @(sampled);
 
     // Cover each kind at its minimum length and longer, at each release offset, in both phases
@@ -385,7 +438,7 @@ module handshake_edges_tb;
     end
 
     // Add random kinds, lengths, offsets and gaps
-    for (int trial = 0; trial < RANDOM_TRIALS; trial++) begin
+    for (int trial = 0; trial < random_trials; trial++) begin
       int kind;
       realtime extra;
       kind = $urandom_range(KINDS - 1);
@@ -399,6 +452,7 @@ module handshake_edges_tb;
     end
     repeat (40) @(sampled);
     report();
+    if (assertion_file != 0) $fclose(assertion_file);
     $finish;
   end
 
@@ -440,6 +494,16 @@ module handshake_edges_tb;
         missing++;
         gaps = {gaps, " ", kind_names[kind], " not released in both axi_aclk phases;"};
       end
+      if ((kind == AXI_ALONE || kind == AXI_LAST) && (opening_rises[kind][0] == 0 || opening_rises[kind][1] == 0)) begin
+        missing++;
+        gaps = {gaps, " no handshake_enable rise checked in one axi_aclk phase after ", kind_names[kind], ";"};
+      end
+    end
+    $display("closest change of an output, axi_aclk or handshake_enable to a read instant: %0.3f ns", closest_change);
+    if (closest_change < EDGE_MARGIN) begin
+      other_errors++;
+      $error("a watched change came %0.3f ns from a read instant, so the reads can race it; move the read instant",
+             closest_change);
     end
     $display("armed clk edges %0d, of them between axi_aclk rises %0d; handshake_enable rises checked %0d, outside the check %0d; AXI4-Lite handshakes %0d",
              armed_edges, armed_between, total_openings, unarmed_rises, handshakes);
