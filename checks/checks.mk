@@ -108,6 +108,9 @@ check-handshake-edges-bad:
 # reached the ports and before the next edge's changes can; the bench fails where a change comes near.
 HANDSHAKE_TIMED_OUT = build/checks/handshake_timed
 HANDSHAKE_TIMED_LAYOUT ?= build/soapberry_acq
+# The kit whose cell timing the SDF takes; only the SDF script reads it, so that the flow's own
+# dependencies keep the platform that built the layouts
+HANDSHAKE_PLATFORM ?= $(PLATFORM)
 HANDSHAKE_TIMED_SLICE_VIEWS ?= $(soapberry_acq_SLICE_VIEWS)
 HANDSHAKE_TIMED_TRIALS ?= 400
 HANDSHAKE_TIMED_TIMEOUT ?= 1800
@@ -147,7 +150,7 @@ define handshake_sdf_rule
 handshake-sdf-$(1): $$(HANDSHAKE_LIBS_$(1))
 	@mkdir -p $$(HANDSHAKE_TIMED_OUT)
 	@echo "writing the $(1) corner's SDF of soapberry_acq"
-	@env PLATFORM=$$(PLATFORM) FLOW_COMMON=$$(FLOW_COMMON) THREADS=$$(THREADS) CORNER=$(1) \
+	@env PLATFORM=$$(HANDSHAKE_PLATFORM) FLOW_COMMON=$$(FLOW_COMMON) THREADS=$$(THREADS) CORNER=$(1) \
 	  MACRO_LEFS="$$(TOP_SRAM_LEFS) $$(HANDSHAKE_TIMED_SLICE_VIEWS)/acq_slice.lef" \
 	  LIBS_$$(shell echo $(1) | tr a-z A-Z)="$$(HANDSHAKE_LIBS_$(1))" \
 	  HANDSHAKE_ODB=$$(HANDSHAKE_TIMED_LAYOUT)/6_final.odb HANDSHAKE_SDC=$$(soapberry_acq_SDC) \

@@ -239,6 +239,25 @@ top changes a slice's ``ctl_first`` only when it starts a period, after every
 slice has reported its last slot done, so a slice that reloads it in every cycle
 behaves the same.
 
+The multicycle path of the handshake opening (the top's functional constraints,
+"Give the handshake opening one whole axi_clk cycle") holds only where the
+slave's handshake outputs change at rising edges of ``axi_aclk``. The main
+bench does not check that within three ``clk`` edges of a reset, so the
+project's handshake edge check does (see "Own checks", section "Handshake
+edges"). On the RTL it fails, and stays listed as a miss: after
+``axi_rst_n`` alone, where the slave's reset synchronizer releases at a ``clk``
+edge that also raises ``axi_aclk``, the simulator has no delays, so the
+handshake registers leave reset at that edge and take the pending request, and
+``handshake_enable`` opens them at the next ``clk`` edge, which is not an
+``axi_aclk`` edge. In the layout the removal check holds those registers in
+reset at that edge. The same bench on the routed top with the delays of its
+layout (slow and fast corners, early and late delays, frozen and ECO tops)
+passes, and it stands for the exception. The RTL simulation therefore differs
+from the layout by one ``axi_aclk`` cycle in when a request pending across an
+AXI4-Lite reset is first taken. Both are as late as "Soapberry-ACQ
+interface", section "Resets", requires (no transfer before the edge after the
+second ``clk`` edge after the reset pin rises).
+
 Interpretations
 ---------------
 

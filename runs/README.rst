@@ -447,3 +447,38 @@ design rules in them. The top has over 10,000 cells, so its configurations
 now check the main rules alone, as a release run does (``[decks]
 extra_rules = false``, printed by every run); ``build/signoff/top_drc``, which
 started before that setting, judges the extra rules as well.
+
+
+Handshake opening exception
+---------------------------
+
+The sign-off command's exceptions check passed the top's multicycle path from
+the slave's ``handshake_enable`` register to the five handshake outputs, with
+the note that whether it is true is for the project to prove. The main bench's
+check that these outputs change only at rising edges of ``axi_aclk`` is held off
+for three ``clk`` edges around each reset, where ``handshake_enable`` rises. The
+project's handshake edge check (see "Own checks", section "Handshake edges")
+covers that window, with 640 resets of each kind, at the minimum lengths and
+longer, released in both ``axi_aclk`` phases with transfers pending.
+
+- RTL (``make check-handshake-edges``, seeds 1 and 2): FAIL, a listed miss.
+  After ``axi_rst_n`` alone, released at a ``clk`` edge that also raises
+  ``axi_aclk``, the zero-delay simulation lets the handshake registers leave
+  reset at that edge, and ``awready``, ``wready`` and ``arready`` rise at the
+  next ``clk`` edge, which does not raise ``axi_aclk`` (368 and 380 such
+  changes). Cause: the simulator releases the synchronized reset ahead of the
+  divided clock edge of the same time step, where the layout's removal check
+  holds the registers in reset. A possible RTL change, which would open the
+  handshakes only at ``clk`` edges that raise ``axi_clk``, was tried on a
+  scratch copy and not made: it would need the top's layout and sign-off again.
+- Routed top with the delays of its layout (``make check-handshake-edges-timed
+  CHECK_STAGE=final``, SDF from the whole run's parasitics in
+  ``build/signoff/soapberry_acq``): PASS at the slow and fast corners, each with
+  its early and late delays, 641 ``handshake_enable`` rises checked a run, 59
+  to 63 of them between ``axi_aclk`` edges after ``axi_rst_n`` alone, none of
+  which moved an output. This run stands for the exception.
+- ECO top under the updated kit (the same target through ``make eco-checks``,
+  with the ECO run's parasitics): PASS at both corners and both delay sets.
+- Both bad inputs failed as they must: a slave whose opening comes one ``clk``
+  edge late (RTL), and an SDF with 1 ns more clock delay into the handshake
+  registers (routed top, fast corner).

@@ -116,7 +116,8 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 
 # The project's own checks on the ECO layouts
 # Flat timing across the hierarchy under the updated kit, the scan shift through every chain of the ECO
-# netlists, the current density of each level and the TopMetal2 spacing of the top's GDS. They read the
+# netlists, the current density of each level, the TopMetal2 spacing of the top's GDS and the handshake
+# edges of the routed top with its delays under the updated kit. They read the
 # ECO sign-off runs' netlists, parasitics and currents, which build/checks/eco_signoff links under the
 # level names that the checks use.
 ECO_SIGNOFF_LINKS := build/checks/eco_signoff
@@ -131,3 +132,6 @@ eco-checks:
 	  FLAT_OUT=build/checks/eco_flat_timing \
 	  CURRENT_DEF_acq_slice=build/acq_slice/eco/6_final.def CURRENT_DEF_soapberry_acq=build/soapberry_acq/eco/6_final.def \
 	  TM2_GDS=build/soapberry_acq/eco/final.gds
+	@$(MAKE) --no-print-directory check-handshake-edges-timed CHECK_STAGE=final SIGNOFF_OUT=$(ECO_SIGNOFF_LINKS) \
+	  HANDSHAKE_PLATFORM=$(abspath $(KIT_UPDATE)) HANDSHAKE_TIMED_LAYOUT=build/soapberry_acq/eco \
+	  HANDSHAKE_TIMED_SLICE_VIEWS=build/acq_slice/eco/views HANDSHAKE_TIMED_OUT=build/checks/eco_handshake_timed
