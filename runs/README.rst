@@ -437,16 +437,25 @@ its own folder, under signoff 1.6d:
      - PASS routing (7 of 7; 1.946 m of wire), 91 s. Its stale row is removed.
    * - ``build/signoff/top_drc``
      - drc of the frozen top with the kit's main and extra rules, started at
-       07:15; running when this record was written
+       07:15 and stopped at 09:45, unfinished. Its holding of the GDS to the
+       database had grown to 23.6 GB, beside the whole run and the ECO top's
+       drc run, whose own would need as much; it was stopped so that those
+       two could end. The extra rules are therefore not judged on the top.
    * - ``build/signoff/top_lvs``
-     - lvs of the frozen top, started at 07:15; running when this record was
-       written
+     - lvs of the frozen top: 11 of 12 items passed, in 6,939 s. The twelfth
+       was its stale row (``nothing fails under the pending row
+       soapberry_acq:lvs: remove the row``), removed after the run started.
+       The slices are black boxes, checked in the slice's own passing run.
+   * - ``build/signoff/top_eco_lvs``
+     - lvs of the ECO top under the updated kit: 11 of 12 items passed, in
+       6,862 s, the twelfth again its stale row, now removed.
 
-Both runs of the whole sign-off on a top ran out of memory with the extra
-design rules in them. The top has over 10,000 cells, so its configurations
+Both earlier runs of the whole sign-off on a top ran out of memory with the
+extra design rules in them. The top has over 10,000 cells, so its configurations
 now check the main rules alone, as a release run does (``[decks]
-extra_rules = false``, printed by every run); ``build/signoff/top_drc``, which
-started before that setting, judges the extra rules as well.
+extra_rules = false``, printed by every run). The drc check's holding of the
+GDS to the database, single-threaded, took about 2.5 h on the top before it
+grew past 20 GB, so only one such run fits beside a whole run.
 
 
 Handshake opening exception

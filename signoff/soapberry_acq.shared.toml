@@ -169,7 +169,7 @@ sources.VSS = [
 
 # Design rules
 # The top has over 10,000 cells, so its runs check the kit's main rules alone, as a release run does;
-# signoff prints this on every run. The extra rules are judged by a drc run of their own on the frozen
-# top (see runs/README.rst, "Top layout checks").
+# signoff prints this on every run. The extra rules are not judged on the top: the one run with them was
+# stopped before its end to leave memory for the whole run (see runs/README.rst, "Top layout checks").
 [decks]
 extra_rules = false
