@@ -458,6 +458,61 @@ GDS to the database, single-threaded, took about 2.5 h on the top before it
 grew past 20 GB, so only one such run fits beside a whole run.
 
 
+Top whole run, third attempt
+----------------------------
+
+A third whole run of the sign-off command on the frozen top
+(``build/signoff/soapberry_acq``) started at 07:25 on be2cfef, alone but for
+the drc and lvs runs above, at ``-j 6``. By 08:42 it had passed 20 checks:
+
+.. code-block:: text
+
+   PASS  lock, design (14 of 14), size, placement, structure (7 of 7)
+   PASS  grid (7 of 7), antenna, parasitics (3 of 3), electrical (19 of 19)
+   PASS  slack (48 of 48), corners (12 of 12), crossings (6 of 6), bench (13 of 13)
+   PASS  equiv (6 of 6), macros (11 of 11), constrained (19 of 19), clocks (16 of 16)
+   PASS  exceptions (3 of 3), sdc (21 of 21), coverage (3 of 3)
+
+From 08:05 its drc check held the GDS to the database in the command's main
+thread. From 10:17 that grew past 20 GB, and at 10:27 it held all 48 GB of
+memory. Two of its bench processes that had ended at about 10:20 were still
+not collected an hour later, while that thread ran at full load. The ECO top's drc run had
+been ended by the kernel at 44 GB at about 09:50, and the earlier whole runs
+at 38 and 49 GB. 40 GB of swap were added at 10:05; the run then held up to
+57 GB, 15 GB of it in swap, for 90 minutes more without ending its holding.
+It was stopped at 11:45, after 4 h 20 min, to run the kit's own DRC runner on
+the GDS instead; that run, too, was stopped after 40 minutes with 8 of its
+tables ended, without markers, when the cause below was found. So no whole
+run of the top has ended on this machine. Every check of the command that
+judges the design has been judged on the frozen top in one run or another
+except drc (``build/signoff/top_rest``, ``top_power``, ``top_rtl``,
+``top_routing``, ``top_lvs``, and gatesim in the first whole run), with the
+mutant bar missed as listed.
+
+Cause, found in the GDS: the layout stream (the flow's GDS stage, which merges
+the cells' and macros' GDS files into the routed design) appends the content of
+every cell that several of the kit's SRAM files define under one name, instead
+of defining it once. The kit's 256x64 and 512x64 SRAM files share 76 cell
+names, all with the same shapes and instances in both, and the 256x48 file 72
+of them. In the slice's GDS the bit-cell part ``RM_IHPSG13_1P_BITKIT_CELL_SUB``
+holds 68 shapes against the kit's 34, and in the top's GDS 102; every array
+cell above it repeats its instances the same way, so the copies multiply
+through the hierarchy. Flattened, the kit's 512x64 SRAM alone has 5.1 million
+shapes, the slice's GDS 297 million and the top's 10,948 million (the kit's DRC
+runner counts 10,953 million), where one copy of each cell would come to well
+under a billion: the 28 SRAMs at up to 5.1 million shapes each, and 131,050
+placed cells. The copies lie on one another, so
+the drawn geometry is the same, which is why the slice's drc and lvs and the
+top's lvs (SRAMs and slices as black boxes) passed; but every tool that
+flattens the GDS pays for them, and the sign-off command's holding of the
+GDS to the database is one. Planned fix: stream each level so that each
+cell of the kit is defined once (the routed design written alone, then
+merged with the cells' and macros' GDS by KLayout, the specification's open
+tool for the merge, keeping the first definition of a cell name), compare
+the merged geometry with the current GDS layer by layer, and run the slice's
+and both tops' sign-off again, drc first.
+
+
 Handshake opening exception
 ---------------------------
 
