@@ -493,18 +493,22 @@ Cause, found in the GDS: the layout stream (the flow's GDS stage, which merges
 the cells' and macros' GDS files into the routed design) appends the content of
 every cell that several of the kit's SRAM files define under one name, instead
 of defining it once. The kit's 256x64 and 512x64 SRAM files share 76 cell
-names, all with the same shapes and instances in both, and the 256x48 file 72
-of them. In the slice's GDS the bit-cell part ``RM_IHPSG13_1P_BITKIT_CELL_SUB``
+names, and the 256x48 file 72 of them. 56 of the 76 are the same in both
+files; the other 20 are built from child cells of other names, and for the 12
+of them that were compared, the flattened shapes of each layer are the same
+(their XOR is empty). In the slice's GDS the bit-cell part ``RM_IHPSG13_1P_BITKIT_CELL_SUB``
 holds 68 shapes against the kit's 34, and in the top's GDS 102; every array
 cell above it repeats its instances the same way, so the copies multiply
 through the hierarchy. Flattened, the kit's 512x64 SRAM alone has 5.1 million
-shapes, the slice's GDS 297 million and the top's 10,948 million (the kit's DRC
+shapes and the same cell in the slice's GDS 72.9 million; the slice's GDS has
+297 million, 27 million once exact repeats of a shape or instance in a cell are
+taken out, and the top's 10,948 million (the kit's DRC
 runner counts 10,953 million), where one copy of each cell would come to well
 under a billion: the 28 SRAMs at up to 5.1 million shapes each, and 131,050
-placed cells. The copies lie on one another, so
-the drawn geometry is the same, which is why the slice's drc and lvs and the
-top's lvs (SRAMs and slices as black boxes) passed; but every tool that
-flattens the GDS pays for them, and the sign-off command's holding of the
+placed cells. As far as compared, the copies lie on one another, so the
+drawn geometry is the same; the slice's drc and lvs and the top's lvs passed
+with the SRAMs (and at the top the slices) as black boxes. But every tool that
+flattens the GDS pays for the copies, and the sign-off command's holding of the
 GDS to the database is one. Planned fix: stream each level so that each
 cell of the kit is defined once (the routed design written alone, then
 merged with the cells' and macros' GDS by KLayout, the specification's open
