@@ -186,8 +186,13 @@ constrained, exceptions, corners, parasitics, bench, coverage, macros,
 structure, crossings, equiv, rtl, gatesim, grid, antenna, power (82.2 mW) and
 ir (0.264%). Levels fails because it reads the slice ECO's run, whose verdict
 is FAIL only for the two refused checks; it stands in ``signoff/pending`` with
-a ``tool:`` reason. Mutants, DRC, LVS and the routing check are listed as open
-until their runs end.
+a ``tool:`` reason. LVS (11 of 11 items) and the routing check (7 of 7) then
+passed in runs of their own (see "Runs", section "Top layout checks"). Mutants
+miss their bar by one, as at the frozen top. DRC is not judged: the check's
+holding of the GDS to the database ran out of memory, because the layout stream
+repeats the content of the SRAM cells that the kit's SRAM files share (see
+"Runs", section "Top whole run, third attempt"); the same holds for the frozen
+top.
 
 Open points
 -----------
