@@ -509,12 +509,24 @@ placed cells. As far as compared, the copies lie on one another, so the
 drawn geometry is the same; the slice's drc and lvs and the top's lvs passed
 with the SRAMs (and at the top the slices) as black boxes. But every tool that
 flattens the GDS pays for the copies, and the sign-off command's holding of the
-GDS to the database is one. Planned fix: stream each level so that each
-cell of the kit is defined once (the routed design written alone, then
-merged with the cells' and macros' GDS by KLayout, the specification's open
-tool for the merge, keeping the first definition of a cell name), compare
-the merged geometry with the current GDS layer by layer, and run the slice's
-and both tops' sign-off again, drc first.
+GDS to the database is one.
+
+A trial outside the flow, not committed, showed the fix. A short KLayout
+script read each level's GDS, emptied every SRAM's top cell, pruned the cells
+left unused, and copied each SRAM's tree afresh from the kit's file, so that
+cells of one name in two SRAM files become two cells. Each SRAM cell then
+flattens to exactly the kit's count (5,141,239 shapes for 512x64, 2,698,111 for
+256x64). The slice's GDS fell from 297 million flat shapes to 25.3 million and
+the top's from 10,948 million to 130.8 million. A deep XOR of every layer
+between each new GDS and the flow's (KLayout, 47 s for the slice, 113 s for
+the top) found no polygon.
+
+Planned fix: make that merge part of the flow's layout stream at both levels
+(KLayout is the specification's open tool for the GDS merge), and run the
+slice's sign-off and both tops' again, drc first. The slice's passing run
+holds for its current GDS file only, so the top's drc and lvs need the slice's
+run on the new file first. Not done in this session, as neither sign-off would
+have ended before it closed.
 
 
 Handshake opening exception
