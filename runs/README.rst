@@ -519,7 +519,18 @@ flattens to exactly the kit's count (5,141,239 shapes for 512x64, 2,698,111 for
 256x64). The slice's GDS fell from 297 million flat shapes to 25.3 million and
 the top's from 10,948 million to 130.8 million. A deep XOR of every layer
 between each new GDS and the flow's (KLayout, 47 s for the slice, 113 s for
-the top) found no polygon.
+the top, 118 s for the ECO top) found no polygon.
+
+The sign-off command's drc check then ran on the new top GDS, through a copy of
+the top's configuration that differs only in ``files.gds``, kept in
+``build/trial/`` and not committed: PASS, 3 of 3 items, in 323 s in all, with
+the slice and the chip-buffer SRAMs as black boxes, the extra rules left out
+and density not checked (``build/signoff/trial_remerged_drc``). Its holding
+of the GDS to the database took 4 minutes and 1.3 GB, where the flow's GDS had
+needed over 3 hours and more than 49 GB. On the ECO top's GDS, merged the same
+way, the ECO configuration's drc passed as well: 3 of 3 items in 324 s
+(``build/signoff/trial_eco_remerged_drc``). This is a trial on a GDS
+that the flow does not yet write, not a sign-off of the top.
 
 Planned fix: make that merge part of the flow's layout stream at both levels
 (KLayout is the specification's open tool for the GDS merge), and run the
