@@ -14,3 +14,6 @@ PNR = laypnr -exit -no_splash -threads $(THREADS) -log $(1) $(2)
 
 # The layout tool's own commands, as procedures that the ECO scripts call
 LAYOUT_TOOL := tools/layout.tcl
+
+# The layout tool's stream command, as a procedure that the GDS stage calls
+STREAM_TOOL := tools/stream.tcl
