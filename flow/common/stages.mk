@@ -21,6 +21,8 @@ ROUTE_COMMON := $(FLOW_COMMON)/load.tcl $(FLOW_COMMON)/reports.tcl $(FLOW_COMMON
 VIEWS_COMMON := $(FLOW_COMMON)/load.tcl $(FLOW_COMMON)/views.tcl
 IMAGE_SCRIPT := $(FLOW_COMMON)/image.tcl
 GDS_SCRIPT := $(FLOW_COMMON)/gds.tcl
+GDS_MERGE := $(FLOW_COMMON)/gds_merge.py
+GDS_MERGE_RUN = klayout -zz -r $(GDS_MERGE)
 CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds
 EXTRACTION_RULES := $(PLATFORM)/rcx_patterns.rules
 
@@ -43,7 +45,7 @@ $(1)_ENV = LEVEL=$(1) BUILD=build/$(1) PLATFORM=$(PLATFORM) FLOW_COMMON=$(FLOW_C
            SDC=$$($(1)_SDC) SDC_SHIFT=$$($(1)_SDC_SHIFT) MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
            LIBS_SLOW="$$($(1)_MACRO_LIBS_SLOW)" LIBS_TYP="$$($(1)_MACRO_LIBS_TYP)" \
            LIBS_FAST="$$($(1)_MACRO_LIBS_FAST)" MACRO_GDS="$$($(1)_MACRO_GDS)" LEVEL_FLOW=flow/$(1) \
-           VIEWS_STAGE=$$($(1)_VIEWS_STAGE)
+           VIEWS_STAGE=$$($(1)_VIEWS_STAGE) STREAM_TOOL=$(STREAM_TOOL)
 
 # Route a level that names its clock tree, routing and finish scripts
 # Until it does, the level ends at placement and its views come from there.
@@ -144,14 +146,20 @@ build/$(1)/4_cts.def: build/$(1)/4_cts.odb ;
 build/$(1)/5_route.def: build/$(1)/5_route.odb ;
 build/$(1)/6_final.def build/$(1)/6_final.v: build/$(1)/6_final.odb ;
 
-build/$(1)/stamps/6_gds.hash: build/$(1)/6_final.odb $$(GDS_SCRIPT) $$(CELL_GDS) $$($(1)_MACRO_GDS) \
-                             $$($(1)_MACRO_LEFS) $$(KIT_FILES) $$(PLATFORM)/sg13g2.lyt FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "$$(PNR_VERSION)"
+# The stream leaves the macros empty; the merge fills each from its own GDS file, with every cell once.
+build/$(1)/stamps/6_gds.hash: build/$(1)/6_final.odb $$(GDS_SCRIPT) $(STREAM_TOOL) $$(GDS_MERGE) $$(CELL_GDS) \
+                             $$($(1)_MACRO_GDS) $$($(1)_MACRO_LEFS) $$(KIT_FILES) $$(PLATFORM)/sg13g2.lyt FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "$$(PNR_VERSION)" "$$(shell klayout -v)"
 
 build/$(1)/final.gds: build/$(1)/stamps/6_gds.hash
 	@echo "layout stream of $(1)"
+	@rm -f $$@ build/$(1)/6_stream.gds
 	@env $$($(1)_ENV) $$(call PNR,build/$(1)/logs/6_gds.log,$$(GDS_SCRIPT)) > /dev/null 2>&1 \
 	  || { tail -20 build/$(1)/logs/6_gds.log; exit 1; }
+	@mkdir -p build/$(1)/reports
+	@env $$($(1)_ENV) $$(GDS_MERGE_RUN) > build/$(1)/logs/6_merge.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/6_merge.log; rm -f $$@; exit 1; }
+	@cat build/$(1)/reports/6_stream.rpt
 
 build/$(1)/stamps/views.hash: build/$(1)/$$($(1)_VIEWS_STAGE).odb $$(VIEWS_COMMON) $$($(1)_SDC) \
                              $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_TYP) $$($(1)_MACRO_LIBS_FAST) \

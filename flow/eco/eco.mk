@@ -70,14 +70,19 @@ build/$(1)/eco/6_final.odb: build/$(1)/eco/stamps/7_eco.hash
 
 build/$(1)/eco/6_final.def build/$(1)/eco/6_final.v: build/$(1)/eco/6_final.odb ;
 
-build/$(1)/eco/stamps/6_gds.hash: build/$(1)/eco/6_final.odb $$(GDS_SCRIPT) $$(CELL_GDS) $$($(1)_MACRO_GDS) \
-                                 $$($(1)_ECO_GDS_INPUTS) $$($(1)_MACRO_LEFS) $$(KIT_UPDATE_READ) FORCE
-	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "$$(PNR_VERSION)"
+build/$(1)/eco/stamps/6_gds.hash: build/$(1)/eco/6_final.odb $$(GDS_SCRIPT) $(STREAM_TOOL) $$(GDS_MERGE) $$(CELL_GDS) \
+                                 $$($(1)_MACRO_GDS) $$($(1)_ECO_GDS_INPUTS) $$($(1)_MACRO_LEFS) $$(KIT_UPDATE_READ) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "$$(PNR_VERSION)" "$$(shell klayout -v)"
 
 build/$(1)/eco/final.gds: build/$(1)/eco/stamps/6_gds.hash
 	@echo "layout stream of the $(1) ECO"
+	@rm -f $$@ build/$(1)/eco/6_stream.gds
 	@env $$($(1)_ECO_ENV) $$(call PNR,build/$(1)/eco/logs/6_gds.log,$$(GDS_SCRIPT)) > /dev/null 2>&1 \
 	  || { tail -20 build/$(1)/eco/logs/6_gds.log; exit 1; }
+	@mkdir -p build/$(1)/eco/reports
+	@env $$($(1)_ECO_ENV) $$(GDS_MERGE_RUN) > build/$(1)/eco/logs/6_merge.log 2>&1 \
+	  || { tail -20 build/$(1)/eco/logs/6_merge.log; rm -f $$@; exit 1; }
+	@cat build/$(1)/eco/reports/6_stream.rpt
 
 build/$(1)/eco/stamps/views.hash: build/$(1)/eco/6_final.odb $$(VIEWS_COMMON) $$($(1)_SDC) \
                                  $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_TYP) $$($(1)_MACRO_LIBS_FAST) \
