@@ -25,7 +25,7 @@ TOP_SRAM_LIBS_SLOW = $(filter-out %/acq_slice_slow.lib,$(soapberry_acq_MACRO_LIB
 TOP_SRAM_LIBS_FAST = $(filter-out %/acq_slice_fast.lib,$(soapberry_acq_MACRO_LIBS_FAST))
 
 .PHONY: checks check-scan-acq_slice check-scan-soapberry_acq check-four-state check-handshake-edges \
-        check-handshake-edges-bad check-flat-timing check-tm2-spacing \
+        check-handshake-edges-bad check-flat-timing check-tm2-spacing check-stream-merge-bad \
         $(foreach level,$(CHECK_LEVELS),check-targets-$(level) check-current-density-$(level))
 
 checks: $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-targets-$(level) check-current-density-$(level)) \
@@ -258,6 +258,11 @@ check-flat-timing: $(acq_slice_MACRO_LIBS_SLOW) $(acq_slice_MACRO_LIBS_FAST) $(T
 	    || echo "flat timing $(mode) $(corner): FAIL, see $(FLAT_OUT)/$(mode)_$(corner).log";)) \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL"; exit 1; fi
+
+# Feed the GDS merge four bad inputs, each of which it must refuse
+check-stream-merge-bad: build/acq_slice/final.gds
+	@checks/stream_merge/bad_inputs.sh build/acq_slice/6_stream.gds build/acq_slice/final.gds \
+	  build/checks/stream_merge_bad $(acq_slice_MACRO_GDS)
 
 # Measure TopMetal2 spacing beside wide lines in the top's GDS
 TM2_GDS ?= build/soapberry_acq/final.gds
