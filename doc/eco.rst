@@ -162,37 +162,34 @@ its frozen DEF byte for byte, and its timing views were written again under
 the updated kit for the top.
 
 The slice's whole sign-off run under the updated kit
-(``build/signoff/acq_slice_eco``, on the layout and configuration of 06ced84) passed 28
+(``build/signoff/acq_slice_eco``, on the layout and configuration of 63b278f) passed 29
 checks. These include slack, electrical, clocks, DRC, LVS, IR drop, gate
-simulation, coverage and mutants. Two checks failed, and both stand in
+simulation, coverage, mutants and record. Two checks are open, and both stand in
 ``signoff/pending`` with reasons that start with ``tool:``:
 
 .. code-block:: text
 
-   ERROR frozen  error run: frozen.start is the final layout itself
-   ERROR goals   error eco_changed_percent: this run measured no figure cells_added
+   OPEN  frozen  error run: frozen.start is the final layout itself
+   OPEN  goals   error eco_changed_percent: this run measured no figure cells_added
 
 The sign-off command refuses a ``[frozen]`` start that equals the final
 layout, which is exactly what a zero-change ECO gives. The goal reads the
 figures of that check. The ECO stage's own comparison (0 cells changed, 0
 macros moved) and the byte comparison of the two DEFs stand in for both.
 
-The top ECO's whole run under the updated kit ran out of the machine's memory
-after 3 h 35 min. Its checks were then run in groups, each with ``--only``
-(see "Runs", section "Kit-update ECO"). Passed so far: frozen (6 of 6: ports,
-logic, clock tree, pins, pin order and outline kept), placement, goals
-(``eco_changed_percent`` 0.324 against 10), slack, electrical, clocks, sdc,
-constrained, exceptions, corners, parasitics, bench, coverage, macros,
-structure, crossings, equiv, rtl, gatesim, grid, antenna, power (82.2 mW) and
-ir (0.264%). Levels fails because it reads the slice ECO's run, whose verdict
-is FAIL only for the two refused checks; it stands in ``signoff/pending`` with
-a ``tool:`` reason. LVS (11 of 11 items) and the routing check (7 of 7) then
-passed in runs of their own (see "Runs", section "Top layout checks"). Mutants
-miss their bar by one, as at the frozen top. DRC is not judged: the check's
-holding of the GDS to the database ran out of memory, because the layout stream
-repeats the content of the SRAM cells that the kit's SRAM files share (see
-"Runs", section "Top whole run, third attempt"); the same holds for the frozen
-top.
+The top ECO's first whole run under the updated kit ran out of the machine's
+memory, because the layout stream then repeated the content of the SRAM cells
+that the kit's SRAM files share (see "Runs", section "Top whole run, third
+attempt"). With each cell defined once (see "Runs", section "Layout stream
+merge"), its whole run at 039f516 ended in 18.5 minutes with 30 checks passed
+(see "Runs", section "Sign-off on the merged GDS"): frozen (6 of 6: ports,
+logic, clock tree, pins, pin order and outline kept), goals
+(``eco_changed_percent`` 0.324 against 10), slack (setup +0.621 ns, hold
++0.075 ns), DRC (3 of 3), LVS (11 of 11), routing, power (82.2 mW), ir
+(0.264%) and every other check but two. Levels fails because it reads the slice
+ECO's run, whose verdict is OPEN only for the two refused checks; it stands in
+``signoff/pending`` with a ``tool:`` reason. Mutants miss their bar by one, as
+at the frozen top.
 
 Open points
 -----------
@@ -203,6 +200,5 @@ Open points
 - The 44 hold buffers of the top restore the frozen flow's 0.1 ns margin. The
   updated kit alone did not make hold fail: the frozen top's hold stayed at
   +0.087 ns fast in the flow's view.
-- ``make eco-checks`` reads the top's currents from a whole run of the ECO
-  top, which has not finished on this machine. The current-density figure
-  above comes from the power and IR run given to the target by hand.
+- ``make eco-checks`` reads the top's currents from the ECO top's whole run
+  (``build/signoff/soapberry_acq_eco``), which first ended at 039f516.

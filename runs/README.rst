@@ -100,6 +100,42 @@ of each run that decided something is linked in the last column.
      - see record
      - 400,710, 58 cells changed
      - `Kit-update ECO`_
+   * - acq_slice at 63b278f
+     - merged GDS, whole sign-off: PASS
+     - +0.639 (sign-off)
+     - 0
+     - +0.122 (fast)
+     - 2 tracks (global)
+     - 0
+     - 429,722 (62.9% placed)
+     - `Sign-off on the merged GDS`_
+   * - soapberry_acq at 039f516
+     - merged GDS, whole sign-off: OPEN (mutants)
+     - +0.804 (sign-off)
+     - 0
+     - +0.092 (fast)
+     - 3 tracks (global)
+     - 0
+     - 400,358 (61.1% placed)
+     - `Sign-off on the merged GDS`_
+   * - acq_slice ECO at 63b278f
+     - merged GDS, whole sign-off: OPEN (frozen, goals)
+     - +0.614 (sign-off)
+     - 0
+     - +0.123 (fast)
+     - unchanged
+     - 0
+     - 429,722, no cell changed
+     - `Sign-off on the merged GDS`_
+   * - soapberry_acq ECO at 039f516
+     - merged GDS, whole sign-off: OPEN (mutants, levels)
+     - +0.621 (sign-off)
+     - 0
+     - +0.075 (fast)
+     - unchanged
+     - 0
+     - 400,710, 58 cells changed
+     - `Sign-off on the merged GDS`_
 
 Slice placement
 ---------------
@@ -532,12 +568,147 @@ way, the ECO configuration's drc passed as well: 3 of 3 items in 324 s
 (``build/signoff/trial_eco_remerged_drc``). This is a trial on a GDS
 that the flow does not yet write, not a sign-off of the top.
 
-Planned fix: make that merge part of the flow's layout stream at both levels
-(KLayout is the specification's open tool for the GDS merge), and run the
-slice's sign-off and both tops' again, drc first. The slice's passing run
-holds for its current GDS file only, so the top's drc and lvs need the slice's
-run on the new file first. Not done in this session, as neither sign-off would
-have ended before it closed.
+That merge is now the flow's GDS stage; see "Layout stream merge" below.
+
+
+Layout stream merge
+-------------------
+
+The fix planned above is now the flow's GDS stage, at both levels and in the
+ECO (63b278f). The layout tool streams the routed level with the standard
+cells' layouts alone and leaves every macro an empty cell
+(``flow/common/gds.tcl``). ``flow/common/gds_merge.py`` (KLayout) then fills
+each macro from its own GDS file: the kit's SRAM files, and at the top the
+slice's final GDS. A cell of a macro's file is shared with a same-named cell
+already in the layout only where shapes, properties and child instances are
+the same; otherwise it is copied under a new name (``NAME$1``). The script
+fails, writing nothing, where a file is given twice, a macro has no file, a
+macro is already filled, or the flat shape count of a macro or of the level
+differs, layer by layer, from what the files give. ``make
+check-stream-merge-bad`` showed each of these four refusals once.
+
+Merging at the top showed a second duplication that the trial above had kept:
+the top's stream merged the kit's standard-cell GDS and the slice's GDS, which
+holds the same standard cells and vias, so each of the 52 standard cells that
+both levels use held its shapes twice (``sg13g2_inv_1``: 88 against the kit's
+44), and so did the vias of names that both levels' routes use. The merge
+shares these cells now, since their copies are equal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - GDS
+     - Flat shapes before
+     - Flat shapes after
+     - Cells copied, shared, renamed
+   * - slice
+     - 297 million
+     - 25,284,181
+     - 219, 52, 24
+   * - top
+     - 10,948 million
+     - 112,687,192
+     - 263, 169, 47
+   * - ECO slice
+     - as the slice
+     - 25,284,181
+     - 219, 52, 24
+   * - ECO top
+     - as the top
+     - 112,689,505
+     - 263, 169, 47
+
+The merged SRAM cells flatten to the kit's counts (2,698,111 shapes for
+256x64, 5,141,239 for 512x64, 2,034,817 for 256x48). The renamed cells are
+SRAM parts that the kit's files build differently under one name; no standard
+cell or via was renamed. A deep XOR of every layer (``checks/stream_merge/xor.drc``)
+between each merged GDS and the GDS that the stream gave before (kept outside
+the repository) found no polygon at any of the four, and each pair has the same
+layers (34 in the slice, 38 in the top). The same XOR found 1 polygon against
+a copy of the slice's GDS with one box added. Each level's GDS stage now takes
+about 20 s, the merge included. The drawn pictures of both levels are the
+same as before.
+
+Sign-off on the merged GDS
+--------------------------
+
+With the merged GDS, the whole sign-off ran to its end at both levels, frozen
+and ECO, each in one run of the command (signoff 1.6d). The slice's runs came
+first, since each top takes the slices as black boxes on the strength of a
+slice run whose drc and lvs passed on the same GDS file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Run
+     - Verdict
+     - Result
+   * - ``build/signoff/acq_slice``, 63b278f, ``-j 8``
+     - SIGNOFF PASS
+     - 29 passed in 17.5 min; drc 3 of 3 and lvs 11 of 11 on the new GDS;
+       setup +0.639 ns, hold +0.122 ns, 13.16 mW, record 16 of 16
+   * - ``build/signoff/acq_slice_eco``, 63b278f, ``-j 6``
+     - SIGNOFF OPEN
+     - 29 passed in 20 min, drc 3 of 3 and lvs 11 of 11 among them; setup
+       +0.614 ns, hold +0.123 ns under the updated kit; open: frozen and
+       goals (``tool:`` rows)
+   * - ``build/signoff/soapberry_acq``, 039f516, ``-j 8``
+     - SIGNOFF OPEN
+     - 30 passed in 15.3 min; open: mutants (25 of 30, listed)
+   * - ``build/signoff/soapberry_acq_eco``, 039f516, ``-j 6``
+     - SIGNOFF OPEN
+     - 30 passed in 18.5 min; open: mutants (25 of 30, listed) and levels
+       (``tool:`` row)
+
+The frozen top's run, for the first time whole and to its end:
+
+.. code-block:: text
+
+   PASS  lock, design (14 of 14), size, placement, structure (7 of 7), antenna
+   PASS  grid (7 of 7), equiv (6 of 6), crossings (6 of 6), routing (6 of 6)
+   PASS  parasitics, electrical (19 of 19), corners (12 of 12), slack (48 of 48)
+   PASS  power (4 of 4), coverage (3 of 3), bench (13 of 13), macros (11 of 11)
+   PASS  rtl (6 of 6), clocks (16 of 16), constrained (19 of 19), sdc (21 of 21)
+   PASS  exceptions (3 of 3), ir (2 of 2), drc (3 of 3), lvs (11 of 11)
+   PASS  gatesim (18 of 18), levels, goals (2 of 2), record (18 of 18)
+   OPEN  mutants      1 of 2 items passed, 894 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   figures: ... power_mw=81.614 period_ns=7.692 setup_slack_ns=0.80418 hold_slack_ns=0.092257 ...
+   SIGNOFF OPEN soapberry_acq (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+
+The drc check now holds the top's GDS in minutes, and with it the other checks
+no longer wait on the command's main thread: gatesim, which had taken 10,677 s
+in the second whole run, ended 576 s into this one. The ECO top's run gave
+setup +0.621 ns, hold +0.075 ns, 82.2 mW and ``eco_changed_percent`` 0.324.
+Its levels check reads the slice ECO's run, whose verdict is OPEN for the two
+checks that the command refuses on a zero-change ECO.
+
+The five survivors of the top's draw are those listed under "Verification",
+section "Not covered", and were looked at again against the RTL: the slot
+timer's bit 12 needs a slot of 4,096 cycles where a slot takes 1,322; the
+chip FIFO's read pointer bit matters only with seven chips in the FIFO, which
+the core clock, reading at 130 MHz against chips written at 81.84 MHz at most,
+never lets happen, and both sides leave reset together; slice 0's reset
+synchronizer stuck at 1 leaves that slice without a reset, whose state every
+slot reloads from its first beat; the chip buffer's read enable stuck at 1
+only writes through to the read data register during writes, which the
+buffer never reads in that cycle; the accumulator bank's memory enable stuck
+at 1 changes nothing, since that bank's write and read enables are low
+whenever its memory enable is. No test through the ports at the specified
+clocks can catch them, so the mutant bar stays a listed miss.
+
+The project's own checks on the final layouts (``make -k checks
+CHECK_STAGE=final``, on these runs) passed but one: the scan shift through
+every chain of both levels, the targets of both levels, current density (0 of
+323,200 segments and vias of the slice and 0 of 271,182 of the top over the
+limit; the top's worst is 22.2% of the Metal1 limit), the four-state run, the
+handshake edge check on the routed top at both corners with early and late
+delays, flat timing in both modes at both corners (func setup +1.248 ns slow,
+hold +0.104 ns fast; shift +22.294 ns and +0.104 ns) and the TopMetal2 spacing
+(0 places). The RTL handshake edge check fails as
+listed under "Handshake opening exception".
 
 
 Handshake opening exception
