@@ -33,6 +33,7 @@ step function_soapberry_acq 60 signoff run signoff/soapberry_acq.toml --only loc
 
 # flow at full size, as far as each level goes
 step flow_acq_slice 60 make acq_slice
+step stream_merge_bad 10 make check-stream-merge-bad
 step early_acq_slice 20 signoff run signoff/acq_slice.toml --early build/acq_slice/3_place.def --out build/signoff/ci_early_acq_slice
 step equivalence_acq_slice 30 make acq_slice-eqcheck
 step flow_soapberry_acq 60 make soapberry_acq
