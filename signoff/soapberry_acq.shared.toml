@@ -166,10 +166,3 @@ sources.VSS = [
   ["TopMetal2", 3376.28, 1771.34], ["TopMetal2", 3376.28, 1831.34], ["TopMetal2", 3376.28, 1891.34],
   ["TopMetal2", 3376.28, 1951.34], ["TopMetal2", 3376.28, 2011.34],
 ]
-
-# Design rules
-# The top has over 10,000 cells, so its runs check the kit's main rules alone, as a release run does;
-# signoff prints this on every run. The extra rules are not judged on the top: the one run with them was
-# stopped before its end to leave memory for the whole run (see runs/README.rst, "Top layout checks").
-[decks]
-extra_rules = false
