@@ -181,11 +181,11 @@ The top ECO's first whole run under the updated kit ran out of the machine's
 memory, because the layout stream then repeated the content of the SRAM cells
 that the kit's SRAM files share (see "Runs", section "Top whole run, third
 attempt"). With each cell defined once (see "Runs", section "Layout stream
-merge"), its whole run at 039f516 ended in 18.5 minutes with 30 checks passed
+merge"), its whole run at cbd01c9 ended in 25.0 minutes with 30 checks passed
 (see "Runs", section "Sign-off on the merged GDS"): frozen (6 of 6: ports,
 logic, clock tree, pins, pin order and outline kept), goals
 (``eco_changed_percent`` 0.324 against 10), slack (setup +0.621 ns, hold
-+0.075 ns), DRC (3 of 3), LVS (11 of 11), routing, power (82.2 mW), ir
++0.075 ns), DRC (3 of 3, with the kit's extra rules), LVS (11 of 11), routing, power (82.2 mW), ir
 (0.264%) and every other check but two. Levels fails because it reads the slice
 ECO's run, whose verdict is OPEN only for the two refused checks; it stands in
 ``signoff/pending`` with a ``tool:`` reason. Mutants miss their bar by one, as
@@ -201,4 +201,5 @@ Open points
   updated kit alone did not make hold fail: the frozen top's hold stayed at
   +0.087 ns fast in the flow's view.
 - ``make eco-checks`` reads the top's currents from the ECO top's whole run
-  (``build/signoff/soapberry_acq_eco``), which first ended at 039f516.
+  (``build/signoff/soapberry_acq_eco``), which first ended at 039f516 and again
+  at cbd01c9.

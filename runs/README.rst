@@ -109,7 +109,7 @@ of each run that decided something is linked in the last column.
      - 0
      - 429,722 (62.9% placed)
      - `Sign-off on the merged GDS`_
-   * - soapberry_acq at 039f516
+   * - soapberry_acq at cbd01c9
      - merged GDS, whole sign-off: OPEN (mutants)
      - +0.804 (sign-off)
      - 0
@@ -127,7 +127,7 @@ of each run that decided something is linked in the last column.
      - 0
      - 429,722, no cell changed
      - `Sign-off on the merged GDS`_
-   * - soapberry_acq ECO at 039f516
+   * - soapberry_acq ECO at cbd01c9
      - merged GDS, whole sign-off: OPEN (mutants, levels)
      - +0.621 (sign-off)
      - 0
@@ -476,7 +476,8 @@ its own folder, under signoff 1.6d:
        07:15 and stopped at 09:45, unfinished. Its holding of the GDS to the
        database had grown to 23.6 GB, beside the whole run and the ECO top's
        drc run, whose own would need as much; it was stopped so that those
-       two could end. The extra rules are therefore not judged on the top.
+       two could end. The extra rules were then not judged on the top until
+       the GDS was merged anew (see "Sign-off on the merged GDS").
    * - ``build/signoff/top_lvs``
      - lvs of the frozen top: 11 of 12 items passed, in 6,939 s. The twelfth
        was its stale row (``nothing fails under the pending row
@@ -488,8 +489,10 @@ its own folder, under signoff 1.6d:
 
 Both earlier runs of the whole sign-off on a top ran out of memory with the
 extra design rules in them. The top has over 10,000 cells, so its configurations
-now check the main rules alone, as a release run does (``[decks]
-extra_rules = false``, printed by every run). The drc check's holding of the
+then checked the main rules alone, as a release run does (``[decks]
+extra_rules = false``, printed by every run); that key was removed at cbd01c9,
+once the merged GDS let drc with every rule end (see "Sign-off on the merged
+GDS"). The drc check's holding of the
 GDS to the database, single-threaded, took about 2.5 h on the top before it
 grew past 20 GB, so only one such run fits beside a whole run.
 
@@ -654,15 +657,26 @@ slice run whose drc and lvs passed on the same GDS file.
      - 29 passed in 20 min, drc 3 of 3 and lvs 11 of 11 among them; setup
        +0.614 ns, hold +0.123 ns under the updated kit; open: frozen and
        goals (``tool:`` rows)
-   * - ``build/signoff/soapberry_acq``, 039f516, ``-j 8``
+   * - ``build/signoff/soapberry_acq``, cbd01c9, ``-j 8``
      - SIGNOFF OPEN
-     - 30 passed in 15.3 min; open: mutants (25 of 30, listed)
-   * - ``build/signoff/soapberry_acq_eco``, 039f516, ``-j 6``
+     - 30 passed in 23.3 min, drc with the kit's main and extra rules (862)
+       among them; open: mutants (25 of 30, listed)
+   * - ``build/signoff/soapberry_acq_eco``, cbd01c9, ``-j 6``
      - SIGNOFF OPEN
-     - 30 passed in 18.5 min; open: mutants (25 of 30, listed) and levels
-       (``tool:`` row)
+     - 30 passed in 25.0 min, drc with all 862 rules among them; open:
+       mutants (25 of 30, listed) and levels (``tool:`` row)
 
-The frozen top's run, for the first time whole and to its end:
+The tops' first whole runs on the merged GDS, at 039f516, checked the kit's
+main design rules alone (590 rules), since their configurations still held
+``[decks] extra_rules = false`` from the time when the GDS could not be held.
+They ended in 15.3 and 18.5 minutes with the same verdicts as above (their
+folders were moved to ``build/trial/old_signoff/`` when the runs were made
+again). A drc run with the extra rules as well,
+through copies of the configurations that differ only in that key, then passed
+3 of 3 with 862 rules on each top, in 1,011 s and 990 s
+(``build/signoff/top_drc_extra``, ``top_eco_drc_extra``). The key was removed
+at cbd01c9, so both tops are now judged on every rule of the kit, and both
+whole runs were made again. The frozen top's run at cbd01c9:
 
 .. code-block:: text
 
@@ -673,14 +687,15 @@ The frozen top's run, for the first time whole and to its end:
    PASS  rtl (6 of 6), clocks (16 of 16), constrained (19 of 19), sdc (21 of 21)
    PASS  exceptions (3 of 3), ir (2 of 2), drc (3 of 3), lvs (11 of 11)
    PASS  gatesim (18 of 18), levels, goals (2 of 2), record (18 of 18)
-   OPEN  mutants      1 of 2 items passed, 894 s
+   OPEN  mutants      1 of 2 items passed, 1141 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
    figures: ... power_mw=81.614 period_ns=7.692 setup_slack_ns=0.80418 hold_slack_ns=0.092257 ...
    SIGNOFF OPEN soapberry_acq (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
 
 The drc check now holds the top's GDS in minutes, and with it the other checks
 no longer wait on the command's main thread: gatesim, which had taken 10,677 s
-in the second whole run, ended 576 s into this one. The ECO top's run gave
+in the second whole run, ended 682 s into this one; drc, with the extra rules,
+ended at 1,401 s. The ECO top's run gave
 setup +0.621 ns, hold +0.075 ns, 82.2 mW and ``eco_changed_percent`` 0.324.
 Its levels check reads the slice ECO's run, whose verdict is OPEN for the two
 checks that the command refuses on a zero-change ECO.
