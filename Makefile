@@ -20,14 +20,18 @@ include $(wildcard checks/checks.mk tools/checks.mk)
 ci:
 	.ci/steps.sh
 
-# Sign off every level from its final layout
-# The slice runs first, because the top's levels check reads its run.
+# Sign off every level from its final layout, frozen and after the kit-update ECO
+# Each slice runs before its top, because the top's levels check reads the slice's run. The project's own
+# checks run last on both sets of layouts; the frozen set's failures do not keep the ECO set's from running.
 .PHONY: signoff
-signoff: all
+signoff: all eco
 	signoff lock
 	signoff run signoff/acq_slice.toml --out build/signoff/acq_slice -j $(THREADS)
 	signoff run signoff/soapberry_acq.toml --out build/signoff/soapberry_acq -j $(THREADS)
-	$(MAKE) -k checks CHECK_STAGE=final
+	signoff run signoff/acq_slice_eco.toml --out build/signoff/acq_slice_eco -j $(THREADS)
+	signoff run signoff/soapberry_acq_eco.toml --out build/signoff/soapberry_acq_eco -j $(THREADS)
+	$(MAKE) -k checks CHECK_STAGE=final; frozen=$$?; $(MAKE) eco-checks; eco=$$?; \
+	  [ $$frozen -eq 0 ] && [ $$eco -eq 0 ]
 
 # Draw the pictures of each level from its GDS
 doc/images/soapberry_acq.png: build/soapberry_acq/final.gds doc/images/render_gds.py
