@@ -726,6 +726,30 @@ hold +0.104 ns fast; shift +22.294 ns and +0.104 ns) and the TopMetal2 spacing
 listed under "Handshake opening exception".
 
 
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff THREADS=4`` ran in a fresh clone of 77a1f21, with an empty build
+folder, from 14:31 to 16:44 (2 h 13 min). It built both levels and their ECOs
+from the RTL and ran the four sign-off runs and the project's own checks:
+
+.. code-block:: text
+
+   LOCK N/A: there is no ../shared, so nothing was compared
+   SIGNOFF PASS acq_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   SIGNOFF OPEN soapberry_acq (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF OPEN acq_slice_eco (not signed off): 28 passed; open: frozen, goals; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF OPEN soapberry_acq_eco (not signed off): 29 passed; open: mutants, levels; not applicable: lock, rebuilt, faults
+
+The verdicts are those of the runs above; the lock check is not applicable
+there only because the clone lay outside the project's place, where the
+locked limits are not found. Both levels' GDS files came out byte for byte the
+same as the working tree's. Every own check passed on both sets of layouts
+except the RTL handshake edge check, the listed miss below, so ``make signoff``
+ended with its exit status 1. A CI run in another fresh clone of the same
+commit (``.ci/run`` with an empty ``HOME``) passed its 16 steps in 1,179 s.
+
+
 Handshake opening exception
 ---------------------------
 
