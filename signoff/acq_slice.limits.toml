@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline fixed at RTL freeze (824.16 x 1,712.34 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1411500

@@ -68,3 +68,8 @@ max = 1600
 [[goal]]
 figure = "bench_period_cycles"
 max = 13000
+
+# Outline fixed at RTL freeze (3,377.28 x 2,036.16 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6877000

@@ -10,10 +10,11 @@ set utilization_target 0.63
 set placement_growth 1.11
 
 # Size the core
-# The width fits four slices and three 40 um channels in the top's 3,400 um. The height follows from the
-# synthesized area until the outline is frozen; a number here freezes it.
+# The width fits four slices and three 40 um channels in the top's 3,400 um. The height is the one
+# derived from the synthesized area at RTL freeze (die 824.16 x 1,712.34 um), frozen so that the outline
+# no longer follows later synthesis.
 set core_width 820.32
-set core_height {}
+set core_height 1704.78
 set north_band_least 60.0
 
 # Keep cells off the macros

@@ -24,9 +24,9 @@ set die_margin 10.0
 set north_margin 6.0
 
 # Size the strip
-# Its height follows from the synthesized area and the utilization until the outline is frozen; a
-# number here freezes it.
-set strip_height {}
+# The height is the one derived from the synthesized area at RTL freeze (rows 291.06 um tall, die
+# 3,377.28 x 2,036.16 um), frozen so that the top's outline no longer follows later synthesis.
+set strip_height 309.06
 
 # Row the chip buffers across the middle of the strip
 # Pins face south toward the broadcast registers. The gaps between buffers pass wires and cells from the
