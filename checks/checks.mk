@@ -75,10 +75,10 @@ check-handshake-edges:
 	  if [ $$status -ne 0 ] || ! grep -q "^handshake-edges: PASS" $(HANDSHAKE_OUT)/run_$(HANDSHAKE_SEED).log; then \
 	    echo "handshake-edges: FAIL (simulator exit $$status)"; exit 1; fi
 
-# Show that the bench fails on a slave whose handshake opening comes one clk edge late
-# The copy swaps the two opening registers, so that handshake_enable follows state_enable. After a core
-# reset it then rises one edge after the first axi_clk edge, which is never an axi_clk edge, with the
-# handshake registers already set. The target passes only where the bench fails there.
+# Show that the bench fails on a slave whose release ignores the phase of axi_clk
+# The copy releases the handshake registers at the first clk edge after the slave's reset ends. After a
+# core reset that edge also raises axi_clk, so the registers step at once, and handshake_enable rises at
+# the next clk edge, which is never an axi_clk edge. The target passes only where the bench fails there.
 HANDSHAKE_BAD_OUT = build/checks/handshake_edges_bad
 HANDSHAKE_BAD_SLAVE = $(HANDSHAKE_BAD_OUT)/acq_axi_slave.sv
 HANDSHAKE_BAD_FILES = $(patsubst rtl/top/acq_axi_slave.sv,$(HANDSHAKE_BAD_SLAVE),$(HANDSHAKE_FILES))
@@ -86,10 +86,10 @@ HANDSHAKE_BAD_MESSAGE = which is not a rising edge of axi_aclk (rst_n alone,
 
 check-handshake-edges-bad:
 	@mkdir -p $(HANDSHAKE_BAD_OUT)
-	@echo "handshake edge simulation on a slave with a late opening, seed $(HANDSHAKE_SEED)"
-	@sed -e "s/handshake_enable <= 1'b1;/handshake_enable <= state_enable;/" \
-	  -e "s/state_enable <= handshake_enable;/state_enable <= 1'b1;/" rtl/top/acq_axi_slave.sv > $(HANDSHAKE_BAD_SLAVE)
-	@if [ "$$(diff rtl/top/acq_axi_slave.sv $(HANDSHAKE_BAD_SLAVE) | grep -c '^>')" != 2 ]; then \
+	@echo "handshake edge simulation on a slave released without regard to the axi_clk phase, seed $(HANDSHAKE_SEED)"
+	@sed -e "s/release_n <= release_n || !axi_edge_next;/release_n <= 1'b1;/" \
+	  rtl/top/acq_axi_slave.sv > $(HANDSHAKE_BAD_SLAVE)
+	@if [ "$$(diff rtl/top/acq_axi_slave.sv $(HANDSHAKE_BAD_SLAVE) | grep -c '^>')" != 1 ]; then \
 	  echo "handshake-edges bad input: FAIL, the fault could not be written into the slave"; exit 1; fi
 	@timeout $(HANDSHAKE_TIMEOUT) $(call HANDSHAKE_SIM,$(HANDSHAKE_BAD_FILES),$(HANDSHAKE_SEED)) \
 	  > $(HANDSHAKE_BAD_OUT)/run.log 2>&1; \

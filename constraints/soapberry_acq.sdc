@@ -69,13 +69,13 @@ set_output_delay -clock axi_aclk -max 7.7 $axi_outputs
 set_output_delay -clock axi_aclk -min 0.0 $axi_outputs
 
 # Give the handshake opening one whole axi_clk cycle
-# handshake_enable runs on clk and gates the five handshake outputs. The slave's reset clears it together
-# with the handshake registers, so its fall never changes a port by itself, and its D is 1 with scan enable
-# low, so the clock edge only raises it. It rises one clk edge after the slave's reset ends. After a core
-# reset that edge also starts axi_clk, or comes while the handshake registers are still clear when the two
-# reset synchronizers resolve one clk edge apart. After an AXI4-Lite reset alone it is an axi_clk edge, or
-# again a clk edge at which the registers are still clear. A port therefore changes on this path only at an
-# axi_clk edge, and the next axi_clk edge captures it. Shift mode runs axi_clk on clk and needs no exception.
+# handshake_enable runs on clk and gates the five handshake outputs. It rises one clk edge after the slave
+# releases its handshake registers, and that release waits for a clk edge that does not raise axi_clk, so
+# the rise always comes at an axi_clk edge, together with the registers' first step. It falls only with
+# the slave's reset, which clears those registers at the same time. A port therefore changes on this path
+# only at an axi_clk edge, and the next axi_clk edge captures it. The handshake edge simulation holds every
+# port change to an axi_aclk edge through each kind of reset, on the RTL and on the routed top with its
+# delays. Shift mode runs axi_clk on clk and needs no exception.
 set handshake_enable [get_cells -hierarchical *axi_slave*handshake_enable*]
 set handshake_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
 set_multicycle_path -setup -start 2 -from $handshake_enable -to $handshake_outputs

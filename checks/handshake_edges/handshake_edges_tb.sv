@@ -486,6 +486,7 @@ module handshake_edges_tb;
                kind_faults[kind][1], kind_faults[kind][0]);
 
       // Require an opening after each kind, and both axi_aclk phases of the slave's release where axi_aclk runs
+      // The opening may then fall in either phase, and one between axi_aclk edges is judged like any other edge.
       if (opening_rises[kind][0] + opening_rises[kind][1] == 0) begin
         missing++;
         gaps = {gaps, " no handshake_enable rise checked after ", kind_names[kind], ";"};
@@ -493,10 +494,6 @@ module handshake_edges_tb;
       if ((kind == AXI_ALONE || kind == AXI_LAST) && (release_phases[kind][0] == 0 || release_phases[kind][1] == 0)) begin
         missing++;
         gaps = {gaps, " ", kind_names[kind], " not released in both axi_aclk phases;"};
-      end
-      if ((kind == AXI_ALONE || kind == AXI_LAST) && (opening_rises[kind][0] == 0 || opening_rises[kind][1] == 0)) begin
-        missing++;
-        gaps = {gaps, " no handshake_enable rise checked in one axi_aclk phase after ", kind_names[kind], ";"};
       end
     end
     $display("closest change of an output, axi_aclk or handshake_enable to a read instant: %0.3f ns", closest_change);

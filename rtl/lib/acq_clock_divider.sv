@@ -2,15 +2,19 @@
 module acq_clock_divider (
   input  logic clk,
   input  logic run,
-  output logic clock_out
+  output logic clock_out,
+  output logic rise_next
 );
 
   logic divided;
 
   // Toggle while running
-  // The stop enters through D, not the reset, so the output never gives a short pulse.
+  // The stop enters through D, not the reset, so the output never gives a short pulse. The next value
+  // also tells the logic on clk which edges raise the output.
+  assign rise_next = !divided && run;
+
   always_ff @(posedge clk) begin
-    divided <= !divided && run;
+    divided <= rise_next;
   end
 
   // Drive through a kit buffer, where the generated clock is defined

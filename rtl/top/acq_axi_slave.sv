@@ -3,6 +3,8 @@ module acq_axi_slave (
   input  logic        clk,
   input  logic        axi_clk,
   input  logic        reset_n,
+  input  logic        test_mode,
+  input  logic        axi_edge_next,
 
   // AXI4-Lite
   input  logic        s_axi_awvalid,
@@ -39,55 +41,47 @@ module acq_axi_slave (
   logic read_accept;
   logic read_request_held;
   logic read_response;
+  logic release_n;
+  logic axi_reset_n;
   logic handshake_enable;
-  logic state_enable;
-  logic known_write_accept;
-  logic known_write_request;
-  logic known_write_response;
-  logic known_read_accept;
-  logic known_read_request;
-  logic known_read_response;
 
-  // Open the handshakes one clk edge after the reset ends, and trust the state one edge later
-  // These flops run on clk, which the core reset leaves running, so they clear even where the reset is low
-  // from power-up. The core reset stops axi_clk, and the flops below may keep power-up values until its
-  // first edge, the one that opens the handshakes; the edge that trusts them is never an axi_clk edge.
+  // Release the handshake registers after a clk edge that does not raise axi_clk, and open one edge later
+  // The slave's reset ends at any clk edge. Released there, the axi_clk registers would step at that edge
+  // in a zero-delay simulation but not in the layout, whose removal time holds them, so the release waits
+  // for an edge between axi_clk edges and the next axi_clk edge is the first to step them. Until then they
+  // see at least one axi_clk edge in reset, also where axi_clk was stopped by the core reset. The opening
+  // comes at that first axi_clk edge, and the clk registers clear on every clk edge of a reset, so the
+  // handshakes stay low also from a power-up state in which the synchronized reset is already low.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      release_n <= 1'b0;
       handshake_enable <= 1'b0;
-      state_enable <= 1'b0;
     end else begin
-      handshake_enable <= 1'b1;
-      state_enable <= handshake_enable;
+      release_n <= release_n || !axi_edge_next;
+      handshake_enable <= release_n;
     end
   end
 
-  // Ignore the state held while it is not trusted
-  assign known_write_accept = write_accept && state_enable;
-  assign known_write_request = write_request_held && state_enable;
-  assign known_write_response = write_response && state_enable;
-  assign known_read_accept = read_accept && state_enable;
-  assign known_read_request = read_request_held && state_enable;
-  assign known_read_response = read_response && state_enable;
+  // Follow the reset pin in test mode
+  assign axi_reset_n = test_mode ? reset_n : release_n;
 
   // Step the write channel
   // Each state is its own flop, so that each ready and valid output is a register and one gate.
-  always_ff @(posedge axi_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
       write_accept <= 1'b0;
       write_request_held <= 1'b0;
       write_response <= 1'b0;
     end else begin
-      write_accept <= !known_write_accept && !known_write_request && !known_write_response && s_axi_awvalid &&
-                      s_axi_wvalid;
-      write_request_held <= known_write_accept;
-      write_response <= known_write_request || (known_write_response && !s_axi_bready);
+      write_accept <= !write_accept && !write_request_held && !write_response && s_axi_awvalid && s_axi_wvalid;
+      write_request_held <= write_accept;
+      write_response <= write_request_held || (write_response && !s_axi_bready);
     end
   end
 
   // Hold the accepted write
-  always_ff @(posedge axi_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
       write_address <= '0;
       write_data <= '0;
       write_strobe <= '0;
@@ -99,21 +93,21 @@ module acq_axi_slave (
   end
 
   // Step the read channel
-  always_ff @(posedge axi_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
       read_accept <= 1'b0;
       read_request_held <= 1'b0;
       read_response <= 1'b0;
     end else begin
-      read_accept <= !known_read_accept && !known_read_request && !known_read_response && s_axi_arvalid;
-      read_request_held <= known_read_accept;
-      read_response <= known_read_request || (known_read_response && !s_axi_rready);
+      read_accept <= !read_accept && !read_request_held && !read_response && s_axi_arvalid;
+      read_request_held <= read_accept;
+      read_response <= read_request_held || (read_response && !s_axi_rready);
     end
   end
 
   // Hold the accepted read address
-  always_ff @(posedge axi_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
       read_address <= '0;
     end else if (read_accept) begin
       read_address <= s_axi_araddr[7:2];
@@ -121,8 +115,8 @@ module acq_axi_slave (
   end
 
   // Take the read data one clk cycle after the register file loaded it
-  always_ff @(posedge axi_clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
       s_axi_rdata <= '0;
     end else if (read_request_held) begin
       s_axi_rdata <= read_data;
@@ -130,7 +124,7 @@ module acq_axi_slave (
   end
 
   // Drive the outputs
-  // The opening reaches a port on an axi_clk edge, or while the handshake registers are low.
+  // The opening reaches a port only on an axi_clk edge.
   assign s_axi_awready = write_accept && handshake_enable;
   assign s_axi_wready = write_accept && handshake_enable;
   assign s_axi_bvalid = write_response && handshake_enable;
