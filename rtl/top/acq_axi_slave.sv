@@ -66,7 +66,9 @@ module acq_axi_slave (
   assign axi_reset_n = test_mode ? reset_n : release_n;
 
   // Step the write channel
-  // Each state is its own flop, so that each ready and valid output is a register and one gate.
+  // Each state is its own flop, so that each ready and valid output is a register and one gate. A request
+  // is taken only where the valids are still high at the handshake edge, because a master in reset drops
+  // them up to one axi_clk cycle before the slave's synchronized reset arrives.
   always_ff @(posedge axi_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
       write_accept <= 1'b0;
@@ -74,7 +76,7 @@ module acq_axi_slave (
       write_response <= 1'b0;
     end else begin
       write_accept <= !write_accept && !write_request_held && !write_response && s_axi_awvalid && s_axi_wvalid;
-      write_request_held <= write_accept;
+      write_request_held <= write_accept && s_axi_awvalid && s_axi_wvalid;
       write_response <= write_request_held || (write_response && !s_axi_bready);
     end
   end
@@ -100,7 +102,7 @@ module acq_axi_slave (
       read_response <= 1'b0;
     end else begin
       read_accept <= !read_accept && !read_request_held && !read_response && s_axi_arvalid;
-      read_request_held <= read_accept;
+      read_request_held <= read_accept && s_axi_arvalid;
       read_response <= read_request_held || (read_response && !s_axi_rready);
     end
   end
