@@ -8,6 +8,7 @@ include flow/common/stages.mk
 include $(wildcard flow/*/level.mk)
 include tools/eqcheck.mk
 include flow/eco/eco.mk
+include flow/handoff/handoff.mk
 
 # Build every level through placement, views and checks
 .PHONY: all
@@ -15,6 +16,7 @@ all: $(LEVELS)
 
 # Continuous integration and sign-off
 include $(wildcard checks/checks.mk tools/checks.mk)
+include checks/lanes.mk
 
 .PHONY: ci
 ci:
@@ -32,6 +34,11 @@ signoff: all eco
 	signoff run signoff/soapberry_acq_eco.toml --out build/signoff/soapberry_acq_eco -j $(THREADS)
 	$(MAKE) -k checks CHECK_STAGE=final; frozen=$$?; $(MAKE) eco-checks; eco=$$?; \
 	  [ $$frozen -eq 0 ] && [ $$eco -eq 0 ]
+
+# Collect the hand-off views of both signed-off sets into build/handoff
+# Nothing is built for them; a level whose layout has changed since its sign-off run is refused.
+.PHONY: handoff
+handoff: $(HANDOFF)/manifest.csv
 
 # Draw the pictures of each level from its GDS
 doc/images/soapberry_acq.png: build/soapberry_acq/final.gds doc/images/render_gds.py

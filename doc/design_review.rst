@@ -68,8 +68,14 @@ Findings of the first review
      - At one lane four slots overrun the code period.
      - medium
      - Slots per period follow from ``LANES``.
-     - None yet: the RTL is built at four lanes only.
-     - open: the RTL is built at four lanes only
+     - ``make lanes``: the bench's ``workload``, ``resets`` and
+       ``code_error`` built at two and one lanes; a test of the overrun
+       flag.
+     - open: ``make lanes`` at a59a354 (its make files not yet committed)
+       fails at both counts. One lane does not elaborate. Two lanes send
+       wrong records, with BIN_CYCLES 1,322 and PERIOD_CYCLES 5,291 as at
+       four lanes, because ``LANES`` sizes the slice's vectors and not its
+       work (see "Verification", section "Lane counts")
    * - DR-7
      - Rotated SRAMs have Metal4 supply pins running east to west, which
        Metal5 straps cannot cross.

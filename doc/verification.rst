@@ -186,6 +186,98 @@ chip buffers included, at that value.
        reset state after it.
      - Test mode, chip FIFO on one clock
 
+Lane counts
+-----------
+
+The package sets ``LANES`` to four, and the specification accepts one to four
+lanes a slice, with half the bins served each period at one lane. The sign-off
+bench cannot override a parameter, so ``make lanes`` builds the top at each
+count in ``LANES_COUNTS`` (4, 2 and 1) from a copy of the package under
+``build/lanes/lanes_N/`` in which only ``LANES`` differs, and runs the bench's
+``workload``, ``resets`` and ``code_error`` on each build in the simulator. The
+four-lane build is the control. ``code_error`` starts from all ones, as in its
+sign-off run, and the other two from unknown values. Use ``make -j3 lanes`` to
+keep three runs going. A run passes where the simulator exits 0 and the bench
+ends with ``BENCH PASS``, and the target fails where any run fails. It is not
+part of CI.
+
+The table gives ``make lanes`` at a59a354 with seed 1. The make files of the
+target were not yet committed, and ``rtl/`` and ``tb/`` were as committed. The
+figures are those that the ``workload`` run prints, against the 13,000-cycle
+code period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - ``workload``
+     - ``resets``
+     - ``code_error``
+     - ``FIGURE bin_cycles``
+     - ``FIGURE period_cycles``
+   * - 4
+     - PASS
+     - FAIL (the AXI4-Lite slave, see below)
+     - PASS
+     - 1,322
+     - 5,291
+   * - 2
+     - FAIL
+     - FAIL
+     - FAIL
+     - 1,322
+     - 5,291
+   * - 1
+     - FAIL, not elaborated
+     - FAIL, not elaborated
+     - FAIL, not elaborated
+     - none
+     - none
+
+The RTL supports four lanes only. ``LANES`` sizes the broadcast and the slice's
+vectors, but the work of a slot does not follow it. The sequencer issues 256
+beats of four chips for each slot and four slots in every period. The work
+buffer feeds its radix-4 butterfly from four rotator lanes and sends its four
+results on. At two lanes the broadcast passes only positions ``i`` and
+``i + 256`` of each beat, the butterfly reads two rotator lanes that do not
+exist, and two of its four results reach the squarers, the accumulator and the
+candidate list. Every dwell's records are then wrong. ``workload`` and
+``resets`` see an empty record where the reference has candidates, and
+``code_error`` sees saturated records at other phases. Both figures equal the
+four-lane ones, because a slot still takes 5 x 256 beats. At one lane the
+simulator stops at the broadcast's fan-out register, whose split of lane 0 from
+the upper lanes (``fanout_beat[BEAT_BITS-1:LANE_BITS]``) runs against its range.
+The candidate list's rank sum, which always reads four ``ahead`` bits, and the
+accumulator, which writes ``LANES`` energies into a four-energy word, are
+four-lane only as well. A lint run by hand reports an out-of-range select in the first and a
+short write in the second at one and two lanes.
+
+To build at two or one lanes, the sequencer must issue 4 x 256 / ``LANES``
+beats of ``LANES`` chips for each slot, and at one lane serve slots 0 and 1 in
+even periods and slots 2 and 3 in odd ones. The work buffer must take
+``LANES`` points a cycle in every pass, so that one radix-4 butterfly spans
+4 / ``LANES`` cycles, and the squarers, the accumulator and the candidate list
+must take ``LANES`` energies a cycle into four-energy words. The slice's
+assertions on a slot's 256 beats would change with them. DR-6 stays open until
+then.
+
+The bench needs the lane count for two of its checks. The ``workload`` run
+holds ``PERIOD_CYCLES`` to four times ``BIN_CYCLES``, which assumes four slots
+in every period, and ``BIN_CYCLES`` to 1,600, which the specification gives for
+four lanes. A design that scales would give about 2,650 cycles a slot at two
+lanes and fail the second check. At one lane it would give about 5,200 with two
+slots a period and fail both. The records need the count at one lane only,
+because the reference adds every bin over every period of a dwell. The
+interface specification describes four lanes alone, so it must first say which
+slots a period serves at one lane and which periods make up each bin's dwell.
+The bench is unchanged. A lane count given as a plusarg, with four as its
+default, would set both cycle checks and leave the four-lane runs as they are.
+
+The four-lane ``resets`` failure is not a lane effect. A write that an
+AXI4-Lite reset abandons lands in ``STEP0`` (``0x40`` reads ``3d1d86d2``
+where ``fdd0fd30`` is expected), in all five of that run's errors. The same
+run with the slave, the top and the clock divider of 69b8f09 passes.
+
 Not covered
 -----------
 
