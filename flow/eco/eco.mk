@@ -50,7 +50,7 @@ $(1)_ECO_ENV = $$($(1)_ENV) BUILD=build/$(1)/eco PLATFORM=$(KIT_UPDATE) FROZEN_B
 $(1)-eco: build/$(1)/eco/6_final.odb build/$(1)/eco/final.gds $(1)-eco-views $(1)-eco-check build/$(1)/eco/reports/6_final.png
 $(1)-eco-views: $$(foreach corner,$$($(1)_VIEWS_CORNERS),build/$(1)/eco/views/$(1)_$$(corner).lib) build/$(1)/eco/views/$(1).lef
 
-build/$(1)/eco/stamps/7_eco.hash: build/$(1)/6_final.odb $(ECO_SCRIPT) $(LAYOUT_TOOL) flow/eco/$(1).tcl $$($(1)_DEPS) $$(ROUTE_COMMON) \
+build/$(1)/eco/stamps/7_eco.hash: build/$(1)/6_final.def $(ECO_SCRIPT) $(LAYOUT_TOOL) flow/eco/$(1).tcl $$($(1)_DEPS) $$(ROUTE_COMMON) \
                                  $$($(1)_SDC) $$($(1)_SDC_SHIFT) $$($(1)_MACRO_LIBS_SLOW) $$($(1)_MACRO_LIBS_FAST) \
                                  $$($(1)_MACRO_LEFS) $$($(1)_ECO_INPUTS) $$(KIT_UPDATE_READ) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) "threads=$$(THREADS)" "$$(PNR_VERSION)"

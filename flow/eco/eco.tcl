@@ -1,16 +1,16 @@
 # Kit-update ECO on a routed level
-# The frozen level's final layout is read under the updated kit (PLATFORM is the updated kit's platform
-# folder), what the raised wire capacitance breaks is repaired on the routed database, and the result is
-# written as the final stage of the ECO's own build folder, where the frozen flow's GDS, views and
-# checks read it. Macros, pins and the outline are never touched: only cells are resized or added in
-# the rows, and their nets routed again.
+# The frozen level's final DEF, the start that its sign-off names, is read over the updated kit's
+# abstracts (PLATFORM is the updated kit's platform folder). What the raised wire capacitance breaks is
+# repaired on the routed layout, and the result is written as the final stage of the ECO's own build
+# folder, where the frozen flow's GDS, views and checks read it. Macros, pins and the outline are never
+# touched: only cells are resized or added in the rows, and their nets routed again.
 
 source $::env(FLOW_COMMON)/load.tcl
 source $::env(FLOW_COMMON)/reports.tcl
 source $::env(LEVEL_FLOW)/settings.tcl
 source $::env(LAYOUT_TOOL)
 source $::env(ECO_LEVEL)
-read_db $::env(FROZEN_BUILD)/6_final.odb
+read_def $::env(FROZEN_BUILD)/6_final.def
 set ::clock_tree_built 1
 read_level_constraints
 source $::env(PLATFORM)/setRC.tcl
