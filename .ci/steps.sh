@@ -25,11 +25,11 @@ step() {
   tail -n 15 "build/ci/$name.log" | sed 's/^/    /'
 }
 
-# lock, sources and benches
+# lock, sources and benches, with mutants and coverage since RTL freeze
 step lock 2 signoff lock
 step model 5 python3 model/acq_model.py --selftest
-step function_acq_slice 60 signoff run signoff/acq_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_function_acq_slice
-step function_soapberry_acq 60 signoff run signoff/soapberry_acq.toml --only lock,design,bench,mutants --out build/signoff/ci_function_soapberry_acq
+step function_acq_slice 60 signoff run signoff/acq_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_acq_slice
+step function_soapberry_acq 60 signoff run signoff/soapberry_acq.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_soapberry_acq
 
 # flow at full size, as far as each level goes
 step flow_acq_slice 60 make acq_slice
