@@ -26,19 +26,23 @@ Levels
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells at ``LANES`` = 4, synthesized and placed
      - SRAMs
    * - top
      - ``soapberry_acq``
      - 1
-     - 26,000
+     - 12,853 and 18,786 (estimate 26,000)
      - 4 x RM_IHPSG13_1P_256x48_c2_bm_bist (chip buffers)
    * - slice
      - ``acq_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 24,000 each
+     - 21,809 and 28,066 each (estimate 24,000)
      - 4 x RM_IHPSG13_1P_256x64_c2_bm_bist (work buffers),
        2 x RM_IHPSG13_1P_512x64_c2_bm_bist (accumulators)
+
+The cell counts are those of the sign-off runs acq_slice at 63b278f and
+soapberry_acq at cbd01c9. The estimates were counts before synthesis, and
+`Cell counts and area`_ gives why the measured counts differ.
 
 The top holds the clock divider and clock muxes, the reset synchronizers, the
 AXI4-Lite slave and register file, the chip FIFO from the front-end clock, the
@@ -504,6 +508,74 @@ every flop counted as a scan flop. If it still exceeds 7.0 mm2, the floorplan
 is reworked first and ``LANES`` lowered second, before RTL freeze. The top's
 own logic is likely below its estimate, which would shorten the strip.
 
+Cell counts and area
+~~~~~~~~~~~~~~~~~~~~
+
+The estimates of 24,000 cells a slice and 26,000 at the top were counts before
+synthesis. They split the specification's 122,000 placed cells, and the budget
+above turned them into an average of 18 um2 a cell in a slice and 16 um2 at the
+top. Synthesis and layout at ``LANES`` = 4, the top of the range of one to four
+lanes that the specification accepts, gave these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slice
+     - Top
+   * - cells after synthesis
+     - 21,809
+     - 12,853
+   * - flops, share of the cells
+     - 3,021, 14%
+     - 3,883, 30%
+   * - area after synthesis, every flop as a scan flop
+     - 374,060 um2, 17.2 um2 a cell
+     - 346,064 um2 at 12,984 cells, 26.7 um2 a cell
+   * - utilization after placement
+     - 62.9%
+     - 61.1%
+   * - cells added by the layout
+     - 6,257
+     - 5,933
+   * - cells placed and routed
+     - 28,066
+     - 18,786
+
+Counts and flops come from the sign-off runs acq_slice at 63b278f and
+soapberry_acq at cbd01c9. The areas come from the first full synthesis of each
+level, in the flow runs acq_slice at 9f1b848 (the same 21,809 cells) and
+soapberry_acq at 6e243fd (131 cells more than the synthesis signed off).
+Utilization comes from the flow runs acq_slice at 2fca09e and soapberry_acq at
+92a42b3.
+
+A slice synthesized to 9% fewer cells than estimated, but at 17.2 um2 a cell
+with scan flops against the 18 um2 allowed, so its area came close to the
+budget and placement met the 63% target. The layout then adds 29% to the count
+but only 15% to the cell area, since most of what it adds is buffers. Besides
+the synthesized cells, the slice's final netlist holds 3,753 buffers of timing
+and electrical repair, 1,051 hold buffers (none on an SRAM input), 532 clock
+tree buffers and 178 port buffers. The placed slice therefore holds 28,066
+cells, 17% over the estimate.
+
+The top synthesized to half its estimate. Most of its units are registers
+rather than logic, so flops make up 30% of its cells against 14% in a slice,
+and about 70% of its area once they are scan flops. In its final netlist the
+record queue holds 830 flops, the broadcast pipeline 684, the candidate merge
+572, the sequencer 441, the register file 437 and the address generator 370. At
+63.5 um2 a scan flop, the average cell came to 26.7 um2, not 16 um2, and the
+top's area stayed below the budget, as expected above. The layout adds 46% to
+the count. Besides the synthesized cells, the top's final netlist holds 3,951
+buffers of timing and electrical repair on the long nets of the 3,357 um strip,
+754 antenna diodes, 626 clock tree buffers, 624 hold buffers and 159 port
+buffers.
+
+At four lanes the block holds 4 x 28,066 + 18,786 = 131,050 placed cells
+against the specification's 122,000, with the same 28 SRAMs. The largest level
+synthesizes to 21,809 cells, so ``LANES`` stays at 4. These sizes, not the
+estimates, are the planned sizes from the first synthesis on.
+
 Power grid
 ----------
 
@@ -580,52 +652,98 @@ margin at the slow corner for the higher wire capacitance.
 Measured figures
 ----------------
 
-No run has measured these yet. Each row is filled from the run that measures
-it, and the estimate above is then replaced.
+Each figure below comes from the run named beside it, by level and commit as
+in "Runs". When a later run replaces one, change the figure and its run
+together. The estimates stay as the plan made them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 24 32
+   :widths: 26 18 28 28
 
    * - Figure
      - Estimate
      - Measured
+     - Run
    * - slice cells after synthesis, scan flops counted
      - 24,000
-     - not yet measured
+     - 21,809, 374,060 um2 with scan flops
+     - sign-off run acq_slice at 63b278f, area from flow run acq_slice at
+       9f1b848
    * - top cells after synthesis, scan flops counted
      - 26,000
-     - not yet measured
+     - 12,853
+     - sign-off run soapberry_acq at cbd01c9
+   * - slice cells placed and routed
+     - 24,000
+     - 28,066
+     - sign-off run acq_slice at 63b278f
+   * - top cells placed and routed
+     - 26,000
+     - 18,786
+     - sign-off run soapberry_acq at cbd01c9
    * - flops a slice
      - 3,000
-     - not yet measured
+     - 3,021
+     - sign-off run acq_slice at 63b278f
+   * - flops a slice chain
+     - about 1,500
+     - 1,511 and 1,510, top chains 1,991 to 1,997
+     - own scan shift check on the layouts of sign-off runs acq_slice at
+       63b278f and soapberry_acq at cbd01c9
    * - outline
      - 3,400 x 2,050 um, 6.97 mm2
-     - not yet measured
+     - 3,377.28 x 2,036.16 um, 6.877 mm2, 1.66:1
+     - sign-off run soapberry_acq at cbd01c9
+   * - slice outline
+     - 820 x 1,750 um
+     - 824.16 x 1,712.34 um
+     - sign-off run acq_slice at 63b278f
+   * - channels between slices
+     - 40 um
+     - 20.16 um
+     - own targets check on the layout of sign-off run soapberry_acq at
+       cbd01c9
    * - slice utilization after placement
      - 63%
-     - not yet measured
+     - 62.9%
+     - flow run acq_slice at 2fca09e
    * - top utilization after placement
      - 61%
-     - not yet measured
+     - 61.1%
+     - flow run soapberry_acq at 92a42b3
    * - slot time (``BIN_CYCLES``)
      - about 1,330 cycles
-     - not yet measured
+     - 1,322 cycles
+     - bench ``test=workload`` in sign-off run soapberry_acq at cbd01c9
    * - period busy time (``PERIOD_CYCLES``)
      - about 5,320 cycles
-     - not yet measured
-   * - SRAM read slack, 512x64, slow corner
-     - 1.72 ns
-     - not yet measured
+     - 5,291 cycles
+     - bench ``test=workload`` in sign-off run soapberry_acq at cbd01c9
+   * - SRAM clock lead, slow and fast corners
+     - about 1.2 ns and 0.5 ns
+     - slice 1.14 to 1.17 ns and 0.50 ns, chip buffers 1.23 ns at the slow
+       corner
+     - flow runs acq_slice at a46fbd5 and soapberry_acq at c2d90bb
+   * - SRAM read slack, slow corner
+     - 1.72 ns (512x64), 3.05 ns (256x64)
+     - +1.298 ns (512x64), +2.409 ns (256x64), +1.874 ns (256x48 chip
+       buffers)
+     - sign-off runs acq_slice at 63b278f and soapberry_acq at cbd01c9
    * - SRAM input hold slack, slow and fast corners
      - about 0.4 ns
-     - not yet measured
+     - slice +0.394 ns and +0.180 ns, chip buffers +0.785 ns and +0.323 ns
+     - sign-off runs acq_slice at 63b278f and soapberry_acq at cbd01c9
    * - Metal5 overflow over the SRAM strips
      - none
-     - not yet measured
+     - none, global routing ends 2 tracks over on two Metal2 edges only
+     - flow run acq_slice at a46fbd5
    * - static IR drop, slice and top
      - within 1.0% and 1.5%
-     - not yet measured
+     - 0.032% and 0.261%, after the ECO 0.033% and 0.264%
+     - sign-off runs acq_slice and acq_slice_eco at 63b278f, soapberry_acq
+       and soapberry_acq_eco at cbd01c9
    * - banned cell types, slice and top
      - under 3%
-     - not yet measured
+     - 0 of 28,066 and 0 of 18,786 cells
+     - own targets check on the layouts of sign-off runs acq_slice at
+       63b278f and soapberry_acq at cbd01c9
