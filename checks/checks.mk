@@ -87,7 +87,7 @@ HANDSHAKE_BAD_MESSAGE = which is not a rising edge of axi_aclk (rst_n alone,
 check-handshake-edges-bad:
 	@mkdir -p $(HANDSHAKE_BAD_OUT)
 	@echo "handshake edge simulation on a slave released without regard to the axi_clk phase, seed $(HANDSHAKE_SEED)"
-	@sed -e "s/release_n <= release_n || !axi_edge_next;/release_n <= 1'b1;/" \
+	@sed -e "s/release_n <= release_n || axi_phase;/release_n <= 1'b1;/" \
 	  rtl/top/acq_axi_slave.sv > $(HANDSHAKE_BAD_SLAVE)
 	@if [ "$$(diff rtl/top/acq_axi_slave.sv $(HANDSHAKE_BAD_SLAVE) | grep -c '^>')" != 1 ]; then \
 	  echo "handshake-edges bad input: FAIL, the fault could not be written into the slave"; exit 1; fi
@@ -198,20 +198,21 @@ check-handshake-edges-timed:
 	@status=0; $(foreach corner,$(HANDSHAKE_TIMED_CORNERS),$(MAKE) --no-print-directory check-handshake-edges-timed-$(corner) || status=1;) \
 	  if [ $$status -eq 0 ]; then echo "handshake-edges timed: PASS"; else echo "handshake-edges timed: FAIL"; exit 1; fi
 
-# Show that the timed check fails where the removal check on the handshake registers fails
-# A copy of the fast corner's SDF delays the clock into the four registers behind the outputs by 1 ns,
-# so the slave's reset reaches them ahead of the axi_clk edge at which it is released, as in the RTL run.
-# The target passes only where the bench then fails after an AXI4-Lite reset alone.
-HANDSHAKE_LATE_PINS = $(foreach flop,write_accept write_response read_accept read_response,u_axi_slave\.$(flop)\$$_DFF_PP0_/CLK)
-HANDSHAKE_TIMED_BAD_MESSAGE = which is not a rising edge of axi_aclk (axi_rst_n alone,
+# Show that the timed check fails where the opening reaches the ports a clk cycle late
+# A copy of the fast corner's SDF delays the clock of the opening register by a little over one clk
+# period, so that the handshakes open after a clk edge that does not raise axi_clk, as a path slower than
+# its exception allows would. The target passes only where the bench then fails on that opening.
+HANDSHAKE_LATE_PINS = u_axi_slave\.handshake_enable\$$_DFF_PP0_/CLK
+HANDSHAKE_LATE_NS = 8.0
+HANDSHAKE_TIMED_BAD_MESSAGE = handshake_enable rose at the clk edge at
 
 check-handshake-edges-timed-bad: handshake-sdf-fast
 	@$(CHECK_PYTHON) checks/handshake_edges/delay_pins.py $(HANDSHAKE_TIMED_OUT)/soapberry_acq_fast.sdf \
-	  $(HANDSHAKE_TIMED_OUT)/soapberry_acq_fast_late_clock.sdf --add 1.0 $(foreach pin,$(HANDSHAKE_LATE_PINS),--pin '$(pin)')
+	  $(HANDSHAKE_TIMED_OUT)/soapberry_acq_fast_late_clock.sdf --add $(HANDSHAKE_LATE_NS) $(foreach pin,$(HANDSHAKE_LATE_PINS),--pin '$(pin)')
 	@{ $(call handshake_timed_run,$(HANDSHAKE_TIMED_OUT)/soapberry_acq_fast_late_clock.sdf,min,$(HANDSHAKE_TIMED_OUT)/bad_fast_min_$(HANDSHAKE_SEED),$(HANDSHAKE_READ_DELAY_fast),$(HANDSHAKE_TIMED_OUT)/scan_crossings_fast.txt); }; \
 	  status=$$?; log=$(HANDSHAKE_TIMED_OUT)/bad_fast_min_$(HANDSHAKE_SEED).log; \
 	  if [ $$status -ne 0 ] && grep -q "^handshake-edges: FAIL" $$log && grep -qF "$(HANDSHAKE_TIMED_BAD_MESSAGE)" $$log; then \
-	    echo "handshake-edges timed bad input: PASS, the bench failed after an AXI4-Lite reset alone"; \
+	    echo "handshake-edges timed bad input: PASS, the bench failed on the late opening"; \
 	  else echo "handshake-edges timed bad input: FAIL, the bench did not fail as expected"; exit 1; fi
 
 # Hold each level's layout to the floorplan targets

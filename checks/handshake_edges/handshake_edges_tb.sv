@@ -163,6 +163,7 @@ module handshake_edges_tb;
 
   // Results
   int          faults = 0;
+  int          early_openings = 0;
   int          kind_faults [KINDS][2];
   int          other_errors = 0;
   int          armed_edges = 0;
@@ -251,6 +252,15 @@ module handshake_edges_tb;
       if (opening) begin
         opening_rises[current_kind][aclk_rose]++;
         if (outputs !== last_outputs) opening_changes[current_kind][aclk_rose]++;
+
+        // Fail an opening between axi_aclk edges even where no output moves, since the exception on its
+        // path rests on every rise coming at an axi_aclk edge
+        if (!aclk_rose) begin
+          early_openings++;
+          if (opening_rises[current_kind][0] <= REPORTED_FAULTS)
+            $error("handshake_enable rose at the clk edge at %0.3f ns, which is not a rising edge of axi_aclk (%s, clk edge %0d after both reset pins were seen high)",
+                   $realtime - read_delay, kind_names[current_kind], edge_count - release_edge + 1);
+        end
       end
     end else if (started && opening) begin
       unarmed_rises++;
@@ -505,11 +515,11 @@ module handshake_edges_tb;
     $display("armed clk edges %0d, of them between axi_aclk rises %0d; handshake_enable rises checked %0d, outside the check %0d; AXI4-Lite handshakes %0d",
              armed_edges, armed_between, total_openings, unarmed_rises, handshakes);
 
-    if (missing > 0 || faults > 0 || other_errors > 0) begin
-      $error("%0d outputs changed between rising edges of axi_aclk, %0d other errors%s", faults, other_errors,
-             missing > 0 ? {", stimulus incomplete:", gaps} : "");
-      $display("handshake-edges: FAIL, %0d outputs changed between rising edges of axi_aclk, %0d other errors%s",
-               faults, other_errors, missing > 0 ? {", stimulus incomplete:", gaps} : "");
+    if (missing > 0 || faults > 0 || early_openings > 0 || other_errors > 0) begin
+      $error("%0d outputs changed between rising edges of axi_aclk, %0d handshake_enable rises between them, %0d other errors%s",
+             faults, early_openings, other_errors, missing > 0 ? {", stimulus incomplete:", gaps} : "");
+      $display("handshake-edges: FAIL, %0d outputs changed between rising edges of axi_aclk, %0d handshake_enable rises between them, %0d other errors%s",
+               faults, early_openings, other_errors, missing > 0 ? {", stimulus incomplete:", gaps} : "");
     end else begin
       $display("handshake-edges: PASS, %0d trials, %0d handshake_enable rises checked over %0d armed clk edges",
                total_trials, total_openings, armed_edges);

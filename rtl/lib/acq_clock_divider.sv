@@ -2,19 +2,15 @@
 module acq_clock_divider (
   input  logic clk,
   input  logic run,
-  output logic clock_out,
-  output logic rise_next
+  output logic clock_out
 );
 
   logic divided;
 
   // Toggle while running
-  // The stop enters through D, not the reset, so the output never gives a short pulse. The next value
-  // also tells the logic on clk which edges raise the output.
-  assign rise_next = !divided && run;
-
+  // The stop enters through D, not the reset, so the output never gives a short pulse.
   always_ff @(posedge clk) begin
-    divided <= rise_next;
+    divided <= !divided && run;
   end
 
   // Drive through a kit buffer, where the generated clock is defined

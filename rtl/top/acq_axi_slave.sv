@@ -4,7 +4,7 @@ module acq_axi_slave (
   input  logic        axi_clk,
   input  logic        reset_n,
   input  logic        test_mode,
-  input  logic        axi_edge_next,
+  input  logic        axi_run,
 
   // AXI4-Lite
   input  logic        s_axi_awvalid,
@@ -41,24 +41,32 @@ module acq_axi_slave (
   logic read_accept;
   logic read_request_held;
   logic read_response;
+  logic axi_phase;
   logic release_n;
   logic axi_reset_n;
   logic handshake_enable;
 
-  // Release the handshake registers after a clk edge that does not raise axi_clk, and open one edge later
-  // The slave's reset ends at any clk edge. Released there, the axi_clk registers would step at that edge
-  // in a zero-delay simulation but not in the layout, whose removal time holds them, so the release waits
-  // for an edge between axi_clk edges and the next axi_clk edge is the first to step them. Until then they
-  // see at least one axi_clk edge in reset, also where axi_clk was stopped by the core reset. The opening
-  // comes at that first axi_clk edge, and the clk registers clear on every clk edge of a reset, so the
-  // handshakes stay low also from a power-up state in which the synchronized reset is already low.
+  // Follow the phase of axi_clk
+  // This copy of the divider's register runs on the slave's own clock branch, so that the release below
+  // takes no data from the divider, whose clock leads the tree. It is high while axi_clk is high.
+  always_ff @(posedge clk) begin
+    axi_phase <= !axi_phase && axi_run;
+  end
+
+  // Release the handshake registers while axi_clk is high, and open one edge later
+  // Released at the clk edge that ends the slave's reset, which may raise axi_clk, the axi_clk registers
+  // would step at that edge in a zero-delay simulation but not in the layout, whose removal time holds
+  // them. So the release waits until axi_clk runs and is high, and the next axi_clk edge, at which the
+  // handshakes open, is the first to step them. They see at least one axi_clk edge in reset before that.
+  // The opening also masks the state that the registers may hold from power-up in a simulation, because
+  // these clk registers clear on every clk edge of a reset while axi_clk may be stopped.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       release_n <= 1'b0;
       handshake_enable <= 1'b0;
     end else begin
-      release_n <= release_n || !axi_edge_next;
-      handshake_enable <= release_n;
+      release_n <= release_n || axi_phase;
+      handshake_enable <= release_n || test_mode;
     end
   end
 

@@ -50,7 +50,6 @@ module soapberry_acq
 
   // clocks and resets
   logic                               divided_clk;
-  logic                               axi_edge_next;
   logic                               axi_clk;
   logic                               front_clk;
   logic                               core_reset_n;
@@ -225,8 +224,7 @@ module soapberry_acq
   acq_clock_divider u_clock_divider (
     .clk       (clk),
     .run       (core_reset_n),
-    .clock_out (divided_clk),
-    .rise_next (axi_edge_next)
+    .clock_out (divided_clk)
   );
 
   // Put every domain on clk in test mode
@@ -252,7 +250,7 @@ module soapberry_acq
     .axi_clk       (axi_clk),
     .reset_n       (slave_reset_n),
     .test_mode     (test_mode),
-    .axi_edge_next (axi_edge_next),
+    .axi_run       (core_reset_n),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
