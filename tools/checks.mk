@@ -25,3 +25,16 @@ HANDSHAKE_SDF_COMPLETE = matched (0 not found, 0 CELLTYPE mismatch)
 
 # Picoseconds in a unit of the time columns of the simulator's violation list
 HANDSHAKE_TCHK_UNIT_PS = 1
+
+# Run the top-level testbench
+# $(1) is the file list, $(2) the seed, $(3) the bench's plusargs, $(4) the value that every register and
+# memory bit of the design starts from (0, 1 or random:SEED), or empty to start unknown. One thread a run,
+# since runs go side by side.
+BENCH_SIM = poppy sim $(1) --top soapberry_acq_tb --seed $(2) -nospecify --threads 1 \
+  $(if $(4),--two-state=$(4) --two-state-module soapberry_acq) $(3)
+
+# Run the reset order bench
+# $(1) is the file list, $(2) the seed, $(3) the bench's plusargs. Every register and memory bit of the top
+# starts from a random value drawn from the seed. One thread a run, since runs go side by side.
+RESET_ORDER_SIM = poppy sim $(1) --top reset_order_tb --seed $(2) -nospecify --threads 1 \
+  --two-state=random:$(2) --two-state-module soapberry_acq $(3)

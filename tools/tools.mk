@@ -17,10 +17,3 @@ LAYOUT_TOOL := tools/layout.tcl
 
 # The layout tool's stream command, as a procedure that the GDS stage calls
 STREAM_TOOL := tools/stream.tcl
-
-# Run the top-level testbench
-# $(1) is the file list, $(2) the seed, $(3) the bench's plusargs, $(4) the value that every register and
-# memory bit of the design starts from (0, 1 or random:SEED), or empty to start unknown. One thread a run,
-# since runs go side by side.
-BENCH_SIM = poppy sim $(1) --top soapberry_acq_tb --seed $(2) -nospecify --threads 1 \
-  $(if $(4),--two-state=$(4) --two-state-module soapberry_acq) $(3)
