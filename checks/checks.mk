@@ -25,11 +25,13 @@ TOP_SRAM_LIBS_SLOW = $(filter-out %/acq_slice_slow.lib,$(soapberry_acq_MACRO_LIB
 TOP_SRAM_LIBS_FAST = $(filter-out %/acq_slice_fast.lib,$(soapberry_acq_MACRO_LIBS_FAST))
 
 .PHONY: checks check-scan-acq_slice check-scan-soapberry_acq check-four-state check-handshake-edges \
-        check-handshake-edges-bad check-flat-timing check-tm2-spacing check-stream-merge-bad \
+        check-handshake-edges-bad check-reset-order check-reset-order-bad check-flat-timing check-tm2-spacing \
+        check-stream-merge-bad \
         $(foreach level,$(CHECK_LEVELS),check-targets-$(level) check-current-density-$(level))
 
 checks: $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-targets-$(level) check-current-density-$(level)) \
-        check-four-state check-handshake-edges check-handshake-edges-timed check-flat-timing check-tm2-spacing
+        check-four-state check-handshake-edges check-handshake-edges-timed check-reset-order check-flat-timing \
+        check-tm2-spacing
 
 # Shift through every chain of the slice
 check-scan-acq_slice: $(acq_slice_MACRO_LIBS_SLOW)
@@ -214,6 +216,90 @@ check-handshake-edges-timed-bad: handshake-sdf-fast
 	  if [ $$status -ne 0 ] && grep -q "^handshake-edges: FAIL" $$log && grep -qF "$(HANDSHAKE_TIMED_BAD_MESSAGE)" $$log; then \
 	    echo "handshake-edges timed bad input: PASS, the bench failed on the late opening"; \
 	  else echo "handshake-edges timed bad input: FAIL, the bench did not fail as expected"; exit 1; fi
+
+# Release the slave's and the core's reset synchronizers in each order from a random power-up state
+# Each order runs once a seed, and the seed also draws the start value of every register of the top. The
+# orders run one after the other, with RESET_ORDER_JOBS runs of one order side by side. A run that hangs
+# is stopped and fails.
+RESET_ORDER_ORDERS := same slave core
+RESET_ORDER_NAME_same := same edge
+RESET_ORDER_NAME_slave := slave first
+RESET_ORDER_NAME_core := core first
+RESET_ORDER_SEEDS ?= $(shell seq 1 40)
+RESET_ORDER_SEEDS := $(RESET_ORDER_SEEDS)
+RESET_ORDER_JOBS ?= 4
+RESET_ORDER_TIMEOUT ?= 60
+RESET_ORDER_OUT = build/checks/reset_order
+RESET_ORDER_SLAVE ?= rtl/top/acq_axi_slave.sv
+RESET_ORDER_RUN_OUT ?= $(RESET_ORDER_OUT)
+RESET_ORDER_FILES = $(patsubst rtl/top/acq_axi_slave.sv,$(RESET_ORDER_SLAVE),$(filter-out checks/handshake_edges/%,$(HANDSHAKE_FILES))) \
+  checks/reset_order/reset_order_tb.sv
+
+# Run one order at one seed and keep its verdict
+define reset_order_run_rule
+.PHONY: reset-order-$(1)-$(2)
+reset-order-$(1)-$(2):
+	@mkdir -p $$(RESET_ORDER_RUN_OUT)
+	@log=$$(RESET_ORDER_RUN_OUT)/$(1)_$(2).log; \
+	  timeout $$(RESET_ORDER_TIMEOUT) $$(call RESET_ORDER_SIM,$$(RESET_ORDER_FILES),$(2),+order=$(1)) > $$$$log 2>&1; \
+	  status=$$$$?; verdict=$$$$(grep -m1 "^reset-order: " $$$$log | sed "s/^reset-order: //"); \
+	  if [ $$$$status -eq 0 ] && echo "$$$$verdict" | grep -q "^PASS"; then result=PASS; \
+	  elif [ $$$$status -eq 124 ]; then result="FAIL, no verdict within $$(RESET_ORDER_TIMEOUT) s"; \
+	  else result="FAIL (simulator exit $$$$status), $$$$(echo "$$$${verdict:-no verdict}" | sed "s/^FAIL, //")"; fi; \
+	  echo "$(1) seed $(2): $$$$result" > $$(RESET_ORDER_RUN_OUT)/$(1)_$(2).result; \
+	  if [ "$$$$result" != PASS ]; then echo "reset order $(1) seed $(2): $$$$result, see $$$$log"; false; fi
+endef
+$(foreach order,$(RESET_ORDER_ORDERS),$(foreach seed,$(RESET_ORDER_SEEDS),$(eval $(call reset_order_run_rule,$(order),$(seed)))))
+
+# Run every seed of each order and print a line for each order
+# $(1) is the output folder, $(2) the slave. The status is 1 where any run failed.
+define reset_order_orders
+status=0; \
+$(foreach order,$(RESET_ORDER_ORDERS), \
+  echo "reset order $(RESET_ORDER_NAME_$(order)), seeds $(firstword $(RESET_ORDER_SEEDS)) to $(lastword $(RESET_ORDER_SEEDS)), $(RESET_ORDER_JOBS) runs at a time"; \
+  rm -f $(1)/$(order)_*.result; \
+  $(MAKE) --no-print-directory -k -j$(RESET_ORDER_JOBS) RESET_ORDER_RUN_OUT=$(1) RESET_ORDER_SLAVE=$(2) \
+    $(foreach seed,$(RESET_ORDER_SEEDS),reset-order-$(order)-$(seed)) > $(1)/$(order).out 2>&1; \
+  grep -v "\*\*\* \[.*reset-order-$(order)-[0-9]*\] Error 1$$" $(1)/$(order).out; \
+  failed=""; for seed in $(RESET_ORDER_SEEDS); do \
+    grep -qs ": PASS$$" $(1)/$(order)_$$seed.result || failed="$$failed $$seed"; done; \
+  echo "reset-order $(RESET_ORDER_NAME_$(order)): $(words $(RESET_ORDER_SEEDS)) seeds, $$(echo $$failed | wc -w) failed$${failed:+ (seeds$$failed)}"; \
+  [ -z "$$failed" ] || status=1;)
+endef
+
+check-reset-order:
+	@mkdir -p $(RESET_ORDER_OUT)
+	@echo "reset order simulation of soapberry_acq at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes')"
+	@start=$$(date +%s); $(call reset_order_orders,$(RESET_ORDER_OUT),rtl/top/acq_axi_slave.sv) \
+	  if [ $$status -eq 0 ]; then echo "reset-order: PASS in $$(( $$(date +%s) - start )) s"; \
+	  else echo "reset-order: FAIL in $$(( $$(date +%s) - start )) s"; exit 1; fi
+
+# Show that the check fails on a slave whose release ignores the phase of axi_clk
+# The copy releases the handshake registers at the first clk edge after the slave's reset ends. When the
+# slave's synchronizer resolves first, axi_clk has not yet run, so registers whose reset was low from
+# power-up keep their start state, and the opening shows it. The target passes only where the check fails
+# in that order, each failing run with the message of a signal high before any valid, and no run hangs.
+RESET_ORDER_BAD_OUT = build/checks/reset_order_bad
+RESET_ORDER_BAD_SLAVE = $(RESET_ORDER_BAD_OUT)/acq_axi_slave.sv
+RESET_ORDER_BAD_ORDER := slave
+RESET_ORDER_BAD_MESSAGE = before any valid was driven
+
+check-reset-order-bad:
+	@mkdir -p $(RESET_ORDER_BAD_OUT)
+	@echo "reset order simulation on a slave released without regard to the axi_clk phase"
+	@sed -e "s/release_n <= release_n || axi_phase;/release_n <= 1'b1;/" \
+	  rtl/top/acq_axi_slave.sv > $(RESET_ORDER_BAD_SLAVE)
+	@if [ "$$(diff rtl/top/acq_axi_slave.sv $(RESET_ORDER_BAD_SLAVE) | grep -c '^>')" != 1 ]; then \
+	  echo "reset-order bad input: FAIL, the fault could not be written into the slave"; exit 1; fi
+	@$(call reset_order_orders,$(RESET_ORDER_BAD_OUT),$(RESET_ORDER_BAD_SLAVE)) \
+	  results="$(foreach order,$(RESET_ORDER_ORDERS),$(foreach seed,$(RESET_ORDER_SEEDS),$(RESET_ORDER_BAD_OUT)/$(order)_$(seed).result))"; \
+	  expected=$$(cat $(RESET_ORDER_BAD_OUT)/$(RESET_ORDER_BAD_ORDER)_*.result | grep -cF "$(RESET_ORDER_BAD_MESSAGE)"); \
+	  other=$$(for result in $$results; do grep -hs . $$result || echo "$$result missing"; done \
+	    | grep -v ": PASS$$" | grep -cvF "$(RESET_ORDER_BAD_MESSAGE)"); \
+	  if [ $$status -ne 0 ] && [ $$expected -gt 0 ] && [ $$other -eq 0 ]; then \
+	    echo "reset-order bad input: PASS, the check failed on $$expected seeds with $(RESET_ORDER_NAME_$(RESET_ORDER_BAD_ORDER)), each with a signal high $(RESET_ORDER_BAD_MESSAGE)"; \
+	  else echo "reset-order bad input: FAIL, the check did not fail as expected ($$expected expected failures with $(RESET_ORDER_NAME_$(RESET_ORDER_BAD_ORDER)), $$other other failures)"; \
+	    exit 1; fi
 
 # Hold each level's layout to the floorplan targets
 define targets_rule
