@@ -77,6 +77,17 @@ global_route -verbose -congestion_iterations 100 -congestion_report_file $::env(
 estimate_parasitics -global_routing
 report_corner_timing $::env(BUILD)/reports/5_route_global_timing.rpt
 
+# Repair setup on the global routes
+# A net from the logic above the chip buffer row to the logic below it may have to run round a buffer
+# to the nearest gap, far longer than placement estimated, and a weak driver then misses by up to 3 ns.
+# Buffers are added on the global routes, and only the nets that they touch are routed again.
+global_route -start_incremental
+repair_timing -setup
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/5_route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_corner_timing $::env(BUILD)/reports/5_route_repaired_timing.rpt
+
 # Repair antennas on the global routes
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 check_placement
