@@ -11,6 +11,15 @@ source $::env(LEVEL_FLOW)/settings.tcl
 source $::env(LAYOUT_TOOL)
 source $::env(ECO_LEVEL)
 read_def $::env(FROZEN_BUILD)/6_final.def
+
+# Tie the supply pins as the level's grid does
+# A DEF carries no global connection rules, and the cells and fillers that the ECO places need them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+
 set ::clock_tree_built 1
 read_level_constraints
 source $::env(PLATFORM)/setRC.tcl
