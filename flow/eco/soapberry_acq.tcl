@@ -4,8 +4,16 @@
 source $::env(LEVEL_FLOW)/modes.tcl
 source $::env(LEVEL_FLOW)/tm2_spacing.tcl
 
+# Repair the chip buffers' read data to 60 fF
+# The update raises the wire capacitance of these long nets by up to 8%, and sign-off's extraction read
+# one at 64.2 fF against the SRAM pin's 64 fF, where the frozen layout had 59.6 fF and the layout's own
+# extraction saw no violation. The tighter limit makes the ECO repair them with room to spare.
 proc read_level_constraints {} {
   read_modes
+  foreach mode {shift func} {
+    set_mode $mode
+    set_max_capacitance 0.060 [get_pins -hierarchical */A_DOUT*]
+  }
 }
 
 proc set_level_routing {} {
