@@ -81,7 +81,8 @@
       "+test=config",
       "+test=long_dwell",
       "+test=code_error +verilator+rand+reset+1",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=fifo_full"
     ]
   },
   "spec": "doc/interface.rst",

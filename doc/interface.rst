@@ -117,6 +117,32 @@ eight chips. A chip that arrives while the engine is disabled, while ``rst_n``
 or ``fe_rst_n`` is asserted, or at or before the second ``fe_clk`` edge after
 the later of the two rises, is discarded. An AXI reset does not affect the chips.
 
+The chips cross into the ``clk`` domain through a FIFO of eight chips. The core
+side takes one chip in every ``clk`` cycle in which one is waiting, which is
+faster than chips can arrive at the specified clocks and chip rate, so the FIFO
+holds only a few chips and never fills. It fills only when chips arrive faster
+than one a ``clk`` cycle, that is, when the front end runs out of its specified
+rate with ``fe_clk`` faster than ``clk``.
+
+A chip that finds the FIFO full is dropped. The arriving chip is lost, and the
+eight chips that the FIFO holds are kept. The dwell goes on with the chips that
+were stored, in their order, so each dropped chip's place in the period is taken
+by the next stored chip, and the period ends one input chip later for each chip
+dropped. The records are those of the stored chips. No status shows a dropped
+chip: ``STATUS``, ``DWELLS`` and ``DROPPED`` count as they would without the
+drop.
+
+Which chips are dropped follows from the FIFO's crossing, in which each side
+sees the other's count through two edges of its own clock:
+
+- A chip sampled on a ``fe_clk`` edge is stored at the next ``fe_clk`` edge,
+  unless the FIFO is full at that edge.
+- The FIFO is full at a ``fe_clk`` edge when the chips stored, less the chips
+  taken as they stood at the second ``fe_clk`` edge before it, number eight.
+- The core side takes one chip at each ``clk`` edge at which the chips stored,
+  as they stood at the second ``clk`` edge before it, exceed the chips taken.
+- A core or front-end reset empties the FIFO.
+
 Operation
 ---------
 

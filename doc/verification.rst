@@ -3,11 +3,11 @@ Verification
 
 The top-level testbench checks Soapberry-ACQ at its ports against the
 interface specification. It plays the front end and the channel processor: it
-sends chips at the specified rate, takes records from the candidate stream, and
-drives the AXI4-Lite port from ``axi_aclk``. Every record is compared bit for
-bit with a record that the bench computes itself. The bench is in ``tb/``: the
-top module ``soapberry_acq_tb`` and the package ``acq_tb_pkg`` with its
-reference.
+sends chips at the specified rate (one run goes beyond it on purpose), takes
+records from the candidate stream, and drives the AXI4-Lite port from
+``axi_aclk``. Every record is compared bit for bit with a record that the bench
+computes itself. The bench is in ``tb/``: the top module ``soapberry_acq_tb``
+and the package ``acq_tb_pkg`` with its reference.
 
 Reference
 ---------
@@ -23,6 +23,14 @@ applies the scale, the saturation, the accumulation over the dwell, the order of
 candidates, the threshold and the record format exactly as the interface
 specification gives them. A period of chips that repeats is correlated once.
 
+In the ``fifo_full`` run the chips come faster than the core takes them, and
+the view takes only the chips that the chip FIFO stores. The bench follows the
+FIFO by the rules of "Soapberry-ACQ interface", section "Chip input": it counts
+the chips stored and taken at the edges of both clocks, each side seeing the
+other's count two edges late, and drops a chip that finds eight outstanding.
+The clocks of that run are placed so that no ``fe_clk`` edge meets a ``clk``
+edge, and the bench fails if one does, since the model could not order them.
+
 Stimulus
 --------
 
@@ -33,6 +41,11 @@ cycles before each valid and each ready, and keeps at most one write and one
 read outstanding unless a test asks for more. All inputs change in the middle
 of their clock cycle, and outputs are read there, so that no edge is shared.
 Resets are applied at chosen phases of the clocks.
+
+One run, ``fifo_full``, takes the front end out of its specified rate on
+purpose: ``fe_clk`` runs at 3 ns (333 MHz) against the 7.692 ns ``clk``, with
+a chip in every ``fe_clk`` cycle, so that about 2.6 chips arrive for each one
+that the core can take. Only this fills the chip FIFO.
 
 Checks in every run
 -------------------
@@ -185,6 +198,23 @@ chip buffers included, at that value.
        next edge. Test mode ends inside that reset, and the block is in its
        reset state after it.
      - Test mode, chip FIFO on one clock
+   * - ``fifo_full``
+     - The front end out of its specified rate, as above. A one-period dwell
+       of noise arrives through the full FIFO, with 1,589 of the 2,613 chips
+       offered dropped, and must match the reference built from the chips
+       that the FIFO stores. ``STATUS``, ``DWELLS`` and ``DROPPED`` show
+       nothing of the drops. Then six times: a one-period dwell through the
+       full FIFO, a core reset of 16 cycles asserted 270 to 275 ``clk``
+       cycles after its last chip was stored, around the cycle in which its
+       first slot's last beat reaches the slices, and ``CTRL.enable`` written
+       in the first cycle after the reset, with equal chips arriving in every
+       ``fe_clk`` cycle throughout. The new dwell's first slot then starts a
+       few cycles before the interrupted slot would have ended, and its
+       records must match. Equal chips make the dwell the same whichever
+       chips are dropped and whichever enters first. The engine takes the
+       enable before the bench sees its response, so a disable and an enable
+       with the chips stopped align the two again before the next trial.
+     - Chip FIFO full, core reset in mid-slot with a dwell at once
 
 Lane counts
 -----------
@@ -289,31 +319,28 @@ accepts either order where the specification allows both. ``DROPPED`` is not
 driven to its saturation at 0xFFFF, which takes 65,535 dropped dwells, and the
 slot and period timers are not driven to theirs.
 
-Coverage over all nine runs is 100% of lines at both levels, and 99.8% of
-branches at the top and 99.4% in the slice. The one branch at the top that no
-run takes is a ``CTRL.clear`` in the cycle in which a slot ends, which cannot be
-aimed at from the ports. The ``test_mode`` run takes the reset synchronizers'
-test-mode select. The slice's mutant bars are met (28 of 30, and 19 of 20 in
-control logic).
+Coverage is 100% of lines at both levels, and 99.8% of branches at the top
+(431 of 432 over all ten runs, ``build/mut/cov_1``) and 99.4% in the slice. The
+one branch at the top that no run takes is a ``CTRL.clear`` in the cycle in
+which a slot ends, which cannot be aimed at from the ports. The ``test_mode``
+run takes the reset synchronizers' test-mode select. The slice's mutant bars
+are met (28 of 30, and 19 of 20 in control logic, ``build/mut/slice_mut_1``).
+The slice's bench lists its own eight runs, without ``test_mode`` and
+``fifo_full``.
 
-At the top, the nine runs catch 25 of 30 changes over all modules, one short of
-the bar of 26, and 17 of 20 in control logic, which meets its bar of 14. This
-stays open as a miss. No port test reaches the eight changes that survive, for
-these reasons:
+At the top, the ten runs catch 27 of 30 changes over all modules, against the
+bar of 26, and 18 of 20 in control logic, against the bar of 14, in a run of the
+design, bench and mutants checks at 6fb89e3 with this bench
+(``build/mut/mut_2``). The ``fifo_full`` run catches three changes that no run
+at the specified rate reaches: the chip FIFO's full flag stuck at 0, bit 0 of
+the read pointer that the front-end side synchronizes inverted, and the first
+slice's reset synchronizer stuck released. No port test reaches the five
+changes that survive, for these reasons:
 
 - The slot and period timers are read only at the end of a slot, at most about
   1,500 and 6,000 cycles after they restart. A change that shows only once a
   timer saturates at 65,535 while idle, or passes 32,767, never reaches
   ``BIN_CYCLES`` or ``PERIOD_CYCLES``.
-- The chip FIFO's full flag, and bit 0 of the read pointer that the front-end
-  side synchronizes, matter only when the front-end side sees seven or eight
-  chips outstanding. The core side takes a chip in every ``clk`` cycle, so at
-  most five are ever outstanding, even with a chip in every cycle of the chip
-  clock.
-- A first slice whose reset synchronizer never asserts keeps running its slot
-  through a core reset. Every slice register that outlives a slot is loaded
-  again at the next slot's start, and the next slot starts only after a full
-  period of chips, long after the abandoned one has ended.
 - The sequencer's copy of a period's last flag is loaded at the start of every
   period, before anything reads it, so a copy that is never reset behaves the
   same.
@@ -321,7 +348,21 @@ these reasons:
   written. Its read data are used only while its pair is read, and a write to
   that pair then needs an overrun, whose records the specification leaves
   undefined. An accumulator SRAM whose enable is stuck high while its write and
-  read enables are low does nothing.
+  read enables are low does nothing, since the enable is the OR of the two.
+
+The chip FIFO's full flag and its read pointer synchronizer matter only when the
+front-end side sees seven or eight chips outstanding. The core side takes a
+chip in every ``clk`` cycle, so at the specified clocks no more than a few are
+ever outstanding, and only a front end out of its specified rate reaches them.
+A first slice whose reset synchronizer never asserts keeps running its slot
+through a core reset. Every slice register that outlives a slot is loaded again
+at the next slot's start, so it differs only where the next slot starts before
+the abandoned one has ended. A period takes at least 1,023 ``clk`` cycles to
+arrive and a slot 1,322, so that happens only with the FIFO full throughout and
+the core reset, at its minimum of 16 cycles, falling in a window of about six
+cycles just after the slot's last beat has reached the slices, which the six
+trials of ``fifo_full`` step across. A reset earlier than that leaves the slot
+waiting for beats, which the next slot's first beat restarts cleanly.
 
 Two changes inside the slice cannot reach a port. The last transform pass gives
 the accumulator the 256 words of a slot without a gap, so its read and write

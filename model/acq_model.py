@@ -16,6 +16,8 @@ SLOTS = 4
 LIST_DEPTH = 8
 ENERGY_MAX = 65535
 DWELL_MAX = 64
+FIFO_DEPTH = 8
+FIFO_STAGES = 2
 
 # Quarter wave of the Doppler table, C[0] to C[16]
 COSINE_QUARTER = (32, 32, 31, 31, 30, 28, 27, 25, 23, 20, 18, 15, 12, 9, 6, 3, 0)
@@ -395,6 +397,67 @@ def register_writes(config):
     return writes
 
 
+# Chip FIFO
+
+def chip_fifo(edges, depth=FIFO_DEPTH, stages=FIFO_STAGES):
+    # edges: rising edges in time order, ("front", chip_valid) for fe_clk and ("core",) for clk, none shared
+    stored = 0
+    taken = 0
+    taken_seen = [0] * stages
+    stored_seen = [0] * stages
+    sampled = False
+    fates = []
+    for edge in edges:
+        if edge[0] == "front":
+            # store or drop the chip sampled at the edge before
+            if sampled:
+                full = stored - taken_seen[-1] >= depth
+                fates.append(not full)
+                stored += 0 if full else 1
+            taken_seen = [taken] + taken_seen[:-1]
+            sampled = edge[1]
+        else:
+            if taken != stored_seen[-1]:
+                taken += 1
+            stored_seen = [stored] + stored_seen[:-1]
+    return fates
+
+
+def clock_edges(front_period_ps, front_start_ps, core_period_ps, chip_cycles, duration_ps):
+    # chip_cycles: the fe_clk cycles, counted from 0, whose edge samples a chip
+    edges = []
+    cycle = 0
+    while front_start_ps + cycle * front_period_ps < duration_ps:
+        edges.append((front_start_ps + cycle * front_period_ps, 0, ("front", cycle in chip_cycles)))
+        cycle += 1
+    cycle = 0
+    while core_period_ps // 2 + cycle * core_period_ps < duration_ps:
+        edges.append((core_period_ps // 2 + cycle * core_period_ps, 1, ("core",)))
+        cycle += 1
+    edges.sort()
+    times = [edge[0] for edge in edges]
+    if len(set(times)) != len(times):
+        raise ValueError("a fe_clk edge and a clk edge coincide")
+    return [edge[2] for edge in edges]
+
+
+def burst_cycles(count, generator):
+    # a chip every eighth cycle, or bursts of up to eight one every two cycles with the time made up after
+    cycles = set()
+    cycle = 0
+    while len(cycles) < count:
+        if generator.random() < 0.2:
+            burst = generator.randint(1, 8)
+            for _ in range(burst):
+                cycles.add(cycle)
+                cycle += 2
+            cycle += 6 * burst
+        else:
+            cycles.add(cycle)
+            cycle += 8
+    return cycles
+
+
 # Signal synthesis
 
 def synthesize_chips(taps, seed, phase, step, amplitude, noise, periods, generator):
@@ -589,6 +652,21 @@ def selftest():
     error_config = dict(config, taps=0x200)
     records, errors = run_stream(chips, error_config)
     test.check("code error dwell sends no records", records == [] and errors == [True])
+
+    # Check the chip FIFO at the specified rate and with a front end faster than the core
+    chips = burst_cycles(3000, generator)
+    fates = chip_fifo(clock_edges(12219, 5000, 7692, chips, 12219 * (max(chips) + 8)))
+    test.check("chip FIFO stores every chip at the specified rate", len(fates) == len(chips) and all(fates),
+               f"{fates.count(False)} of {len(fates)} dropped")
+    every_cycle = set(range(4000))
+    edges = clock_edges(3000, 4800, 7692, every_cycle, 3000 * 4000)
+    fates = chip_fifo(edges)
+    core_edges = sum(1 for edge in edges if edge[0] == "core")
+    test.check("chip FIFO drops chips from a front end faster than the core",
+               fates.count(False) > 0 and fates.count(True) <= core_edges + FIFO_DEPTH,
+               f"{fates.count(True)} stored over {core_edges} clk edges")
+    test.check("chip FIFO of nine chips is detected", chip_fifo(edges, depth=9) != fates)
+    test.check("chip FIFO crossing one stage short is detected", chip_fifo(edges, stages=1) != fates)
 
     # Check the case files against the model
     import gen_cases

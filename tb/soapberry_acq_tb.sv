@@ -12,6 +12,15 @@ module soapberry_acq_tb;
   localparam realtime FE_HIGH = 6.109;
   localparam realtime FE_LOW = 6.110;
 
+  // Front-end clock of the fifo_full run, 3 ns against the 7.692 ns clk, out of its specified rate
+  // Its rising edges lie 6 ps or more away from those of clk, so that the bench's FIFO model orders them.
+  localparam realtime FAST_FE_PERIOD = 3.0;
+  localparam realtime FAST_FE_HIGH = 1.5;
+  localparam realtime FAST_FE_LOW = 1.5;
+
+  // clk cycles from the last chip of a dwell to a core reset just after its first slot's last beat
+  localparam int RESET_OFFSET = 272;
+
   // minimum reset lengths
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FE_RESET_CYCLES = 6;
@@ -125,6 +134,9 @@ module soapberry_acq_tb;
 
   // run settings
   string         test_name;
+  realtime       fe_period;
+  realtime       fe_high;
+  realtime       fe_low;
   int unsigned   seed;
   realtime       clk_period;
   Random         random;
@@ -163,9 +175,9 @@ module soapberry_acq_tb;
         #(fe_start);
         forever begin
           fe_clk = 1'b1;
-          #(FE_HIGH);
+          #(fe_high);
           fe_clk = 1'b0;
-          #(FE_LOW);
+          #(fe_low);
         end
       end
     join_none
@@ -634,6 +646,11 @@ module soapberry_acq_tb;
       if (strobe[0]) begin
         if (data[0] && !ctrl_enable) view_commit = 1;
         if (data[1]) view_commit = 1;
+        if (!data[0] && view_in_dwell) begin
+          note($sformatf("dwell %0d abandoned by a disable at chip %0d of period %0d", view_number, view_chip,
+                         view_periods.size()));
+          view_in_dwell = 0;
+        end
         ctrl_enable = data[0];
         view_enabled = data[0];
       end
@@ -843,12 +860,72 @@ module soapberry_acq_tb;
   always @(posedge chip_clk) begin
     if (!rst_n || !fe_rst_n) front_edges = 0;
     else if (front_edges < 1000) front_edges++;
-    if (chip_driven_valid) begin
+    if (fifo_model) fifo_front_edge();
+    else if (chip_driven_valid) begin
       take_chip(chip_driven);
       last_chip_time = $realtime;
     end
     chip_driven_valid = 0;
   end
+
+  // Chip FIFO model, for a front end faster than the core
+  // Each side sees the other's count two edges of its own clock late, so the model counts both at every edge.
+  bit      fifo_model;
+  bit      fifo_input_valid;
+  chip_t   fifo_input_chip;
+  int      fifo_stored;
+  int      fifo_taken;
+  int      fifo_taken_seen[2];
+  int      fifo_stored_seen[2];
+  int      fifo_dropped;
+  int      fifo_offered;
+  realtime fifo_front_time;
+  realtime fifo_core_time;
+
+  function automatic void fifo_clear();
+    fifo_input_valid = 0;
+    fifo_stored = 0;
+    fifo_taken = 0;
+    fifo_taken_seen = '{0, 0};
+    fifo_stored_seen = '{0, 0};
+  endfunction
+
+  function automatic void fifo_front_edge();
+    fifo_front_time = $realtime;
+    if (fifo_front_time == fifo_core_time) fail("fe_clk and clk rose together, so the FIFO model cannot order them");
+
+    // store or drop the chip in the input register
+    if (fifo_input_valid) begin
+      fifo_offered++;
+      if (fifo_stored - fifo_taken_seen[1] >= 8) fifo_dropped++;
+      else begin
+        fifo_stored++;
+        take_chip(fifo_input_chip);
+        last_chip_time = $realtime;
+      end
+    end
+
+    // see the core side's count, and sample the pins
+    fifo_taken_seen[1] = fifo_taken_seen[0];
+    fifo_taken_seen[0] = fifo_taken;
+    fifo_input_valid = chip_driven_valid;
+    fifo_input_chip = chip_driven;
+  endfunction
+
+  always @(posedge clk) begin
+    if (fifo_model) begin
+      fifo_core_time = $realtime;
+      if (fifo_front_time == fifo_core_time) fail("fe_clk and clk rose together, so the FIFO model cannot order them");
+      if (fifo_taken != fifo_stored_seen[1]) fifo_taken++;
+      fifo_stored_seen[1] = fifo_stored_seen[0];
+      fifo_stored_seen[0] = fifo_stored;
+    end
+  end
+
+  // Both sides of the FIFO start empty after a core or front-end reset
+  // The model clears at the pins, not at the synchronized resets, so it follows the chips that cross a reset only
+  // roughly. A test that depends on which chips are dropped keeps them away from the resets.
+  always @(negedge rst_n or negedge fe_rst_n) fifo_clear();
 
   // drive one chip every eighth cycle of the chip clock, or in short bursts
   always @(negedge chip_clk) begin
@@ -915,7 +992,7 @@ module soapberry_acq_tb;
       @(negedge fe_clk);
       #0.1;
       if (chip_valid) begin
-        sample_time = $realtime - 0.1 + FE_LOW;
+        sample_time = $realtime - 0.1 + fe_low;
         return;
       end
     end
@@ -1482,7 +1559,7 @@ module soapberry_acq_tb;
     for (int k = 0; k < 2; k++) begin
       wait_dwell_chip(400 + 200 * k);
       next_chip_edge(sample_time);
-      #(sample_time + (real'(k) + real'(random.range(5, 95)) / 100.0) * FE_PERIOD - $realtime);
+      #(sample_time + (real'(k) + real'(random.range(5, 95)) / 100.0) * fe_period - $realtime);
       note($sformatf("front-end reset of %0d cycles, %0d fe_clk cycles into the crossing of chip %0d", FE_RESET_CYCLES, k,
                      view_chip));
       fe_reset_quiet(FE_RESET_CYCLES);
@@ -1495,7 +1572,7 @@ module soapberry_acq_tb;
     // all three together, each at its minimum length
     wait_dwell_chip(500);
     next_chip_edge(sample_time);
-    #(sample_time + real'(random.range(5, 95)) / 100.0 * FE_PERIOD - $realtime);
+    #(sample_time + real'(random.range(5, 95)) / 100.0 * fe_period - $realtime);
     note("all three resets together at their minimum lengths");
     fork
       core_reset(CORE_RESET_CYCLES);
@@ -2190,6 +2267,98 @@ module soapberry_acq_tb;
     check_reset_state("after test mode");
   endtask
 
+  // Take chips through the FIFO model from an empty FIFO
+  task automatic start_fifo_model();
+    pause_chips();
+    fifo_clear();
+    fifo_dropped = 0;
+    fifo_offered = 0;
+    fifo_front_time = -1.0;
+    fifo_core_time = -2.0;
+    fifo_model = 1;
+  endtask
+
+  // Stop the chips, and wait until the last one has been stored or dropped and the core side has taken the rest
+  task automatic drain_fifo();
+    flush_chips();
+    while (chip_driven_valid || fifo_input_valid || fifo_taken != fifo_stored) @(posedge clk);
+    repeat (4) @(posedge clk);
+  endtask
+
+  // A front end faster than the core fills the chip FIFO, which drops chips. Then a core reset ends just after the
+  // last beat of a slot has reached the slices, and a dwell of chips in every fe_clk cycle starts at once. Its first
+  // slot starts a few cycles before the interrupted slot would have ended, so a slice that kept running that slot
+  // through the reset would differ. The window is a few cycles wide, so six trials step the reset across it.
+  task automatic test_fifo_full();
+    setting_t setting;
+    int noise[$];
+    int constant;
+    int offset[6];
+    int dwells;
+    int dropped;
+    int offered;
+    realtime stored_time;
+    bit write_done;
+    int accept_cycle;
+    int response_cycle;
+    offset = '{RESET_OFFSET - 2, RESET_OFFSET - 1, RESET_OFFSET, RESET_OFFSET + 1, RESET_OFFSET + 2, RESET_OFFSET + 3};
+    power_up(POWER_ALL, 0);
+    setting = make_setting(10'h204, 10'h3FF, 300, 150, 8, 0, 0);
+    for (int k = 0; k < 2; k++) noise.push_back(reference.add_content(random, 10'h204, 10'h3FF, 0, 0, 0.0, 3.0));
+    constant = reference.add_pattern(1, 0);
+    configure(setting);
+    enable_engine();
+    ready_mode = READY_RANDOM;
+
+    // Send a period of chips in every fe_clk cycle through the full FIFO
+    start_fifo_model();
+    chip_gap = 1;
+    push_period(noise[0], 3);
+    wait_dwells(1);
+    drain_fifo();
+    note($sformatf("dwell 0 received through the FIFO: %0d of %0d chips dropped", fifo_dropped, fifo_offered));
+    if (fifo_dropped == 0) fail("no chip was dropped, so the FIFO never filled");
+    dropped = fifo_dropped;
+    offered = fifo_offered;
+    wait_records(16000, "the dwell received through a full FIFO");
+    expect_register(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFE, "no status shows the dropped chips");
+    expect_register(ADDRESS_DWELLS, 32'd1, 32'hFFFF_FFFF, "one dwell received through the FIFO");
+    expect_register(ADDRESS_DROPPED, 32'd0, 32'hFFFF_FFFF, "dropped chips are not dropped dwells");
+
+    // Reset the core in the first slot of a dwell, enable in the first cycle after, and keep the FIFO full
+    // throughout. Equal chips make the dwell the same whichever chips the FIFO drops and whichever one enters first.
+    foreach (offset[trial]) begin
+      start_fifo_model();
+      push_period(noise[1], 3);
+      dwells = dwells_taken;
+      wait_dwells(dwells + 1);
+      stored_time = last_chip_time;
+      dropped += fifo_dropped;
+      offered += fifo_offered;
+      flush_chips();
+      push_period(constant, 8);
+      while ($realtime < stored_time + real'(offset[trial]) * clk_period) @(posedge clk);
+      #(DRIVE);
+      note($sformatf("core reset %0d clk cycles after the last chip of a dwell, chips in every fe_clk cycle",
+                     offset[trial]));
+      core_reset(CORE_RESET_CYCLES);
+      axi_write(ADDRESS_CTRL, 32'h1, 4'hF, write_done, accept_cycle, response_cycle, 1);
+      if (!write_done) fail("the enable written in the first cycle after the core reset did not complete");
+      else model_write(ADDRESS_CTRL, 32'h1, 4'hF);
+      dwells = dwells_taken;
+      wait_dwells(dwells + 1);
+      drain_fifo();
+      wait_records(16000, "a dwell started at once after a core reset");
+
+      // Start the next dwell with the chips stopped. The engine took the enable a few chips before the bench saw
+      // its response, so their dwells are not aligned until a disable abandons both.
+      pause_chips();
+      write_register(ADDRESS_CTRL, 32'h0);
+      write_register(ADDRESS_CTRL, 32'h1);
+    end
+    note($sformatf("%0d of %0d chips dropped, where the chips were known", dropped, offered));
+  endtask
+
   // Main
 
   // How each test powers up, and how long it may run
@@ -2279,6 +2448,12 @@ module soapberry_acq_tb;
     burst_percent = 0;
     chip_gap = 0;
     last_chip_time = 0;
+    fifo_model = 0;
+    fifo_clear();
+    fifo_dropped = 0;
+    fifo_offered = 0;
+    fifo_front_time = -1.0;
+    fifo_core_time = -2.0;
     view_enabled = 0;
     view_commit = 0;
     view_active = reset_setting();
@@ -2306,9 +2481,20 @@ module soapberry_acq_tb;
 
     random = new(longint'(seed) * 7919 + longint'(test_name.len()));
     reference = new();
+    fe_period = FE_PERIOD;
+    fe_high = FE_HIGH;
+    fe_low = FE_LOW;
     fe_start = real'(random.range(0, 12000)) / 1000.0;
+
+    // Start the fast front-end clock on a 12 ps grid. The rising edges of clk fall 6 ps off that grid.
+    if (test_name == "fifo_full") begin
+      fe_period = FAST_FE_PERIOD;
+      fe_high = FAST_FE_HIGH;
+      fe_low = FAST_FE_LOW;
+      fe_start = real'(12 * (int'(fe_start * 1000.0) / 12)) / 1000.0;
+    end
     note($sformatf("test %s, seed %0d, clk %0.3f ns, fe_clk %0.3f ns from %0.3f ns", test_name, seed, clk_period,
-                   FE_PERIOD, fe_start));
+                   fe_period, fe_start));
     run_clocks(fe_start);
 
     // watchdog, in simulated time
@@ -2332,6 +2518,7 @@ module soapberry_acq_tb;
       "long_dwell": test_long_dwell();
       "code_error": test_code_error();
       "test_mode": test_test_mode();
+      "fifo_full": test_fifo_full();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 
