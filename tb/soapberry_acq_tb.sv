@@ -1801,7 +1801,11 @@ module soapberry_acq_tb;
     int read_cycle;
     model_read(address, old_value, known);
     new_value = random.next();
+
+    // Start both channels in the middle of the clk cycle after an axi_aclk edge. Valids raised at the edge itself
+    // race the slave's sampling of them, and the simulator can then put the two channels in different cycles.
     @(posedge axi_aclk);
+    @(negedge clk);
     fork
       axi_write(address, new_value, 4'hF, write_done, write_cycle, response_cycle, at_once);
       axi_read(address, data, read_done, read_cycle, at_once);
