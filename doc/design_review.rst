@@ -165,6 +165,117 @@ Cases of the second review
      - Bench run ``test=resets``.
      - closed: ``test=resets`` passes
 
+Findings of the review of the slave's reset release
+---------------------------------------------------
+
+After RTL freeze the handshake edge check failed on the RTL, and the slave's
+reset release was changed at its cause. The change was then read against the
+specification's resets and the plan's clocking by a reviewer who had no part
+in it, who worked each reset order, the power-up from a random start, test mode
+and the timing of the new paths through it. RV-1 is the failing case that
+started it, RV-2 came from the bench once RV-1 was fixed, and RV-3 to RV-6 are
+the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - RV-1
+     - After ``axi_rst_n`` alone, released at a ``clk`` edge that also
+       raises ``axi_aclk``, the simulator lets the handshake registers leave
+       reset at that edge. ``handshake_enable`` then opens them at the next
+       ``clk`` edge, so ``awready``, ``wready`` and ``arready`` change
+       between ``axi_aclk`` edges (368 changes with seed 1). The layout holds
+       the registers in reset at that edge by its removal time, so the RTL
+       differs from the silicon by one ``axi_clk`` cycle, and the multicycle
+       path of the opening rested on a timed simulation of one layout.
+     - medium
+     - The handshake registers are released by a ``clk`` register only while
+       ``axi_clk`` runs and is high, so the next ``axi_clk`` edge is the
+       first to step them, and ``handshake_enable`` opens at that edge. The
+       multicycle path stays, with its reason in the constraints.
+     - ``make check-handshake-edges`` (RTL, which now also fails any opening
+       between ``axi_aclk`` edges) and ``check-handshake-edges-timed`` on
+       both routed tops.
+     - RTL check passes at b8e49c7; timed check: see "Runs"
+   * - RV-2
+     - A write under way when ``axi_rst_n`` falls: the master drops its
+       valids at once, but the slave's synchronized reset arrives up to one
+       ``axi_clk`` cycle later, so the slave took the write that the master
+       had abandoned, and the register was written.
+     - high
+     - A request is taken only where the valids are still high at the
+       handshake edge.
+     - Bench run ``test=resets``, which failed on it after RV-1's first fix
+       moved the opening by one ``axi_clk`` cycle.
+     - closed: ``test=resets`` and the eight other bench runs pass at 7d9cef4
+   * - RV-3
+     - The core and slave reset synchronizers resolve one ``clk`` edge apart
+       in silicon. With the slave first, RV-1's first fix released the
+       handshake registers before ``axi_clk`` restarted, so from a power-up
+       state in which the synchronized reset is already low they saw no
+       ``axi_clk`` edge in reset. In simulation from a random start they
+       kept their power-up values and issued a register write and read (4 of
+       20 start states). The slave before RV-1 failed the same way.
+     - medium
+     - The release waits until ``axi_clk`` runs and is high, so the
+       registers see at least one ``axi_clk`` edge in reset in every order.
+     - ``make check-reset-order``: 40 random start states in each of three
+       orders.
+     - closed: 0 of 120 runs fail at f58ef73; the bad input fails
+   * - RV-4
+     - RV-1's first fix took the phase from the divider's next value. The
+       divider's register is clocked about 1.9 ns ahead of the others, so
+       the path needed 12 to 18 hold buffers in series and left the top's
+       thinnest setup slack on it, against the sign-off offset's reason that
+       the divider feeds data only as a scan step.
+     - medium
+     - The slave keeps its own copy of the divider's register on its own
+       branch of the tree, and releases on it. The divider again drives only
+       the clock and its scan step.
+     - Sign-off timing of the top (setup and hold) and its ``exceptions`` and
+       ``clocks`` checks.
+     - see "Runs"
+   * - RV-5
+     - The timed check's bad input made the clock of the handshake registers
+       1 ns late. With the release a whole ``clk`` cycle ahead of the next
+       ``axi_clk`` edge, that fault can no longer move a port, so the bad
+       input would pass.
+     - medium
+     - The bad input now delays the clock of ``handshake_enable`` by 8 ns,
+       so that the opening comes after an edge that does not raise
+       ``axi_aclk``, as a path slower than its exception allows would.
+     - ``make check-handshake-edges-timed-bad``.
+     - see "Runs"
+   * - RV-6
+     - In silicon ``handshake_enable`` no longer changes a port, since the
+       registers that it gates are clear whenever it is low, and a mutant
+       that holds it at 1 passed the handshake edge check.
+     - low
+     - The gate stays: it masks the registers' power-up state in
+       simulation, where ``axi_clk`` may be stopped, and it opens test mode
+       with the registers' first step. The check now fails a rise of
+       ``handshake_enable`` at an edge that does not raise ``axi_aclk``,
+       which that mutant gives.
+     - ``make check-handshake-edges``.
+     - closed: passes at b8e49c7; the bad input fails with 517 such rises
+   * - RV-7
+     - In test mode, with valids held and ``axi_rst_n`` released, the
+       registers stepped one edge before the opening, so two requests were
+       masked and their responses came for handshakes that the master never
+       saw.
+     - low
+     - In test mode the opening follows the registers' own reset.
+     - Not covered by a test: test mode shifts and captures, and no
+       transfer across a reset is specified in it.
+     - fixed, not tested
+
 Cases that held
 ---------------
 

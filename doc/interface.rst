@@ -238,6 +238,16 @@ while the next period is received, so the first record of a dwell leaves
 at most ``PERIOD_CYCLES`` plus 1,100 ``clk`` cycles after the dwell's last chip
 has been stored. The 1,100 cycles are mostly the code-phase mapping. Four lanes process all 16 bins in every period.
 
+The RTL supports four lanes a slice only. ``LANES`` in the package sizes the
+broadcast and the slice's vectors, but the work of a slot does not follow it:
+the sequencer issues 256 beats of four chips to every slot, and each work
+buffer feeds its radix-4 butterfly from four rotator lanes. At two lanes the
+records are wrong, and at one lane the top does not elaborate. Fewer lanes would
+need the sequencer to issue 1,024 / ``LANES`` beats a slot (and, at one lane, to
+serve half the slots in each period), the work buffer to take ``LANES`` points a
+cycle in every pass, and the squarers, accumulator and candidate list to take
+``LANES`` energies a cycle.
+
 The dwell number is a 16-bit count of the dwells fully received since the last
 core reset. The first dwell is number 0, and every record of a dwell carries its
 number. A dwell with a code error, or one dropped at the record
