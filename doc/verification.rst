@@ -231,8 +231,8 @@ keep three runs going. A run passes where the simulator exits 0 and the bench
 ends with ``BENCH PASS``, and the target fails where any run fails. It is not
 part of CI.
 
-The table gives ``make lanes`` at a59a354 with seed 1. The make files of the
-target were not yet committed, and ``rtl/`` and ``tb/`` were as committed. The
+The table gives ``make lanes`` at b9961bc with seed 1, with nothing
+uncommitted. The
 figures are those that the ``workload`` run prints, against the 13,000-cycle
 code period.
 
@@ -247,7 +247,7 @@ code period.
      - ``FIGURE period_cycles``
    * - 4
      - PASS
-     - FAIL (the AXI4-Lite slave, see below)
+     - PASS
      - PASS
      - 1,322
      - 5,291
@@ -303,10 +303,9 @@ slots a period serves at one lane and which periods make up each bin's dwell.
 The bench is unchanged. A lane count given as a plusarg, with four as its
 default, would set both cycle checks and leave the four-lane runs as they are.
 
-The four-lane ``resets`` failure is not a lane effect. A write that an
-AXI4-Lite reset abandons lands in ``STEP0`` (``0x40`` reads ``3d1d86d2``
-where ``fdd0fd30`` is expected), in all five of that run's errors. The same
-run with the slave, the top and the clock divider of 69b8f09 passes.
+An earlier ``make lanes`` at a59a354 failed the four-lane ``resets`` run,
+which was not a lane effect: a write that an AXI4-Lite reset abandoned landed
+in ``STEP0``. That was finding RV-2 of "Design review", fixed at 7d9cef4.
 
 Not covered
 -----------

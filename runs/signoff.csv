@@ -8,7 +8,7 @@ acq_slice,excepted_endpoints,0
 acq_slice,exceptions,3
 acq_slice,hold_slack_ns,0.12173
 acq_slice,period_ns,7.692
-acq_slice,power_mw,13.164
+acq_slice,power_mw,13.1621
 acq_slice,setup_slack_ns,0.638749
 acq_slice,synth_cells,21809
 acq_slice,timed_endpoints,22095
@@ -22,41 +22,41 @@ acq_slice_eco,excepted_endpoints,0
 acq_slice_eco,exceptions,3
 acq_slice_eco,hold_slack_ns,0.122855
 acq_slice_eco,period_ns,7.692
-acq_slice_eco,power_mw,13.2699
+acq_slice_eco,power_mw,13.2682
 acq_slice_eco,setup_slack_ns,0.613822
 acq_slice_eco,synth_cells,21809
 acq_slice_eco,timed_endpoints,22095
 acq_slice_eco,wire_length_um,1.27165e+06
 soapberry_acq,bench_bin_cycles,1322
 soapberry_acq,bench_period_cycles,5291
-soapberry_acq,cell_area_um2,400358
+soapberry_acq,cell_area_um2,426021
 soapberry_acq,core_area_um2,977123
 soapberry_acq,die_area_um2,6.87668e+06
-soapberry_acq,excepted_endpoints,336
+soapberry_acq,excepted_endpoints,294
 soapberry_acq,exceptions,11
-soapberry_acq,hold_slack_ns,0.092257
+soapberry_acq,hold_slack_ns,0.141799
 soapberry_acq,max_delays_ns,7.692
 soapberry_acq,multicycles,3
 soapberry_acq,period_ns,7.692
-soapberry_acq,power_mw,81.6137
-soapberry_acq,setup_slack_ns,0.804179
-soapberry_acq,synth_cells,12853
-soapberry_acq,timed_endpoints,29329
-soapberry_acq,wire_length_um,1.9459e+06
+soapberry_acq,power_mw,82.4607
+soapberry_acq,setup_slack_ns,0.812016
+soapberry_acq,synth_cells,12872
+soapberry_acq,timed_endpoints,29336
+soapberry_acq,wire_length_um,1.94309e+06
 soapberry_acq_eco,bench_bin_cycles,1322
 soapberry_acq_eco,bench_period_cycles,5291
-soapberry_acq_eco,cell_area_um2,400712
+soapberry_acq_eco,cell_area_um2,433428
 soapberry_acq_eco,core_area_um2,977123
 soapberry_acq_eco,die_area_um2,6.87668e+06
-soapberry_acq_eco,eco_changed_percent,0.323951
-soapberry_acq_eco,excepted_endpoints,336
+soapberry_acq_eco,eco_changed_percent,4.92526
+soapberry_acq_eco,excepted_endpoints,294
 soapberry_acq_eco,exceptions,11
-soapberry_acq_eco,hold_slack_ns,0.074937
+soapberry_acq_eco,hold_slack_ns,0.144238
 soapberry_acq_eco,max_delays_ns,7.692
 soapberry_acq_eco,multicycles,3
 soapberry_acq_eco,period_ns,7.692
-soapberry_acq_eco,power_mw,82.2086
-soapberry_acq_eco,setup_slack_ns,0.621361
-soapberry_acq_eco,synth_cells,12853
-soapberry_acq_eco,timed_endpoints,29329
-soapberry_acq_eco,wire_length_um,1.94637e+06
+soapberry_acq_eco,power_mw,83.0814
+soapberry_acq_eco,setup_slack_ns,0.634732
+soapberry_acq_eco,synth_cells,12872
+soapberry_acq_eco,timed_endpoints,29336
+soapberry_acq_eco,wire_length_um,1.96622e+06
