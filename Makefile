@@ -1,6 +1,8 @@
 # Soapberry-ACQ build
 
 THREADS ?= 4
+# Cores for each sign-off run; the layouts keep THREADS, at which they repeat exactly
+SIGNOFF_JOBS ?= $(THREADS)
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
@@ -28,10 +30,10 @@ ci:
 .PHONY: signoff
 signoff: all eco
 	signoff lock
-	signoff run signoff/acq_slice.toml --out build/signoff/acq_slice -j $(THREADS)
-	signoff run signoff/soapberry_acq.toml --out build/signoff/soapberry_acq -j $(THREADS)
-	signoff run signoff/acq_slice_eco.toml --out build/signoff/acq_slice_eco -j $(THREADS)
-	signoff run signoff/soapberry_acq_eco.toml --out build/signoff/soapberry_acq_eco -j $(THREADS)
+	signoff run signoff/acq_slice.toml --out build/signoff/acq_slice -j $(SIGNOFF_JOBS)
+	signoff run signoff/soapberry_acq.toml --out build/signoff/soapberry_acq -j $(SIGNOFF_JOBS)
+	signoff run signoff/acq_slice_eco.toml --out build/signoff/acq_slice_eco -j $(SIGNOFF_JOBS)
+	signoff run signoff/soapberry_acq_eco.toml --out build/signoff/soapberry_acq_eco -j $(SIGNOFF_JOBS)
 	$(MAKE) -k checks CHECK_STAGE=final; frozen=$$?; $(MAKE) eco-checks; eco=$$?; \
 	  [ $$frozen -eq 0 ] && [ $$eco -eq 0 ]
 
