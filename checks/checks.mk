@@ -201,16 +201,17 @@ check-handshake-edges-timed:
 	  if [ $$status -eq 0 ]; then echo "handshake-edges timed: PASS"; else echo "handshake-edges timed: FAIL"; exit 1; fi
 
 # Show that the timed check fails where the opening reaches the ports a clk cycle late
-# A copy of the fast corner's SDF delays the clock of the opening register by a little over one clk
-# period, so that the handshakes open after a clk edge that does not raise axi_clk, as a path slower than
-# its exception allows would. The target passes only where the bench then fails on that opening.
-HANDSHAKE_LATE_PINS = u_axi_slave\.handshake_enable\$$_DFF_PP0_/CLK
+# A copy of the fast corner's SDF delays every wire from the opening register's output by a little over one
+# clk period, so that the handshakes open at the ports after a clk edge that does not raise axi_clk, as a
+# path slower than its exception allows would. A delayed clock would not serve: the simulator drops a
+# clock pulse shorter than the delay. The target passes only where the bench then fails on a port change.
+HANDSHAKE_LATE_DRIVERS = u_axi_slave\.handshake_enable\$$_DFF_PP0_/Q
 HANDSHAKE_LATE_NS = 8.0
-HANDSHAKE_TIMED_BAD_MESSAGE = handshake_enable rose at the clk edge at
+HANDSHAKE_TIMED_BAD_MESSAGE = which is not a rising edge of axi_aclk (
 
 check-handshake-edges-timed-bad: handshake-sdf-fast
 	@$(CHECK_PYTHON) checks/handshake_edges/delay_pins.py $(HANDSHAKE_TIMED_OUT)/soapberry_acq_fast.sdf \
-	  $(HANDSHAKE_TIMED_OUT)/soapberry_acq_fast_late_clock.sdf --add $(HANDSHAKE_LATE_NS) $(foreach pin,$(HANDSHAKE_LATE_PINS),--pin '$(pin)')
+	  $(HANDSHAKE_TIMED_OUT)/soapberry_acq_fast_late_clock.sdf --add $(HANDSHAKE_LATE_NS) $(foreach pin,$(HANDSHAKE_LATE_DRIVERS),--from '$(pin)')
 	@{ $(call handshake_timed_run,$(HANDSHAKE_TIMED_OUT)/soapberry_acq_fast_late_clock.sdf,min,$(HANDSHAKE_TIMED_OUT)/bad_fast_min_$(HANDSHAKE_SEED),$(HANDSHAKE_READ_DELAY_fast),$(HANDSHAKE_TIMED_OUT)/scan_crossings_fast.txt); }; \
 	  status=$$?; log=$(HANDSHAKE_TIMED_OUT)/bad_fast_min_$(HANDSHAKE_SEED).log; \
 	  if [ $$status -ne 0 ] && grep -q "^handshake-edges: FAIL" $$log && grep -qF "$(HANDSHAKE_TIMED_BAD_MESSAGE)" $$log; then \
