@@ -47,7 +47,7 @@ the top's port list. The hand-off carries the same list.
      - 3,059.52 to 3,336.96
 
 Positions are those of the layout signed off in the sign-off run
-soapberry_acq at cbd01c9. The ECO kept every pin where it was (its sign-off
+soapberry_acq at b9961bc. The ECO kept every pin where it was (its sign-off
 run's ``frozen`` check, pins and pin order kept).
 
 Treat the whole outline as blocked on every routing layer, Metal1 to
@@ -102,21 +102,23 @@ tree to the block's insertion delays below.
      - Typical
      - Fast
    * - ``clk`` to the block's registers, mean
-     - 3.42
-     - 2.20
-     - 1.50
+     - 3.32
+     - 2.15
+     - 1.49
    * - ``fe_clk`` to the block's registers, mean
-     - 0.85
-     - 0.56
-     - 0.39
+     - 0.96
+     - 0.62
+     - 0.42
    * - ``clk`` pin to ``axi_aclk`` pin, rising edge
-     - 3.37
-     - 2.13
-     - 1.43
+     - 3.32
+     - 2.12
+     - 1.45
 
-These come from the sign-off run soapberry_acq at cbd01c9. Under the updated
-kit the ECO top's insertion delays are up to 0.13 ns longer (sign-off run
-soapberry_acq_eco at cbd01c9). The corners are slow (1.08 V, 125 C), typical
+These come from the sign-off run soapberry_acq at b9961bc, the register means
+from its clock arrival figures and the ``axi_aclk`` delay from the arrival of
+the capturing ``axi_aclk`` edge at the pin in its functional setup reports.
+Under the updated kit the ECO top's delays are up to 0.11 ns longer (sign-off
+run soapberry_acq_eco at b9961bc). The corners are slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 Resets
@@ -214,12 +216,11 @@ the resets, ``chip_*``, ``cand_*``, ``s_axi_*``, ``scan_in`` and ``scan_out``,
 all against ``clk`` at the registers. ``fe_clk`` is not used in shift.
 
 Every port budget was met at all three corners in both modes in the sign-off
-run soapberry_acq at cbd01c9 (slack, 48 of 48 items, with setup +0.804 ns
-slow, hold +0.092 ns fast and port skew 0.075 ns). Timed flat across the
-slices, the final layouts give setup +1.248 ns slow and hold +0.104 ns fast in
-functional mode, and +22.294 ns and +0.104 ns in shift (own flat timing check
-on the layouts of the sign-off runs acq_slice at 63b278f and soapberry_acq at
-cbd01c9).
+run soapberry_acq at b9961bc (slack, 48 of 48 items, with setup +0.812 ns
+slow, hold +0.142 ns fast and port skew 0.124 ns). Timed flat across the
+slices, the final layouts give setup +1.140 ns slow and hold +0.122 ns fast in
+functional mode, and +22.562 ns and +0.122 ns in shift (own flat timing check
+on the layouts of the sign-off runs acq_slice and soapberry_acq at b9961bc).
 
 Scan
 ----
@@ -238,15 +239,15 @@ on a register of the front-end domain.
    * - chains
      - 8
    * - flops a chain
-     - 1,991 to 1,997 (1,510 or 1,511 of them in the slice)
+     - 1,992 to 1,997 (1,510 or 1,511 of them in the slice)
    * - flops in all
-     - 3,883 at the top and 4 x 3,021 in the slices
+     - 3,884 at the top and 4 x 3,021 in the slices
    * - shift clock
      - ``clk`` at up to 25 MHz, so a full load takes 1,997 cycles (80 us)
 
 The chain figures come from the project's scan shift check on the layouts of
-the sign-off runs acq_slice at 63b278f and soapberry_acq at cbd01c9, which
-shifted a random pattern through every chain with no mismatch.
+the sign-off runs acq_slice and soapberry_acq at b9961bc, which shifted a
+random pattern through every chain with no mismatch.
 
 To shift, hold ``test_mode`` and ``scan_en`` high, and hold ``rst_n``,
 ``fe_rst_n`` and ``axi_rst_n`` high as well. With ``test_mode`` high, every
@@ -303,20 +304,20 @@ points of each net. The rest is the chip's, from its supply to the strap ends.
      - 1.0%
      - 0.032%
      - 0.033%
-     - sign-off runs acq_slice and acq_slice_eco at 63b278f
+     - sign-off runs acq_slice and acq_slice_eco at b9961bc
    * - top
      - 1.5%
-     - 0.261%
-     - 0.264%
-     - sign-off runs soapberry_acq and soapberry_acq_eco at cbd01c9
+     - 0.284%
+     - 0.289%
+     - sign-off runs soapberry_acq and soapberry_acq_eco at b9961bc
    * - block
      - 2.5%
-     - 0.29%
-     - 0.30%
+     - 0.32%
+     - 0.32%
      - sum of the two
 
-The block draws 81.6 mW over the bench's sustained workload at the typical
-corner, slices included, and 82.2 mW after the ECO (the same two top runs). No
+The block draws 82.5 mW over the bench's sustained workload at the typical
+corner, slices included, and 83.1 mW after the ECO (the same two top runs). No
 supply segment or via of either level exceeds the kit's DC limit. The worst,
 at the top, carries 22.2% of the Metal1 limit (own current density check on
 the currents of the sign-off run soapberry_acq at cbd01c9).
@@ -326,62 +327,84 @@ Hand-off views
 
 ``make handoff`` builds the views into ``build/handoff/``, as two sets side by
 side: a frozen set on the original kit, and an ECO set on the updated kit of
-the late kit update (see "Late kit update and its ECO"). Each view is taken
-from a layout only while it is still the one that its sign-off run judged. A
-manifest in the same folder lists every file with its level, kit and sign-off
-run. Take exact file names from the manifest.
+the late kit update (see "Late kit update and its ECO"). Every view below is in
+both sets, the frozen set's for the original kit and the ECO set's for the
+updated kit. Each view is taken from a layout only
+while it is still the one that its sign-off run judged. A manifest in the same
+folder (``manifest.csv``) lists every file with its level, kit, size, checksum
+and sign-off run. Take exact file names from the manifest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 20 54
+   :widths: 14 14 26 46
 
    * - View
      - Level
-     - Corners, modes and source
+     - Corners or modes
+     - Source
    * - GDS
      - slice, top
+     - none
      - The final layout. The top's GDS holds the slices and SRAMs.
    * - LEF
      - slice
+     - none
      - Abstract of the slice, as the top was built on.
    * - Liberty
      - slice
-     - Slow, typical and fast, written from the slice's layout under each
-       set's kit.
+     - slow, typical, fast
+     - Written from the slice's layout under the set's kit.
    * - netlist
      - slice, top
+     - none
      - Final netlist of the layout, with and without power pins.
    * - SPEF
      - slice, top
-     - Slow, typical and fast, from the sign-off run's extraction under each
-       set's kit. The top's SPEF leaves the slices out, so for flat timing
-       read each slice's SPEF under its instance.
+     - slow, typical, fast
+     - The sign-off run's extraction under the set's kit. The top's SPEF
+       leaves the slices out, so for flat timing read each slice's SPEF under
+       its instance.
    * - SDC
      - slice, top
-     - Functional and scan shift, resolved from the constraints that the
-       sign-off runs read on the final layout, so that port delays refer to
-       one of the block's registers. The ECO uses the frozen constraints.
+     - functional, scan shift
+     - Resolved from the constraints that the sign-off runs read on the final
+       layout, so that port delays refer to one of the block's registers. The
+       ECO uses the frozen constraints.
    * - pin order
      - top
+     - none
      - The north edge, west to east.
 
-The frozen set belongs to the layouts of the sign-off runs acq_slice at
-63b278f and soapberry_acq at cbd01c9, and the ECO set to those of
-acq_slice_eco at 63b278f and soapberry_acq_eco at cbd01c9. The slice needed no
-ECO change, so its GDS, LEF and netlist are the same in both sets. Its
-Liberty and SPEF differ, since the updated kit raises wire capacitance.
+Each set holds 21 files. The frozen set takes 277.1 MB and the ECO set
+280.1 MB, most of it in the GDS and SPEF files (manifest of ``make handoff`` at
+7b7dd4e).
+
+The frozen set belongs to the layouts of the sign-off runs acq_slice and
+soapberry_acq at b9961bc, and the ECO set to those of acq_slice_eco and
+soapberry_acq_eco at b9961bc. The slice needed no ECO change. Its ECO GDS has
+the same geometry as the frozen one (an XOR of the two finds no polygon), and
+its ECO LEF and netlists hold the same lines in another order, so these files
+match in size but not in checksum. Its Liberty and SPEF differ, since the
+updated kit raises wire capacitance.
 
 What is not signed off
 ----------------------
 
-The block is not signed off as a whole. The slice gives SIGNOFF PASS on the
-original kit. The top gives SIGNOFF OPEN on its mutant bar alone (25 of 30
-changes caught, against 26), a listed miss that no test through the ports at
-the specified clocks can catch. Under the updated kit, the slice's ECO run is
-open on its ``frozen`` and ``goals`` checks, and the ECO top's on ``levels``,
-which reads that slice run. The sign-off command refuses these for an ECO that
-changes nothing, and ``signoff/pending`` lists them with ``tool:`` reasons. The
-ECO top is also open on the same mutant bar as the frozen top.
+At b9961bc the frozen design gives SIGNOFF PASS at both levels. The slice
+passes 29 checks, and the top passes 30, among them its mutant bars with 27 of
+30 changes caught over all modules and 18 of 20 in control logic (sign-off runs
+acq_slice and soapberry_acq at b9961bc).
+
+Under the updated kit both ECO runs give SIGNOFF OPEN, and only on rows that
+``signoff/pending`` lists with ``tool:`` reasons. The slice's ECO run is open on
+its ``frozen`` check, because the sign-off command refuses a frozen start that
+equals the final layout, which is the case of an ECO that changes nothing, and
+on its ``goals`` check, which reads the figures of the ``frozen`` check. The
+slice's ECO stage itself reports no cell added, removed, resized or moved. The
+ECO top's run is open on ``levels`` alone, because that check reads the slice's
+ECO run. Every other check that applies to the two ECO runs passes, and the
+top's ECO changes 4.93% of its cells against the 10% allowed (sign-off runs
+acq_slice_eco and soapberry_acq_eco at b9961bc).
 
 The capture cycle of scan is not timed (see `Scan`_). The chip's share of the
 IR-drop limit and the TopMetal2 spacing to the block's straps are for the

@@ -31,7 +31,7 @@ Levels
    * - top
      - ``soapberry_acq``
      - 1
-     - 12,853 and 18,786 (estimate 26,000)
+     - 12,872 and 22,173 (estimate 26,000)
      - 4 x RM_IHPSG13_1P_256x48_c2_bm_bist (chip buffers)
    * - slice
      - ``acq_slice``
@@ -40,8 +40,8 @@ Levels
      - 4 x RM_IHPSG13_1P_256x64_c2_bm_bist (work buffers),
        2 x RM_IHPSG13_1P_512x64_c2_bm_bist (accumulators)
 
-The cell counts are those of the sign-off runs acq_slice at 63b278f and
-soapberry_acq at cbd01c9. The estimates were counts before synthesis, and
+The cell counts are those of the sign-off runs acq_slice and soapberry_acq at
+b9961bc. The estimates were counts before synthesis, and
 `Cell counts and area`_ gives why the measured counts differ.
 
 The top holds the clock divider and clock muxes, the reset synchronizers, the
@@ -526,29 +526,29 @@ lanes that the specification accepts, gave these figures.
      - Top
    * - cells after synthesis
      - 21,809
-     - 12,853
+     - 12,872
    * - flops, share of the cells
      - 3,021, 14%
-     - 3,883, 30%
+     - 3,884, 30%
    * - area after synthesis, every flop as a scan flop
      - 374,060 um2, 17.2 um2 a cell
-     - 346,064 um2 at 12,984 cells, 26.7 um2 a cell
+     - 346,561 um2, 26.9 um2 a cell
    * - utilization after placement
      - 62.9%
      - 61.1%
    * - cells added by the layout
      - 6,257
-     - 5,933
+     - 9,301
    * - cells placed and routed
      - 28,066
-     - 18,786
+     - 22,173
 
-Counts and flops come from the sign-off runs acq_slice at 63b278f and
-soapberry_acq at cbd01c9. The areas come from the first full synthesis of each
-level, in the flow runs acq_slice at 9f1b848 (the same 21,809 cells) and
-soapberry_acq at 6e243fd (131 cells more than the synthesis signed off).
-Utilization comes from the flow runs acq_slice at 2fca09e and soapberry_acq at
-92a42b3.
+Counts and flops come from the sign-off runs acq_slice and soapberry_acq at
+b9961bc. The slice's area comes from its first full synthesis, in the flow run
+acq_slice at 9f1b848 (the same 21,809 cells), and its utilization from the flow
+run acq_slice at 2fca09e. The top's area and utilization come from the flow run
+soapberry_acq at 6fb89e3, whose synthesis and layout the sign-off run
+soapberry_acq at b9961bc read.
 
 A slice synthesized to 9% fewer cells than estimated, but at 17.2 um2 a cell
 with scan flops against the 18 um2 allowed, so its area came close to the
@@ -564,14 +564,17 @@ rather than logic, so flops make up 30% of its cells against 14% in a slice,
 and about 70% of its area once they are scan flops. In its final netlist the
 record queue holds 830 flops, the broadcast pipeline 684, the candidate merge
 572, the sequencer 441, the register file 437 and the address generator 370. At
-63.5 um2 a scan flop, the average cell came to 26.7 um2, not 16 um2, and the
-top's area stayed below the budget, as expected above. The layout adds 46% to
-the count. Besides the synthesized cells, the top's final netlist holds 3,951
-buffers of timing and electrical repair on the long nets of the 3,357 um strip,
-754 antenna diodes, 626 clock tree buffers, 624 hold buffers and 159 port
-buffers.
+63.5 um2 a scan flop, the average cell came to 26.9 um2, not 16 um2, and the
+top's area stayed below the budget, as expected above. The layout adds 72% to
+the count. Besides the synthesized cells, the top's final netlist holds 4,175
+hold buffers, 3,748 buffers of timing and electrical repair on the long nets of
+the 3,357 um strip, 757 antenna diodes, 712 clock tree buffers and 161 port
+buffers. Most of the hold buffers (3,093) are inserted by the hold repair after
+detailed routing, which found no endpoint failing hold but 49 short of the
+repair's margin. The flop and buffer counts are taken from the final netlist
+and logs of the flow run soapberry_acq at 6fb89e3.
 
-At four lanes the block holds 4 x 28,066 + 18,786 = 131,050 placed cells
+At four lanes the block holds 4 x 28,066 + 22,173 = 134,437 placed cells
 against the specification's 122,000, with the same 28 SRAMs. The largest level
 synthesizes to 21,809 cells, so ``LANES`` stays at 4. These sizes, not the
 estimates, are the planned sizes from the first synthesis on.
@@ -667,42 +670,43 @@ together. The estimates stay as the plan made them.
    * - slice cells after synthesis, scan flops counted
      - 24,000
      - 21,809, 374,060 um2 with scan flops
-     - sign-off run acq_slice at 63b278f, area from flow run acq_slice at
+     - sign-off run acq_slice at b9961bc, area from flow run acq_slice at
        9f1b848
    * - top cells after synthesis, scan flops counted
      - 26,000
-     - 12,853
-     - sign-off run soapberry_acq at cbd01c9
+     - 12,872, 346,561 um2 with scan flops
+     - sign-off run soapberry_acq at b9961bc, area from flow run
+       soapberry_acq at 6fb89e3
    * - slice cells placed and routed
      - 24,000
      - 28,066
-     - sign-off run acq_slice at 63b278f
+     - sign-off run acq_slice at b9961bc
    * - top cells placed and routed
      - 26,000
-     - 18,786
-     - sign-off run soapberry_acq at cbd01c9
+     - 22,173
+     - sign-off run soapberry_acq at b9961bc
    * - flops a slice
      - 3,000
      - 3,021
-     - sign-off run acq_slice at 63b278f
+     - sign-off run acq_slice at b9961bc
    * - flops a slice chain
      - about 1,500
-     - 1,511 and 1,510, top chains 1,991 to 1,997
-     - own scan shift check on the layouts of sign-off runs acq_slice at
-       63b278f and soapberry_acq at cbd01c9
+     - 1,511 and 1,510, top chains 1,992 to 1,997
+     - own scan shift check on the layouts of sign-off runs acq_slice and
+       soapberry_acq at b9961bc
    * - outline
      - 3,400 x 2,050 um, 6.97 mm2
      - 3,377.28 x 2,036.16 um, 6.877 mm2, 1.66:1
-     - sign-off run soapberry_acq at cbd01c9
+     - sign-off run soapberry_acq at b9961bc
    * - slice outline
      - 820 x 1,750 um
      - 824.16 x 1,712.34 um
-     - sign-off run acq_slice at 63b278f
+     - sign-off run acq_slice at b9961bc
    * - channels between slices
      - 40 um
      - 20.16 um
      - own targets check on the layout of sign-off run soapberry_acq at
-       cbd01c9
+       b9961bc
    * - slice utilization after placement
      - 63%
      - 62.9%
@@ -710,40 +714,40 @@ together. The estimates stay as the plan made them.
    * - top utilization after placement
      - 61%
      - 61.1%
-     - flow run soapberry_acq at 92a42b3
+     - flow run soapberry_acq at 6fb89e3
    * - slot time (``BIN_CYCLES``)
      - about 1,330 cycles
      - 1,322 cycles
-     - bench ``test=workload`` in sign-off run soapberry_acq at cbd01c9
+     - bench ``test=workload`` in sign-off run soapberry_acq at b9961bc
    * - period busy time (``PERIOD_CYCLES``)
      - about 5,320 cycles
      - 5,291 cycles
-     - bench ``test=workload`` in sign-off run soapberry_acq at cbd01c9
+     - bench ``test=workload`` in sign-off run soapberry_acq at b9961bc
    * - SRAM clock lead, slow and fast corners
      - about 1.2 ns and 0.5 ns
-     - slice 1.14 to 1.17 ns and 0.50 ns, chip buffers 1.23 ns at the slow
-       corner
-     - flow runs acq_slice at a46fbd5 and soapberry_acq at c2d90bb
+     - slice 1.14 to 1.17 ns and 0.50 ns, chip buffers 1.19 to 1.25 ns and
+       0.51 to 0.55 ns
+     - flow runs acq_slice at a46fbd5 and soapberry_acq at 6fb89e3
    * - SRAM read slack, slow corner
      - 1.72 ns (512x64), 3.05 ns (256x64)
-     - +1.298 ns (512x64), +2.409 ns (256x64), +1.874 ns (256x48 chip
+     - +1.298 ns (512x64), +2.409 ns (256x64), +1.828 ns (256x48 chip
        buffers)
-     - sign-off runs acq_slice at 63b278f and soapberry_acq at cbd01c9
+     - sign-off runs acq_slice and soapberry_acq at b9961bc
    * - SRAM input hold slack, slow and fast corners
      - about 0.4 ns
-     - slice +0.394 ns and +0.180 ns, chip buffers +0.785 ns and +0.323 ns
-     - sign-off runs acq_slice at 63b278f and soapberry_acq at cbd01c9
+     - slice +0.394 ns and +0.180 ns, chip buffers +0.686 ns and +0.258 ns
+     - sign-off runs acq_slice and soapberry_acq at b9961bc
    * - Metal5 overflow over the SRAM strips
      - none
      - none, global routing ends 2 tracks over on two Metal2 edges only
      - flow run acq_slice at a46fbd5
    * - static IR drop, slice and top
      - within 1.0% and 1.5%
-     - 0.032% and 0.261%, after the ECO 0.033% and 0.264%
-     - sign-off runs acq_slice and acq_slice_eco at 63b278f, soapberry_acq
-       and soapberry_acq_eco at cbd01c9
+     - 0.032% and 0.284%, after the ECO 0.033% and 0.289%
+     - sign-off runs acq_slice, acq_slice_eco, soapberry_acq and
+       soapberry_acq_eco at b9961bc
    * - banned cell types, slice and top
      - under 3%
-     - 0 of 28,066 and 0 of 18,786 cells
-     - own targets check on the layouts of sign-off runs acq_slice at
-       63b278f and soapberry_acq at cbd01c9
+     - 0 of 28,066 and 0 of 22,173 cells
+     - own targets check on the layouts of sign-off runs acq_slice and
+       soapberry_acq at b9961bc

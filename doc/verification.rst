@@ -318,22 +318,34 @@ accepts either order where the specification allows both. ``DROPPED`` is not
 driven to its saturation at 0xFFFF, which takes 65,535 dropped dwells, and the
 slot and period timers are not driven to theirs.
 
-Coverage is 100% of lines at both levels, and 99.8% of branches at the top
-(431 of 432 over all ten runs, ``build/mut/cov_1``) and 99.4% in the slice. The
-one branch at the top that no run takes is a ``CTRL.clear`` in the cycle in
-which a slot ends, which cannot be aimed at from the ports. The ``test_mode``
-run takes the reset synchronizers' test-mode select. The slice's mutant bars
-are met (28 of 30, and 19 of 20 in control logic, ``build/mut/slice_mut_1``).
-The slice's bench lists its own eight runs, without ``test_mode`` and
-``fifo_full``.
+Coverage is 100% of lines at both levels (1,069 at the top and 446 in the
+slice), and 99.8% of branches at the top (431 of 432 over all ten runs) and
+99.4% in the slice (154 of 155), in the sign-off runs soapberry_acq and
+acq_slice at b9961bc (``build/signoff/soapberry_acq`` and
+``build/signoff/acq_slice``). The one branch at the top that no run takes is a
+``CTRL.clear`` in the cycle in which a slot ends, which cannot be aimed at from
+the ports. The ``test_mode`` run takes the reset synchronizers' test-mode
+select at the top. The slice's bench lists its own eight runs, without
+``test_mode`` and ``fifo_full``, so the slice's one untaken branch is that
+same select.
+
+The slice's mutant bars are met, with 28 of 30 changes caught against the bar
+of 26, and 17 of 20 in control logic against the bar of 14 (sign-off run
+acq_slice at b9961bc). Two of the three control survivors are in the candidate
+list's insertion, ``!passes[j][c]`` stuck at 0 and ``move[3]`` stuck at 0. An
+earlier mutants run with the same draw (``build/mut/slice_mut_1``) caught both
+in the ``axi`` run, on an earlier state of the bench, before 6fd6106 moved the
+``axi`` run's paired read and write to the middle of a ``clk`` cycle. Why they
+now survive has not been analysed, and both stay listed as misses. The third
+is explained below.
 
 At the top, the ten runs catch 27 of 30 changes over all modules, against the
-bar of 26, and 18 of 20 in control logic, against the bar of 14, in a run of the
-design, bench and mutants checks at 6fb89e3 with this bench
-(``build/mut/mut_2``). The ``fifo_full`` run catches three changes that no run
-at the specified rate reaches: the chip FIFO's full flag stuck at 0, bit 0 of
-the read pointer that the front-end side synchronizes inverted, and the first
-slice's reset synchronizer stuck released. No port test reaches the five
+bar of 26, and 18 of 20 in control logic, against the bar of 14, in the
+sign-off run soapberry_acq at b9961bc (``build/signoff/soapberry_acq``). The
+``fifo_full`` run catches three changes that no run at the specified rate
+reaches: the chip FIFO's full flag stuck at 0, bit 0 of the read pointer that
+the front-end side synchronizes inverted, and the first slice's reset
+synchronizer stuck released. No port test reaches the five
 changes that survive, for these reasons:
 
 - The slot and period timers are read only at the end of a slot, at most about
@@ -363,7 +375,7 @@ cycles just after the slot's last beat has reached the slices, which the six
 trials of ``fifo_full`` step across. A reset earlier than that leaves the slot
 waiting for beats, which the next slot's first beat restarts cleanly.
 
-Two changes inside the slice cannot reach a port. The last transform pass gives
+Three changes inside the slice cannot reach a port. The last transform pass gives
 the accumulator the 256 words of a slot without a gap, so its read and write
 word counters never hold in mid-slot. A counter bit forced while it holds
 therefore changes nothing that the slice sends, and no test can show it. The

@@ -136,6 +136,51 @@ of each run that decided something is linked in the last column.
      - 0
      - 400,710, 58 cells changed
      - `Sign-off on the merged GDS`_
+   * - soapberry_acq at b8e49c7
+     - routed, not signed off
+     - -2.079 (layout tool, 254 endpoints)
+     - -410.873
+     - +0.001 (fast)
+     - 3 tracks (global)
+     - 0
+     - 373,153 after placement (61.1%)
+     - `Slave reset release and closure`_
+   * - acq_slice at b9961bc
+     - merged GDS, whole sign-off: PASS
+     - +0.639 (sign-off)
+     - 0
+     - +0.122 (fast)
+     - 2 tracks (global)
+     - 0
+     - 429,722 (62.9% placed)
+     - `Slave reset release and closure`_
+   * - soapberry_acq at b9961bc
+     - merged GDS, whole sign-off: PASS
+     - +0.812 (sign-off)
+     - 0
+     - +0.142 (fast)
+     - 4 tracks (global)
+     - 0
+     - 426,021 (61.1% placed)
+     - `Slave reset release and closure`_
+   * - acq_slice ECO at b9961bc
+     - merged GDS, whole sign-off: OPEN (frozen, goals)
+     - +0.614 (sign-off)
+     - 0
+     - +0.123 (fast)
+     - unchanged
+     - 0
+     - 429,722, no cell changed
+     - `Slave reset release and closure`_
+   * - soapberry_acq ECO at b9961bc
+     - merged GDS, whole sign-off: OPEN (levels)
+     - +0.635 (sign-off)
+     - 0
+     - +0.144 (fast)
+     - unchanged
+     - 0
+     - 433,428, 1,140 cells changed
+     - `Slave reset release and closure`_
 
 Slice placement
 ---------------
@@ -783,3 +828,141 @@ longer, released in both ``axi_aclk`` phases with transfers pending.
 - Both bad inputs failed as they must: a slave whose opening comes one ``clk``
   edge late (RTL), and an SDF with 1 ns more clock delay into the handshake
   registers (routed top, fast corner).
+
+The RTL failure above was fixed at its cause after this record; see `Slave
+reset release and closure`_.
+
+
+Slave reset release and closure
+-------------------------------
+
+The handshake edge check failed on the RTL (368 changes with seed 1), because
+the simulator let the AXI4-Lite slave's handshake registers leave reset at a
+``clk`` edge that also raised ``axi_aclk``, where the layout's removal time
+held them. The slave now releases those registers from a ``clk`` register only
+while ``axi_clk`` runs and is high, and opens the handshakes at the next edge,
+which raises it. The design review's rows RV-1 to RV-7 give each case, its fix
+and its test. Three more faults came out on the way:
+
+- The bench's ``resets`` run then found a write that an AXI4-Lite reset had
+  abandoned landing in ``STEP0`` (RV-2). The master drops its valids at once,
+  and the slave's synchronized reset arrives up to one ``axi_clk`` cycle later.
+  The slave now takes a request only where the valids are still high at the
+  handshake edge (7d9cef4).
+- The first release took the phase from the divider's next value, which is
+  clocked 1.9 ns ahead of the other registers, and failed the reset order
+  check that the review asked for with the slave's synchronizer first. The
+  slave now keeps its own copy of the divider's register (b8e49c7).
+- With that RTL the top routed at -2.079 ns (254 endpoints in the candidate
+  merge). Placement had put a weak gate above the chip buffer row and its load
+  below it, 150 um apart, where only TopMetal1 crosses a buffer; the global
+  route took 898 um round to the nearest gap::
+
+    _09642_/Y (sg13g2_nor2b_1)   0.145 pF   slew 0.757 ns   delay 1.624 ns (fast corner)
+    net _00675_: _09642_ at (2074.6, 1950.5), _09643_ at (2071.7, 1799.3), wire 898.5 um
+
+  The top's routing stage had no repair between global and detailed routing.
+  It now repairs setup on the global routes and routes only the nets that the
+  repair touched (6fb89e3): -3.103 ns after global routing, +0.168
+  ns after the repair, +0.183 ns after detailed routing (layout tool's timing).
+
+The ECO now starts from the frozen DEF that both ECO configurations name, which
+sign-off's reader can open where the database (schema 0.139 against 0.129) it
+cannot. A DEF carries no supply connection rules, so the ECO sets them again:
+the first ECO top without them left 40,492 supply pins of its fillers floating,
+and the grid check failed. Under the updated kit the top's ECO also repairs the
+chip buffers' read data nets to 60 fF, since sign-off read one at 64.16 fF
+against the SRAM pin's 64 fF limit where the frozen layout had 59.6 fF.
+
+The bench gained the ``fifo_full`` run, with the front-end clock out of its
+specified rate so that the chip FIFO fills, and core resets ended mid-slot with a
+dwell started at once; the top's mutants rose from 25 to 27 of 30. The gate-level
+``axi`` run then failed from two random starts, because the paired read and
+write of one register raised their valids at the ``axi_aclk`` edge that samples
+them, and the simulator ordered the two channels differently on the netlist.
+They now start in the middle of the ``clk`` cycle (6fd6106).
+
+The four whole runs at b9961bc, each with ``--record`` (signoff 1.6d; the slices
+with ``-j 7`` side by side, then the tops):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Run
+     - Verdict
+     - Result
+   * - ``build/signoff/acq_slice``
+     - SIGNOFF PASS
+     - 29 passed in 21 min; setup +0.639 ns, hold +0.122 ns, 13.16 mW, IR
+       0.032%, drc 3 of 3, lvs 11 of 11, mutants 28 of 30
+   * - ``build/signoff/acq_slice_eco``
+     - SIGNOFF OPEN
+     - 28 passed in 22 min; setup +0.614 ns, hold +0.123 ns; open: frozen and
+       goals (``tool:`` rows, refused for a zero-change ECO)
+   * - ``build/signoff/soapberry_acq``
+     - SIGNOFF PASS
+     - 30 passed in 28 min; setup +0.812 ns, hold +0.142 ns, 82.46 mW, IR
+       0.284%, drc 3 of 3 with 862 rules, lvs 11 of 11, gatesim 20 of 20,
+       mutants 27 of 30 and 18 of 20 in control logic, coverage 100% of
+       lines and 99.8% of branches
+   * - ``build/signoff/soapberry_acq_eco``
+     - SIGNOFF OPEN
+     - 30 passed in 29 min; setup +0.635 ns, hold +0.144 ns, 83.08 mW, IR
+       0.289%, ``eco_changed_percent`` 4.93 (973 cells added, 31 resized, 136
+       moved); open: levels (``tool:`` row)
+
+.. code-block:: text
+
+   SIGNOFF PASS acq_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN acq_slice_eco (not signed off): 28 passed; open: frozen, goals; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS soapberry_acq: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN soapberry_acq_eco (not signed off): 30 passed; open: levels; not applicable: rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - cbd01c9
+     - b9961bc
+   * - Verdict
+     - OPEN (mutants 25 of 30)
+     - PASS
+   * - Setup, slow corner
+     - +0.804 ns
+     - +0.812 ns
+   * - Hold, fast corner
+     - +0.092 ns
+     - +0.142 ns
+   * - Cells synthesized / placed
+     - 12,853 / 18,786
+     - 12,872 / 22,173
+   * - Power, IR drop
+     - 81.6 mW, 0.261%
+     - 82.5 mW, 0.284%
+   * - ECO cells changed (sign-off's count)
+     - 61 (0.32%)
+     - 1,140 (4.93%)
+
+The top placed 3,387 more cells than at cbd01c9, mostly hold buffers at the
+clock tree (1,087 against 682) and the repair on the global routes. The ECO's
+hold repair, which pads endpoints that meet hold narrowly under the raised wire
+capacitance, added 972 buffers of its 973 cells; an ECO read from the database
+instead of the DEF added 589 in a trial, so the count follows small differences
+in the order of the repair, and stays under the 10% limit in both.
+
+The project's own checks on both sets of final layouts, after these runs
+(``make -k checks CHECK_STAGE=final`` and ``make eco-checks``, about 4 minutes
+each), passed in full: scan shift through every chain of both levels (top
+chains of 1,992 to 1,997 flops), targets, current density, the four-state run,
+the handshake edge check on the RTL and on both routed tops at both corners with
+early and late delays, the reset order check (0 of 120 runs failed), flat
+timing (func setup +1.140 ns slow, hold +0.122 ns fast; shift +22.562 ns and
++0.122 ns) and the TopMetal2 spacing (0 places). The bad inputs of the handshake
+edge check (RTL and timed) and of the reset order check fail as they must.
+
+The slice's control-logic mutants fell from 19 of 20 in a bench run before the
+``axi`` run's change to 17 of 20 in its whole run (bar 14): two changes in the
+candidate list (numbers 100 and 106 of its draw) that the ``axi`` run's random
+traffic had caught now survive. Their cause was not analysed further; they are
+listed under "Verification", section "Not covered".
