@@ -71,11 +71,12 @@ Findings of the first review
      - ``make lanes``: the bench's ``workload``, ``resets`` and
        ``code_error`` built at two and one lanes; a test of the overrun
        flag.
-     - open: ``make lanes`` at a59a354 (its make files not yet committed)
-       fails at both counts. One lane does not elaborate. Two lanes send
+     - open: ``make lanes`` at b9961bc passes at four lanes and
+       fails at two and one. One lane does not elaborate. Two lanes send
        wrong records, with BIN_CYCLES 1,322 and PERIOD_CYCLES 5,291 as at
        four lanes, because ``LANES`` sizes the slice's vectors and not its
-       work (see "Verification", section "Lane counts")
+       work (see "Verification", section "Lane counts"). The interface
+       specification now states that the RTL supports four lanes only
    * - DR-7
      - Rotated SRAMs have Metal4 supply pins running east to west, which
        Metal5 straps cannot cross.
@@ -203,7 +204,7 @@ the review's findings.
      - ``make check-handshake-edges`` (RTL, which now also fails any opening
        between ``axi_aclk`` edges) and ``check-handshake-edges-timed`` on
        both routed tops.
-     - RTL check passes at b8e49c7; timed check: see "Runs"
+     - closed: RTL check passes at b8e49c7; timed check passes on both routed tops at b9961bc at both corners with early and late delays
    * - RV-2
      - A write under way when ``axi_rst_n`` falls: the master drops its
        valids at once, but the slave's synchronized reset arrives up to one
@@ -241,18 +242,19 @@ the review's findings.
        the clock and its scan step.
      - Sign-off timing of the top (setup and hold) and its ``exceptions`` and
        ``clocks`` checks.
-     - see "Runs"
+     - closed: whole run of the top at b9961bc passes (setup +0.812 ns, hold +0.142 ns)
    * - RV-5
      - The timed check's bad input made the clock of the handshake registers
        1 ns late. With the release a whole ``clk`` cycle ahead of the next
        ``axi_clk`` edge, that fault can no longer move a port, so the bad
        input would pass.
      - medium
-     - The bad input now delays the clock of ``handshake_enable`` by 8 ns,
-       so that the opening comes after an edge that does not raise
-       ``axi_aclk``, as a path slower than its exception allows would.
+     - The bad input now delays every wire from the output of
+       ``handshake_enable`` by 8 ns, so that the opening reaches the ports
+       after an edge that does not raise ``axi_aclk``, as a path slower than
+       its exception allows would.
      - ``make check-handshake-edges-timed-bad``.
-     - see "Runs"
+     - closed: the late clock was dropped by the simulator, so the bad input now delays every wire from the register's output by 8 ns, and fails with 1,881 changes (e7c1cd6)
    * - RV-6
      - In silicon ``handshake_enable`` no longer changes a port, since the
        registers that it gates are clear whenever it is low, and a mutant
