@@ -966,3 +966,37 @@ The slice's control-logic mutants fell from 19 of 20 in a bench run before the
 candidate list (numbers 100 and 106 of its draw) that the ``axi`` run's random
 traffic had caught now survive. Their cause was not analysed further; they are
 listed under "Verification", section "Not covered".
+
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 4fee8af. ``make signoff THREADS=4 SIGNOFF_JOBS=10`` ran
+in a fresh clone of it beside the project (so that the lock is compared), with
+an empty build folder, from 20:15 to 21:48 (1 h 33 min), and ended with exit
+status 0. It built both levels and their ECOs from the RTL, ran the four
+sign-off runs and then the project's own checks on both sets of layouts:
+
+.. code-block:: text
+
+   LOCK PASS
+   SIGNOFF PASS acq_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS soapberry_acq: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF OPEN acq_slice_eco (not signed off): 29 passed; open: frozen, goals; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN soapberry_acq_eco (not signed off): 31 passed; open: levels; not applicable: rebuilt, faults
+
+The verdicts are those of the runs at b9961bc, now with the record check
+passing against ``runs/signoff.csv``. All four GDS files came out byte for byte
+the same as the working tree's, and every own check passed on both sets.
+``make handoff`` in the same clone then built the 42 views in 27 s; 30 are
+byte for byte the working tree's, and the 12 SPEF files differ only in their
+``*DATE`` line. A CI run in another fresh clone of 20a68de, whose code is that
+of the release (``.ci/run`` with an empty ``HOME``), passed its 16 steps in
+1,229 s, coverage among them.
+
+What is open at the release: the ECO levels' three ``tool:`` rows in
+``signoff/pending``, each true under signoff 1.6d in these runs, so the ECO
+database is not signed off by the command; DR-6 (one and two lanes, which the
+RTL does not support); the two surviving control mutants of the slice's
+candidate list, under the bar's margin; and test mode across a reset (RV-7),
+which no test covers.
