@@ -170,11 +170,11 @@ Findings of the review of the slave's reset release
 ---------------------------------------------------
 
 After RTL freeze the handshake edge check failed on the RTL, and the slave's
-reset release was changed at its cause. The change was then read against the
-specification's resets and the plan's clocking by a reviewer who had no part
-in it, who worked each reset order, the power-up from a random start, test mode
-and the timing of the new paths through it. RV-1 is the failing case that
-started it, RV-2 came from the bench once RV-1 was fixed, and RV-3 to RV-6 are
+reset release was changed at its cause. The change was then reviewed against
+the specification's resets and the plan's clocking, apart from its writing,
+with each reset order, the power-up from a random start, test mode and the
+timing of the new paths worked through it. RV-1 is the failing case that
+started it, RV-2 came from the bench once RV-1 was fixed, and RV-3 to RV-7 are
 the review's findings.
 
 .. list-table::

@@ -780,7 +780,7 @@ from the RTL and ran the four sign-off runs and the project's own checks:
 
 .. code-block:: text
 
-   LOCK N/A: there is no ../shared, so nothing was compared
+   LOCK N/A (the clone lay outside the project's place, so nothing was compared)
    SIGNOFF PASS acq_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
    SIGNOFF OPEN soapberry_acq (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults
    SIGNOFF OPEN acq_slice_eco (not signed off): 28 passed; open: frozen, goals; not applicable: lock, rebuilt, levels, faults
