@@ -25,7 +25,8 @@ TOP_SRAM_LIBS_SLOW = $(filter-out %/acq_slice_slow.lib,$(soapberry_acq_MACRO_LIB
 TOP_SRAM_LIBS_FAST = $(filter-out %/acq_slice_fast.lib,$(soapberry_acq_MACRO_LIBS_FAST))
 
 .PHONY: checks check-scan-acq_slice check-scan-soapberry_acq check-four-state check-handshake-edges \
-        check-handshake-edges-bad check-reset-order check-reset-order-bad check-flat-timing check-tm2-spacing \
+        check-handshake-edges-bad check-reset-order check-reset-order-bad check-reset-order-test-bad \
+        check-flat-timing check-tm2-spacing \
         check-stream-merge-bad \
         $(foreach level,$(CHECK_LEVELS),check-targets-$(level) check-current-density-$(level))
 
@@ -220,12 +221,14 @@ check-handshake-edges-timed-bad: handshake-sdf-fast
 
 # Release the slave's and the core's reset synchronizers in each order from a random power-up state
 # Each order runs once a seed, and the seed also draws the start value of every register of the top. The
-# orders run one after the other, with RESET_ORDER_JOBS runs of one order side by side. A run that hangs
-# is stopped and fails.
-RESET_ORDER_ORDERS := same slave core
+# test order runs in test mode, where the resets follow their pins, and adds an AXI4-Lite reset whose
+# release meets a write and a read with their valids held. The orders run one after the other, with
+# RESET_ORDER_JOBS runs of one order side by side. A run that hangs is stopped and fails.
+RESET_ORDER_ORDERS := same slave core test
 RESET_ORDER_NAME_same := same edge
 RESET_ORDER_NAME_slave := slave first
 RESET_ORDER_NAME_core := core first
+RESET_ORDER_NAME_test := test mode
 RESET_ORDER_SEEDS ?= $(shell seq 1 40)
 RESET_ORDER_SEEDS := $(RESET_ORDER_SEEDS)
 RESET_ORDER_JOBS ?= 4
@@ -300,6 +303,34 @@ check-reset-order-bad:
 	  if [ $$status -ne 0 ] && [ $$expected -gt 0 ] && [ $$other -eq 0 ]; then \
 	    echo "reset-order bad input: PASS, the check failed on $$expected seeds with $(RESET_ORDER_NAME_$(RESET_ORDER_BAD_ORDER)), each with a signal high $(RESET_ORDER_BAD_MESSAGE)"; \
 	  else echo "reset-order bad input: FAIL, the check did not fail as expected ($$expected expected failures with $(RESET_ORDER_NAME_$(RESET_ORDER_BAD_ORDER)), $$other other failures)"; \
+	    exit 1; fi
+
+# Show that the test order fails on a slave whose opening waits for its release in test mode
+# In test mode the handshake registers follow the reset pin, so they step at the first clk edge after
+# axi_rst_n rises, while the copy's opening comes one or two edges later. With the valids held, the first
+# write and read are accepted behind a closed opening. The target passes only where every seed of the test
+# order fails with the message of a handshake that the master never saw, and no other run fails.
+RESET_ORDER_TEST_BAD_OUT = build/checks/reset_order_test_bad
+RESET_ORDER_TEST_BAD_SLAVE = $(RESET_ORDER_TEST_BAD_OUT)/acq_axi_slave.sv
+RESET_ORDER_TEST_BAD_ORDER := test
+RESET_ORDER_TEST_BAD_MESSAGE = a handshake that the master never saw
+
+check-reset-order-test-bad:
+	@mkdir -p $(RESET_ORDER_TEST_BAD_OUT)
+	@echo "reset order simulation on a slave whose opening waits for its release in test mode"
+	@sed -e "s/handshake_enable <= release_n || test_mode;/handshake_enable <= release_n;/" \
+	  rtl/top/acq_axi_slave.sv > $(RESET_ORDER_TEST_BAD_SLAVE)
+	@if [ "$$(diff rtl/top/acq_axi_slave.sv $(RESET_ORDER_TEST_BAD_SLAVE) | grep -c '^>')" != 1 ]; then \
+	  echo "reset-order test bad input: FAIL, the fault could not be written into the slave"; exit 1; fi
+	@$(call reset_order_orders,$(RESET_ORDER_TEST_BAD_OUT),$(RESET_ORDER_TEST_BAD_SLAVE)) \
+	  results="$(foreach order,$(RESET_ORDER_ORDERS),$(foreach seed,$(RESET_ORDER_SEEDS),$(RESET_ORDER_TEST_BAD_OUT)/$(order)_$(seed).result))"; \
+	  expected=$$(cat $(RESET_ORDER_TEST_BAD_OUT)/$(RESET_ORDER_TEST_BAD_ORDER)_*.result | grep -v ": PASS$$" \
+	    | grep -cF "$(RESET_ORDER_TEST_BAD_MESSAGE)"); \
+	  other=$$(for result in $$results; do grep -hs . $$result || echo "$$result missing"; done | grep -v ": PASS$$" \
+	    | grep -cv "^$(RESET_ORDER_TEST_BAD_ORDER) seed [0-9]*: .*$(RESET_ORDER_TEST_BAD_MESSAGE)"); \
+	  if [ $$status -ne 0 ] && [ $$expected -eq $(words $(RESET_ORDER_SEEDS)) ] && [ $$other -eq 0 ]; then \
+	    echo "reset-order test bad input: PASS, the check failed on all $$expected seeds in $(RESET_ORDER_NAME_$(RESET_ORDER_TEST_BAD_ORDER)), each on $(RESET_ORDER_TEST_BAD_MESSAGE)"; \
+	  else echo "reset-order test bad input: FAIL, the check did not fail as expected ($$expected of $(words $(RESET_ORDER_SEEDS)) expected failures in $(RESET_ORDER_NAME_$(RESET_ORDER_TEST_BAD_ORDER)), $$other other failures)"; \
 	    exit 1; fi
 
 # Hold each level's layout to the floorplan targets
