@@ -1,6 +1,6 @@
 # Sign-off of the slice after the late kit update
 # The kit-update ECO's layout is judged under the updated kit, with the frozen slice's limits, modes,
-# ports and macros (the shared settings) and the measures of the ECO as its own targets.
+# ports and macros (the shared settings). The ECO leaves the slice unchanged (see below).
 include = ["signoff/acq_slice.limits.toml", "signoff/acq_slice.shared.toml"]
 design = "designs/acq_slice.json"
 
@@ -30,16 +30,10 @@ name = "fast_1p32V_m40C"
 lib = "build/kit_update/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
 rcx = "build/kit_update/IHP_rcx_patterns.rules"
 
-# What the ECO may not change
-# Ports, logic, clock tree, pin shapes and order, and the outline stay as in the frozen layout; cells
-# may be resized or added, which the placement item would count, so it is left to the ECO's measure.
-[frozen]
-start = "build/acq_slice/6_final.def"
-keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-
-# The ECO's measures
-# At most 10% of the standard-cell instances change: added, removed, resized or moved.
-[[goal]]
-figure = "eco_changed_percent"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
-max = 10.0
+# No frozen comparison and no change measure
+# The slice meets every limit under the updated kit as frozen, so its ECO adds, removes, resizes and moves
+# no cell, and its final layout is the frozen layout itself, which a frozen comparison cannot judge. The
+# ECO stage shows the slice unchanged instead: its own count (build/acq_slice/eco/reports/7_eco_changes.rpt:
+# 0 cells added, removed, resized or moved, 0 of 6 macros moved) and the step that compares the two DEFs
+# byte for byte and XORs the two GDS files (build/acq_slice/eco/reports/7_eco_unchanged.rpt), which fails
+# the ECO on any change. The locked limits, the outline goal among them, still apply.

@@ -119,10 +119,53 @@ endef
 
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 
+# Hold the slice's ECO to the frozen layout
+# The slice's sign-off under the updated kit has no frozen comparison, because its ECO layout is the
+# frozen layout itself. This step fails the slice's ECO as soon as that stops being true: a cell added,
+# removed, resized or moved, any other byte of the DEF, or any polygon of the GDS.
+ECO_UNCHANGED_SCRIPT := flow/eco/unchanged.py
+ECO_UNCHANGED_XOR := checks/stream_merge/xor.drc
+ECO_UNCHANGED_INPUTS := build/acq_slice/6_final.def build/acq_slice/eco/6_final.def \
+                        build/acq_slice/final.gds build/acq_slice/eco/final.gds
+acq_slice-eco: build/acq_slice/eco/reports/7_eco_unchanged.rpt
+
+build/acq_slice/eco/stamps/7_unchanged.hash: $(ECO_UNCHANGED_INPUTS) $(ECO_UNCHANGED_SCRIPT) $(ECO_UNCHANGED_XOR) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) "$(shell klayout -v)"
+
+build/acq_slice/eco/reports/7_eco_unchanged.rpt: build/acq_slice/eco/stamps/7_unchanged.hash
+	@rm -f $@
+	@python3 $(ECO_UNCHANGED_SCRIPT) --frozen-def build/acq_slice/6_final.def --eco-def build/acq_slice/eco/6_final.def \
+	  --frozen-gds build/acq_slice/final.gds --eco-gds build/acq_slice/eco/final.gds --xor $(ECO_UNCHANGED_XOR) \
+	  --report $@.new || { echo "the ECO of acq_slice changed its layout, which its sign-off does not allow"; exit 1; }
+	@mv $@.new $@
+
+# Show that the step fails on one resized cell
+# The copy of the ECO DEF gives its first sg13g2_buf_1 the master sg13g2_buf_2; the GDS files are left
+# equal, so that only the DEF comparison can fail.
+ECO_UNCHANGED_BAD_OUT := build/checks/eco_unchanged_bad
+.PHONY: check-eco-unchanged-bad
+check-eco-unchanged-bad: build/acq_slice/eco/reports/7_eco_unchanged.rpt
+	@mkdir -p $(ECO_UNCHANGED_BAD_OUT)
+	@echo "unchanged-layout step on a copy of the slice's ECO DEF with one resized cell"
+	@sed -e '0,/ sg13g2_buf_1 + PLACED/s// sg13g2_buf_2 + PLACED/' build/acq_slice/eco/6_final.def \
+	  > $(ECO_UNCHANGED_BAD_OUT)/6_final.def
+	@if [ "$$(diff build/acq_slice/eco/6_final.def $(ECO_UNCHANGED_BAD_OUT)/6_final.def | grep -c '^>')" != 1 ]; then \
+	  echo "eco-unchanged bad input: FAIL, the resized cell could not be written into the copy"; exit 1; fi
+	@python3 $(ECO_UNCHANGED_SCRIPT) --frozen-def build/acq_slice/6_final.def --eco-def $(ECO_UNCHANGED_BAD_OUT)/6_final.def \
+	  --frozen-gds build/acq_slice/final.gds --eco-gds build/acq_slice/eco/final.gds --xor $(ECO_UNCHANGED_XOR) \
+	  --report $(ECO_UNCHANGED_BAD_OUT)/7_eco_unchanged.rpt > $(ECO_UNCHANGED_BAD_OUT)/unchanged.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^cells resized *1$$" $(ECO_UNCHANGED_BAD_OUT)/7_eco_unchanged.rpt \
+	    && grep -q "^eco-unchanged: FAIL$$" $(ECO_UNCHANGED_BAD_OUT)/7_eco_unchanged.rpt; then \
+	    grep "^  resized" $(ECO_UNCHANGED_BAD_OUT)/7_eco_unchanged.rpt; \
+	    echo "eco-unchanged bad input: PASS, the step failed on the resized cell"; \
+	  else echo "eco-unchanged bad input: FAIL, the step did not fail as expected (exit $$status)"; exit 1; fi
+
 # The project's own checks on the ECO layouts
 # Flat timing across the hierarchy under the updated kit, the scan shift through every chain of the ECO
-# netlists, the current density of each level, the TopMetal2 spacing of the top's GDS and the handshake
-# edges of the routed top with its delays under the updated kit. They read the
+# netlists, the current density of each level, the TopMetal2 spacing of the top's GDS, the slice's
+# unchanged-layout step on a bad input, and the handshake edges of the routed top with its delays under
+# the updated kit. They read the
 # ECO sign-off runs' netlists, parasitics and currents, which build/checks/eco_signoff links under the
 # level names that the checks use.
 ECO_SIGNOFF_LINKS := build/checks/eco_signoff
@@ -137,6 +180,7 @@ eco-checks:
 	  FLAT_OUT=build/checks/eco_flat_timing \
 	  CURRENT_DEF_acq_slice=build/acq_slice/eco/6_final.def CURRENT_DEF_soapberry_acq=build/soapberry_acq/eco/6_final.def \
 	  TM2_GDS=build/soapberry_acq/eco/final.gds
+	@$(MAKE) --no-print-directory check-eco-unchanged-bad
 	@$(MAKE) --no-print-directory check-handshake-edges-timed CHECK_STAGE=final SIGNOFF_OUT=$(ECO_SIGNOFF_LINKS) \
 	  HANDSHAKE_PLATFORM=$(abspath $(KIT_UPDATE)) HANDSHAKE_TIMED_LAYOUT=build/soapberry_acq/eco \
 	  HANDSHAKE_TIMED_SLICE_VIEWS=build/acq_slice/eco/views HANDSHAKE_TIMED_OUT=build/checks/eco_handshake_timed
