@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Cross-check case generator
 
+import math
 import random
 import sys
 
@@ -15,6 +16,19 @@ def plural(count, noun):
 
 def standard_steps():
     return [(b - 8) * 700 & 0xFFFF for b in range(model.BINS)]
+
+
+def synthesize_paths(taps, seed, paths, step, noise, periods, generator):
+    code = model.code_chips(taps, seed)
+    chips = []
+    for _ in range(periods):
+        for n in range(model.CODE_LENGTH):
+            angle = 2 * math.pi * ((n * step) & 0xFFFF) / 65536
+            value = sum(amplitude * code[(n + phase) % model.CODE_LENGTH] for phase, amplitude in paths)
+            i = value * math.cos(angle) + generator.gauss(0, noise)
+            q = value * math.sin(angle) + generator.gauss(0, noise)
+            chips.append((max(-8, min(7, round(i))), max(-8, min(7, round(q)))))
+    return chips
 
 
 def case_definitions():
@@ -47,6 +61,14 @@ def case_definitions():
     chips = model.synthesize_chips(0x204, 0x3FF, 0, 0, 0.0, 2.5, 1, generator)
     cases.append(("code_error", chips,
                   {"taps": 0x201, "seed": 0x3FF, "length": 0, "threshold": 0, "scale": 4, "steps": steps}))
+
+    # Three sums of one word pass the head of slice 0 together, the fourth does not
+    # Phase 620 (index 245) leads bin 0 until phases 1003, 466 and 843 (indices 800, 801 and 803) arrive in one
+    # word, so the old head moves down three places. It stays rank 3, and all eight ranks reach the threshold.
+    paths = [(620, 1.0), (1003, 1.5), (466, 1.3), (843, 1.15)]
+    chips = synthesize_paths(0x204, 0x3FF, paths, steps[0], 0.5, 1, generator)
+    cases.append(("head_passed_by_three", chips,
+                  {"taps": 0x204, "seed": 0x3FF, "length": 0, "threshold": 713, "scale": 10, "steps": steps}))
     return cases
 
 

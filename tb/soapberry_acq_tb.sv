@@ -1973,6 +1973,9 @@ module soapberry_acq_tb;
     // candidates of each slice, in every lane of two words
     slice_paths(0, 4, 2);
     for (int slice = 1; slice < 4; slice++) slice_paths(slice, 2, 2);
+
+    // play the model's case of three sums passing the first slice's head at once
+    play_case("head_passed_by_three");
   endtask
 
   // Dwells whose strongest candidates lie in one slice's bins: eight code phases in the four lanes of an odd and an
@@ -2043,6 +2046,84 @@ module soapberry_acq_tb;
       foreach (content[n]) push_period(content[n]);
       wait_dwells(dwells_taken + 1);
     end
+  endtask
+
+  // Play a case of the reference model from tests/cases: its register writes, its chips and its records
+  // The case numbers its dwells from 0, so its records are shifted to the dwell number that the engine has reached.
+  // An entry that keeps its top bit set was not in the file.
+  logic [40:0] case_writes[16];
+  logic [8:0]  case_chips[4 * CHIPS];
+  logic [64:0] case_records[64];
+
+  task automatic play_case(string name);
+    setting_t setting;
+    int periods[$];
+    int dwell_periods[$];
+    int i_values[CHIPS];
+    int q_values[CHIPS];
+    int chips;
+    int length;
+    int dwells;
+    logic [63:0] records[$];
+    logic [63:0] dwell_records[$];
+    logic [63:0] case_record;
+    int count;
+
+    // read the files
+    foreach (case_writes[j]) case_writes[j] = {1'b1, 40'b0};
+    foreach (case_chips[j]) case_chips[j] = {1'b1, 8'b0};
+    foreach (case_records[j]) case_records[j] = {1'b1, 64'b0};
+    $readmemh({"tests/cases/", name, ".regs.hex"}, case_writes);
+    $readmemh({"tests/cases/", name, ".chips.hex"}, case_chips);
+    $readmemh({"tests/cases/", name, ".records.hex"}, case_records);
+
+    // write the registers with the chips stopped, and commit them for the next dwell
+    feeding = 0;
+    pause_chips();
+    foreach (case_writes[j])
+      if (!case_writes[j][40]) write_register(case_writes[j][39:32], case_writes[j][31:0]);
+    write_register(ADDRESS_CTRL, 32'h3);
+    setting = staged;
+    length = int'(setting.length) + 1;
+
+    // split the chips into periods
+    chips = 0;
+    while (chips < 4 * CHIPS && !case_chips[chips][8]) chips++;
+    if (chips == 0 || chips % (CHIPS * length) != 0)
+      fail($sformatf("case %s has %0d chips, not whole dwells of %0d periods", name, chips, length));
+    for (int start = 0; start + CHIPS <= chips; start += CHIPS) begin
+      for (int n = 0; n < CHIPS; n++) begin
+        i_values[n] = int'($signed(case_chips[start + n][7:4]));
+        q_values[n] = int'($signed(case_chips[start + n][3:0]));
+      end
+      periods.push_back(reference.add_chips(i_values, q_values));
+    end
+    dwells = periods.size() / length;
+
+    // check the bench's reference against the case's records
+    for (int d = 0; d < dwells; d++) begin
+      dwell_periods.delete();
+      for (int n = 0; n < length; n++) dwell_periods.push_back(periods[d * length + n]);
+      reference.records((view_number + d) % 65536, setting, dwell_periods, dwell_records);
+      foreach (dwell_records[j]) records.push_back(dwell_records[j]);
+    end
+    count = 0;
+    while (count < 64 && !case_records[count][64]) count++;
+    if (count != records.size())
+      fail($sformatf("case %s has %0d records, the bench's reference %0d", name, count, records.size()));
+    for (int j = 0; j < count && j < records.size(); j++) begin
+      case_record = case_records[j][63:0];
+      case_record[63:48] = case_record[63:48] + 16'(view_number);
+      if (case_record !== records[j])
+        fail($sformatf("case %s record %0d is %s, the bench's reference gives %s", name, j, show_record(case_record),
+                       show_record(records[j])));
+    end
+
+    // send the chips
+    note($sformatf("case %s: %0d dwells of %0d periods from dwell %0d, %0d records", name, dwells, length, view_number,
+                   count));
+    foreach (periods[n]) push_period(periods[n]);
+    wait_dwells(dwells_taken + dwells);
   endtask
 
   function automatic logic [15:0] threshold_or_zero(setting_t setting, int first, int second, int count, int wanted);
