@@ -274,9 +274,90 @@ the review's findings.
        saw.
      - low
      - In test mode the opening follows the registers' own reset.
-     - Not covered by a test: test mode shifts and captures, and no
-       transfer across a reset is specified in it.
-     - fixed, not tested
+     - ``make check-reset-order``, order ``test``: from 40 random start
+       states with ``test_mode`` high, ``axi_rst_n`` is asserted alone for 4
+       to 7 ``clk`` cycles and released while a write and a read hold their
+       valids. No ready or valid output may be high while the pin is low,
+       every accept must show on its ready, and every request and response
+       must follow exactly one handshake that the master saw.
+       ``make check-reset-order-test-bad`` runs it on the opening before the
+       fix.
+     - closed: 0 of 40 test-mode runs fail at f95a302; the bad input fails all 40, each on a write accepted behind the closed opening
+
+Findings on the release 1.0 hand-off
+------------------------------------
+
+A reading of the release 1.0 hand-off (commit 4fee8af) found the first four
+faults below, and the test written for the fourth found the fifth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - RH-1
+     - The slice's ECO changes nothing, so its ECO DEF is its frozen DEF. Its
+       configuration still had a frozen comparison and a change measure,
+       which the sign-off command rightly refuses for a layout equal to its
+       start, and ``signoff/pending`` called both refusals faults of the
+       command. The ECO levels were therefore reported as not signed off for
+       a reason in the configuration.
+     - medium
+     - The slice's ECO configuration has no frozen comparison and no change
+       measure, and says why. ``make eco`` fails the slice's ECO on any
+       changed cell, DEF byte or GDS polygon (``flow/eco/unchanged.py``).
+     - Whole runs of ``acq_slice_eco`` and ``soapberry_acq_eco``;
+       ``make check-eco-unchanged-bad`` (one resized cell in a copy).
+     - closed: SIGNOFF PASS for ``acq_slice_eco`` (29 checks) and ``soapberry_acq_eco`` (31) at 20a79eb; ``signoff/pending`` is empty; the bad input fails on ``cells resized 1``
+   * - RH-2
+     - Two control mutants of the candidate list survived (100 and 106).
+       Both remove the head entry's move by three places, taken when exactly
+       three of the four sums of one cycle are strictly higher than the head
+       and the fourth is not. No bench run makes that happen while the old
+       head still belongs among a dwell's records.
+     - medium
+     - None in the design. The bench's ``axi`` run ends with the model's case
+       ``head_passed_by_three``, in which three sums of one word pass the
+       first slice's head together and the head must stay rank 3 of eight
+       records.
+     - Whole run of ``acq_slice`` (mutants).
+     - closed: both caught in the ``axi`` run, 28 of 30 and 19 of 20 in control logic (acq_slice at 20a79eb)
+   * - RH-3
+     - RV-7 was fixed after freeze with no test.
+     - low
+     - A test-mode order in the reset-order check (see RV-7).
+     - ``make check-reset-order``, ``make check-reset-order-test-bad``.
+     - closed: see RV-7
+   * - RH-4
+     - "Late kit update and its ECO" gave the ECO of an earlier commit (58
+       cells changed, 44 hold buffers, hold +0.075 ns), not the released one
+       (1,144 cells by the ECO stage, 972 hold buffers), and did not say
+       what the hold buffers are.
+     - medium
+     - The document gives the runs that the README names, says that the 972
+       hold buffers pad endpoints that meet hold under the updated kit
+       against the flow's 0.1 ns margin, and that the layout tool warns that
+       this margin is paid twice under ``set_signoff_aim`` (``RSZ-9967``).
+       The margin is not changed in this release.
+     - Whole runs of both ECO levels; ``make eco``.
+     - closed: ``doc/eco.rst`` gives the ECO at 20a79eb, whose layouts are those of b9961bc
+   * - RH-5
+     - In test mode an AXI4-Lite read returns the word of the read before it,
+       and the first read after a core reset returns 0, because with
+       ``axi_clk`` running from ``clk`` the slave takes the read data at the
+       edge at which the register file loads it. Found by the test of RH-3,
+       which prints the data read.
+     - low
+     - None in the RTL, which this release does not change: test mode is for
+       scan, and the interface specification now states the behaviour.
+     - ``make check-reset-order``, order ``test`` (prints, does not judge,
+       the data read).
+     - open, documented
 
 Cases that held
 ---------------

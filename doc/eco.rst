@@ -103,23 +103,47 @@ Each level has its own configuration, ``signoff/acq_slice_eco.toml`` and
 ``signoff/soapberry_acq_eco.toml``. Each one includes the level's locked limits
 and the settings that it shares with the frozen level
 (``signoff/LEVEL.shared.toml``: modes, port budgets, allowances, crossings,
-macros, inserted scan and feed points). It adds these:
+macros, inserted scan and feed points). Both add the ECO's files, the slices'
+ECO views at the top, ``[platform]`` with the updated technology and cell LEF,
+and one ``[[corner]]`` for each of the three corners with the updated Liberty
+and extraction rules.
 
-- the ECO's files, and the slices' ECO views at the top;
-- ``[platform]`` with the updated technology and cell LEF, and one
-  ``[[corner]]`` for each of the three corners with the updated Liberty and
-  extraction rules;
+The top's configuration also has these:
+
 - ``[frozen]``, with the frozen final DEF as its start and ``ports``,
   ``logic``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline`` kept;
 - the goal ``eco_changed_percent``, the cells added, removed, resized and
   moved over the placed cells, at most 10.
 
+The slice's configuration has neither. The slice meets every limit under the
+updated kit as it was frozen, so its ECO changes nothing and its ECO layout is
+the frozen layout itself. A frozen comparison of a layout with itself proves
+nothing, and the sign-off command refuses one (``frozen.start is the final
+layout itself``). The slice is therefore signed off under the updated kit as
+the unchanged layout that it is, with its locked limits and outline goal. The
+ECO stage shows that it is unchanged, and fails the slice's ECO otherwise:
+
+- its own count (``build/acq_slice/eco/reports/7_eco_changes.rpt``: 0 cells
+  added, removed, resized or moved, 0 of 6 macros moved);
+- the unchanged-layout step (``flow/eco/unchanged.py``, report
+  ``build/acq_slice/eco/reports/7_eco_unchanged.rpt``), which compares the
+  cells of the two DEFs and their bytes, and XORs the two GDS files layer by
+  layer. Any difference fails ``make eco``.
+
+``make check-eco-unchanged-bad``, part of ``make eco-checks``, runs the step on
+a copy of the ECO DEF in which one ``sg13g2_buf_1`` is given the master
+``sg13g2_buf_2``. The step fails with ``cells resized 1``, as it must.
+
 Results
 -------
 
-The ECO figures below come from ``make eco`` at ead091d. A clean clone gave
-the same ECO DEF of the top byte for byte in its CI run. Slack comes from the
-sign-off command under the updated kit.
+The ECO figures below come from ``make eco`` at 20a79eb, whose layouts are
+those of b9961bc, and the slack and counts of the sign-off command from the
+whole runs at 20a79eb under the updated kit (``build/signoff/acq_slice_eco``
+and ``build/signoff/soapberry_acq_eco``). The ECO stage counts the frozen
+standard cells, and the sign-off command counts every placed cell of the ECO
+layout, so the two totals differ. The two counts of moved cells (140 and 136)
+differ by four cells, which was not traced.
 
 .. list-table::
    :header-rows: 1
@@ -130,15 +154,17 @@ sign-off command under the updated kit.
      - ``soapberry_acq``
    * - Frozen layout under the updated kit, flow timing at the slow corner
      - setup +0.043 ns, no repair needed
-     - setup -0.385 ns on 11 endpoints (code LFSR state and broadcast
-       repeaters)
+     - setup -0.182 ns, 16 failing endpoints (the candidate merge's
+       ``rank_energy`` registers), and one pin over its capacitance limit
    * - Cells added, removed, resized, moved (ECO stage)
      - 0, 0, 0, 0
-     - 44, 0, 11, 3
-   * - Cells changed
+     - 973, 0, 31, 140
+   * - Cells changed (ECO stage)
      - 0 of 28,066 (0.00%)
-     - 58 of 18,786 (0.31%); the sign-off command counts 61 with 6 moved
-       (0.32% of 18,830 placed)
+     - 1,144 of 22,173 (5.16%)
+   * - Cells changed (sign-off command, ``eco_changed_percent``)
+     - not measured, no frozen comparison (see above)
+     - 1,140 of 23,146 placed (4.93%): 973 added, 31 resized, 136 moved
    * - Macros moved
      - 0 of 6
      - 0 of 8 (4 chip buffers, 4 slices)
@@ -147,49 +173,45 @@ sign-off command under the updated kit.
      - 0
    * - Setup, slow corner (sign-off, updated kit)
      - +0.614 ns (frozen: +0.639)
-     - +0.621 ns (frozen: +0.804)
+     - +0.635 ns (frozen: +0.812)
    * - Hold, fast corner (sign-off, updated kit)
      - +0.123 ns (frozen: +0.122)
-     - +0.075 ns (frozen: +0.092)
+     - +0.144 ns (frozen: +0.142)
    * - Equivalence with the RTL (``make LEVEL-eco-eqcheck``)
      - equivalent
      - equivalent
 
-At the top, setup was repaired by resizing 11 cells. Then 44 buffers restored
-the frozen flow's hold margin of 0.1 ns on paths that still met hold but had
-slowed less than their clocks. The slice needed no change. Its ECO DEF equals
-its frozen DEF byte for byte, and its timing views were written again under
-the updated kit for the top.
+The slice needed no change. Its ECO DEF equals its frozen DEF byte for byte,
+its GDS XOR is empty, and its timing views were written again under the
+updated kit for the top.
 
-The slice's whole sign-off run under the updated kit
-(``build/signoff/acq_slice_eco``, on the layout and configuration of 63b278f) passed 29
-checks. These include slack, electrical, clocks, DRC, LVS, IR drop, gate
-simulation, coverage, mutants and record. Two checks are open, and both stand in
-``signoff/pending`` with reasons that start with ``tool:``:
+At the top, the first repair round added one buffer on the net over its
+capacitance limit, resized 9 cells for setup, and then resized 3 cells and
+added 972 hold buffers. A second round resized 21 cells for setup. The ECO
+stage counts 31 cells resized in all. The hold buffers do not mend
+hold misses: the repair found none (``RSZ-0033 No hold violations found``) and
+the frozen top met hold under the updated kit at +0.107 ns in the flow's view.
+They pad 525 endpoints that meet hold but by less than the flow's repair margin
+of 0.1 ns (``RSZ-9495``), the same ``hold_margin`` that the frozen routing stage
+used. The moved cells are those that detailed placement shifted to make room
+for the new ones.
 
-.. code-block:: text
+The layout tool warns that this margin is paid twice. Under
+``set_signoff_aim``, which every repair of the flow and the ECO uses, slacks
+already hold what switching neighbours take, so a margin set for the same
+effect counts it again (``RSZ-9967``, in the frozen top's clock tree stage:
+471 of 535 endpoints meet hold and miss the margin alone). The margin is kept
+in this release, so that the ECO repairs as the frozen flow did, and the
+change count stays under the specification's bound of 10%. No run with a
+smaller margin was made.
 
-   OPEN  frozen  error run: frozen.start is the final layout itself
-   OPEN  goals   error eco_changed_percent: this run measured no figure cells_added
-
-The sign-off command refuses a ``[frozen]`` start that equals the final
-layout, which is exactly what a zero-change ECO gives. The goal reads the
-figures of that check. The ECO stage's own comparison (0 cells changed, 0
-macros moved) and the byte comparison of the two DEFs stand in for both.
-
-The top ECO's first whole run under the updated kit ran out of the machine's
-memory, because the layout stream then repeated the content of the SRAM cells
-that the kit's SRAM files share (see "Runs", section "Top whole run, third
-attempt"). With each cell defined once (see "Runs", section "Layout stream
-merge"), its whole run at cbd01c9 ended in 25.0 minutes with 30 checks passed
-(see "Runs", section "Sign-off on the merged GDS"): frozen (6 of 6: ports,
-logic, clock tree, pins, pin order and outline kept), goals
-(``eco_changed_percent`` 0.324 against 10), slack (setup +0.621 ns, hold
-+0.075 ns), DRC (3 of 3, with the kit's extra rules), LVS (11 of 11), routing, power (82.2 mW), ir
-(0.264%) and every other check but two. Levels fails because it reads the slice
-ECO's run, whose verdict is OPEN only for the two refused checks; it stands in
-``signoff/pending`` with a ``tool:`` reason. Mutants miss their bar by one, as
-at the frozen top.
+The sign-off command's whole runs of both ECO levels at 20a79eb give
+SIGNOFF PASS at both levels. The slice passes 29 checks, and
+the top passes 31, among them its frozen comparison (ports, logic, clock tree,
+pins, pin order and outline, 0 changes each), its goals
+(``eco_changed_percent`` 4.93 against 10), slack, DRC (3 of 3, with the kit's
+extra rules), LVS (11 of 11), IR drop (0.289%) and its levels check, which
+reads the slice's ECO run.
 
 Open points
 -----------
@@ -197,9 +219,8 @@ Open points
 - The ECO replaces no banned cell, because the frozen design has none. It stops
   instead of repairing one, so a design that held banned cells would need a
   replacement step that this ECO does not have.
-- The 44 hold buffers of the top restore the frozen flow's 0.1 ns margin. The
-  updated kit alone did not make hold fail: the frozen top's hold stayed at
-  +0.087 ns fast in the flow's view.
+- The 972 hold buffers of the top pad endpoints that already meet hold, under a
+  margin that the layout tool counts twice (see above). They are 4.4% of the
+  frozen top's 22,173 cells.
 - ``make eco-checks`` reads the top's currents from the ECO top's whole run
-  (``build/signoff/soapberry_acq_eco``), which first ended at 039f516 and again
-  at cbd01c9.
+  (``build/signoff/soapberry_acq_eco``).

@@ -381,7 +381,8 @@ Each set holds 21 files. The frozen set takes 277.1 MB and the ECO set
 
 The frozen set belongs to the layouts of the sign-off runs acq_slice and
 soapberry_acq at b9961bc, and the ECO set to those of acq_slice_eco and
-soapberry_acq_eco at b9961bc. The slice needed no ECO change. Its ECO GDS has
+soapberry_acq_eco at b9961bc, and the runs at 20a79eb read the same layouts.
+The slice needed no ECO change. Its ECO GDS has
 the same geometry as the frozen one (an XOR of the two finds no polygon), and
 its ECO LEF and netlists hold the same lines in another order, so these files
 match in size but not in checksum. Its Liberty and SPEF differ, since the
@@ -390,22 +391,17 @@ updated kit raises wire capacitance.
 What is not signed off
 ----------------------
 
-At b9961bc the frozen design gives SIGNOFF PASS at both levels. The slice
-passes 29 checks, and the top passes 30, among them its mutant bars with 27 of
-30 changes caught over all modules and 18 of 20 in control logic (sign-off runs
-acq_slice and soapberry_acq at b9961bc).
+At 20a79eb every level gives SIGNOFF PASS: the frozen slice and top on the
+original kit, and the ECO slice and top on the updated kit (sign-off runs
+acq_slice, soapberry_acq, acq_slice_eco and soapberry_acq_eco at 20a79eb). The
+slice's ECO changes nothing, so it is signed off under the updated kit as its
+unchanged layout, with no frozen comparison, and ``make eco`` fails if its
+layout changes at all. The top's ECO changes 4.93% of its cells against the
+10% allowed, and its frozen comparison keeps ports, logic, clock tree, pins,
+pin order and outline.
 
-Under the updated kit both ECO runs give SIGNOFF OPEN, and only on rows that
-``signoff/pending`` lists with ``tool:`` reasons. The slice's ECO run is open on
-its ``frozen`` check, because the sign-off command refuses a frozen start that
-equals the final layout, which is the case of an ECO that changes nothing, and
-on its ``goals`` check, which reads the figures of the ``frozen`` check. The
-slice's ECO stage itself reports no cell added, removed, resized or moved. The
-ECO top's run is open on ``levels`` alone, because that check reads the slice's
-ECO run. Every other check that applies to the two ECO runs passes, and the
-top's ECO changes 4.93% of its cells against the 10% allowed (sign-off runs
-acq_slice_eco and soapberry_acq_eco at b9961bc).
-
-The capture cycle of scan is not timed (see `Scan`_). The chip's share of the
-IR-drop limit and the TopMetal2 spacing to the block's straps are for the
-chip to check. The status of the release commit is given in the README.
+In test mode an AXI4-Lite read returns the word of the read before it (see the
+interface specification, "Test mode"), so registers cannot be read back while
+``test_mode`` is high. The capture cycle of scan is not timed (see
+`Scan`_). The chip's share of the IR-drop limit and the TopMetal2 spacing to
+the block's straps are for the chip to check. The status of the release commit is given in the README.

@@ -509,6 +509,12 @@ resets a domain. With ``scan_en`` high as well, the eight chains shift on
 ``c mod 2`` of slice ``c / 2`` and a share of the top level's registers to
 ``scan_out[c]``.
 
+Test mode is meant for scan. The AXI4-Lite port still hands shake in it, one
+transfer at a time, but a read returns the word of the read before it, and the
+first read after a core reset returns 0, because with ``axi_clk`` running
+from ``clk`` the slave takes the register file's read data at the same edge at
+which the register file loads it.
+
 Pin order
 ---------
 

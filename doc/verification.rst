@@ -166,9 +166,15 @@ chip buffers included, at that value.
        amplitudes, and the strongest sums saturating in the second period:
        four such dwells for the first slice and two for each of the others.
        That slice's accumulator and candidate list then decide all eight
-       records of the dwell.
+       records of the dwell. Last of all, the model's case
+       ``head_passed_by_three`` from ``tests/cases/``, in which three sums
+       of one transform word pass the first slice's running head together
+       while the word's fourth sum does not. The head must move down exactly
+       three places and stay rank 3 of eight records at or above the
+       threshold.
      - Requests on one address, power-up case of the review, each slice's
-       list in all eight places
+       list in all eight places, an insertion of three sums at once above
+       the head
    * - ``config``
      - New code, steps, scale, threshold and length staged and committed in
        the middle of dwell 1 and of the second period of dwell 4, and staged
@@ -330,14 +336,17 @@ select at the top. The slice's bench lists its own eight runs, without
 same select.
 
 The slice's mutant bars are met, with 28 of 30 changes caught against the bar
-of 26, and 17 of 20 in control logic against the bar of 14 (sign-off run
-acq_slice at b9961bc). Two of the three control survivors are in the candidate
-list's insertion, ``!passes[j][c]`` stuck at 0 and ``move[3]`` stuck at 0. An
-earlier mutants run with the same draw (``build/mut/slice_mut_1``) caught both
-in the ``axi`` run, on an earlier state of the bench, before 6fd6106 moved the
-``axi`` run's paired read and write to the middle of a ``clk`` cycle. Why they
-now survive has not been analysed, and both stay listed as misses. The third
-is explained below.
+of 26, and 19 of 20 in control logic against the bar of 14 (sign-off run
+acq_slice at 20a79eb). Two control changes in the candidate list's
+insertion, ``!passes[j][c]`` stuck at 0 and ``move[3]`` stuck at 0, survived
+the runs at b9961bc. Both remove the head entry's move down three places, which
+is taken when exactly three of the four sums of one cycle are strictly higher
+than the head. A copy of the RTL that prints each such move showed the
+``axi`` run making it 44 times over the four slices (4 in the first slice,
+where the mutants are drawn), but each time with a weak head that never
+reached a dwell's eight ranks, so the records did not change. The case ``head_passed_by_three`` at the end of the
+``axi`` run now makes the move with a head that must stay rank 3, and catches
+both. The control change that survives is explained below.
 
 At the top, the ten runs catch 27 of 30 changes over all modules, against the
 bar of 26, and 18 of 20 in control logic, against the bar of 14, in the
