@@ -11,6 +11,7 @@ include $(wildcard flow/*/level.mk)
 include tools/eqcheck.mk
 include flow/eco/eco.mk
 include flow/handoff/handoff.mk
+include flow/correlate/correlate.mk
 
 # Build every level through placement, views and checks
 .PHONY: all

@@ -7,7 +7,8 @@ source $::env(LEVEL_FLOW)/settings.tcl
 read_db $::env(BUILD)/3_place.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM)/setRC.tcl
-set_signoff_aim
+# Read timing as sign-off does: the cells' tables on the wires, with no terms for coupling
+set_signoff_aim -plain
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -36,14 +37,15 @@ estimate_parasitics -placement
 report_clock_tree $::env(BUILD)/reports/4_cts_clock.rpt $sram_clock_pins
 
 # Repair setup
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin_cts
 detailed_placement
 estimate_parasitics -placement
 
 # Repair hold at both corners with buffers
-# Delay gates are barred, so hold repair pads with buffers. Hold into the SRAM inputs needs a margin.
+# Delay gates are barred, so hold repair pads with buffers, only at endpoints under the margin and only
+# up to it; the repair after routing mends what the estimate missed.
 set cells_before [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 estimate_parasitics -placement
 report_hold_buffers $::env(BUILD)/reports/4_cts_hold_buffers.rpt $cells_before

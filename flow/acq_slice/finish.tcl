@@ -10,7 +10,8 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM)/rcx_patterns.rules
-set_signoff_aim
+# Read timing as sign-off does: the cells' tables on the wires, with no terms for coupling
+set_signoff_aim -plain
 
 # Fill the rows with plain filler cells
 # Decap cells break the kit's Metal1 spacing rule M1.b, so the gaps get fillers alone.

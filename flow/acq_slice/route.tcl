@@ -10,7 +10,8 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM)/rcx_patterns.rules
-set_signoff_aim
+# Read timing as sign-off does: the cells' tables on the wires, with no terms for coupling
+set_signoff_aim -plain
 set_routing_layers -signal Metal2-$top_routing_layer -clock Metal2-$top_routing_layer
 
 # Leave room for routes where pins crowd the lower layers
@@ -36,7 +37,8 @@ puts "antenna violations $antenna_violations"
 
 # Repair timing on extracted wires
 set cells_before [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
-repair_routed_timing -hold_margin $hold_margin \
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -hold_args -hold_missed_only \
   -route_args [list -output_drc $::env(BUILD)/reports/5_route_drc.rpt]
 report_hold_buffers $::env(BUILD)/reports/5_route_hold_buffers.rpt $cells_before
 

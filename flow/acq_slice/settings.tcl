@@ -45,8 +45,17 @@ set sram_clock_lead 1.2
 set clock_cluster_size 8
 set clock_max_skew 0.15
 
-# Pad hold into the SRAM inputs with room to spare
-set hold_margin 0.1
+# Keep timing margins that the correlation with sign-off derives
+# From the clock tree on, the flow reads timing by the cells' tables on its own wires, as sign-off does.
+# On the slice of release 1.0.1 that reading came within 0.033 ns of sign-off's fast-corner hold slack on
+# every endpoint that it read under 0.25 ns, and within 0.06 ns of sign-off's setup slack on every
+# endpoint under 1.5 ns, SRAM inputs included (the flow reads their hold 0.011 ns or more below
+# sign-off). The estimate after the clock tree reads setup up to 0.086 ns too high against the final
+# extraction. Hold is repaired to the margin alone, with nothing kept in hand at endpoints that meet it.
+# The derivation is in the design plan, section Timing margins.
+set hold_margin 0.05
+set setup_margin_cts 0.15
+set setup_margin 0.1
 
 # Keep antenna ratios a fifth under the kit's limits
 set antenna_margin 20

@@ -78,7 +78,7 @@ puts [format "eco: frozen layout under the updated kit: setup %.3f ns, hold %.3f
 # routes only what it changed, and the rows are filled again after it.
 if {$setup_start < 0 || $hold_start < 0 || $limits_start > 0} {
   remove_fillers
-  layout_repair_routed $hold_margin $::env(BUILD)/reports/7_eco_drc.rpt $eco_top_routing_layer
+  layout_repair_routed $setup_margin $hold_margin $::env(BUILD)/reports/7_eco_drc.rpt $eco_top_routing_layer
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   set repaired 1

@@ -25,7 +25,7 @@ proc set_level_routing {} {
 }
 
 proc set_level_aim {} {
-  layout_aim 0
+  layout_aim
 }
 
 # Measure the TopMetal2 wide-line spacing again

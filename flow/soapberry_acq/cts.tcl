@@ -8,7 +8,8 @@ source $::env(LEVEL_FLOW)/modes.tcl
 read_db $::env(BUILD)/3_place.odb
 read_sdc -mode func $::env(SDC)
 source $::env(PLATFORM)/setRC.tcl
-set_signoff_aim
+# Read timing as sign-off does: the cells' tables on the wires, with no terms for coupling
+set_signoff_aim -plain
 
 # Leave out the cures of crosstalk
 # Sign-off sets no limit on noise, and sharpening every edge into and over the slices and chip buffers
@@ -29,9 +30,10 @@ set slice_clock_pins [get_pins u_slice*/clk]
 set_clock_latency [expr {-$sram_clock_lead}] $sram_clock_pins
 
 # Build the tree
-# The fan-out limit of 8 binds clock nets too, so no leaf drives more than 8 pins.
+# The fan-out limit of 8 binds clock nets too, so no leaf drives more than 8 pins. The leaves take the
+# cell that the settings name for the load of one cluster.
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew \
-  -latency_as_skew -no_timing
+  -latency_as_skew -no_timing -sink_clustering_buffer $clock_leaf_cell
 unset_clock_latency $sram_clock_pins
 
 # Time the ports against the tree
@@ -98,14 +100,15 @@ detailed_placement
 estimate_parasitics -placement
 
 # Repair setup
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin_cts
 detailed_placement
 estimate_parasitics -placement
 
 # Repair hold at both corners in both modes with buffers
-# Delay gates are barred, so hold repair pads with buffers. Hold into the SRAM inputs needs a margin.
+# Delay gates are barred, so hold repair pads with buffers, only at endpoints under the margin and only
+# up to it; the repair after routing mends what the estimate missed.
 set cells_before [lmap inst [$block getInsts] { $inst getName }]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 estimate_parasitics -placement
 check_placement

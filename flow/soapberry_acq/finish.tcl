@@ -11,7 +11,8 @@ set ::clock_tree_built 1
 read_modes
 source $::env(PLATFORM)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM)/rcx_patterns.rules
-set_signoff_aim
+# Read timing as sign-off does: the cells' tables on the wires, with no terms for coupling
+set_signoff_aim -plain
 set_signoff_parts -noise_cures 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -130,7 +130,7 @@ improve_placement
 
 # Repair setup, then legalize again
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin_place
 detailed_placement
 estimate_parasitics -placement
 check_placement

@@ -10,7 +10,8 @@ set ::clock_tree_built 1
 read_modes
 source $::env(PLATFORM)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM)/rcx_patterns.rules
-set_signoff_aim
+# Read timing as sign-off does: the cells' tables on the wires, with no terms for coupling
+set_signoff_aim -plain
 set_signoff_parts -noise_cures 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -82,7 +83,7 @@ report_corner_timing $::env(BUILD)/reports/5_route_global_timing.rpt
 # to the nearest gap, far longer than placement estimated, and a weak driver then misses by up to 3 ns.
 # Buffers are added on the global routes, and only the nets that they touch are routed again.
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/5_route_congestion_repaired.rpt
 estimate_parasitics -global_routing
@@ -99,7 +100,8 @@ puts "antenna violations $antenna_violations"
 
 # Repair timing on extracted wires
 # Hold is padded with buffers at both corners, as at the clock tree.
-repair_routed_timing -hold_margin $hold_margin \
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -hold_args -hold_missed_only \
   -route_args [list -output_drc $::env(BUILD)/reports/5_route_drc.rpt]
 
 # Save before extraction

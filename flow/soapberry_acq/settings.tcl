@@ -65,8 +65,25 @@ set sram_clock_lead 1.2
 set clock_cluster_size 8
 set clock_max_skew 0.15
 
-# Pad hold into the SRAM inputs with room to spare
-set hold_margin 0.1
+# Drive each cluster of at most eight register clock pins with a two-fold buffer
+# A cluster is up to eight register clock pins of 2.9 fF each and the wire among them. The leaves
+# drive three quarters of the tree's power, and the leaf cell sets most of it: with four-fold leaves
+# the tree drew 8.2 mW, with two-fold leaves 7.3 mW and with one-fold leaves 6.5 mW (flow power
+# estimate at the typical corner, clock activity alone), but one-fold leaves made the tree 0.3 ns
+# longer than two-fold ones.
+set clock_leaf_cell sg13g2_buf_2
+
+# Keep timing margins that the correlation with sign-off derives
+# From the clock tree on, the flow reads timing by the cells' tables on its own wires, as sign-off does.
+# On the top of release 1.0.1 that reading came within 0.063 ns of sign-off's fast-corner hold slack on
+# every endpoint that it read under 0.25 ns (cross-level paths the most, SRAM inputs read below
+# sign-off), and within 0.404 ns of sign-off's setup slack on every endpoint under 1.5 ns (input ports,
+# whose budgets follow the tree). Hold is repaired to the margin alone, with nothing kept in hand at
+# endpoints that meet it. The derivation is in the design plan, section Timing margins.
+set hold_margin 0.07
+set setup_margin_place 0.45
+set setup_margin_cts 0.45
+set setup_margin 0.45
 
 # Keep antenna ratios a fifth under the kit's limits
 set antenna_margin 20
