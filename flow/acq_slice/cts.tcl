@@ -9,6 +9,11 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM)/setRC.tcl
 # Read timing as sign-off does: the cells' tables on the wires, with no terms for coupling
 set_signoff_aim -plain
+
+# Keep each port's buffer
+# Sign-off asks for a buffer between each switching port and the logic behind it, and under the table
+# reading setup repair takes out a port's lone buffer where it does not pay.
+set_opt_config -keep_port_buffers 1
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -11,6 +11,11 @@ source $::env(PLATFORM)/setRC.tcl
 # Read timing as sign-off does: the cells' tables on the wires, with no terms for coupling
 set_signoff_aim -plain
 
+# Keep each port's buffer
+# Sign-off asks for a buffer between each switching port and the logic behind it, and under the table
+# reading setup repair takes out a port's lone buffer where it does not pay.
+set_opt_config -keep_port_buffers 1
+
 # Leave out the cures of crosstalk
 # Sign-off sets no limit on noise, and sharpening every edge into and over the slices and chip buffers
 # took about 2,000 buffers, which crowded the strip's routes past their capacity.

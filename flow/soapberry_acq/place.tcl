@@ -7,6 +7,11 @@ source $::env(LEVEL_FLOW)/settings.tcl
 read_db $::env(BUILD)/2_floorplan.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM)/setRC.tcl
+
+# Keep each port's buffer
+# Sign-off asks for a buffer between each switching port and the logic behind it, and setup repair takes
+# out a port's lone buffer where it does not pay.
+set_opt_config -keep_port_buffers 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
