@@ -75,12 +75,13 @@ set clock_leaf_cell sg13g2_buf_2
 
 # Keep timing margins that the correlation with sign-off derives
 # From the clock tree on, the flow reads timing by the cells' tables on its own wires, as sign-off does.
-# On the top of release 1.0.1 that reading came within 0.063 ns of sign-off's fast-corner hold slack on
-# every endpoint that it read under 0.25 ns (cross-level paths the most, SRAM inputs read below
-# sign-off), and within 0.404 ns of sign-off's setup slack on every endpoint under 1.5 ns (input ports,
-# whose budgets follow the tree). Hold is repaired to the margin alone, with nothing kept in hand at
-# endpoints that meet it. The derivation is in the design plan, section Timing margins.
-set hold_margin 0.07
+# On every endpoint that it read under 0.25 ns, that reading came within 0.063 ns of sign-off's
+# fast-corner hold slack on the top of release 1.0.1, and within 0.091 ns (scan inputs) on the first
+# top laid out with it; SRAM inputs read below sign-off. On every endpoint under 1.5 ns it came within
+# 0.404 ns of sign-off's setup slack (input ports, whose budgets follow the tree). Hold is repaired to
+# the margin alone, with nothing kept in hand at endpoints that meet it. The derivation is in the design
+# plan, section Timing margins.
+set hold_margin 0.1
 set setup_margin_place 0.45
 set setup_margin_cts 0.45
 set setup_margin 0.45
