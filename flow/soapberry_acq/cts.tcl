@@ -99,8 +99,8 @@ foreach pin $data_pins {
     [[$pin getInst] getName] [[$pin getMTerm] getName] $index $slack]
 }
 
-# Repair fan-out and slew of the reset and scan enable trees
-repair_design
+# Repair fan-out and slew of the reset and scan enable trees, with slew kept under the limits by a margin
+repair_design -slew_margin $slew_margin
 detailed_placement
 estimate_parasitics -placement
 

@@ -101,7 +101,7 @@ puts "antenna violations $antenna_violations"
 # Repair timing on extracted wires
 # Hold is padded with buffers at both corners, as at the clock tree.
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -hold_args -hold_missed_only \
+  -hold_args -hold_missed_only -design_args [list -slew_margin $slew_margin] \
   -route_args [list -output_drc $::env(BUILD)/reports/5_route_drc.rpt]
 
 # Save before extraction

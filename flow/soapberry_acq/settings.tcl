@@ -82,6 +82,11 @@ set clock_leaf_cell sg13g2_buf_2
 # the margin alone, with nothing kept in hand at endpoints that meet it. The derivation is in the design
 # plan, section Timing margins.
 set hold_margin 0.1
+
+# Keep slews a tenth under their limits
+# Sign-off read the slew at a chip buffer address pin 5.9% above the flow's reading (0.610 ns against
+# 0.576 ns, limit 0.595 ns, whole run soapberry_acq at 4db19b5).
+set slew_margin 10
 set setup_margin_place 0.45
 set setup_margin_cts 0.45
 set setup_margin 0.45
