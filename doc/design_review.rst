@@ -359,6 +359,124 @@ faults below, and the test written for the fourth found the fifth.
        the data read).
      - open, documented
 
+Findings of the review of the release 1.1 clock and hold plan
+-------------------------------------------------------------
+
+The clock tree and timing margins of release 1.1 (design plan, sections Clock
+tree and Timing margins) were reviewed against the specification and the plan
+alone before the layouts were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - RC-1
+     - The 0.15 ns skew bound does not hold across the hierarchy: the slice
+       pins arrive 0.65 to 1.0 ns after ``clk``, so the slices' registers
+       spread over 0.55 ns, and OCV on about 3.8 ns of unshared clock path
+       adds 0.19 ns at the slow corner.
+     - medium
+     - The plan now states that the builder bounds skew against the slices'
+       views at the slow corner only. Cross-level paths are read flat at each
+       corner, and hold repair pads them to the 0.07 ns margin, which covers
+       the class's excess over sign-off (0.063 ns).
+     - ``make checks CHECK_STAGE=final`` (flat timing); sign-off hold at
+       every corner in both modes.
+     - closed: sign-off hold passes at every corner in both modes, fast +0.055 ns (run soapberry_acq at 2a029b5); flat timing passes (``make checks CHECK_STAGE=final`` at 2a029b5)
+   * - RC-2
+     - The hold margins are derived at the fast corner alone, while hold is
+       checked at the slow corner too.
+     - medium
+     - The repair works at both corners and in both modes with the same
+       margin. The plan gives the slow-corner correlation: no endpoint under
+       0.32 ns, and an excess of at most 0.15 ns on endpoints with 0.46 ns or
+       more.
+     - ``make correlate``; sign-off hold at the slow corner.
+     - closed: ``make correlate`` at 2a029b5 reads no slow-corner hold under 0.25 ns; sign-off slow hold +0.364 ns
+   * - RC-3
+     - The candidate outputs keep 3.96 ns from the ``clk`` edge, but the top's
+       registers are clocked 2.55 to 3.10 ns after the pin.
+     - medium
+     - None. The port budgets count from the registers' mean arrival (Port
+       budgets), and the chip balances its tree to the insertion delays in
+       the integration notes, which give the new figures.
+     - Sign-off output setup and hold at every corner.
+     - closed: sign-off slack, 48 of 48 items, output ports included (run soapberry_acq at 2a029b5)
+   * - RC-4
+     - The plan leaves out the divider and the clock muxes. ``axi_clk``
+       registers could run late against the ``clk`` register file, and shift
+       mode bypasses the divider.
+     - medium
+     - The plan now states that the builder balances the registers behind the
+       divider and the muxes with the rest, as in release 1.0.1. Shift-mode
+       hold is repaired in the shift scenes at both corners.
+     - Sign-off clocks, crossings and shift-mode hold; flat timing in shift
+       mode; ``make check-handshake-edges-timed``.
+     - closed: sign-off clocks, crossings and shift-mode hold pass (run soapberry_acq at 2a029b5); flat timing in shift mode and the timed handshake edge check pass at 2a029b5
+   * - RC-5
+     - The cost of clocking the top's registers at the slices' pins was
+       overstated. Paths out of a slice gain hold there, and lose setup.
+     - low
+     - Text corrected.
+     - none needed
+     - closed
+   * - RC-6
+     - 3,093 buffers for 49 endpoints short of the margin by under 0.1 ns is
+       63 buffers an endpoint. A double margin and a reserve do not explain
+       that.
+     - medium
+     - Traced on the rebuilt 1.0.1 top. The 3,107 hold buffers of its routing
+       stage stand in 1,180 chains in front of 1,282 pins, and the repair
+       padded endpoints that met the margin. It now pads only endpoints under
+       the margin, and only up to it.
+     - Flow runs of release 1.1: hold buffers by stage (runs/, section
+       Release 1.1).
+     - closed: hold buffers by stage in runs/, section Release 1.1: hold repair (68 at the top, 0 in a slice)
+   * - RC-7
+     - Without the coupling reading's hidden slack, a 0.10 ns setup margin
+       leaves wire-loaded paths to fail under the kit update's 8% higher
+       capacitance.
+     - medium
+     - The margins stay. The ECO repairs what the update breaks. Before any
+       repair the flow reads setup under the updated kit, and the ECO
+       document gives that reading.
+     - ``make eco`` (start timing); sign-off runs of both ECO levels.
+     - closed: before repair the flow reads setup +0.957 ns (slice) and +1.402 ns (top) under the updated kit, and the ECO changes no cell; both ECO runs pass at 038cc34 and 2a029b5
+   * - RC-8
+     - The margins do not follow the stated rule (0.45 ns against 0.40 ns
+       after routing at the top). The top's stage terms are missing, and so
+       is the reading of the slice's placement.
+     - low
+     - Rounding is stated, every term is given, and the slice's placement is
+       stated to keep the coupling reading of release 1.0.1.
+     - none needed
+     - closed
+   * - RC-9
+     - The plan gave no basis for the trial of a 2.1 ns chip buffer lead
+       costing about 700 hold buffers on the read data.
+     - low
+     - Traced. The 707 extra buffers stood in front of 424 pins, 371 of them
+       slice inputs. That trial's hand-built branch clocked the top's
+       registers 0.18 ns before the slices' registers at the fast corner. The
+       plan was corrected.
+     - Trial runs in runs/, section Release 1.1: clock tree.
+     - closed
+   * - RC-10
+     - The balance at the fast corner is not shown. The top's clock path is
+       mostly wire and the slices' mostly cells.
+     - medium
+     - The clock reports give the slices' lead at both corners. The hold
+       repair pads cross-level paths at the fast corner.
+     - Clock tree reports at both corners (``4_cts_clock.rpt``,
+       ``6_final_clock.rpt``); sign-off hold at the fast corner.
+     - closed: fast-corner slice leads 0.82 to 0.85 ns against 0.86 ns of slice latency, so the top's registers come up to 0.04 ns early (``6_final_clock.rpt`` at 2a029b5); sign-off fast hold +0.055 ns
+
 Cases that held
 ---------------
 

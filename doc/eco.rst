@@ -82,8 +82,8 @@ updated kit.
    hold or a slew, capacitance or fanout limit fails, it takes the fillers
    out, repairs on the routed database and routes only what changed,
    extracting again after each round. It then fills the rows again. This is
-   the same repair, with the same hold margin, that the frozen routing stage
-   used.
+   the same repair, with the same reading and margins, that the frozen
+   routing stage used.
 4. It compares the result with the frozen layout: standard cells added,
    removed, resized and moved (fillers not counted), and macros moved. It
    fails if a macro moved or more than 10% of the cells changed. A run of the
@@ -137,13 +137,11 @@ a copy of the ECO DEF in which one ``sg13g2_buf_1`` is given the master
 Results
 -------
 
-The ECO figures below come from ``make eco`` at 20a79eb, whose layouts are
-those of b9961bc, and the slack and counts of the sign-off command from the
-whole runs at 20a79eb under the updated kit (``build/signoff/acq_slice_eco``
-and ``build/signoff/soapberry_acq_eco``). The ECO stage counts the frozen
-standard cells, and the sign-off command counts every placed cell of the ECO
-layout, so the two totals differ. The two counts of moved cells (140 and 136)
-differ by four cells, which was not traced.
+The ECO figures below come from ``make eco`` at 2a029b5, on the frozen layouts
+of release 1.1, and the sign-off figures from the whole runs acq_slice_eco at
+038cc34 and soapberry_acq_eco at 2a029b5 under
+the updated kit (``build/signoff/acq_slice_eco`` and
+``build/signoff/soapberry_acq_eco``).
 
 .. list-table::
    :header-rows: 1
@@ -152,19 +150,18 @@ differ by four cells, which was not traced.
    * - Measure
      - ``acq_slice``
      - ``soapberry_acq``
-   * - Frozen layout under the updated kit, flow timing at the slow corner
-     - setup +0.043 ns, no repair needed
-     - setup -0.182 ns, 16 failing endpoints (the candidate merge's
-       ``rank_energy`` registers), and one pin over its capacitance limit
+   * - Frozen layout under the updated kit, flow timing before any repair
+     - setup +0.957 ns (slow), hold +0.080 ns (fast), no limit broken
+     - setup +1.402 ns (slow), hold +0.103 ns (fast), no limit broken
    * - Cells added, removed, resized, moved (ECO stage)
      - 0, 0, 0, 0
-     - 973, 0, 31, 140
+     - 0, 0, 0, 0
    * - Cells changed (ECO stage)
-     - 0 of 28,066 (0.00%)
-     - 1,144 of 22,173 (5.16%)
+     - 0 of 26,063 (0.00%)
+     - 0 of 17,325 (0.00%)
    * - Cells changed (sign-off command, ``eco_changed_percent``)
      - not measured, no frozen comparison (see above)
-     - 1,140 of 23,146 placed (4.93%): 973 added, 31 resized, 136 moved
+     - 0 of 17,325 placed (0.00%): none added, resized or moved
    * - Macros moved
      - 0 of 6
      - 0 of 8 (4 chip buffers, 4 slices)
@@ -172,46 +169,35 @@ differ by four cells, which was not traced.
      - 0
      - 0
    * - Setup, slow corner (sign-off, updated kit)
-     - +0.614 ns (frozen: +0.639)
-     - +0.635 ns (frozen: +0.812)
+     - +0.936 ns (frozen: +0.953)
+     - +1.163 ns (frozen: +1.299)
    * - Hold, fast corner (sign-off, updated kit)
-     - +0.123 ns (frozen: +0.122)
-     - +0.144 ns (frozen: +0.142)
-   * - Equivalence with the RTL (``make LEVEL-eco-eqcheck``)
-     - equivalent
-     - equivalent
+     - +0.053 ns (frozen: +0.057)
+     - +0.053 ns (frozen: +0.055)
 
-The slice needed no change. Its ECO DEF equals its frozen DEF byte for byte,
-its GDS XOR is empty, and its timing views were written again under the
-updated kit for the top.
+The update raises wire capacitance by 8% and bans cells that the frozen flow
+never used. The layouts of release 1.1 meet setup, hold and every limit under
+it in the flow's reading, which since this release times by the cells' tables
+as sign-off does. It keeps a setup margin of 0.10 ns in the slice and 0.45 ns at
+the top, and at the top slews 10% under their limits (design plan, section
+Timing margins). Neither level needed a change, so the repair round did not
+run. The slice's ECO DEF equals its frozen DEF byte for byte, and its GDS XOR
+is empty. The top's ECO DEF differs from its frozen DEF only in the order of
+the cells listed in its placement groups, so the sign-off command compares
+them. It finds no change in ports, logic, clock tree, pins, pin order or
+outline, and no cell added, removed, resized or moved.
 
-At the top, the first repair round added one buffer on the net over its
-capacitance limit, resized 9 cells for setup, and then resized 3 cells and
-added 972 hold buffers. A second round resized 21 cells for setup. The ECO
-stage counts 31 cells resized in all. The hold buffers do not mend
-hold misses: the repair found none (``RSZ-0033 No hold violations found``) and
-the frozen top met hold under the updated kit at +0.107 ns in the flow's view.
-They pad 525 endpoints that meet hold but by less than the flow's repair margin
-of 0.1 ns (``RSZ-9495``), the same ``hold_margin`` that the frozen routing stage
-used. The moved cells are those that detailed placement shifted to make room
-for the new ones.
+Two earlier layouts of this release did need the ECO at the top. At 038cc34 a
+chip buffer read-data pin reached the ECO's 60 fF limit under the update, and
+the ECO added one buffer. At 4db19b5 a chip buffer address pin went over its
+slew limit, and the ECO resized its driver. The frozen top at 4db19b5 already
+failed that slew limit at sign-off on the original kit. The 10% slew margin
+that mends it also removed the ECO's one change.
 
-The layout tool warns that this margin is paid twice. Under
-``set_signoff_aim``, which every repair of the flow and the ECO uses, slacks
-already hold what switching neighbours take, so a margin set for the same
-effect counts it again (``RSZ-9967``, in the frozen top's clock tree stage:
-471 of 535 endpoints meet hold and miss the margin alone). The margin is kept
-in this release, so that the ECO repairs as the frozen flow did, and the
-change count stays under the specification's bound of 10%. No run with a
-smaller margin was made.
-
-The sign-off command's whole runs of both ECO levels at 20a79eb give
-SIGNOFF PASS at both levels. The slice passes 29 checks, and
-the top passes 31, among them its frozen comparison (ports, logic, clock tree,
-pins, pin order and outline, 0 changes each), its goals
-(``eco_changed_percent`` 4.93 against 10), slack, DRC (3 of 3, with the kit's
-extra rules), LVS (11 of 11), IR drop (0.289%) and its levels check, which
-reads the slice's ECO run.
+In release 1.0.1 the top's ECO added 972 hold buffers. They padded endpoints
+that met hold but by less than the repair's 0.1 ns margin, which the coupling
+reading counted twice. This release's ECO reads hold by the tables and repairs
+only endpoints under the margin, and it found none.
 
 Open points
 -----------
@@ -219,8 +205,8 @@ Open points
 - The ECO replaces no banned cell, because the frozen design has none. It stops
   instead of repairing one, so a design that held banned cells would need a
   replacement step that this ECO does not have.
-- The 972 hold buffers of the top pad endpoints that already meet hold, under a
-  margin that the layout tool counts twice (see above). They are 4.4% of the
-  frozen top's 22,173 cells.
+- In this release the ECO's repair round does not run on the final layouts.
+  It changed one cell at 038cc34 and one at 4db19b5, and its setup and hold
+  repair on the routed database last changed cells in release 1.0.1.
 - ``make eco-checks`` reads the top's currents from the ECO top's whole run
   (``build/signoff/soapberry_acq_eco``).

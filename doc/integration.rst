@@ -47,8 +47,9 @@ the top's port list. The hand-off carries the same list.
      - 3,059.52 to 3,336.96
 
 Positions are those of the layout signed off in the sign-off run
-soapberry_acq at b9961bc. The ECO kept every pin where it was (its sign-off
-run's ``frozen`` check, pins and pin order kept).
+soapberry_acq at b9961bc, and the pins have not moved since (release 1.1 keeps
+them). The ECO kept every pin where it was (its sign-off run's ``frozen``
+check, pins and pin order kept).
 
 Treat the whole outline as blocked on every routing layer, Metal1 to
 TopMetal2. The block's signals are routed up to TopMetal1, the slices block
@@ -102,23 +103,26 @@ tree to the block's insertion delays below.
      - Typical
      - Fast
    * - ``clk`` to the block's registers, mean
-     - 3.32
-     - 2.15
-     - 1.49
+     - 3.20
+     - 2.05
+     - 1.39
    * - ``fe_clk`` to the block's registers, mean
-     - 0.96
-     - 0.62
-     - 0.42
+     - 1.11
+     - 0.68
+     - 0.44
    * - ``clk`` pin to ``axi_aclk`` pin, rising edge
-     - 3.32
-     - 2.12
-     - 1.45
+     - 3.18
+     - 2.03
+     - 1.37
 
-These come from the sign-off run soapberry_acq at b9961bc, the register means
+These come from the sign-off run soapberry_acq at 2a029b5, the register means
 from its clock arrival figures and the ``axi_aclk`` delay from the arrival of
 the capturing ``axi_aclk`` edge at the pin in its functional setup reports.
-Under the updated kit the ECO top's delays are up to 0.11 ns longer (sign-off
-run soapberry_acq_eco at b9961bc). The corners are slow (1.08 V, 125 C), typical
+Release 1.1 shortened the ``clk`` insertion by 0.12 ns at the slow corner and
+0.10 ns at the fast corner, and lengthened the ``fe_clk`` insertion by 0.15 ns
+and 0.02 ns, against release 1.0.1 (3.32, 2.15 and 1.49 ns; 0.96, 0.62 and
+0.42 ns). Under the updated kit the ECO top's delays are up to 0.10 ns longer
+(sign-off run soapberry_acq_eco at 2a029b5). The corners are slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 Resets
@@ -216,11 +220,11 @@ the resets, ``chip_*``, ``cand_*``, ``s_axi_*``, ``scan_in`` and ``scan_out``,
 all against ``clk`` at the registers. ``fe_clk`` is not used in shift.
 
 Every port budget was met at all three corners in both modes in the sign-off
-run soapberry_acq at b9961bc (slack, 48 of 48 items, with setup +0.812 ns
-slow, hold +0.142 ns fast and port skew 0.124 ns). Timed flat across the
-slices, the final layouts give setup +1.140 ns slow and hold +0.122 ns fast in
-functional mode, and +22.562 ns and +0.122 ns in shift (own flat timing check
-on the layouts of the sign-off runs acq_slice and soapberry_acq at b9961bc).
+run soapberry_acq at 2a029b5 (slack, 48 of 48 items, with setup +1.299 ns slow
+and hold +0.055 ns fast). Timed flat across the slices, the final layouts give
+setup +1.035 ns slow and hold +0.055 ns fast in functional mode, and
++20.248 ns and +0.055 ns in shift (own flat timing check on the layouts of the
+sign-off runs acq_slice at 038cc34 and soapberry_acq at 2a029b5).
 
 Scan
 ----
@@ -246,8 +250,8 @@ on a register of the front-end domain.
      - ``clk`` at up to 25 MHz, so a full load takes 1,997 cycles (80 us)
 
 The chain figures come from the project's scan shift check on the layouts of
-the sign-off runs acq_slice and soapberry_acq at b9961bc, which shifted a
-random pattern through every chain with no mismatch.
+the sign-off runs acq_slice at 038cc34 and soapberry_acq at 2a029b5, which
+shifted a random pattern through every chain with no mismatch.
 
 To shift, hold ``test_mode`` and ``scan_en`` high, and hold ``rst_n``,
 ``fe_rst_n`` and ``axi_rst_n`` high as well. With ``test_mode`` high, every
@@ -302,25 +306,48 @@ points of each net. The rest is the chip's, from its supply to the strap ends.
      - Runs
    * - slice
      - 1.0%
+     - 0.031%
      - 0.032%
-     - 0.033%
-     - sign-off runs acq_slice and acq_slice_eco at b9961bc
+     - sign-off runs acq_slice and acq_slice_eco at 038cc34
    * - top
      - 1.5%
-     - 0.284%
-     - 0.289%
-     - sign-off runs soapberry_acq and soapberry_acq_eco at b9961bc
+     - 0.287%
+     - 0.294%
+     - sign-off runs soapberry_acq and soapberry_acq_eco at 2a029b5
    * - block
      - 2.5%
      - 0.32%
      - 0.32%
      - sum of the two
 
-The block draws 82.5 mW over the bench's sustained workload at the typical
-corner, slices included, and 83.1 mW after the ECO (the same two top runs). No
-supply segment or via of either level exceeds the kit's DC limit. The worst,
-at the top, carries 22.2% of the Metal1 limit (own current density check on
-the currents of the sign-off run soapberry_acq at cbd01c9).
+The block draws 78.95 mW over the bench's sustained workload at the typical
+corner, slices included, and 79.54 mW after the ECO (the same two top runs).
+Each slice draws 12.99 mW of it (sign-off run acq_slice at 038cc34), and the
+top's own logic, clock tree and chip buffers 26.98 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Power over the workload (mW)
+     - Slice
+     - Top, outside the slices
+   * - clock network
+     - 2.31
+     - 6.62
+   * - registers
+     - 5.30
+     - 19.84
+   * - combinational logic
+     - 1.92
+     - 0.33
+   * - SRAMs
+     - 3.46
+     - 0.18
+
+No supply segment or via of either level exceeds the kit's DC limit. The worst,
+at the top, carries 20.8% of the Metal1 limit (own current density check on
+the currents of the sign-off run soapberry_acq at 2a029b5).
 
 Hand-off views
 --------------

@@ -400,6 +400,194 @@ count of hold buffers on SRAM inputs is recorded.
 Clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) stop the rotators,
 the butterfly, the squarers and the candidate list when idle.
 
+Clock tree
+----------
+
+The tree is planned from the floorplan. ``clk`` enters at the north-west corner
+of the die, on the north edge 40 um from the west edge. The top's 3,711
+registers on ``clk`` fill the strip, 3,357 um long and 309 um tall, along the
+north edge. The four slices hang below the strip. Each slice has its clock pin
+on its north edge, 1,723 um above the die's south edge, at 353, 1,198, 2,042 and
+2,886 um from the west edge. The four chip buffer SRAMs stand in a row across
+the middle of the strip. Their clock pins are at 1,818 um, at 668, 1,345, 2,021
+and 2,697 um.
+
+Inside a slice the registers are clocked about 1.9 to 2.1 ns after the slice's
+clock pin at the slow corner. The SRAM branch takes about 0.8 ns to reach the
+accumulators at the slice's far south end, and the registers follow the
+SRAMs by 1.2 ns (`SRAM timing`_). The slices' timing views carry this internal
+latency.
+
+The top balances its own registers to the slices' registers, not to the
+slices' clock pins. The broadcast pipeline drives every slice input from a
+register in the band above that slice. The candidate merge takes every slice
+output into a register there too. These cross-level paths are single-cycle
+``clk`` paths, so they see the skew between the top's registers and the
+slices' registers. The tree builder bounds it at 0.15 ns against the slices'
+timing views at the slow corner. What is left at each corner, with OCV and the
+spread inside each slice, is read by flat timing across the hierarchy and by
+sign-off, and the hold repair pads what falls under the margin (`Timing
+margins`_). Clocking the top's registers at the slices' pins instead would
+clock the slices' registers about 2 ns later than the top's. Every path from
+the top into a slice would then need about 2 ns of hold padding at the slow
+corner (0.9 ns at the fast corner), and every path out of a slice would lose as
+much setup. The top's register insertion is therefore the slice pins' arrival
+plus the slices' internal latency. It can fall only as far as those two fall.
+
+The chip buffer SRAMs lead the top's registers by 1.2 ns at the slow corner and
+about 0.5 ns at the fast corner, as the slices' SRAMs do. That lead covers the
+hold time of their inputs.
+
+The divider's register and the clock muxes hang on the same tree. The builder
+balances the registers behind them (``axi_clk``, and in shift mode the
+front-end domain) with the rest, as in release 1.0.1, and hold in shift mode
+is repaired in the shift scenes at both corners.
+
+The tree builder builds the rest, within the fan-out limit of 8 at every level.
+Each leaf drives one cluster of at most eight register clock pins (2.9 fF each).
+The leaves carry about three quarters of the tree's power, so they are two-fold
+buffers, sized for that load: four-fold leaves drew about 0.9 mW more, and
+one-fold leaves made the tree about 0.3 ns longer (trials in the run record
+"Release 1.1: clock tree").
+
+A hand-built early branch was tried too. It had a root at the port, a driver
+over the middle of the slice pins, and one driver between each pair of slice
+pins and each pair of chip buffers. It reached the slice pins no sooner than the
+builder's branch (0.83 ns against 0.65 to 1.0 ns at the slow corner). It held
+the balance at the slow corner, where the slices led the top's registers by
+2.06 ns. Its long wires scale with the corners apart from the builder's cells,
+though. At the fast corner the slices led by only 0.73 ns against their 0.91 ns
+of internal latency, so the top's registers came 0.18 ns before the slices'
+registers. Hold repair then added 707 buffers at the clock tree stage, 371 of
+whose 424 loads were slice inputs. The branch was not kept.
+
+The insertion delays, levels and power of the trees at each corner are in
+`Measured figures`_, and the delays that the chip's tree must match are in
+the Soapberry-ACQ integration notes (section Clocks).
+
+Timing margins
+--------------
+
+Each repair stage of the flow reads timing its own way. Release 1.1 sets every
+stage's reading and margin from a correlation with sign-off, first on the final
+layouts of release 1.0.1 and then on the first layouts of release 1.1 (at
+038cc34). Each margin is the most by which that stage's reading was found too
+high, rounded up.
+
+**Reading.** Up to release 1.0.1 the flow read timing with terms for the delay
+that switching neighbours add or take (coupling). Sign-off reads by the cells'
+tables on its extracted wires, without such terms. On the final layouts of
+release 1.0.1 the coupling reading was below sign-off's, endpoint by endpoint.
+Setup was lower by 0.4 to 1.5 ns on average per class of endpoint, and fast-
+corner hold by 0.1 to 0.4 ns. The reading by tables alone came within 0.1 ns of
+sign-off on average in every class. The repairs from the clock tree on now use
+that reading at both levels. The slice's placement is the one exception
+(`Utilization`_).
+
+**Hold margin.** The hold repair pads only endpoints below the margin, and only
+up to it. Nothing is kept in hand at endpoints that already meet the margin.
+The repair works at the slow and fast corners, and at the top in both modes,
+with the same margin. The margin covers the most by which the final reading
+exceeded sign-off's fast-corner hold slack, over the endpoints that it read
+below 0.25 ns, in either correlation. Those are the endpoints that a repair
+with such a margin can reach. At the slow corner no endpoint read below
+0.32 ns. There the reading
+exceeded sign-off by at most 0.15 ns, on endpoints with 0.46 ns or more, so the
+fast corner sets the margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Class of endpoint
+     - Slice, 1.0.1 and 1.1
+     - Top, 1.0.1 and 1.1
+     - Margin
+   * - registers
+     - 0.023, 0.028 ns
+     - 0.060, 0.075 ns
+     - slice 0.05 ns, top 0.10 ns, at the clock tree and after routing
+   * - scan inputs
+     - 0.033, 0.040 ns
+     - 0.053, 0.091 ns
+     - as above
+   * - cross-level paths
+     - none
+     - 0.063, 0.058 ns
+     - as above
+   * - ports
+     - 0.009, 0.013 ns
+     - 0.038, 0.032 ns
+     - as above
+   * - SRAM inputs
+     - read low in both
+     - none read under 0.25 ns
+     - no margin of their own
+
+The SRAM inputs need no margin of their own. The flow reads their hold at or
+below sign-off's where it is small, and the early SRAM branch is what covers
+their input hold time. The top first had a margin of 0.07 ns from the 1.0.1
+correlation. On its first layout with that margin sign-off read hold at
++0.024 ns, and the reading had exceeded sign-off by up to 0.091 ns at scan
+inputs, so the margin became 0.10 ns.
+
+Release 1.0.1 paid its 0.1 ns hold margin twice. The coupling reading already
+takes, for each endpoint, what switching neighbours take from hold, and the
+layout tool warned of the double count. After routing the top, that reading put
+49 endpoints under the margin and none under zero. The repair then padded far
+more than those 49, because by default it keeps a reserve beyond the margin at
+endpoints that already meet it. A trace of the rebuilt 1.0.1 top found the 3,107
+hold buffers of its routing stage in 1,180 chains of one to nine buffers, in
+front of 1,282 pins. Of these pins, 633 were register data inputs, 176 scan
+inputs, and the rest gate inputs on paths to registers. The worst hold slack
+rose from 0.051 to 0.116 ns. Reading hold by the tables, and padding only up to
+the margin, removes both causes.
+
+**Setup margin.** Setup is repaired until the stage's reading meets its margin.
+The margin is the final reading's largest excess over sign-off's setup slack on
+endpoints under 1.5 ns, plus the stage's largest excess over the final reading,
+rounded up. The table below gives the terms. The slice's placement keeps the
+coupling reading of release 1.0.1 and its repair to zero slack by that reading,
+which lies 0.4 ns or more below sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Stage
+     - Slice
+     - Top
+   * - placement
+     - none, coupling reading
+     - 0.45 ns (ports 0.40), ideal clocks
+   * - clock tree
+     - 0.15 ns (0.06 + 0.09)
+     - 0.45 ns (ports 0.40, registers 0.41 at the clock tree)
+   * - after routing
+     - 0.10 ns (0.06)
+     - 0.45 ns (ports 0.40)
+
+On the slice's layout at 038cc34 the final reading exceeded sign-off's setup
+slack by up to 0.16 ns (registers) on endpoints under 1.5 ns, more than the
+0.06 ns that set its margins. The slice's worst setup slack is +0.95 ns at
+sign-off and +0.93 ns in the flow after the clock tree, so no repair reaches
+its margin there. Margins of 0.25 ns at the clock tree and 0.20 ns after
+routing, which that correlation would ask for, still changed the layout: in a
+trial the repairs resized cells and added 530 in all. The slice's margins
+therefore stay as derived from release 1.0.1, and this excess is left as an
+open point.
+
+At the top the only endpoints that the table reading puts within 1.5 ns of
+setup, and above sign-off, are input ports. There the reading is up to 0.40 ns
+too high, because the port budgets follow the tree. Its registers keep over
+1 ns, so the margin does not bind there. No limit asks for buffers against
+coupling, and the repairs from the clock tree on add none.
+
+The margins leave the kit update's higher wire capacitance to the ECO, which
+repairs what it breaks (`Late kit update`_). Under the updated kit, before any
+repair, the flow reads the new layouts' setup slack at the slow corner as
++0.96 ns in the slice and +1.40 ns at the top (flow runs at 2a029b5).
+
 Floorplan
 ---------
 
@@ -508,6 +696,19 @@ every flop counted as a scan flop. If it still exceeds 7.0 mm2, the floorplan
 is reworked first and ``LANES`` lowered second, before RTL freeze. The top's
 own logic is likely below its estimate, which would shorten the strip.
 
+The outline has been fixed since RTL freeze, so utilization after placement now
+follows only from what placement adds. Release 1.1 stops the repairs from
+padding what sign-off does not need (`Timing margins`_). Read that way at
+placement too, the slice placed at 60.0% of its rows, under the 61% at which
+the project's own check holds the 63% target. The coupling reading adds 1,225
+buffers at placement against coupling on nets over the SRAMs, and more setup
+repair, about 18,600 um2 in all, which make up that difference. The slice's
+placement therefore keeps the coupling reading of release 1.0.1 and places at
+62.9%. The later stages read as sign-off does, and take out 231 of those cures,
+which do not pay there, so 994 remain. The top placed with the plain
+reading already, and places at 60.5%. A smaller slice outline would let the
+slice drop those buffers, but the outline stays fixed in this release.
+
 Cell counts and area
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -526,58 +727,102 @@ lanes that the specification accepts, gave these figures.
      - Top
    * - cells after synthesis
      - 21,809
-     - 12,872
+     - 12,861
    * - flops, share of the cells
      - 3,021, 14%
      - 3,884, 30%
    * - area after synthesis, every flop as a scan flop
      - 374,060 um2, 17.2 um2 a cell
-     - 346,561 um2, 26.9 um2 a cell
+     - 346,050 um2, 26.9 um2 a cell
    * - utilization after placement
      - 62.9%
-     - 61.1%
-   * - cells added by the layout
-     - 6,257
-     - 9,301
+     - 60.5%
    * - cells placed and routed
-     - 28,066
-     - 22,173
+     - 26,063
+     - 17,325
 
-Counts and flops come from the sign-off runs acq_slice and soapberry_acq at
-b9961bc. The slice's area comes from its first full synthesis, in the flow run
-acq_slice at 9f1b848 (the same 21,809 cells), and its utilization from the flow
-run acq_slice at 2fca09e. The top's area and utilization come from the flow run
-soapberry_acq at 6fb89e3, whose synthesis and layout the sign-off run
-soapberry_acq at b9961bc read.
+These come from the flow runs acq_slice at 038cc34 and soapberry_acq at
+2a029b5, whose layouts the sign-off runs acq_slice at 038cc34 and soapberry_acq
+at 2a029b5 read. The top's synthesis reads the
+slice's timing view, so it changed by 11 cells with the slice's layout.
 
 A slice synthesized to 9% fewer cells than estimated, but at 17.2 um2 a cell
 with scan flops against the 18 um2 allowed, so its area came close to the
-budget and placement met the 63% target. The layout then adds 29% to the count
-but only 15% to the cell area, since most of what it adds is buffers. Besides
-the synthesized cells, the slice's final netlist holds 3,753 buffers of timing
-and electrical repair, 1,051 hold buffers (none on an SRAM input), 532 clock
-tree buffers and 178 port buffers. The placed slice therefore holds 28,066
-cells, 17% over the estimate.
+budget and placement met the 63% target. The top synthesized to half its
+estimate. Most of its units are registers rather than logic, so flops make up
+30% of its cells against 14% in a slice, and about 70% of its area once they
+are scan flops. In its final netlist the record queue holds 830 flops, the
+broadcast pipeline 684, the candidate merge 572, the sequencer 441, the
+register file 437 and the address generator 370.
 
-The top synthesized to half its estimate. Most of its units are registers
-rather than logic, so flops make up 30% of its cells against 14% in a slice,
-and about 70% of its area once they are scan flops. In its final netlist the
-record queue holds 830 flops, the broadcast pipeline 684, the candidate merge
-572, the sequencer 441, the register file 437 and the address generator 370. At
-63.5 um2 a scan flop, the average cell came to 26.9 um2, not 16 um2, and the
-top's area stayed below the budget, as expected above. The layout adds 72% to
-the count. Besides the synthesized cells, the top's final netlist holds 4,175
-hold buffers, 3,748 buffers of timing and electrical repair on the long nets of
-the 3,357 um strip, 757 antenna diodes, 712 clock tree buffers and 161 port
-buffers. Most of the hold buffers (3,093) are inserted by the hold repair after
-detailed routing, which found no endpoint failing hold but 49 short of the
-repair's margin. The flop and buffer counts are taken from the final netlist
-and logs of the flow run soapberry_acq at 6fb89e3.
+The layout adds cells by class as below (``scripts/layout_figures.py`` on the
+final netlists of the flow runs at 4d4917a, rebuilt, and at 038cc34 and 2a029b5). Release 1.1
+reads timing as sign-off does from the clock tree on and repairs to the
+margins of `Timing margins`_, and the class counts follow from that.
 
-At four lanes the block holds 4 x 28,066 + 22,173 = 134,437 placed cells
-against the specification's 122,000, with the same 28 SRAMs. The largest level
-synthesizes to 21,809 cells, so ``LANES`` stays at 4. These sizes, not the
-estimates, are the planned sizes from the first synthesis on.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Class
+     - Slice, 1.0.1
+     - Slice, 1.1
+     - Top, 1.0.1
+     - Top, 1.1
+   * - synthesized, with rebuilt logic
+     - 21,312
+     - 21,045
+     - 12,114
+     - 12,062
+   * - tie cells
+     - 1,239
+     - 1,239
+     - 490
+     - 490
+   * - port buffers
+     - 178
+     - 178
+     - 161
+     - 157
+   * - timing and electrical repair
+     - 3,753
+     - 3,069
+     - 3,748
+     - 3,084
+   * - hold buffers
+     - 1,051
+     - 0
+     - 4,175
+     - 68
+   * - clock tree
+     - 532
+     - 532
+     - 712
+     - 706
+   * - antenna diodes and cells placed by hand
+     - 1
+     - 0
+     - 773
+     - 758
+   * - placed
+     - 28,066
+     - 26,063
+     - 22,173
+     - 17,325
+
+At four lanes the block now holds 4 x 26,063 + 17,325 = 121,577 placed cells,
+against the specification's 122,000 and 134,437 in release 1.0.1, with the same
+28 SRAMs. What remains above synthesis, class by class:
+
+- Tie cells: each constant input of an SRAM (its BIST inputs, byte masks and
+  delay selects) has a tie cell of its own, 1,239 in a slice and 490 at the top.
+- Repair: the slice keeps 994 buffers that its placement adds against
+  coupling (`Utilization`_) and 1,861 for setup. 2,855 of the top's 3,084
+  serve setup on the long nets of the 3,357 um strip.
+- Clock tree: the fan-out limit of 8 sets at least one leaf for every eight
+  registers (378 in a slice, 464 at the top).
+- Antenna diodes: one beside each slice pin and each gate that a slice drives,
+  745 at the top, since the slices' abstracts carry no antenna values.
 
 Power grid
 ----------
@@ -674,17 +919,16 @@ together. The estimates stay as the plan made them.
        9f1b848
    * - top cells after synthesis, scan flops counted
      - 26,000
-     - 12,872, 346,561 um2 with scan flops
-     - sign-off run soapberry_acq at b9961bc, area from flow run
-       soapberry_acq at 6fb89e3
+     - 12,861, 346,050 um2 with scan flops
+     - flow run soapberry_acq at 2a029b5
    * - slice cells placed and routed
      - 24,000
-     - 28,066
-     - sign-off run acq_slice at b9961bc
+     - 26,063
+     - flow and sign-off runs acq_slice at 038cc34
    * - top cells placed and routed
      - 26,000
-     - 22,173
-     - sign-off run soapberry_acq at b9961bc
+     - 17,325
+     - flow and sign-off runs soapberry_acq at 2a029b5
    * - flops a slice
      - 3,000
      - 3,021
@@ -710,11 +954,11 @@ together. The estimates stay as the plan made them.
    * - slice utilization after placement
      - 63%
      - 62.9%
-     - flow run acq_slice at 2fca09e
+     - flow run acq_slice at 038cc34
    * - top utilization after placement
      - 61%
-     - 61.1%
-     - flow run soapberry_acq at 6fb89e3
+     - 60.5%
+     - flow run soapberry_acq at 2a029b5
    * - slot time (``BIN_CYCLES``)
      - about 1,330 cycles
      - 1,322 cycles
@@ -725,29 +969,33 @@ together. The estimates stay as the plan made them.
      - bench ``test=workload`` in sign-off run soapberry_acq at b9961bc
    * - SRAM clock lead, slow and fast corners
      - about 1.2 ns and 0.5 ns
-     - slice 1.14 to 1.17 ns and 0.50 ns, chip buffers 1.19 to 1.25 ns and
-       0.51 to 0.55 ns
-     - flow runs acq_slice at a46fbd5 and soapberry_acq at 6fb89e3
+     - slice 1.13 to 1.17 ns and 0.50 to 0.51 ns, chip buffers 1.23 to
+       1.31 ns and 0.49 to 0.56 ns
+     - flow runs acq_slice at 038cc34 and soapberry_acq at 2a029b5
    * - SRAM read slack, slow corner
      - 1.72 ns (512x64), 3.05 ns (256x64)
-     - +1.298 ns (512x64), +2.409 ns (256x64), +1.828 ns (256x48 chip
+     - +1.157 ns (512x64), +2.091 ns (256x64), +1.777 ns (256x48 chip
        buffers)
-     - sign-off runs acq_slice and soapberry_acq at b9961bc
+     - sign-off runs acq_slice at 038cc34 and soapberry_acq at 2a029b5
    * - SRAM input hold slack, slow and fast corners
      - about 0.4 ns
-     - slice +0.394 ns and +0.180 ns, chip buffers +0.686 ns and +0.258 ns
-     - sign-off runs acq_slice and soapberry_acq at b9961bc
+     - slice +0.388 ns and +0.178 ns, chip buffers +0.688 ns and +0.236 ns
+     - sign-off runs acq_slice at 038cc34 and soapberry_acq at 2a029b5
    * - Metal5 overflow over the SRAM strips
      - none
      - none, global routing ends 2 tracks over on two Metal2 edges only
      - flow run acq_slice at a46fbd5
    * - static IR drop, slice and top
      - within 1.0% and 1.5%
-     - 0.032% and 0.284%, after the ECO 0.033% and 0.289%
-     - sign-off runs acq_slice, acq_slice_eco, soapberry_acq and
-       soapberry_acq_eco at b9961bc
+     - 0.031% and 0.287%, after the ECO 0.032% and 0.294%
+     - sign-off runs acq_slice and acq_slice_eco at 038cc34, soapberry_acq
+       and soapberry_acq_eco at 2a029b5
    * - banned cell types, slice and top
      - under 3%
-     - 0 of 28,066 and 0 of 22,173 cells
-     - own targets check on the layouts of sign-off runs acq_slice and
-       soapberry_acq at b9961bc
+     - 0 of 26,063 and 0 of 17,325 cells
+     - own targets check on the final layouts at 2a029b5
+   * - top's clock tree, slow corner
+     - none
+     - 19 cells deep, register insertion 3.20 ns (3.32 ns and 20 cells in
+       release 1.0.1), clock network 6.62 mW over the workload (9.27 mW)
+     - sign-off run soapberry_acq at 2a029b5
