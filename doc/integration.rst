@@ -402,13 +402,14 @@ and sign-off run. Take exact file names from the manifest.
      - none
      - The north edge, west to east.
 
-Each set holds 21 files. The frozen set takes 277.1 MB and the ECO set
-280.1 MB, most of it in the GDS and SPEF files (manifest of ``make handoff`` at
-7b7dd4e).
+Each set holds 21 files. Each set takes 253.4 MB, most of it in the GDS and
+SPEF files (manifest of ``make handoff`` at a68f4c2, in a clean clone after its
+``make signoff``).
 
-The frozen set belongs to the layouts of the sign-off runs acq_slice and
-soapberry_acq at b9961bc, and the ECO set to those of acq_slice_eco and
-soapberry_acq_eco at b9961bc, and the runs at 20a79eb read the same layouts.
+The frozen set belongs to the layouts of the sign-off runs acq_slice at
+038cc34 and soapberry_acq at 2a029b5, and the ECO set to those of
+acq_slice_eco at 038cc34 and soapberry_acq_eco at 2a029b5. The release's own
+runs at a68f4c2 read the same layouts.
 The slice needed no ECO change. Its ECO GDS has
 the same geometry as the frozen one (an XOR of the two finds no polygon), and
 its ECO LEF and netlists hold the same lines in another order, so these files
@@ -418,14 +419,14 @@ updated kit raises wire capacitance.
 What is not signed off
 ----------------------
 
-At 20a79eb every level gives SIGNOFF PASS: the frozen slice and top on the
+In release 1.1 every level gives SIGNOFF PASS: the frozen slice and top on the
 original kit, and the ECO slice and top on the updated kit (sign-off runs
-acq_slice, soapberry_acq, acq_slice_eco and soapberry_acq_eco at 20a79eb). The
-slice's ECO changes nothing, so it is signed off under the updated kit as its
-unchanged layout, with no frozen comparison, and ``make eco`` fails if its
-layout changes at all. The top's ECO changes 4.93% of its cells against the
-10% allowed, and its frozen comparison keeps ports, logic, clock tree, pins,
-pin order and outline.
+acq_slice and acq_slice_eco at 038cc34, soapberry_acq and soapberry_acq_eco at
+2a029b5, and the release's own runs at a68f4c2). The slice's ECO changes
+nothing, so it is signed off under the updated kit as its unchanged layout,
+with no frozen comparison, and ``make eco`` fails if its layout changes at all.
+The top's ECO changes no cell either, and its frozen comparison keeps ports,
+logic, clock tree, pins, pin order and outline.
 
 In test mode an AXI4-Lite read returns the word of the read before it (see the
 interface specification, "Test mode"), so registers cannot be read back while

@@ -31,17 +31,17 @@ Levels
    * - top
      - ``soapberry_acq``
      - 1
-     - 12,872 and 22,173 (estimate 26,000)
+     - 12,861 and 17,325 (estimate 26,000)
      - 4 x RM_IHPSG13_1P_256x48_c2_bm_bist (chip buffers)
    * - slice
      - ``acq_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 21,809 and 28,066 each (estimate 24,000)
+     - 21,809 and 26,063 each (estimate 24,000)
      - 4 x RM_IHPSG13_1P_256x64_c2_bm_bist (work buffers),
        2 x RM_IHPSG13_1P_512x64_c2_bm_bist (accumulators)
 
-The cell counts are those of the sign-off runs acq_slice and soapberry_acq at
-b9961bc. The estimates were counts before synthesis, and
+The cell counts are those of the sign-off runs acq_slice at 038cc34 and
+soapberry_acq at 2a029b5. The estimates were counts before synthesis, and
 `Cell counts and area`_ gives why the measured counts differ.
 
 The top holds the clock divider and clock muxes, the reset synchronizers, the
@@ -454,11 +454,11 @@ A hand-built early branch was tried too. It had a root at the port, a driver
 over the middle of the slice pins, and one driver between each pair of slice
 pins and each pair of chip buffers. It reached the slice pins no sooner than the
 builder's branch (0.83 ns against 0.65 to 1.0 ns at the slow corner). It held
-the balance at the slow corner, where the slices led the top's registers by
-2.06 ns. Its long wires scale with the corners apart from the builder's cells,
-though. At the fast corner the slices led by only 0.73 ns against their 0.91 ns
-of internal latency, so the top's registers came 0.18 ns before the slices'
-registers. Hold repair then added 707 buffers at the clock tree stage, 371 of
+the balance at the slow corner, where the slice pins led the top's registers
+by 2.06 ns. Its long wires scale with the corners apart from the builder's
+cells, though. At the fast corner the slice pins led by only 0.73 ns against
+the slices' 0.91 ns of internal latency, so the top's registers came 0.18 ns
+before the slices' registers. Hold repair then added 707 buffers at the clock tree stage, 371 of
 whose 424 loads were slice inputs. The branch was not kept.
 
 The insertion delays, levels and power of the trees at each corner are in
@@ -478,9 +478,11 @@ high, rounded up.
 that switching neighbours add or take (coupling). Sign-off reads by the cells'
 tables on its extracted wires, without such terms. On the final layouts of
 release 1.0.1 the coupling reading was below sign-off's, endpoint by endpoint.
-Setup was lower by 0.4 to 1.5 ns on average per class of endpoint, and fast-
-corner hold by 0.1 to 0.4 ns. The reading by tables alone came within 0.1 ns of
-sign-off on average in every class. The repairs from the clock tree on now use
+Setup was lower by 0.1 to 1.5 ns on average per class of endpoint, and fast-
+corner hold by up to 0.4 ns. The reading by tables alone came within 0.09 ns of
+sign-off on average in every class of the slice. At the top it came within
+0.07 ns in hold and 0.21 ns in setup, reading setup high at resets and SRAM
+inputs, which keep over 2.6 ns. The repairs from the clock tree on now use
 that reading at both levels. The slice's placement is the one exception
 (`Utilization`_).
 
@@ -547,8 +549,9 @@ the margin, removes both causes.
 The margin is the final reading's largest excess over sign-off's setup slack on
 endpoints under 1.5 ns, plus the stage's largest excess over the final reading,
 rounded up. The table below gives the terms. The slice's placement keeps the
-coupling reading of release 1.0.1 and its repair to zero slack by that reading,
-which lies 0.4 ns or more below sign-off's.
+coupling reading of release 1.0.1 and its repair to zero slack by that reading.
+On the slice's registers and ports that reading lies 0.4 to 1.0 ns below
+sign-off's on average.
 
 .. list-table::
    :header-rows: 1
