@@ -399,3 +399,24 @@ check-current-density-$(1):
 	  | grep -v "^\[INFO\|ORD-0039"; exit $$$${PIPESTATUS[0]}
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call current_rule,$(level))))
+
+# Measure each register bank's load enable on the bench and its power in the sign-off run
+# The registers are mapped to probes that count clock edges and loads, the bench runs on that netlist, and
+# the power of each bank comes from the power run of each level's sign-off. BANK_TESTS lists the bench runs;
+# the first gives the tables, and every gate's enable must be seen high and low over all of them.
+BANK_OUT ?= build/checks/bank_activity
+BANK_TESTS ?= +test=workload
+BANK_POWER_acq_slice ?= $(SIGNOFF_OUT)/acq_slice/power/instances.tsv
+BANK_POWER_soapberry_acq ?= $(SIGNOFF_OUT)/soapberry_acq/power/instances.tsv
+
+.PHONY: bank-activity
+bank-activity: $(foreach sram,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,build/kit/$(sram)_typ_1p20V_25C.lib)
+	@$(CHECK_PYTHON) checks/clock_gates/gate_activity.py --rtl $(soapberry_acq_RTL) --out $(BANK_OUT) \
+	  --tests $(BANK_TESTS) --threads $(THREADS)
+	@label=$$(echo "$(firstword $(BANK_TESTS))" | sed 's/^+test=//'); \
+	  $(CHECK_PYTHON) checks/clock_gates/bank_table.py --registers $(BANK_OUT)/registers.json \
+	    --activity $(BANK_OUT)/banks_$$label.tsv --power $(BANK_POWER_soapberry_acq) --exclude 'u_slice[0-9]\.' \
+	    --out $(BANK_OUT)/soapberry_acq_banks.tsv && \
+	  $(CHECK_PYTHON) checks/clock_gates/bank_table.py --registers $(BANK_OUT)/registers.json \
+	    --activity $(BANK_OUT)/banks_$$label.tsv --power $(BANK_POWER_acq_slice) --scope u_slice0 \
+	    --out $(BANK_OUT)/acq_slice_banks.tsv

@@ -465,6 +465,261 @@ The insertion delays, levels and power of the trees at each corner are in
 `Measured figures`_, and the delays that the chip's tree must match are in
 the Soapberry-ACQ integration notes (section Clocks).
 
+Clock gating
+------------
+
+Release 1.1 left most of the top's own power in registers that hold their value.
+On the bench's workload (84,776 ``clk`` cycles), the top's 3,884 flops drew
+19.84 mW of its 26.98 mW, and none sat behind a clock gate (sign-off run
+soapberry_acq at 2a029b5). A flop draws about 5 uW whether or not it loads,
+because its clock pin toggles on every edge. Most of the top's banks load a
+few times in a dwell: configuration copies, the record queue, the register
+file, the candidate merge and the phase map. Release 1.2 gates those banks.
+The slice keeps its four gates (rotators, work buffer, squarers, candidate
+list) and gains gates on the few banks that its rule also reaches.
+
+A bank is a set of flops that load together under one condition. Every bank of
+both levels, with its flops, load enable, the share of cycles in which that
+enable is high and its register power, is listed in the run record
+"Release 1.2: clock gating". The tables come from ``make bank-activity``. It
+maps each register to a probe that counts its edges and loads, runs the
+bench's workload on that netlist, and takes each bank's power from the level's
+sign-off power run on the same workload.
+
+**Cost of a gate.** The figures are from the kit's typical Liberty (1.20 V,
+25 C), at 130 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Cell
+     - Area
+     - Clock pin
+     - Clock power every cycle
+   * - ``sg13g2_slgcp_1``, clock gate
+     - 30.84 um2
+     - 4.98 fF
+     - 2.9 uW (0.0075 pJ an edge and the pin's charge), whether open or not
+   * - ``sg13g2_sdfrbpq_1``, scan flop
+     - 63.50 um2
+     - 2.94 fF
+     - 3.4 uW (0.011 pJ an edge and the pin's charge)
+   * - ``sg13g2_mux2_1``, enable multiplexer
+     - 18.14 um2
+     - none
+     - none
+
+A gate replaces up to one enable multiplexer a flop, so it pays for its area
+from two flops. A bank of ``n`` flops whose enable is high in a share ``d`` of
+the cycles saves about ``3.4 n (1 - d) - 2.9`` uW, and more with the leaf
+buffers that stop below the gate. A gate pays for its power from one flop at
+a low ``d``. Every gate adds a node to the clock tree and an enable path that
+is timed against an earlier clock, though, and below eight flops a bank saves
+under 27 uW. The smallest bank that gets a gate therefore has eight flops.
+
+**Rule.** A bank on ``clk`` gets a gate when it has eight flops or more and its
+enable is high in under 10% of its clock's edges. The load condition of the
+RTL becomes the gate's enable, and the multiplexer that held the value goes.
+Conditions inside the bank, such as which byte of a word is written, stay as
+multiplexers. Each bank therefore holds and loads in exactly the cycles that it
+did in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 9 31 16
+
+   * - Unit
+     - Bank
+     - Flops
+     - Enable
+     - High (workload)
+   * - record queue
+     - each of the 15 entries
+     - 51
+     - ``push`` and the write pointer at that entry
+     - 0.009% together
+   * - record queue
+     - head record and read pointer
+     - 55
+     - ``move``
+     - 0.009%
+   * - address generator
+     - dwell copy of the staged fields
+     - 303
+     - ``take_staged``
+     - 0.001%
+   * - address generator
+     - chip and period counters
+     - 18
+     - a chip accepted, or front-end reset or disable
+     - 8.2%
+   * - address generator
+     - LFSR state
+     - 10
+     - a chip accepted outside front-end reset
+     - 7.8%
+   * - address generator
+     - period description
+     - 21
+     - ``period_end``
+     - 0.007%
+   * - address generator
+     - dwell count
+     - 16
+     - ``dwell_end``
+     - 0.004%
+   * - chip buffer
+     - write chip
+     - 18
+     - ``write_valid``
+     - 7.8%
+   * - chip FIFO
+     - read pointer and output chip
+     - 16
+     - not empty
+     - 7.8%
+   * - sequencer
+     - pending period
+     - 307
+     - ``period_done``
+     - 0.007%
+   * - sequencer
+     - current period
+     - 20
+     - ``take``
+     - 0.007%
+   * - sequencer
+     - dwell taps and threshold
+     - 26
+     - ``config_load``
+     - 0.004%
+   * - sequencer
+     - beat count
+     - 8
+     - ``take``, or state ISSUE
+     - 7.3%
+   * - sequencer
+     - longest slot, last period
+     - 16, 16
+     - their update conditions
+     - 0.001%, 0.007%
+   * - broadcast
+     - each slice's steps and scale
+     - 69
+     - ``config_load``
+     - 0.004%
+   * - register file
+     - dwell, code, threshold and scale words, eight step words
+     - 32 each
+     - a write pulse to that word
+     - 0.002% or less
+   * - register file
+     - read data, dropped count
+     - 32, 16
+     - ``read_pulse``, a clear or a counted drop
+     - 0.014%, 0.000%
+   * - candidate merge
+     - each slice's head
+     - 31
+     - its read returning
+     - 0.024% or less
+   * - candidate merge
+     - pair comparison
+     - 66
+     - state PAIRS
+     - 0.028%
+   * - candidate merge
+     - each of the 8 ranks
+     - 30
+     - state FINAL at that rank
+     - 0.004%
+   * - candidate merge
+     - rank valid flags
+     - 8
+     - a start, or state FINAL
+     - 0.032%
+   * - phase map
+     - each rank's phase
+     - 10
+     - a start, or that rank's index matched
+     - 0.007%
+   * - phase map
+     - LFSR state and phase count
+     - 20
+     - a start, or busy
+     - 3.6%
+   * - record builder
+     - qualified flags
+     - 8
+     - state QUALIFY
+     - 0.004%
+   * - slice
+     - slot, flags, steps and scale
+     - 73
+     - ``ctl_start``
+     - 0.028%
+   * - slice accumulator
+     - read and write word counts
+     - 8, 8
+     - slot start, or a squarer output of that stage
+     - 7.3%
+
+That is 71 gates at the top, over 2,869 flops that drew about 15 mW in
+release 1.1, and three more in each slice, over 89 flops that drew 0.47 mW.
+
+**Banks that keep their clock.** The broadcast pipeline (408 flops, 2.07 mW),
+the chip buffer's address and read-data registers (188 flops, 0.99 mW) and
+the candidate merge's returned lists (129 flops, 0.61 mW) load on every cycle
+in the RTL. A gate on their valid flags would change what they hold between
+beats, which the rule does not allow. The slot and period timers count on
+every cycle. Banks under eight flops keep their multiplexers. In the slice,
+the work buffer's banks already stop with the work buffer's gate in 63% of the
+cycles. Its holding words, loaded in 39% of the work buffer's edges, and its
+counters are above the rule's 10%.
+
+**Other clocks.** The ``fe_clk`` and ``axi_clk`` registers are not gated. The
+FIFO's write side (72 flops, 0.20 mW) loads on 12.5% of ``fe_clk`` edges. The
+AXI4-Lite slave's data banks (74 flops, 0.19 mW) would qualify, but ``axi_clk``
+is divided from ``clk`` by a register that the tree clocks ahead by hand
+(`Clock tree`_). A gate there adds a level that changes that branch's
+lead, for under 0.2 mW.
+
+**Test enable.** Every gate is ``acq_clock_gate``, with ``scan_en`` on the
+cell's test enable, as in the slices. In shift mode every gate is open, so
+shift clocks every flop. In capture each gate follows its enable.
+
+**Place and tree.** Each gate is an ordinary cell to the placer, which puts it
+between the registers that decode its enable and the bank that it drives. The
+tree builder takes the gates as nodes. It builds the root tree to the gates'
+clock pins and the free registers, and a subtree below each gate to its bank,
+and balances the gated registers against the free ones within its skew bound.
+The broadcast's four configuration gates sit one above each slice, beside
+their repeaters.
+
+**Enable timing.** A gate latches its enable while its clock is low and opens
+at the clock's rising edge. That edge reaches the gate earlier than the bank's
+registers, by the delay of the subtree below the gate, about 0.3 to 0.6 ns at
+the slow corner (estimate, one or two buffer levels). Each enable is decoded
+from registers in one to three levels of logic. The longest, ``take``, runs
+from the busy flags of the candidate merge, phase map and record builder
+along the strip, and has over 5 ns of the 7.692 ns period. Sign-off times each
+enable as a clock gating check at the slow and fast corners. The flow reports
+the enable paths as their own class, with their worst slack and count, at
+both corners.
+
+**Checks.** Each gated bank's unit asserts that the bank sees no clock edge
+while its enable, written out again from the unit's own signals, is low. A
+mutant that holds a gate's enable high then fails the bench, even where the
+extra loads would leave the outputs unchanged. The bank activity run shows
+every gate's enable high and low on the bench's runs. The scan shift check
+runs through the gated banks with ``scan_en`` high.
+
+**Expected figures.** The gated banks' 15 mW falls to about 0.2 mW for the
+gates, and the tree loses the leaf buffers below them, about 400 of its cells.
+The top's own power should fall from 26.98 mW to about 9 mW, and the block's
+from 78.95 mW to about 60 mW (estimates, from the release 1.1 runs).
+
 Timing margins
 --------------
 

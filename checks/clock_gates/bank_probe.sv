@@ -1,0 +1,101 @@
+// Register probe and kit cell models
+
+// Count the edges and loads of one register
+// Each probe prints one line when the run ends: its name, width, whether it has a load enable, the clock
+// edges it saw, and the edges at which it loaded outside reset.
+module bank_probe #(
+  parameter string NAME = "",
+  parameter int WIDTH = 1,
+  parameter bit CLK_POLARITY = 1'b1,
+  parameter bit HAS_ENABLE = 1'b0,
+  parameter bit HAS_RESET = 1'b0,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             enable,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  longint edges = 0;
+  longint loads = 0;
+  wire active_clk = clk == CLK_POLARITY;
+
+  always_ff @(posedge active_clk or posedge reset) begin
+    if (reset) begin
+      q <= RESET_VALUE;
+    end else if (enable) begin
+      q <= d;
+    end
+  end
+
+  always @(posedge active_clk) begin
+    edges <= edges + 1;
+    if (enable && !reset) begin
+      loads <= loads + 1;
+    end
+  end
+
+  final begin
+    $display("bank %s %0d %0d %0d %0d", NAME, WIDTH, HAS_ENABLE, edges, loads);
+  end
+
+endmodule
+
+// Latch clock gate with test enable, open while the clock is low
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic open_q;
+  longint enabled = 0;
+  longint disabled = 0;
+
+  always_latch begin
+    if (!CLK) begin
+      open_q = GATE || SCE;
+    end
+  end
+
+  assign GCLK = CLK && open_q;
+
+  // Count the edges with the enable high and low, outside scan shift
+  always @(posedge CLK) begin
+    if (!SCE && GATE === 1'b1) begin
+      enabled <= enabled + 1;
+    end else if (!SCE && GATE === 1'b0) begin
+      disabled <= disabled + 1;
+    end
+  end
+
+  final begin
+    $display("gate %m %0d %0d", enabled, disabled);
+  end
+
+endmodule
+
+// Clock multiplexer
+module sg13g2_mux2_2 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
+
+// Clock buffer
+module sg13g2_buf_4 (
+  input  logic A,
+  output logic X
+);
+
+  assign X = A;
+
+endmodule
