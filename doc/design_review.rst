@@ -477,6 +477,131 @@ alone before the layouts were built.
        ``6_final_clock.rpt``); sign-off hold at the fast corner.
      - closed: fast-corner slice leads 0.82 to 0.85 ns against 0.86 ns of slice latency, so the top's registers come up to 0.04 ns early (``6_final_clock.rpt`` at 2a029b5); sign-off fast hold +0.055 ns
 
+Findings of the review of the release 1.2 clock gating plan
+-----------------------------------------------------------
+
+The section Clock gating of the design plan was reviewed against the
+specification and the plan alone before the RTL changed. The plan then gated
+71 banks at the top and three in each slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - RG-1
+     - The gates remove up to one multiplexer for each of about 2,870 flops,
+       0.05 mm2 of cells. With the outline fixed, the top's strip falls from
+       60.5% to about 53%, outside the 59% to 63% of the project's check. The
+       plan did not mention area.
+     - high
+     - None in this release. The multiplexers serve nothing once the gate
+       holds the bank, and no cell is kept or added to reach a size. The
+       outline stays as release 1.1 left it, so the miss is listed in
+       signoff/pending under ``soapberry_acq-check.utilization`` until the
+       outline is fitted to the netlist. The plan's Area paragraph says so.
+     - Placement check of the top (``make soapberry_acq-check``).
+     - open: 53.4% (flow run soapberry_acq, release 1.2)
+   * - RG-2
+     - The plan said that the tree loses about 400 leaf buffers. The buffers
+       below a gate stay and stop only while it is closed, and the tree gains
+       the gates.
+     - medium
+     - Corrected. The tree's cells are counted by class after the change.
+     - Cells by class and clock tree cells in the run record.
+     - open
+   * - RG-3
+     - The plan put a flop's clock power at 5 uW in the text and 3.4 uW in
+       its table. The expected figures used the larger, which the table does
+       not explain.
+     - medium
+     - The table gives both readings. The saving and the expected figures
+       use sign-off's 5.2 uW a flop, measured on the same workload.
+     - Sign-off power runs before and after.
+     - open
+   * - RG-4
+     - The record queue's head loads on ``move``, which follows
+       ``cand_ready``. Its enable would be timed against the gate's earlier
+       clock within the port's 4.36 ns, and the head drives ``cand_data``,
+       whose registers sign-off holds to one skew with ``cand_valid``.
+     - medium
+     - Banks that drive a port or take their enable from one keep their
+       clock. The head keeps its multiplexers.
+     - Sign-off port budgets and skew at the top.
+     - open
+   * - RG-5
+     - The slice's slot settings are the input registers of its control
+       ports, and their enable is the port ``ctl_start``. A gate there takes
+       an input into a latch rather than a register, and its early clock
+       breaks the balance with the top's registers.
+     - medium
+     - The slot settings keep their clock, by the rule of RG-4. The slice
+       keeps its RTL of release 1.1.
+     - Whole run acq_slice in release 1.2.
+     - open
+   * - RG-6
+     - The reason given for leaving ``axi_clk`` ungated, a divider register
+       clocked ahead by hand, contradicts the section Clock tree, where the
+       tree builder balances it.
+     - medium
+     - Corrected. The rule covers ``clk`` only, and the ``fe_clk`` and
+       ``axi_clk`` banks would save under 0.4 mW.
+     - none needed
+     - closed
+   * - RG-7
+     - The address generator's counters open on the front-end reset, which
+       asserts at any time. A pulse at that moment can reach the 18 flops,
+       and sign-off cannot time the assertion.
+     - medium
+     - Kept, with the reason in the plan's Reset paragraph. The gate stays
+       open on every edge while the front-end reset lasts, so the counters
+       are cleared before it ends, as through release 1.1's multiplexer. Each
+       gate's reset term opens it while the same reset clears its bank.
+     - Bench runs ``test=resets`` and ``test=reset_min``, and the reset
+       order check.
+     - open
+   * - RG-8
+     - The assertions fire only on an edge while the enable is low. A load
+       condition that an enable leaves out goes unseen, and the claim that
+       every bank loads in the same cycles as in release 1.1 is unproved.
+     - medium
+     - The top's netlist is proved equivalent to the RTL of release 1.1,
+       whose banks load through multiplexers.
+     - ``make gating-equivalence``.
+     - open
+   * - RG-9
+     - The eight-flop and 10% limits do not follow from the cost figures.
+     - low
+     - The plan states them as choices, with what each buys, and lists every
+       bank that they leave out with its power.
+     - Bank tables in the run record.
+     - closed
+   * - RG-10
+     - The FIFO's write side was judged as one bank, the record queue entry
+       by entry.
+     - low
+     - Corrected: the rule covers ``clk`` only.
+     - none needed
+     - closed
+   * - RG-11
+     - The gate's lead on its bank leaves out the gate's own delay.
+     - low
+     - Corrected. The flow reports the enable paths at each corner.
+     - ``6_final_gates.rpt`` of the top.
+     - open
+   * - RG-12
+     - The plan named the slice's second gate the work buffer's, the
+       architecture the butterfly's.
+     - low
+     - Both names are given.
+     - none needed
+     - closed
+
 Cases that held
 ---------------
 

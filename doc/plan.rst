@@ -471,12 +471,13 @@ Clock gating
 Release 1.1 left most of the top's own power in registers that hold their value.
 On the bench's workload (84,776 ``clk`` cycles), the top's 3,884 flops drew
 19.84 mW of its 26.98 mW, and none sat behind a clock gate (sign-off run
-soapberry_acq at 2a029b5). A flop draws about 5 uW whether or not it loads,
-because its clock pin toggles on every edge. Most of the top's banks load a
-few times in a dwell: configuration copies, the record queue, the register
-file, the candidate merge and the phase map. Release 1.2 gates those banks.
-The slice keeps its four gates (rotators, work buffer, squarers, candidate
-list) and gains gates on the few banks that its rule also reaches.
+soapberry_acq at 2a029b5). Sign-off gives each of those flops about 5.2 uW
+whether or not it loads, because its clock pin toggles on every edge. Most of
+the top's banks load a few times in a dwell: configuration copies, the record
+queue, the register file, the candidate merge and the phase map. Release 1.2
+gates those banks. The slice keeps its RTL and layout of release 1.1, with its
+four gates on the rotators, the butterfly and its work buffer, the squarers
+and the candidate list.
 
 A bank is a set of flops that load together under one condition. Every bank of
 both levels, with its flops, load enable, the share of cycles in which that
@@ -496,7 +497,7 @@ sign-off power run on the same workload.
    * - Cell
      - Area
      - Clock pin
-     - Clock power every cycle
+     - Clock pin power every cycle
    * - ``sg13g2_slgcp_1``, clock gate
      - 30.84 um2
      - 4.98 fF
@@ -504,7 +505,8 @@ sign-off power run on the same workload.
    * - ``sg13g2_sdfrbpq_1``, scan flop
      - 63.50 um2
      - 2.94 fF
-     - 3.4 uW (0.011 pJ an edge and the pin's charge)
+     - 3.4 uW at the tables' first point (0.011 pJ an edge and the pin's
+       charge); sign-off reads 5.2 uW a flop for the whole cell
    * - ``sg13g2_mux2_1``, enable multiplexer
      - 18.14 um2
      - none
@@ -512,18 +514,31 @@ sign-off power run on the same workload.
 
 A gate replaces up to one enable multiplexer a flop, so it pays for its area
 from two flops. A bank of ``n`` flops whose enable is high in a share ``d`` of
-the cycles saves about ``3.4 n (1 - d) - 2.9`` uW, and more with the leaf
-buffers that stop below the gate. A gate pays for its power from one flop at
-a low ``d``. Every gate adds a node to the clock tree and an enable path that
-is timed against an earlier clock, though, and below eight flops a bank saves
-under 27 uW. The smallest bank that gets a gate therefore has eight flops.
+the cycles saves about ``5.2 n (1 - d) - 2.9`` uW on sign-off's reading, and
+more with the leaf buffers below the gate, which stop while it is closed. By
+the tables alone, with 3.4 uW a flop, it pays from one flop at any ``d`` under
+15%.
 
 **Rule.** A bank on ``clk`` gets a gate when it has eight flops or more and its
-enable is high in under 10% of its clock's edges. The load condition of the
-RTL becomes the gate's enable, and the multiplexer that held the value goes.
-Conditions inside the bank, such as which byte of a word is written, stay as
-multiplexers. Each bank therefore holds and loads in exactly the cycles that it
-did in release 1.1.
+enable is high in under 10% of its clock's edges. Both numbers are choices
+rather than break-even points. Eight flops fill one leaf of the tree, so each
+gate saves at least one leaf buffer's switching, and under 10% a gate stops
+at least nine tenths of its bank's clock power. A bank at the limits saves
+about 35 uW. The load condition of the RTL becomes the gate's enable, and the
+multiplexer that held the value goes. Conditions inside the bank, such as
+which byte of a word is written, stay as multiplexers. Each bank therefore
+holds and loads in exactly the cycles that it did in release 1.1.
+
+Banks whose flops drive a port of the level, or whose enable comes from an
+input port, keep their clock. Sign-off holds the skew between a port's
+registers, and an enable from a port is timed against the gate's earlier
+clock from within the port's budget. At the top this keeps the record queue's
+head (55 flops, 0.27 mW), whose enable ``move`` follows ``cand_ready``. In the
+slice it keeps the slot settings (73 flops, 0.38 mW a slice), which are the
+input registers of the control ports and load on ``ctl_start``. The slice's
+two word counts of the accumulator (8 flops each, 0.05 mW each) meet the
+rule, but gating them alone would reopen a signed-off partition for 0.36 mW in
+the block, so the slice keeps its RTL of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -539,11 +554,6 @@ did in release 1.1.
      - 51
      - ``push`` and the write pointer at that entry
      - 0.009% together
-   * - record queue
-     - head record and read pointer
-     - 55
-     - ``move``
-     - 0.009%
    * - address generator
      - dwell copy of the staged fields
      - 303
@@ -654,19 +664,9 @@ did in release 1.1.
      - 8
      - state QUALIFY
      - 0.004%
-   * - slice
-     - slot, flags, steps and scale
-     - 73
-     - ``ctl_start``
-     - 0.028%
-   * - slice accumulator
-     - read and write word counts
-     - 8, 8
-     - slot start, or a squarer output of that stage
-     - 7.3%
 
-That is 71 gates at the top, over 2,869 flops that drew about 15 mW in
-release 1.1, and three more in each slice, over 89 flops that drew 0.47 mW.
+That is 70 gates at the top, over 2,813 flops of the netlist that drew 14.8 mW in release
+1.1.
 
 **Banks that keep their clock.** The broadcast pipeline (408 flops, 2.07 mW),
 the chip buffer's address and read-data registers (188 flops, 0.99 mW) and
@@ -674,16 +674,26 @@ the candidate merge's returned lists (129 flops, 0.61 mW) load on every cycle
 in the RTL. A gate on their valid flags would change what they hold between
 beats, which the rule does not allow. The slot and period timers count on
 every cycle. Banks under eight flops keep their multiplexers. In the slice,
-the work buffer's banks already stop with the work buffer's gate in 63% of the
+the butterfly's work buffer banks already stop with its gate in 63% of the
 cycles. Its holding words, loaded in 39% of the work buffer's edges, and its
 counters are above the rule's 10%.
 
-**Other clocks.** The ``fe_clk`` and ``axi_clk`` registers are not gated. The
-FIFO's write side (72 flops, 0.20 mW) loads on 12.5% of ``fe_clk`` edges. The
-AXI4-Lite slave's data banks (74 flops, 0.19 mW) would qualify, but ``axi_clk``
-is divided from ``clk`` by a register that the tree clocks ahead by hand
-(`Clock tree`_). A gate there adds a level that changes that branch's
-lead, for under 0.2 mW.
+**Other clocks.** The rule covers ``clk`` only. The ``fe_clk`` and ``axi_clk``
+banks keep their clock: the FIFO's write side (72 flops, 0.20 mW) and the
+AXI4-Lite slave's data banks (74 flops, 0.19 mW) would save under 0.4 mW
+together.
+
+**Reset.** Each gate also opens while its unit's reset is asserted. The
+banks' asynchronous resets then see clock edges in reset as well. That makes
+no difference in silicon, where the reset acts on its level, but a simulation
+that starts with the synchronized reset already low has no reset edge, and a
+gated bank would keep its random start value. The reset term asserts at any
+time. A short pulse that it lets through reaches only flops that the same
+reset is clearing. The address generator's counters also open on the
+front-end reset, which clears them synchronously, as in release 1.1. A pulse
+at its assertion can leave them in any state for one cycle. The gate stays
+open on every following edge while the front-end reset lasts, which is
+several ``clk`` cycles, so they are cleared before it ends.
 
 **Test enable.** Every gate is ``acq_clock_gate``, with ``scan_en`` on the
 cell's test enable, as in the slices. In shift mode every gate is open, so
@@ -694,31 +704,42 @@ between the registers that decode its enable and the bank that it drives. The
 tree builder takes the gates as nodes. It builds the root tree to the gates'
 clock pins and the free registers, and a subtree below each gate to its bank,
 and balances the gated registers against the free ones within its skew bound.
-The broadcast's four configuration gates sit one above each slice, beside
-their repeaters.
+The leaf buffers below a gate stay in the tree and stop while the gate is
+closed, so the tree gains about the 70 gates and the partly filled leaves of
+each bank. The broadcast's four configuration gates sit one above each slice,
+beside their repeaters.
 
 **Enable timing.** A gate latches its enable while its clock is low and opens
 at the clock's rising edge. That edge reaches the gate earlier than the bank's
-registers, by the delay of the subtree below the gate, about 0.3 to 0.6 ns at
-the slow corner (estimate, one or two buffer levels). Each enable is decoded
-from registers in one to three levels of logic. The longest, ``take``, runs
-from the busy flags of the candidate merge, phase map and record builder
-along the strip, and has over 5 ns of the 7.692 ns period. Sign-off times each
-enable as a clock gating check at the slow and fast corners. The flow reports
-the enable paths as their own class, with their worst slack and count, at
-both corners.
+registers, by the gate's own delay and that of the subtree below it, which is
+one level for the smallest banks and three for the dwell copies (estimate 0.3
+to 0.8 ns at the slow corner). Each enable is decoded from registers in one to
+three levels of logic, along the strip at most. Sign-off times each enable as
+a clock gating check at the slow and fast corners. The flow reports the
+enable paths as their own class, with their count and worst slack at each
+corner and mode (``6_final_gates.rpt``).
+
+**Area.** The gates remove the enable multiplexers of 2,813 flops. The outline
+is kept from release 1.1, so the top's strip places at about 53% against its
+61% target (flow run soapberry_acq in the run record). The outline is fitted
+to the smaller netlist in a later release. Until then the miss stands in
+signoff/pending, and no cell is added to make up the area.
 
 **Checks.** Each gated bank's unit asserts that the bank sees no clock edge
-while its enable, written out again from the unit's own signals, is low. A
-mutant that holds a gate's enable high then fails the bench, even where the
-extra loads would leave the outputs unchanged. The bank activity run shows
-every gate's enable high and low on the bench's runs. The scan shift check
-runs through the gated banks with ``scan_en`` high.
+outside reset and shift while its enable, written out again from the unit's
+own signals, is low. A mutant that holds a gate's enable high then fails the
+bench, even where the extra loads would leave the outputs unchanged. A load
+that an enable leaves out does not fire that assertion, so the top's netlist
+is also proved equivalent to the RTL of release 1.1 (``make
+gating-equivalence``), which shows that every register loads in the same
+cycles as before. The bank activity run shows every gate's enable high and low
+on the bench's runs. The scan shift check runs through the gated banks with
+``scan_en`` high.
 
-**Expected figures.** The gated banks' 15 mW falls to about 0.2 mW for the
-gates, and the tree loses the leaf buffers below them, about 400 of its cells.
-The top's own power should fall from 26.98 mW to about 9 mW, and the block's
-from 78.95 mW to about 60 mW (estimates, from the release 1.1 runs).
+**Expected figures.** On sign-off's reading the gated banks' 14.8 mW falls to
+about 0.2 mW for the gates, and the leaf buffers below them idle. The top's
+own power should fall from 26.98 mW to about 10 mW, and the block's from
+78.95 mW to about 62 mW (estimates from the release 1.1 runs).
 
 Timing margins
 --------------
