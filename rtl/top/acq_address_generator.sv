@@ -5,6 +5,7 @@ module acq_address_generator
   input  logic                        clk,
   input  logic                        reset_n,
   input  logic                        chip_reset_n,
+  input  logic                        scan_en,
 
   // chips from the FIFO
   input  logic                        chip_valid,
@@ -77,7 +78,22 @@ module acq_address_generator
   assign taps_now = staged_next ? staged_taps : dwell_taps;
   assign seed_now = staged_next ? staged_seed : dwell_seed;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic copy_clk;
+
+  // Open the gate in reset as well
+
+  // The bank's asynchronous reset then also sees clock edges, so it holds in a simulation that starts
+
+  // with the reset already low, where no reset edge arrives.
+
+  acq_clock_gate u_copy_gate (
+    .clk       (clk),
+    .enable    (take_staged || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge reset_n) begin
     if (!reset_n) begin
       dwell_taps <= RESET_TAPS;
       dwell_seed <= RESET_SEED;
@@ -85,7 +101,7 @@ module acq_address_generator
       dwell_threshold <= '0;
       dwell_scale <= '0;
       dwell_steps <= '0;
-    end else if (take_staged) begin
+    end else begin
       dwell_taps <= staged_taps;
       dwell_seed <= staged_seed;
       dwell_length <= staged_length;
@@ -111,11 +127,40 @@ module acq_address_generator
 
   // Count chips and periods
   // A front-end reset or a disable abandons the dwell being received and keeps the dwell number.
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic counter_load;
+  logic counter_clk;
+  logic state_load;
+  logic state_clk;
+
+  assign counter_load = !chip_reset_n || !enable || accept;
+  assign state_load = chip_reset_n && accept;
+
+  acq_clock_gate u_counter_gate (
+    .clk       (clk),
+    .enable    (counter_load || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (counter_clk)
+  );
+
+  acq_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (state_load || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= '0;
+    end else begin
+      state <= next_state;
+    end
+  end
+
+  always_ff @(posedge counter_clk or negedge reset_n) begin
     if (!reset_n) begin
       receiving <= 1'b0;
       chip_index <= '0;
-      state <= '0;
       period_count <= '0;
       repeat_seen <= 1'b0;
     end else if (!chip_reset_n || !enable) begin
@@ -123,9 +168,8 @@ module acq_address_generator
       chip_index <= '0;
       period_count <= '0;
       repeat_seen <= 1'b0;
-    end else if (accept) begin
+    end else begin
       receiving <= !dwell_end;
-      state <= next_state;
       repeat_seen <= chip_index != '0 && (repeat_seen || write_address == dwell_seed);
       if (period_end) begin
         chip_index <= '0;
@@ -149,20 +193,33 @@ module acq_address_generator
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       period_done <= 1'b0;
+    end else begin
+      period_done <= period_end;
+    end
+  end
+
+  logic period_clk;
+
+  acq_clock_gate u_period_gate (
+    .clk       (clk),
+    .enable    (period_end || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge reset_n) begin
+    if (!reset_n) begin
       period_first <= 1'b0;
       period_last <= 1'b0;
       period_code_error <= 1'b0;
       period_pair <= 1'b0;
       period_dwell <= '0;
     end else begin
-      period_done <= period_end;
-      if (period_end) begin
-        period_first <= period_count == '0;
-        period_last <= dwell_end;
-        period_code_error <= period_error;
-        period_pair <= write_pair;
-        period_dwell <= dwells;
-      end
+      period_first <= period_count == '0;
+      period_last <= dwell_end;
+      period_code_error <= period_error;
+      period_pair <= write_pair;
+      period_dwell <= dwells;
     end
   end
 
@@ -176,12 +233,33 @@ module acq_address_generator
   end
 
   // Count dwells fully received
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic dwell_clk;
+
+  acq_clock_gate u_dwell_gate (
+    .clk       (clk),
+    .enable    (dwell_end || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (dwell_clk)
+  );
+
+  always_ff @(posedge dwell_clk or negedge reset_n) begin
     if (!reset_n) begin
       dwells <= '0;
-    end else if (dwell_end) begin
+    end else begin
       dwells <= dwells + 1'b1;
     end
   end
+
+  // Check that each gated bank is clocked only when it loads
+  assert property (@(posedge copy_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    chip_valid && enable && !receiving && commit_pending);
+  assert property (@(posedge counter_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    !chip_reset_n || !enable || chip_valid);
+  assert property (@(posedge state_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    chip_reset_n && chip_valid && enable);
+  assert property (@(posedge period_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    chip_valid && enable && chip_index == INDEX_BITS'(CODE_LENGTH - 1));
+  assert property (@(posedge dwell_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    chip_valid && enable && chip_index == INDEX_BITS'(CODE_LENGTH - 1) && period_count == dwell_length);
 
 endmodule

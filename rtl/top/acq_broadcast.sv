@@ -4,6 +4,7 @@ module acq_broadcast
 (
   input  logic                              clk,
   input  logic                              reset_n,
+  input  logic                              scan_en,
 
   // beats as issued to the chip buffer
   input  logic                              issue_valid,
@@ -99,15 +100,34 @@ module acq_broadcast
     assign ctl_last[k] = control[0];
 
     // Hold the slice's bin steps and scale for the dwell
-    always_ff @(posedge clk or negedge reset_n) begin
+    // Each slice's copy has its own gate, placed above that slice.
+    logic config_clk;
+
+    // Open the gate in reset as well
+
+    // The bank's asynchronous reset then also sees clock edges, so it holds in a simulation that starts
+
+    // with the reset already low, where no reset edge arrives.
+
+    acq_clock_gate u_config_gate (
+      .clk       (clk),
+      .enable    (config_load || !reset_n),
+      .scan_en   (scan_en),
+      .gated_clk (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge reset_n) begin
       if (!reset_n) begin
         cfg_step[64*k +: 64] <= '0;
         cfg_scale[SCALE_BITS*k +: SCALE_BITS] <= '0;
-      end else if (config_load) begin
+      end else begin
         cfg_step[64*k +: 64] <= steps[64*k +: 64];
         cfg_scale[SCALE_BITS*k +: SCALE_BITS] <= scale;
       end
     end
+
+    // Check that the copy is clocked only with a load
+    assert property (@(posedge config_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) config_load);
   end
 
 endmodule

@@ -4,6 +4,7 @@ module acq_candidate_merge
 (
   input  logic                               clk,
   input  logic                               reset_n,
+  input  logic                               scan_en,
   input  logic                               start,
 
   // slice lists
@@ -79,26 +80,56 @@ module acq_candidate_merge
   // Load each head as its read returns
   // The bin is the slice number over the list's slot.
   for (genvar k = 0; k < SLICES; k++) begin : gen_head
-    always_ff @(posedge clk or negedge reset_n) begin
+    logic head_clk;
+
+    // Open the gate in reset as well
+
+    // The bank's asynchronous reset then also sees clock edges, so it holds in a simulation that starts
+
+    // with the reset already low, where no reset edge arrives.
+
+    acq_clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (read_returning[k] || !reset_n),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge reset_n) begin
       if (!reset_n) begin
         head_valid[k] <= 1'b0;
         head_key[k] <= '0;
-      end else if (read_returning[k]) begin
+      end else begin
         head_valid[k] <= returned_valid[k];
         head_key[k] <= {returned_data[k][LIST_BITS-1 -: ENERGY_BITS], ~2'(k), ~returned_data[k][INDEX_BITS +: 2], ~returned_data[k][INDEX_BITS-1:0]};
       end
     end
+
+    // Check that the head is clocked only as its read returns
+    assert property (@(posedge head_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) read_returning[k]);
   end
 
   // Compare the heads in pairs
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic pair_load;
+  logic pair_clk;
+
+  assign pair_load = state == PAIRS;
+
+  acq_clock_gate u_pair_gate (
+    .clk       (clk),
+    .enable    (pair_load || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge reset_n) begin
     if (!reset_n) begin
       for (int p = 0; p < 2; p++) begin
         pair_valid[p] <= 1'b0;
         pair_key[p] <= '0;
         pair_slice[p] <= '0;
       end
-    end else if (state == PAIRS) begin
+    end else begin
       for (int p = 0; p < 2; p++) begin
         if (head_valid[2*p] && (!head_valid[2*p+1] || head_key[2*p] > head_key[2*p+1])) begin
           pair_valid[p] <= 1'b1;
@@ -189,7 +220,21 @@ module acq_candidate_merge
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Clock the flags only at a start or a rank
+  // Elsewhere the next flags are the registers' own.
+  logic valid_load;
+  logic valid_clk;
+
+  assign valid_load = (state == IDLE && start) || state == FINAL;
+
+  acq_clock_gate u_valid_gate (
+    .clk       (clk),
+    .enable    (valid_load || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge reset_n) begin
     if (!reset_n) begin
       rank_valid <= '0;
     end else begin
@@ -198,22 +243,40 @@ module acq_candidate_merge
   end
 
   // Keep the candidate of each rank
-  // Each rank is written at a fixed place when its number matches: a slice at an offset computed from
-  // the rank reads differently once the design is written back out as Verilog.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      rank_energy <= '0;
-      rank_bin <= '0;
-      rank_index <= '0;
-    end else if (state == FINAL) begin
-      for (int r = 0; r < LIST_DEPTH; r++) begin
-        if (rank == RANK_BITS'(r)) begin
-          rank_energy[ENERGY_BITS*r +: ENERGY_BITS] <= best_key[KEY_BITS-1 -: ENERGY_BITS];
-          rank_bin[BIN_BITS*r +: BIN_BITS] <= ~best_key[INDEX_BITS +: BIN_BITS];
-          rank_index[INDEX_BITS*r +: INDEX_BITS] <= ~best_key[INDEX_BITS-1:0];
-        end
+  // Each rank has its own gate, opened in state FINAL when its number matches.
+  for (genvar r = 0; r < LIST_DEPTH; r++) begin : gen_rank
+    logic rank_load;
+    logic rank_clk;
+
+    assign rank_load = state == FINAL && rank == RANK_BITS'(r);
+
+    acq_clock_gate u_rank_gate (
+      .clk       (clk),
+      .enable    (rank_load || !reset_n),
+      .scan_en   (scan_en),
+      .gated_clk (rank_clk)
+    );
+
+    always_ff @(posedge rank_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        rank_energy[ENERGY_BITS*r +: ENERGY_BITS] <= '0;
+        rank_bin[BIN_BITS*r +: BIN_BITS] <= '0;
+        rank_index[INDEX_BITS*r +: INDEX_BITS] <= '0;
+      end else begin
+        rank_energy[ENERGY_BITS*r +: ENERGY_BITS] <= best_key[KEY_BITS-1 -: ENERGY_BITS];
+        rank_bin[BIN_BITS*r +: BIN_BITS] <= ~best_key[INDEX_BITS +: BIN_BITS];
+        rank_index[INDEX_BITS*r +: INDEX_BITS] <= ~best_key[INDEX_BITS-1:0];
       end
     end
+
+    // Check that the rank is clocked only when it is written
+    assert property (@(posedge rank_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+      state == FINAL && rank == RANK_BITS'(r));
   end
+
+  // Check that the pair and flag banks are clocked only when they load
+  assert property (@(posedge pair_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) state == PAIRS);
+  assert property (@(posedge valid_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    (state == IDLE && start) || state == FINAL);
 
 endmodule

@@ -4,6 +4,7 @@ module acq_chip_buffer
 (
   input  logic                        clk,
   input  logic                        reset_n,
+  input  logic                        scan_en,
 
   // chip writes
   input  logic                        write_valid,
@@ -30,13 +31,31 @@ module acq_chip_buffer
   logic [2*HALF_BITS-1:0]  write_data;
 
   // Share the write word
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic data_clk;
+
+  // Open the gate in reset as well
+
+  // The bank's asynchronous reset then also sees clock edges, so it holds in a simulation that starts
+
+  // with the reset already low, where no reset edge arrives.
+
+  acq_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (write_valid || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge reset_n) begin
     if (!reset_n) begin
       data_chip <= '0;
-    end else if (write_valid) begin
+    end else begin
       data_chip <= write_chip;
     end
   end
+
+  // Check that the write word is clocked only with a write
+  assert property (@(posedge data_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) write_valid);
 
   assign write_data = {6'b0, data_chip, 6'b0, data_chip};
 

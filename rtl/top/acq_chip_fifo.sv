@@ -12,6 +12,7 @@ module acq_chip_fifo
   // core side
   input  logic                    read_clk,
   input  logic                    read_reset_n,
+  input  logic                    scan_en,
   output logic                    out_valid,
   output logic [2*CHIP_BITS-1:0]  out_chip
 );
@@ -98,19 +99,45 @@ module acq_chip_fifo
 
   always_ff @(posedge read_clk or negedge read_reset_n) begin
     if (!read_reset_n) begin
-      read_binary <= '0;
-      read_gray <= '0;
       out_valid <= 1'b0;
-      out_chip <= '0;
     end else begin
       out_valid <= !empty;
-      if (!empty) begin
-        read_binary <= read_binary_next;
-        read_gray <= read_binary_next ^ (read_binary_next >> 1);
-        out_chip <= memory[read_binary[POINTER_BITS-2:0]];
-      end
     end
   end
+
+  // Clock the read pointer and output word only on a read
+  logic read_load;
+  logic pop_clk;
+
+  assign read_load = !empty;
+
+  // Open the gate in reset as well
+
+  // The bank's asynchronous reset then also sees clock edges, so it holds in a simulation that starts
+
+  // with the reset already low, where no reset edge arrives.
+
+  acq_clock_gate u_read_gate (
+    .clk       (read_clk),
+    .enable    (read_load || !read_reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (pop_clk)
+  );
+
+  always_ff @(posedge pop_clk or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+      out_chip <= '0;
+    end else begin
+      read_binary <= read_binary_next;
+      read_gray <= read_binary_next ^ (read_binary_next >> 1);
+      out_chip <= memory[read_binary[POINTER_BITS-2:0]];
+    end
+  end
+
+  // Check that the read side is clocked only on a read
+  assert property (@(posedge pop_clk) disable iff (scan_en !== 1'b0 || read_reset_n !== 1'b1) read_gray != write_gray_synced);
 
   // Count three reset edges, then the checks' past depth
   // A synchronized reset is unknown for two edges after power-up. Only checks read these, so they have no cells.

@@ -4,6 +4,7 @@ module acq_record_builder
 (
   input  logic                               clk,
   input  logic                               reset_n,
+  input  logic                               scan_en,
   input  logic                               start,
 
   // ranks of the dwell
@@ -63,7 +64,6 @@ module acq_record_builder
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       state <= IDLE;
-      qualified <= '0;
       rank <= '0;
       drop_event <= 1'b0;
     end else begin
@@ -75,9 +75,6 @@ module acq_record_builder
           end
         end
         QUALIFY: begin
-          for (int r = 0; r < LIST_DEPTH; r++) begin
-            qualified[r] <= rank_valid[r] && rank_energy[ENERGY_BITS*r +: ENERGY_BITS] >= threshold;
-          end
           state <= DECIDE;
         end
         DECIDE: begin
@@ -103,6 +100,38 @@ module acq_record_builder
   end
 
   assign busy = state != IDLE;
+
+  // Qualify the ranks against the threshold
+  logic qualify_load;
+  logic qualify_clk;
+
+  assign qualify_load = state == QUALIFY;
+
+  // Open the gate in reset as well
+
+  // The bank's asynchronous reset then also sees clock edges, so it holds in a simulation that starts
+
+  // with the reset already low, where no reset edge arrives.
+
+  acq_clock_gate u_qualify_gate (
+    .clk       (clk),
+    .enable    (qualify_load || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (qualify_clk)
+  );
+
+  always_ff @(posedge qualify_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      qualified <= '0;
+    end else begin
+      for (int r = 0; r < LIST_DEPTH; r++) begin
+        qualified[r] <= rank_valid[r] && rank_energy[ENERGY_BITS*r +: ENERGY_BITS] >= threshold;
+      end
+    end
+  end
+
+  // Check that the flags are clocked only in state QUALIFY
+  assert property (@(posedge qualify_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) state == QUALIFY);
 
   // Format one record a cycle
   assign push = state == PUSH;

@@ -4,6 +4,7 @@ module acq_record_queue
 (
   input  logic                              clk,
   input  logic                              reset_n,
+  input  logic                              scan_en,
 
   // records in
   input  logic                              push,
@@ -43,13 +44,42 @@ module acq_record_queue
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       write_pointer <= '0;
-      for (int j = 0; j < STORE_DEPTH; j++) begin
-        entry[j] <= '0;
-      end
     end else if (push) begin
-      entry[write_pointer] <= push_entry;
       write_pointer <= write_pointer == POINTER_BITS'(STORE_DEPTH - 1) ? '0 : write_pointer + 1'b1;
     end
+  end
+
+  // Clock each entry only when it is written
+  for (genvar j = 0; j < STORE_DEPTH; j++) begin : gen_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = push && write_pointer == POINTER_BITS'(j);
+
+    // Open the gate in reset as well
+
+    // The bank's asynchronous reset then also sees clock edges, so it holds in a simulation that starts
+
+    // with the reset already low, where no reset edge arrives.
+
+    acq_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_load || !reset_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge reset_n) begin
+      if (!reset_n) begin
+        entry[j] <= '0;
+      end else begin
+        entry[j] <= push_entry;
+      end
+    end
+
+    // Check that the entry is clocked only when written
+    assert property (@(posedge entry_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+      push && write_pointer == POINTER_BITS'(j));
   end
 
   // Read the oldest record

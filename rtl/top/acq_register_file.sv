@@ -4,6 +4,7 @@ module acq_register_file
 (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          scan_en,
 
   // requests from the slave
   input  logic                          write_request,
@@ -109,34 +110,111 @@ module acq_register_file
   end
 
   // Write the staged words
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Each word has its own gate, opened by a write pulse to its address.
+  logic dwell_load;
+  logic code_load;
+  logic threshold_load;
+  logic scale_load;
+  logic dwell_clk;
+  logic code_clk;
+  logic threshold_clk;
+  logic scale_clk;
+
+  assign dwell_load = write_pulse && write_word == ADDRESS_DWELL;
+  assign code_load = write_pulse && write_word == ADDRESS_CODE;
+  assign threshold_load = write_pulse && write_word == ADDRESS_THRESHOLD;
+  assign scale_load = write_pulse && write_word == ADDRESS_SCALE;
+
+  // Open the gate in reset as well
+
+  // The bank's asynchronous reset then also sees clock edges, so it holds in a simulation that starts
+
+  // with the reset already low, where no reset edge arrives.
+
+  acq_clock_gate u_dwell_gate (
+    .clk       (clk),
+    .enable    (dwell_load || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (dwell_clk)
+  );
+
+  acq_clock_gate u_code_gate (
+    .clk       (clk),
+    .enable    (code_load || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (code_clk)
+  );
+
+  acq_clock_gate u_threshold_gate (
+    .clk       (clk),
+    .enable    (threshold_load || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (threshold_clk)
+  );
+
+  acq_clock_gate u_scale_gate (
+    .clk       (clk),
+    .enable    (scale_load || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (scale_clk)
+  );
+
+  always_ff @(posedge dwell_clk or negedge reset_n) begin
     if (!reset_n) begin
       dwell_word <= '0;
+    end else begin
+      dwell_word <= (dwell_word & ~byte_mask) | (write_data & byte_mask & 32'h0000_003F);
+    end
+  end
+
+  always_ff @(posedge code_clk or negedge reset_n) begin
+    if (!reset_n) begin
       code_word <= {6'b0, RESET_SEED, 6'b0, RESET_TAPS};
+    end else begin
+      code_word <= (code_word & ~byte_mask) | (write_data & byte_mask & 32'h03FF_03FF);
+    end
+  end
+
+  always_ff @(posedge threshold_clk or negedge reset_n) begin
+    if (!reset_n) begin
       threshold_word <= '0;
+    end else begin
+      threshold_word <= (threshold_word & ~byte_mask) | (write_data & byte_mask & 32'h0000_FFFF);
+    end
+  end
+
+  always_ff @(posedge scale_clk or negedge reset_n) begin
+    if (!reset_n) begin
       scale_word <= '0;
-      for (int j = 0; j < 8; j++) begin
+    end else begin
+      scale_word <= (scale_word & ~byte_mask) | (write_data & byte_mask & 32'h0000_001F);
+    end
+  end
+
+  for (genvar j = 0; j < 8; j++) begin : gen_step
+    logic step_load;
+    logic step_clk;
+
+    assign step_load = write_pulse && write_word == ADDRESS_STEP + 6'(j);
+
+    acq_clock_gate u_step_gate (
+      .clk       (clk),
+      .enable    (step_load || !reset_n),
+      .scan_en   (scan_en),
+      .gated_clk (step_clk)
+    );
+
+    always_ff @(posedge step_clk or negedge reset_n) begin
+      if (!reset_n) begin
         step_word[j] <= '0;
-      end
-    end else if (write_pulse) begin
-      if (write_word == ADDRESS_DWELL) begin
-        dwell_word <= (dwell_word & ~byte_mask) | (write_data & byte_mask & 32'h0000_003F);
-      end
-      if (write_word == ADDRESS_CODE) begin
-        code_word <= (code_word & ~byte_mask) | (write_data & byte_mask & 32'h03FF_03FF);
-      end
-      if (write_word == ADDRESS_THRESHOLD) begin
-        threshold_word <= (threshold_word & ~byte_mask) | (write_data & byte_mask & 32'h0000_FFFF);
-      end
-      if (write_word == ADDRESS_SCALE) begin
-        scale_word <= (scale_word & ~byte_mask) | (write_data & byte_mask & 32'h0000_001F);
-      end
-      for (int j = 0; j < 8; j++) begin
-        if (write_word == ADDRESS_STEP + 6'(j)) begin
-          step_word[j] <= (step_word[j] & ~byte_mask) | (write_data & byte_mask);
-        end
+      end else begin
+        step_word[j] <= (step_word[j] & ~byte_mask) | (write_data & byte_mask);
       end
     end
+
+    // Check that the step word is clocked only when written
+    assert property (@(posedge step_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+      write_request && !write_seen && write_address == ADDRESS_STEP + 6'(j));
   end
 
   // Hand the staged fields to the engine
@@ -163,12 +241,24 @@ module acq_register_file
   end
 
   // Count dropped dwells
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic dropped_load;
+  logic dropped_clk;
+
+  assign dropped_load = clear || (drop_event && dropped != {COUNT_BITS{1'b1}});
+
+  acq_clock_gate u_dropped_gate (
+    .clk       (clk),
+    .enable    (dropped_load || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk or negedge reset_n) begin
     if (!reset_n) begin
       dropped <= '0;
     end else if (clear) begin
       dropped <= {{(COUNT_BITS-1){1'b0}}, drop_event};
-    end else if (drop_event && dropped != {COUNT_BITS{1'b1}}) begin
+    end else begin
       dropped <= dropped + 1'b1;
     end
   end
@@ -201,13 +291,36 @@ module acq_register_file
 
   // Load the read data
   // The value is taken before any write of the same cycle lands.
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic read_clk;
+
+  acq_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_pulse || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge reset_n) begin
     if (!reset_n) begin
       read_data <= '0;
-    end else if (read_pulse) begin
+    end else begin
       read_data <= read_value;
     end
   end
+
+  // Check that each gated word is clocked only when it loads
+  assert property (@(posedge dwell_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    write_request && !write_seen && write_address == ADDRESS_DWELL);
+  assert property (@(posedge code_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    write_request && !write_seen && write_address == ADDRESS_CODE);
+  assert property (@(posedge threshold_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    write_request && !write_seen && write_address == ADDRESS_THRESHOLD);
+  assert property (@(posedge scale_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    write_request && !write_seen && write_address == ADDRESS_SCALE);
+  assert property (@(posedge dropped_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    (write_request && !write_seen && write_address == ADDRESS_CTRL && write_strobe[0] && write_data[2]) ||
+    (drop_event && dropped != {COUNT_BITS{1'b1}}));
+  assert property (@(posedge read_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) read_request && !read_seen);
 
   // Count three reset edges, then the checks' past depth
   // The synchronized reset is unknown for two edges after power-up. Only checks read this, so it has no cells.

@@ -4,6 +4,7 @@ module acq_sequencer
 (
   input  logic                        clk,
   input  logic                        reset_n,
+  input  logic                        scan_en,
 
   // completed periods
   input  logic                        period_done,
@@ -85,6 +86,30 @@ module acq_sequencer
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       pending_valid <= 1'b0;
+    end else if (period_done) begin
+      pending_valid <= 1'b1;
+    end else if (take) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  logic pending_clk;
+
+  // Open the gate in reset as well
+
+  // The bank's asynchronous reset then also sees clock edges, so it holds in a simulation that starts
+
+  // with the reset already low, where no reset edge arrives.
+
+  acq_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (period_done || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge reset_n) begin
+    if (!reset_n) begin
       pending_first <= 1'b0;
       pending_last <= 1'b0;
       pending_code_error <= 1'b0;
@@ -94,8 +119,7 @@ module acq_sequencer
       pending_threshold <= '0;
       pending_scale <= '0;
       pending_steps <= '0;
-    end else if (period_done) begin
-      pending_valid <= 1'b1;
+    end else begin
       pending_first <= period_first;
       pending_last <= period_last;
       pending_code_error <= period_code_error;
@@ -105,8 +129,6 @@ module acq_sequencer
       pending_threshold <= dwell_threshold;
       pending_scale <= dwell_scale;
       pending_steps <= dwell_steps;
-    end else if (take) begin
-      pending_valid <= 1'b0;
     end
   end
 
@@ -115,25 +137,46 @@ module acq_sequencer
   assign config_load = take && pending_first;
 
   // Keep the dwell's configuration until its records are out
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic current_clk;
+  logic config_clk;
+
+  acq_clock_gate u_current_gate (
+    .clk       (clk),
+    .enable    (take || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (current_clk)
+  );
+
+  acq_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (config_load || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge reset_n) begin
     if (!reset_n) begin
       current_first <= 1'b0;
       current_last <= 1'b0;
       current_code_error <= 1'b0;
       read_pair <= 1'b0;
       dwell <= '0;
-      taps <= '0;
-      threshold <= '0;
-    end else if (take) begin
+    end else begin
       current_first <= pending_first;
       current_last <= pending_last;
       current_code_error <= pending_code_error;
       read_pair <= pending_pair;
       dwell <= pending_dwell;
-      if (pending_first) begin
-        taps <= pending_taps;
-        threshold <= pending_threshold;
-      end
+    end
+  end
+
+  always_ff @(posedge config_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      taps <= '0;
+      threshold <= '0;
+    end else begin
+      taps <= pending_taps;
+      threshold <= pending_threshold;
     end
   end
 
@@ -207,15 +250,35 @@ module acq_sequencer
       slot <= '0;
       issue_valid <= 1'b0;
       issue_first <= 1'b0;
-      issue_beat <= '0;
       records_start <= 1'b0;
     end else begin
       state <= next_state;
       slot <= next_slot;
       issue_valid <= next_issue_valid;
       issue_first <= next_issue_first;
-      issue_beat <= next_issue_beat;
       records_start <= next_records_start;
+    end
+  end
+
+  // Clock the beat count only where it can change
+  // Outside a take and the ISSUE state the next beat is the current one.
+  logic beat_load;
+  logic beat_clk;
+
+  assign beat_load = take || state == ISSUE;
+
+  acq_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (beat_load || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      issue_beat <= '0;
+    end else begin
+      issue_beat <= next_issue_beat;
     end
   end
 
@@ -241,20 +304,57 @@ module acq_sequencer
   end
 
   // Keep the longest slot and the last period
-  always_ff @(posedge clk or negedge reset_n) begin
+  logic bin_load;
+  logic period_load;
+  logic bin_clk;
+  logic period_clk;
+
+  assign bin_load = clear || (slot_end && slot_timer > bin_cycles);
+  assign period_load = slot_end && slot == 2'd3;
+
+  acq_clock_gate u_bin_gate (
+    .clk       (clk),
+    .enable    (bin_load || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (bin_clk)
+  );
+
+  acq_clock_gate u_period_gate (
+    .clk       (clk),
+    .enable    (period_load || !reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (period_clk)
+  );
+
+  always_ff @(posedge bin_clk or negedge reset_n) begin
     if (!reset_n) begin
       bin_cycles <= '0;
-      period_cycles <= '0;
+    end else if (clear) begin
+      bin_cycles <= slot_end ? slot_timer : '0;
     end else begin
-      if (clear) begin
-        bin_cycles <= slot_end ? slot_timer : '0;
-      end else if (slot_end && slot_timer > bin_cycles) begin
-        bin_cycles <= slot_timer;
-      end
-      if (slot_end && slot == 2'd3) begin
-        period_cycles <= period_timer;
-      end
+      bin_cycles <= slot_timer;
     end
   end
+
+  always_ff @(posedge period_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      period_cycles <= '0;
+    end else begin
+      period_cycles <= period_timer;
+    end
+  end
+
+  // Check that each gated bank is clocked only when it loads
+  assert property (@(posedge pending_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) period_done);
+  assert property (@(posedge current_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    state == IDLE && pending_valid && !records_busy && !records_start);
+  assert property (@(posedge config_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    state == IDLE && pending_valid && !records_busy && !records_start && pending_first);
+  assert property (@(posedge beat_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    state == ISSUE || (state == IDLE && pending_valid && !records_busy && !records_start));
+  assert property (@(posedge bin_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    clear || (state == WAIT && &(done_seen | done_returned) && slot_timer > bin_cycles));
+  assert property (@(posedge period_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
+    state == WAIT && &(done_seen | done_returned) && slot == 2'd3);
 
 endmodule

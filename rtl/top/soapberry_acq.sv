@@ -283,6 +283,7 @@ module soapberry_acq
   acq_register_file u_register_file (
     .clk              (clk),
     .reset_n          (core_reset_n),
+    .scan_en          (scan_en),
     .write_request    (write_request),
     .write_address    (write_address),
     .write_data       (write_data),
@@ -318,6 +319,7 @@ module soapberry_acq
     .chip_q        (chip_q),
     .read_clk      (clk),
     .read_reset_n  (chip_reset_n),
+    .scan_en       (scan_en),
     .out_valid     (fifo_valid),
     .out_chip      (fifo_chip)
   );
@@ -326,6 +328,7 @@ module soapberry_acq
   acq_address_generator u_address_generator (
     .clk               (clk),
     .reset_n           (core_reset_n),
+    .scan_en           (scan_en),
     .chip_reset_n      (chip_reset_n),
     .chip_valid        (fifo_valid),
     .chip              (fifo_chip),
@@ -361,6 +364,7 @@ module soapberry_acq
   acq_chip_buffer u_chip_buffer (
     .clk           (clk),
     .reset_n       (core_reset_n),
+    .scan_en       (scan_en),
     .write_valid   (write_valid),
     .write_address (write_walsh),
     .write_chip    (write_chip),
@@ -375,6 +379,7 @@ module soapberry_acq
   acq_sequencer u_sequencer (
     .clk               (clk),
     .reset_n           (core_reset_n),
+    .scan_en           (scan_en),
     .period_done       (period_done),
     .period_first      (period_first),
     .period_last       (period_last),
@@ -412,6 +417,7 @@ module soapberry_acq
   acq_broadcast u_broadcast (
     .clk                (clk),
     .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
     .issue_valid        (issue_valid),
     .issue_first        (issue_first),
     .issue_slot         (slot),
@@ -528,6 +534,7 @@ module soapberry_acq
   acq_candidate_merge u_candidate_merge (
     .clk         (clk),
     .reset_n     (core_reset_n),
+    .scan_en     (scan_en),
     .start       (records_start),
     .list_read   (list_read),
     .list_valid  (list_valid),
@@ -544,6 +551,7 @@ module soapberry_acq
   acq_phase_map u_phase_map (
     .clk        (clk),
     .reset_n    (core_reset_n),
+    .scan_en    (scan_en),
     .start      (merge_done),
     .taps       (map_taps),
     .rank_index (rank_index),
@@ -556,6 +564,7 @@ module soapberry_acq
   acq_record_builder u_record_builder (
     .clk         (clk),
     .reset_n     (core_reset_n),
+    .scan_en     (scan_en),
     .start       (map_done),
     .rank_valid  (rank_valid),
     .rank_energy (rank_energy),
@@ -580,6 +589,7 @@ module soapberry_acq
   acq_record_queue u_record_queue (
     .clk         (clk),
     .reset_n     (core_reset_n),
+    .scan_en     (scan_en),
     .push        (push),
     .push_empty  (push_empty),
     .push_last   (push_last),
