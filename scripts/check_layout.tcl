@@ -13,12 +13,34 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set passed 0
 set failed 0
+set open 0
+
+# Read the misses that signoff/pending lists for this check
+# A row's key is LEVEL-check.NAME, without a colon, as the project's own rows are; a listed miss is
+# reported as open, and a listed item that passes fails, so that its row is removed.
+set listed {}
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^([^\s#]+)\s} $line -> key] && ![string match *:* $key]} {
+      lappend listed $key
+    }
+  }
+  close $handle
+}
 
 # Tell each result as it comes
 proc verdict {ok name text} {
-  if {$ok} {
+  set key "$::env(LEVEL)-check.$name"
+  if {$ok && $key in $::listed} {
+    incr ::failed
+    puts "FAIL  $name  $text, yet signoff/pending still lists $key"
+  } elseif {$ok} {
     incr ::passed
     puts "PASS  $name  $text"
+  } elseif {$key in $::listed} {
+    incr ::open
+    puts "OPEN  $name  $text, listed in signoff/pending as $key"
   } else {
     incr ::failed
     puts "FAIL  $name  $text"
@@ -245,5 +267,5 @@ foreach inst $cells {
 verdict [expr {$banned == 0}] banned-cells "$banned instances of cells that the kit update bans"
 
 # End with the count
-puts "check: $passed passed, $failed failed"
+puts "check: $passed passed, $open open, $failed failed"
 exit [expr {$failed > 0}]

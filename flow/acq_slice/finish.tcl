@@ -57,6 +57,7 @@ write_verilog $::env(BUILD)/6_final.v
 # Time the extracted layout at both corners
 extract_parasitics -for_timing
 report_corner_timing $::env(BUILD)/reports/6_final_timing.rpt
+report_gate_enables $::env(BUILD)/reports/6_final_gates.rpt
 report_clock_tree $::env(BUILD)/reports/6_final_clock.rpt [get_pins -hier */A_CLK]
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $::env(BUILD)/reports/6_final_limits.rpt
 

@@ -307,3 +307,38 @@ proc report_corner_timing {file} {
     report_checks -path_delay min -scenes $scene -group_path_count 5 -format end >> $file
   }
 }
+
+# Report the clock gates' enable paths as a class of their own
+# Each gate's latch closes at its clock's rising edge, which reaches the gate ahead of its bank, so the
+# enables are timed against an earlier clock than the registers. The lead is the mean arrival at the
+# registers less the arrival at the gate's clock pin.
+proc report_gate_enables {file} {
+  set gates [get_cells -quiet -hier -filter "ref_name == sg13g2_slgcp_1"]
+  set pins [lmap gate $gates { get_pins "[get_full_name $gate]/GATE" }]
+  set out [open $file w]
+  puts $out "clock gates            [llength $pins]"
+  if {[llength $pins]} {
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+      foreach side {max min} kind {setup hold} {
+        set paths [find_timing_paths -to $pins -path_delay $side -scenes $scene -group_path_count 1000 \
+          -endpoint_path_count 1]
+        set slacks [lmap path $paths { get_property $path slack }]
+        set worst none
+        if {[llength $slacks]} {
+          set worst [format %.3f [tcl::mathfunc::min {*}$slacks]]
+        }
+        set failing [llength [lsearch -all -inline -exact [lmap slack $slacks { expr {$slack < 0} }] 1]]
+        puts $out [format "%-11s %-5s enables %4d, worst slack %8s ns, failing %4d" $scene $kind [llength $paths] \
+          $worst $failing]
+      }
+    }
+  }
+  close $out
+  puts [exec cat $file]
+  foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    if {[llength $pins]} {
+      report_checks -to $pins -path_delay max -scenes $scene -group_path_count 3 -format end >> $file
+      report_checks -to $pins -path_delay min -scenes $scene -group_path_count 3 -format end >> $file
+    }
+  }
+}

@@ -141,6 +141,7 @@ build/$(1)/6_final.odb: build/$(1)/stamps/6_final.hash
 	  || { tail -30 build/$(1)/logs/6_final.log; exit 1; }
 	@cat build/$(1)/reports/6_final_checks.rpt
 	@grep -hE "^(slow|fast)" build/$(1)/reports/6_final_timing.rpt
+	@grep -hE "^(clock gates|slow |fast )" build/$(1)/reports/6_final_gates.rpt
 
 build/$(1)/4_cts.def: build/$(1)/4_cts.odb ;
 build/$(1)/5_route.def: build/$(1)/5_route.odb ;
@@ -176,13 +177,13 @@ build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_slow.lib
 
 $(1)-check: build/$(1)/3_place.odb
 	@env $$($(1)_ENV) CHECK_DEF=build/$(1)/3_place.def openroad -exit -no_splash -threads $$(THREADS) \
-	  scripts/check_layout.tcl 2>&1 | tee build/$(1)/logs/3_place_check.log | grep -E "^(PASS|FAIL|check:)"; \
+	  scripts/check_layout.tcl 2>&1 | tee build/$(1)/logs/3_place_check.log | grep -E "^(PASS|OPEN|FAIL|check:)"; \
 	  exit $$$${PIPESTATUS[0]}
 
 $(1)-final-check: build/$(1)/6_final.odb
 	@env $$($(1)_ENV) CHECK_DEF=build/$(1)/6_final.def CHECK_STAGE=final openroad -exit -no_splash \
 	  -threads $$(THREADS) scripts/check_layout.tcl 2>&1 | tee build/$(1)/logs/6_final_check.log \
-	  | grep -E "^(PASS|FAIL|NOTE|check:)"; exit $$$${PIPESTATUS[0]}
+	  | grep -E "^(PASS|OPEN|FAIL|NOTE|check:)"; exit $$$${PIPESTATUS[0]}
 
 build/$(1)/2_floorplan.def: build/$(1)/2_floorplan.odb ;
 build/$(1)/3_place.def build/$(1)/3_place.v: build/$(1)/3_place.odb ;
