@@ -72,3 +72,20 @@ $(1)-eqcheck: $$(filter build/kit/%,$$($(1)_EQCHECK_LIBS))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
+
+# Prove the top's netlist equal to the RTL of release 1.1
+# The patch turns the gated units back into those of release 1.1, whose banks load through multiplexers,
+# so a pass shows that every gated bank loads in the same cycles as before. Gates that open in reset
+# differ only while the reset clears their banks.
+GATING_REFERENCE := build/eqcheck/gating_reference
+GATING_PATCH := checks/clock_gates/release_1.1_rtl.patch
+
+.PHONY: gating-equivalence
+gating-equivalence:
+	@rm -rf $(GATING_REFERENCE)
+	@mkdir -p $(GATING_REFERENCE)
+	@cp -r rtl $(GATING_REFERENCE)/
+	@patch -s -d $(GATING_REFERENCE) -p1 < $(GATING_PATCH) || { echo "gating equivalence: FAIL, the patch does not apply"; exit 1; }
+	@echo "gating equivalence: $(soapberry_acq_EQCHECK_NETLIST) against the RTL of release 1.1"
+	@$(MAKE) --no-print-directory soapberry_acq-eqcheck soapberry_acq_EQCHECK_DIR=build/eqcheck/gating_soapberry_acq \
+	  soapberry_acq_RTL="$(addprefix $(GATING_REFERENCE)/,$(soapberry_acq_RTL))"
