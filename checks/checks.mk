@@ -410,7 +410,9 @@ BANK_POWER_acq_slice ?= $(SIGNOFF_OUT)/acq_slice/power/instances.tsv
 BANK_POWER_soapberry_acq ?= $(SIGNOFF_OUT)/soapberry_acq/power/instances.tsv
 
 .PHONY: bank-activity
-bank-activity: $(foreach sram,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,build/kit/$(sram)_typ_1p20V_25C.lib)
+BANK_LIBS = $(foreach sram,$(soapberry_acq_SRAMS) $(acq_slice_SRAMS),build/kit/$(sram)_typ_1p20V_25C.lib)
+
+bank-activity: $(BANK_LIBS)
 	@$(CHECK_PYTHON) checks/clock_gates/gate_activity.py --rtl $(soapberry_acq_RTL) --out $(BANK_OUT) \
 	  --tests $(BANK_TESTS) --threads $(THREADS)
 	@label=$$(echo "$(firstword $(BANK_TESTS))" | sed 's/^+test=//'); \
@@ -420,3 +422,50 @@ bank-activity: $(foreach sram,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x
 	  $(CHECK_PYTHON) checks/clock_gates/bank_table.py --registers $(BANK_OUT)/registers.json \
 	    --activity $(BANK_OUT)/banks_$$label.tsv --power $(BANK_POWER_acq_slice) --scope u_slice0 \
 	    --out $(BANK_OUT)/acq_slice_banks.tsv
+
+# Hold every register of the gated top to the release 1.1 RTL, bit by bit, on every bench run
+# The patch rebuilds release 1.1's units, whose banks load through multiplexers. Both designs run the
+# bench as probed netlists, each probe folds its register's bits at every clk edge from the first reset
+# release on, and the signatures must agree bit by bit. The slices keep their RTL and are left out: the
+# runs from a random start give the two simulations different start values, and the slices' unreset
+# data registers and SRAM words carry them until they are written.
+LOCKSTEP_OUT ?= build/checks/gating_lockstep
+LOCKSTEP_TESTS ?= $(foreach run,$(shell python3 -c "import json; print(' '.join(p.replace(' ', '@') for p in json.load(open('design.json'))['bench']['plusargs']))"),"$(subst @, ,$(run))")
+LOCKSTEP_PATCH := checks/clock_gates/release_1.1_rtl.patch
+
+.PHONY: check-gating-lockstep check-gating-lockstep-bad
+check-gating-lockstep: $(BANK_LIBS)
+	@rm -rf $(LOCKSTEP_OUT)
+	@mkdir -p $(LOCKSTEP_OUT)/reference
+	@cp -r rtl $(LOCKSTEP_OUT)/reference/
+	@patch -s -d $(LOCKSTEP_OUT)/reference -p1 < $(LOCKSTEP_PATCH) || { echo "gating-lockstep: FAIL, the patch does not apply"; exit 1; }
+	@echo "gating-lockstep: release 1.1 units rebuilt from $(LOCKSTEP_PATCH)"
+	@$(CHECK_PYTHON) checks/clock_gates/gate_activity.py --rtl $(addprefix $(LOCKSTEP_OUT)/reference/,$(soapberry_acq_RTL)) \
+	  --out $(LOCKSTEP_OUT)/release_1.1 --tests $(LOCKSTEP_TESTS) --threads $(THREADS) > $(LOCKSTEP_OUT)/release_1.1.log 2>&1 & \
+	  $(CHECK_PYTHON) checks/clock_gates/gate_activity.py --rtl $(LOCKSTEP_RTL) --out $(LOCKSTEP_OUT)/design \
+	  --tests $(LOCKSTEP_TESTS) --threads $(THREADS) > $(LOCKSTEP_OUT)/design.log 2>&1; design=$$?; wait $$!; reference=$$?; \
+	  tail -n 3 $(LOCKSTEP_OUT)/release_1.1.log $(LOCKSTEP_OUT)/design.log; \
+	  [ $$design -eq 0 ] && [ $$reference -eq 0 ] || { echo "gating-lockstep: FAIL, a bench run did not pass"; exit 1; }
+	@$(CHECK_PYTHON) checks/clock_gates/compare_signatures.py $(LOCKSTEP_OUT)/release_1.1/signatures.tsv \
+	  $(LOCKSTEP_OUT)/design/signatures.tsv --exclude 'u_slice[0-9]\.' 
+
+LOCKSTEP_RTL ?= $(soapberry_acq_RTL)
+
+# Show that the comparison fails on a queue whose entries also load while no record is pushed
+# The entry at the write pointer is the next to be written, so the bench's outputs do not change, but the
+# entry's flops do.
+LOCKSTEP_BAD_OUT = build/checks/gating_lockstep_bad
+check-gating-lockstep-bad:
+	@rm -rf $(LOCKSTEP_BAD_OUT)
+	@mkdir -p $(LOCKSTEP_BAD_OUT)
+	@cp -r rtl $(LOCKSTEP_BAD_OUT)/
+	@sed -i "s/assign entry_load = push \&\& write_pointer == POINTER_BITS'(j);/assign entry_load = write_pointer == POINTER_BITS'(j);/" \
+	  $(LOCKSTEP_BAD_OUT)/rtl/top/acq_record_queue.sv
+	@if diff -q rtl/top/acq_record_queue.sv $(LOCKSTEP_BAD_OUT)/rtl/top/acq_record_queue.sv > /dev/null; then \
+	  echo "gating-lockstep bad input: FAIL, the fault could not be written into the queue"; exit 1; fi
+	@if $(MAKE) --no-print-directory check-gating-lockstep LOCKSTEP_OUT=$(LOCKSTEP_BAD_OUT)/run LOCKSTEP_TESTS=+test=workload \
+	  LOCKSTEP_RTL="$(addprefix $(LOCKSTEP_BAD_OUT)/,$(soapberry_acq_RTL))" > $(LOCKSTEP_BAD_OUT)/run.log 2>&1; then \
+	  echo "gating-lockstep bad input: FAIL, the check passed a queue that loads without a push"; exit 1; \
+	elif grep -q "^gating-lockstep: differs in run workload: u_record_queue.entry" $(LOCKSTEP_BAD_OUT)/run.log; then \
+	  grep -c "differs in run" $(LOCKSTEP_BAD_OUT)/run.log | sed 's/^/gating-lockstep bad input: PASS, the check failed with differing queue bits, lines: /'; \
+	else echo "gating-lockstep bad input: FAIL, the check failed for another reason, see $(LOCKSTEP_BAD_OUT)/run.log"; exit 1; fi

@@ -37,8 +37,34 @@ module bank_probe #(
     end
   end
 
+  // Fold each bit into a signature at each core clock edge
+  // Folding starts once the power-up reset is first released, so that two designs that hold the same
+  // values from there on give equal signatures, bit by bit.
+  int unsigned signature [WIDTH];
+  logic folding = 1'b0;
+
+  initial begin
+    for (int i = 0; i < WIDTH; i++) begin
+      signature[i] = 32'h811C_9DC5;
+    end
+  end
+
+  always @(posedge gate_activity_tb.tb.dut.clk) begin
+    if (gate_activity_tb.tb.dut.rst_n === 1'b1) begin
+      folding <= 1'b1;
+    end
+    if (folding) begin
+      for (int i = 0; i < WIDTH; i++) begin
+        signature[i] = (signature[i] ^ {31'b0, q[i]}) * 32'd16777619;
+      end
+    end
+  end
+
   final begin
     $display("bank %s %0d %0d %0d %0d", NAME, WIDTH, HAS_ENABLE, edges, loads);
+    for (int i = 0; i < WIDTH; i++) begin
+      $display("signature %s %0d %08h", NAME, i, signature[i]);
+    end
   end
 
 endmodule

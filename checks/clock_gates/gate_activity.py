@@ -28,6 +28,15 @@ def bank_name(cell):
     return re.sub(r"\[\d+:\d+\]$", "", name)
 
 
+def bit_name(cell, bit):
+    # Name one bit of a probed register after the wire that the register drives
+    name = re.sub(r"_bank$", "", cell.split("/", 1)[-1])
+    match = re.match(r"(.*)\[(\d+):(\d+)\]$", name)
+    if match:
+        return f"{match.group(1)}[{int(match.group(3)) + bit}]"
+    return f"{name}[{bit}]"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", nargs="+", required=True)
@@ -72,6 +81,7 @@ def main():
 
     # Run each test and collect the probes
     gates = collections.OrderedDict()
+    signatures = []
     for test in args.tests:
         label = test.split()[0].lstrip("+").replace("test=", "")
         log = os.path.join(args.out, f"run_{label}.log")
@@ -93,6 +103,10 @@ def main():
                 counts = gates.setdefault(name, {})
                 counts[label] = (int(match.group(2)), int(match.group(3)))
                 continue
+            match = re.match(r"signature (\S+) (\d+) ([0-9a-f]+)$", line)
+            if match:
+                signatures.append(f"{label}\t{bit_name(match.group(1), int(match.group(2)))}\t{match.group(3)}")
+                continue
             match = re.match(r"bank (\S+) (\d+) (\d) (\d+) (\d+)$", line)
             if not match:
                 continue
@@ -109,6 +123,10 @@ def main():
             for (name, has_enable, edges, loads), (width,) in banks.items():
                 handle.write(f"{name}\t{width}\t{has_enable}\t{edges}\t{loads}\n")
         print(f"gate-activity: {label}: {cycles} cycles, {len(banks)} registers, table {table}", flush=True)
+    # Keep each register's signature for a comparison between designs
+    with open(os.path.join(args.out, "signatures.tsv"), "w") as handle:
+        handle.write("\n".join(signatures) + "\n")
+
     # Show every gate's enable high and low over the runs
     failed = 0
     with open(os.path.join(args.out, "gates.tsv"), "w") as handle:

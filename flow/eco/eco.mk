@@ -184,3 +184,29 @@ eco-checks:
 	@$(MAKE) --no-print-directory check-handshake-edges-timed CHECK_STAGE=final SIGNOFF_OUT=$(ECO_SIGNOFF_LINKS) \
 	  HANDSHAKE_PLATFORM=$(abspath $(KIT_UPDATE)) HANDSHAKE_TIMED_LAYOUT=build/soapberry_acq/eco \
 	  HANDSHAKE_TIMED_SLICE_VIEWS=build/acq_slice/eco/views HANDSHAKE_TIMED_OUT=build/checks/eco_handshake_timed
+
+# Run the top's ECO repair round once on a copy with a planted setup violation
+# The ECO of the frozen top changes no cell, so its repair round does not run there. This copy's
+# constraints take 1.5 ns of setup uncertainty on clk in place of 0.231 ns, which leaves the paths with
+# under about 1.3 ns of slack failing under the updated kit. The round must close them within the ECO's
+# bounds, and its changes are counted as in the ECO itself.
+ECO_PLANT_OUT := build/soapberry_acq/eco_planted
+ECO_PLANT_UNCERTAINTY := 1.5
+
+.PHONY: soapberry_acq-eco-planted
+soapberry_acq-eco-planted: build/soapberry_acq/6_final.def $(ECO_SCRIPT) $(KIT_UPDATE_READ) $(soapberry_acq_ECO_INPUTS)
+	@rm -rf $(ECO_PLANT_OUT)
+	@mkdir -p $(ECO_PLANT_OUT)/reports $(ECO_PLANT_OUT)/logs
+	@{ cat $(soapberry_acq_SDC); echo "set_clock_uncertainty -setup $(ECO_PLANT_UNCERTAINTY) [get_clocks clk]"; } \
+	  > $(ECO_PLANT_OUT)/planted.sdc
+	@echo "kit-update ECO of soapberry_acq on a copy with $(ECO_PLANT_UNCERTAINTY) ns of setup uncertainty on clk"
+	@env $(soapberry_acq_ECO_ENV) BUILD=$(ECO_PLANT_OUT) SDC=$(ECO_PLANT_OUT)/planted.sdc CORNERS="slow fast" \
+	  $(call PNR,$(ECO_PLANT_OUT)/logs/7_eco.log,$(ECO_SCRIPT)) > /dev/null 2>&1 \
+	  || { tail -30 $(ECO_PLANT_OUT)/logs/7_eco.log; exit 1; }
+	@grep -hE "^(slow|fast)" $(ECO_PLANT_OUT)/reports/7_eco_start_timing.rpt | sed 's/^/before the round: /'
+	@cat $(ECO_PLANT_OUT)/reports/7_eco_changes.rpt $(ECO_PLANT_OUT)/reports/6_final_checks.rpt
+	@grep -hE "^(slow|fast)" $(ECO_PLANT_OUT)/reports/6_final_timing.rpt | sed 's/^/after the round: /'
+	@grep -q "^repair round            run$$" $(ECO_PLANT_OUT)/reports/7_eco_changes.rpt \
+	  || { echo "the planted violation did not start the repair round"; exit 1; }
+	@! grep -hE "^slow  setup" $(ECO_PLANT_OUT)/reports/6_final_timing.rpt | grep -q "failing *[1-9]" \
+	  || { echo "the repair round left setup failing"; exit 1; }
