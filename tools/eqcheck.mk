@@ -22,6 +22,7 @@ soapberry_acq_EQCHECK_GOLDEN_X ?= dont_care
 # Say what a pass leaves out
 EQCHECK_NOTE_CLOCKS = several clocks, so glitches and clock crossings go unchecked (control_rule off)
 EQCHECK_NOTE_X = an x of the reference may take any value (golden_x dont_care, see ref.findings)
+EQCHECK_NOTE_GATES = each clock gate of the netlist stands for an enable of its registers (clock_gates as_enables)
 
 comma := ,
 empty :=
@@ -35,6 +36,7 @@ define eqcheck_rules
 $(1)_EQCHECK_NETLIST ?= build/$(1)/$$($(1)_VIEWS_STAGE).v
 $(1)_EQCHECK_DIR ?= build/eqcheck/$(1)
 $(1)_EQCHECK_GOLDEN_X ?= free
+$(1)_EQCHECK_CLOCK_GATES ?= as_cells
 $(1)_EQCHECK_LIBS = $$(CELL_LIB_SLOW) \
                     $$(filter-out $$(foreach box,$$($(1)_BLACKBOXES),%/$$(box)_slow.lib),$$($(1)_MACRO_LIBS_SLOW))
 $(1)_EQCHECK_CONTROL_RULE = $$(if $$(word 2,$$($(1)_EQCHECK_CLOCKS)),off,on)
@@ -59,10 +61,12 @@ $(1)-eqcheck: $$(filter build/kit/%,$$($(1)_EQCHECK_LIBS))
 	  -e "s|@CONSTANTS@|$$(EQCHECK_CONSTANTS)|" \
 	  -e "s|@THREADS@|$$(THREADS)|" \
 	  -e "s|@BUDGET@|$$(EQCHECK_BUDGET)|" \
+	  -e "s|@CLOCK_GATES@|$$($(1)_EQCHECK_CLOCK_GATES)|" \
 	  $$(EQCHECK_JOB) > $$($(1)_EQCHECK_DIR)/job.yaml
 	@echo "equivalence of $(1): functional mode, $$(EQCHECK_CONSTANTS), without $$(EQCHECK_REMOVED_PORTS)"
 	@$$(if $$(filter off,$$($(1)_EQCHECK_CONTROL_RULE)),echo "equivalence of $(1): $$(EQCHECK_NOTE_CLOCKS)")
 	@$$(if $$(filter dont_care,$$($(1)_EQCHECK_GOLDEN_X)),echo "equivalence of $(1): $$(EQCHECK_NOTE_X)")
+	@$$(if $$(filter as_enables,$$($(1)_EQCHECK_CLOCK_GATES)),echo "equivalence of $(1): $$(EQCHECK_NOTE_GATES)")
 	@(cd $$$$(readlink -f $$($(1)_EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1); \
 	  status=$$$$?; \
 	  grep -h "Verdict:" $$($(1)_EQCHECK_DIR)/eqcheck.out | sed 's/^.*Verdict: /equivalence of $(1): /'; \
@@ -88,4 +92,5 @@ gating-equivalence:
 	@patch -s -d $(GATING_REFERENCE) -p1 < $(GATING_PATCH) || { echo "gating equivalence: FAIL, the patch does not apply"; exit 1; }
 	@echo "gating equivalence: $(soapberry_acq_EQCHECK_NETLIST) against the RTL of release 1.1"
 	@$(MAKE) --no-print-directory soapberry_acq-eqcheck soapberry_acq_EQCHECK_DIR=build/eqcheck/gating_soapberry_acq \
+	  soapberry_acq_EQCHECK_CLOCK_GATES=as_enables \
 	  soapberry_acq_RTL="$(addprefix $(GATING_REFERENCE)/,$(soapberry_acq_RTL))"
