@@ -29,34 +29,34 @@ acq_slice_eco,timed_endpoints,22095
 acq_slice_eco,wire_length_um,1.24625e+06
 soapberry_acq,bench_bin_cycles,1322
 soapberry_acq,bench_period_cycles,5291
-soapberry_acq,cell_area_um2,379690
+soapberry_acq,cell_area_um2,350698
 soapberry_acq,core_area_um2,977123
 soapberry_acq,die_area_um2,6.87668e+06
-soapberry_acq,excepted_endpoints,298
+soapberry_acq,excepted_endpoints,302
 soapberry_acq,exceptions,11
-soapberry_acq,hold_slack_ns,0.055174
+soapberry_acq,hold_slack_ns,0.045275
 soapberry_acq,max_delays_ns,7.692
 soapberry_acq,multicycles,3
 soapberry_acq,period_ns,7.692
-soapberry_acq,power_mw,78.9494
-soapberry_acq,setup_slack_ns,1.29948
-soapberry_acq,synth_cells,12861
-soapberry_acq,timed_endpoints,29336
-soapberry_acq,wire_length_um,1.81585e+06
+soapberry_acq,power_mw,61.5465
+soapberry_acq,setup_slack_ns,1.1529
+soapberry_acq,synth_cells,9175
+soapberry_acq,timed_endpoints,29526
+soapberry_acq,wire_length_um,1.72638e+06
 soapberry_acq_eco,bench_bin_cycles,1322
 soapberry_acq_eco,bench_period_cycles,5291
-soapberry_acq_eco,cell_area_um2,379690
+soapberry_acq_eco,cell_area_um2,350698
 soapberry_acq_eco,core_area_um2,977123
 soapberry_acq_eco,die_area_um2,6.87668e+06
 soapberry_acq_eco,eco_changed_percent,0
-soapberry_acq_eco,excepted_endpoints,298
+soapberry_acq_eco,excepted_endpoints,302
 soapberry_acq_eco,exceptions,11
-soapberry_acq_eco,hold_slack_ns,0.052878
+soapberry_acq_eco,hold_slack_ns,0.043099
 soapberry_acq_eco,max_delays_ns,7.692
 soapberry_acq_eco,multicycles,3
 soapberry_acq_eco,period_ns,7.692
-soapberry_acq_eco,power_mw,79.5357
-soapberry_acq_eco,setup_slack_ns,1.1628
-soapberry_acq_eco,synth_cells,12861
-soapberry_acq_eco,timed_endpoints,29336
-soapberry_acq_eco,wire_length_um,1.81585e+06
+soapberry_acq_eco,power_mw,62.0929
+soapberry_acq_eco,setup_slack_ns,1.02071
+soapberry_acq_eco,synth_cells,9175
+soapberry_acq_eco,timed_endpoints,29526
+soapberry_acq_eco,wire_length_um,1.72638e+06

@@ -89,11 +89,21 @@ module sg13g2_slgcp_1 (
 
   assign GCLK = CLK && open_q;
 
-  // Count the edges with the enable high and low, outside scan shift
+  // Count the edges with the enable high and low, outside scan shift and reset
+  // A gate also opens while its unit's reset is asserted, so edges count only from the third edge after
+  // all three reset pins are high, when every synchronized reset has ended.
+  int settled = 0;
+
   always @(posedge CLK) begin
-    if (!SCE && GATE === 1'b1) begin
+    if (gate_activity_tb.tb.dut.rst_n === 1'b1 && gate_activity_tb.tb.dut.fe_rst_n === 1'b1 &&
+        gate_activity_tb.tb.dut.axi_rst_n === 1'b1) begin
+      settled <= settled + 1;
+    end else begin
+      settled <= 0;
+    end
+    if (!SCE && settled >= 3 && GATE === 1'b1) begin
       enabled <= enabled + 1;
-    end else if (!SCE && GATE === 1'b0) begin
+    end else if (!SCE && settled >= 3 && GATE === 1'b0) begin
       disabled <= disabled + 1;
     end
   end
