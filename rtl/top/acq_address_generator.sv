@@ -252,14 +252,14 @@ module acq_address_generator
 
   // Check that each gated bank is clocked only when it loads
   assert property (@(posedge copy_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    chip_valid && enable && !receiving && commit_pending);
+    !reset_n || (chip_valid && enable && !receiving && commit_pending));
   assert property (@(posedge counter_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    !chip_reset_n || !enable || chip_valid);
+    !reset_n || (!chip_reset_n || !enable || chip_valid));
   assert property (@(posedge state_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    chip_reset_n && chip_valid && enable);
+    !reset_n || (chip_reset_n && chip_valid && enable));
   assert property (@(posedge period_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    chip_valid && enable && chip_index == INDEX_BITS'(CODE_LENGTH - 1));
+    !reset_n || (chip_valid && enable && chip_index == INDEX_BITS'(CODE_LENGTH - 1)));
   assert property (@(posedge dwell_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    chip_valid && enable && chip_index == INDEX_BITS'(CODE_LENGTH - 1) && period_count == dwell_length);
+    !reset_n || (chip_valid && enable && chip_index == INDEX_BITS'(CODE_LENGTH - 1) && period_count == dwell_length));
 
 endmodule

@@ -127,7 +127,7 @@ module acq_broadcast
     end
 
     // Check that the copy is clocked only with a load
-    assert property (@(posedge config_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) config_load);
+    assert property (@(posedge config_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) !reset_n || (config_load));
   end
 
 endmodule

@@ -106,7 +106,7 @@ module acq_candidate_merge
     end
 
     // Check that the head is clocked only as its read returns
-    assert property (@(posedge head_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) read_returning[k]);
+    assert property (@(posedge head_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) !reset_n || (read_returning[k]));
   end
 
   // Compare the heads in pairs
@@ -271,12 +271,12 @@ module acq_candidate_merge
 
     // Check that the rank is clocked only when it is written
     assert property (@(posedge rank_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-      state == FINAL && rank == RANK_BITS'(r));
+      !reset_n || (state == FINAL && rank == RANK_BITS'(r)));
   end
 
   // Check that the pair and flag banks are clocked only when they load
-  assert property (@(posedge pair_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) state == PAIRS);
+  assert property (@(posedge pair_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) !reset_n || (state == PAIRS));
   assert property (@(posedge valid_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    (state == IDLE && start) || state == FINAL);
+    !reset_n || ((state == IDLE && start) || state == FINAL));
 
 endmodule

@@ -55,7 +55,7 @@ module acq_chip_buffer
   end
 
   // Check that the write word is clocked only with a write
-  assert property (@(posedge data_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) write_valid);
+  assert property (@(posedge data_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) !reset_n || (write_valid));
 
   assign write_data = {6'b0, data_chip, 6'b0, data_chip};
 

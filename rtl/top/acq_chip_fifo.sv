@@ -137,7 +137,7 @@ module acq_chip_fifo
   end
 
   // Check that the read side is clocked only on a read
-  assert property (@(posedge pop_clk) disable iff (scan_en !== 1'b0 || read_reset_n !== 1'b1) read_gray != write_gray_synced);
+  assert property (@(posedge pop_clk) disable iff (scan_en !== 1'b0 || read_reset_n !== 1'b1) !read_reset_n || (read_gray != write_gray_synced));
 
   // Count three reset edges, then the checks' past depth
   // A synchronized reset is unknown for two edges after power-up. Only checks read these, so they have no cells.

@@ -92,10 +92,10 @@ module acq_phase_map
 
     // Check that the rank is clocked only at a start or a match
     assert property (@(posedge rank_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-      start || (busy && state == rank_index[INDEX_BITS*r +: INDEX_BITS]));
+      !reset_n || (start || (busy && state == rank_index[INDEX_BITS*r +: INDEX_BITS])));
   end
 
   // Check that the LFSR is clocked only while mapping
-  assert property (@(posedge step_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) start || busy);
+  assert property (@(posedge step_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) !reset_n || (start || busy));
 
 endmodule

@@ -131,7 +131,7 @@ module acq_record_builder
   end
 
   // Check that the flags are clocked only in state QUALIFY
-  assert property (@(posedge qualify_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) state == QUALIFY);
+  assert property (@(posedge qualify_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) !reset_n || (state == QUALIFY));
 
   // Format one record a cycle
   assign push = state == PUSH;

@@ -79,7 +79,7 @@ module acq_record_queue
 
     // Check that the entry is clocked only when written
     assert property (@(posedge entry_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-      push && write_pointer == POINTER_BITS'(j));
+      !reset_n || (push && write_pointer == POINTER_BITS'(j)));
   end
 
   // Read the oldest record

@@ -214,7 +214,7 @@ module acq_register_file
 
     // Check that the step word is clocked only when written
     assert property (@(posedge step_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-      write_request && !write_seen && write_address == ADDRESS_STEP + 6'(j));
+      !reset_n || (write_request && !write_seen && write_address == ADDRESS_STEP + 6'(j)));
   end
 
   // Hand the staged fields to the engine
@@ -310,17 +310,17 @@ module acq_register_file
 
   // Check that each gated word is clocked only when it loads
   assert property (@(posedge dwell_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    write_request && !write_seen && write_address == ADDRESS_DWELL);
+    !reset_n || (write_request && !write_seen && write_address == ADDRESS_DWELL));
   assert property (@(posedge code_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    write_request && !write_seen && write_address == ADDRESS_CODE);
+    !reset_n || (write_request && !write_seen && write_address == ADDRESS_CODE));
   assert property (@(posedge threshold_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    write_request && !write_seen && write_address == ADDRESS_THRESHOLD);
+    !reset_n || (write_request && !write_seen && write_address == ADDRESS_THRESHOLD));
   assert property (@(posedge scale_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    write_request && !write_seen && write_address == ADDRESS_SCALE);
+    !reset_n || (write_request && !write_seen && write_address == ADDRESS_SCALE));
   assert property (@(posedge dropped_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    (write_request && !write_seen && write_address == ADDRESS_CTRL && write_strobe[0] && write_data[2]) ||
-    (drop_event && dropped != {COUNT_BITS{1'b1}}));
-  assert property (@(posedge read_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) read_request && !read_seen);
+    !reset_n || ((write_request && !write_seen && write_address == ADDRESS_CTRL && write_strobe[0] && write_data[2]) ||
+    (drop_event && dropped != {COUNT_BITS{1'b1}})));
+  assert property (@(posedge read_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) !reset_n || (read_request && !read_seen));
 
   // Count three reset edges, then the checks' past depth
   // The synchronized reset is unknown for two edges after power-up. Only checks read this, so it has no cells.

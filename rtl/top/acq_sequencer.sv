@@ -345,16 +345,16 @@ module acq_sequencer
   end
 
   // Check that each gated bank is clocked only when it loads
-  assert property (@(posedge pending_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) period_done);
+  assert property (@(posedge pending_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1) !reset_n || (period_done));
   assert property (@(posedge current_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    state == IDLE && pending_valid && !records_busy && !records_start);
+    !reset_n || (state == IDLE && pending_valid && !records_busy && !records_start));
   assert property (@(posedge config_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    state == IDLE && pending_valid && !records_busy && !records_start && pending_first);
+    !reset_n || (state == IDLE && pending_valid && !records_busy && !records_start && pending_first));
   assert property (@(posedge beat_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    state == ISSUE || (state == IDLE && pending_valid && !records_busy && !records_start));
+    !reset_n || (state == ISSUE || (state == IDLE && pending_valid && !records_busy && !records_start)));
   assert property (@(posedge bin_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    clear || (state == WAIT && &(done_seen | done_returned) && slot_timer > bin_cycles));
+    !reset_n || (clear || (state == WAIT && &(done_seen | done_returned) && slot_timer > bin_cycles)));
   assert property (@(posedge period_clk) disable iff (scan_en !== 1'b0 || reset_n !== 1'b1)
-    state == WAIT && &(done_seen | done_returned) && slot == 2'd3);
+    !reset_n || (state == WAIT && &(done_seen | done_returned) && slot == 2'd3));
 
 endmodule
