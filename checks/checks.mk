@@ -467,5 +467,6 @@ check-gating-lockstep-bad:
 	  LOCKSTEP_RTL="$(addprefix $(LOCKSTEP_BAD_OUT)/,$(soapberry_acq_RTL))" > $(LOCKSTEP_BAD_OUT)/run.log 2>&1; then \
 	  echo "gating-lockstep bad input: FAIL, the check passed a queue that loads without a push"; exit 1; \
 	elif grep -q "^gating-lockstep: differs in run workload: u_record_queue.entry" $(LOCKSTEP_BAD_OUT)/run.log; then \
-	  grep -c "differs in run" $(LOCKSTEP_BAD_OUT)/run.log | sed 's/^/gating-lockstep bad input: PASS, the check failed with differing queue bits, lines: /'; \
+	  grep -h "^gating-lockstep: FAIL" $(LOCKSTEP_BAD_OUT)/run.log \
+	    | sed 's/^gating-lockstep: FAIL, /gating-lockstep bad input: PASS, the check failed on the queue: /'; \
 	else echo "gating-lockstep bad input: FAIL, the check failed for another reason, see $(LOCKSTEP_BAD_OUT)/run.log"; exit 1; fi

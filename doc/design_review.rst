@@ -506,7 +506,7 @@ specification and the plan alone before the RTL changed. The plan then gated
        signoff/pending under ``soapberry_acq-check.utilization`` until the
        outline is fitted to the netlist. The plan's Area paragraph says so.
      - Placement check of the top (``make soapberry_acq-check``).
-     - open: 53.4% (flow run soapberry_acq, release 1.2)
+     - open: 53.4% (flow run soapberry_acq at 3044e7c)
    * - RG-2
      - The plan said that the tree loses about 400 leaf buffers. The buffers
        below a gate stay and stop only while it is closed, and the tree gains
@@ -514,7 +514,8 @@ specification and the plan alone before the RTL changed. The plan then gated
      - medium
      - Corrected. The tree's cells are counted by class after the change.
      - Cells by class and clock tree cells in the run record.
-     - open
+     - closed: 1,776 tree cells, 1,439 of them below the gates (flow run
+       soapberry_acq at 3044e7c)
    * - RG-3
      - The plan put a flop's clock power at 5 uW in the text and 3.4 uW in
        its table. The expected figures used the larger, which the table does
@@ -523,7 +524,9 @@ specification and the plan alone before the RTL changed. The plan then gated
      - The table gives both readings. The saving and the expected figures
        use sign-off's 5.2 uW a flop, measured on the same workload.
      - Sign-off power runs before and after.
-     - open
+     - closed: the gated flops drew 14.8 mW and now 0.09 mW, the gates
+       0.14 mW, and the top's own power is 9.57 mW (sign-off run
+       soapberry_acq at 3044e7c)
    * - RG-4
      - The record queue's head loads on ``move``, which follows
        ``cand_ready``. Its enable would be timed against the gate's earlier
@@ -533,7 +536,7 @@ specification and the plan alone before the RTL changed. The plan then gated
      - Banks that drive a port or take their enable from one keep their
        clock. The head keeps its multiplexers.
      - Sign-off port budgets and skew at the top.
-     - open
+     - closed: slack 48 of 48 items (sign-off run soapberry_acq at 3044e7c)
    * - RG-5
      - The slice's slot settings are the input registers of its control
        ports, and their enable is the port ``ctl_start``. A gate there takes
@@ -543,7 +546,8 @@ specification and the plan alone before the RTL changed. The plan then gated
      - The slot settings keep their clock, by the rule of RG-4. The slice
        keeps its RTL of release 1.1.
      - Whole run acq_slice in release 1.2.
-     - open
+     - closed: SIGNOFF PASS, layout byte for byte release 1.1's (run acq_slice
+       at 176eb08)
    * - RG-6
      - The reason given for leaving ``axi_clk`` ungated, a divider register
        clocked ahead by hand, contradicts the section Clock tree, where the
@@ -564,16 +568,20 @@ specification and the plan alone before the RTL changed. The plan then gated
        gate's reset term opens it while the same reset clears its bank.
      - Bench runs ``test=resets`` and ``test=reset_min``, and the reset
        order check.
-     - open
+     - closed: bench runs ``test=resets`` and ``test=reset_min`` pass (sign-off run soapberry_acq at 3044e7c), and the reset order check passes 160 runs over four orders on the RTL
    * - RG-8
      - The assertions fire only on an edge while the enable is low. A load
        condition that an enable leaves out goes unseen, and the claim that
        every bank loads in the same cycles as in release 1.1 is unproved.
      - medium
-     - The top's netlist is proved equivalent to the RTL of release 1.1,
-       whose banks load through multiplexers.
-     - ``make gating-equivalence``.
-     - open
+     - The gated top and the RTL of release 1.1, whose banks load through
+       multiplexers, run all ten bench runs side by side, and every register
+       bit of the top is compared at every ``clk`` edge. An equivalence proof
+       against the release 1.1 RTL was written too.
+     - ``make check-gating-lockstep``; ``make gating-equivalence``.
+     - partly: the comparison passes on 3,880 bits in ten runs; the proof
+       ends not equivalent for a cause not found, and stays listed in
+       signoff/pending
    * - RG-9
      - The eight-flop and 10% limits do not follow from the cost figures.
      - low
@@ -593,7 +601,9 @@ specification and the plan alone before the RTL changed. The plan then gated
      - low
      - Corrected. The flow reports the enable paths at each corner.
      - ``6_final_gates.rpt`` of the top.
-     - open
+     - closed: flow setup +2.021 ns slow and hold +0.394 ns fast, sign-off
+       +1.861 ns and +0.387 ns over the 70 enables (run soapberry_acq at
+       3044e7c)
    * - RG-12
      - The plan named the slice's second gate the work buffer's, the
        architecture the butterfly's.

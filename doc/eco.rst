@@ -137,11 +137,12 @@ a copy of the ECO DEF in which one ``sg13g2_buf_1`` is given the master
 Results
 -------
 
-The ECO figures below come from ``make eco`` at 2a029b5, on the frozen layouts
-of release 1.1, and the sign-off figures from the whole runs acq_slice_eco at
-038cc34 and soapberry_acq_eco at 2a029b5 under
+The ECO figures below come from ``make eco`` at 3044e7c, on the frozen layouts
+of release 1.2, and the sign-off figures from the whole runs acq_slice_eco at
+176eb08 and soapberry_acq_eco at 3044e7c under
 the updated kit (``build/signoff/acq_slice_eco`` and
-``build/signoff/soapberry_acq_eco``).
+``build/signoff/soapberry_acq_eco``). The slice's layout is that of release
+1.1. The top's has the clock gates of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -152,16 +153,16 @@ the updated kit (``build/signoff/acq_slice_eco`` and
      - ``soapberry_acq``
    * - Frozen layout under the updated kit, flow timing before any repair
      - setup +0.957 ns (slow), hold +0.080 ns (fast), no limit broken
-     - setup +1.402 ns (slow), hold +0.103 ns (fast), no limit broken
+     - setup +1.222 ns (slow), hold +0.097 ns (fast), no limit broken
    * - Cells added, removed, resized, moved (ECO stage)
      - 0, 0, 0, 0
      - 0, 0, 0, 0
    * - Cells changed (ECO stage)
      - 0 of 26,063 (0.00%)
-     - 0 of 17,325 (0.00%)
+     - 0 of 15,275 (0.00%)
    * - Cells changed (sign-off command, ``eco_changed_percent``)
      - not measured, no frozen comparison (see above)
-     - 0 of 17,325 placed (0.00%): none added, resized or moved
+     - 0 of 15,275 placed (0.00%): none added, resized or moved
    * - Macros moved
      - 0 of 6
      - 0 of 8 (4 chip buffers, 4 slices)
@@ -170,14 +171,14 @@ the updated kit (``build/signoff/acq_slice_eco`` and
      - 0
    * - Setup, slow corner (sign-off, updated kit)
      - +0.936 ns (frozen: +0.953)
-     - +1.163 ns (frozen: +1.299)
+     - +1.021 ns (frozen: +1.153)
    * - Hold, fast corner (sign-off, updated kit)
      - +0.053 ns (frozen: +0.057)
-     - +0.053 ns (frozen: +0.055)
+     - +0.043 ns (frozen: +0.045)
 
 The update raises wire capacitance by 8% and bans cells that the frozen flow
-never used. The layouts of release 1.1 meet setup, hold and every limit under
-it in the flow's reading, which since this release times by the cells' tables
+never used. The layouts of releases 1.1 and 1.2 meet setup, hold and every
+limit under it in the flow's reading, which since this release times by the cells' tables
 as sign-off does. It keeps a setup margin of 0.10 ns in the slice and 0.45 ns at
 the top, and at the top slews 10% under their limits (design plan, section
 Timing margins). Neither level needed a change, so the repair round did not
@@ -205,8 +206,14 @@ Open points
 - The ECO replaces no banned cell, because the frozen design has none. It stops
   instead of repairing one, so a design that held banned cells would need a
   replacement step that this ECO does not have.
-- In this release the ECO's repair round does not run on the final layouts.
-  It changed one cell at 038cc34 and one at 4db19b5, and its setup and hold
-  repair on the routed database last changed cells in release 1.0.1.
+- The ECO's repair round does not run on the final layouts of releases 1.1
+  and 1.2. It changed one cell at 038cc34 and one at 4db19b5, and its setup and
+  hold repair on the routed database last changed cells in release 1.0.1. To
+  show that the round still works, ``make soapberry_acq-eco-planted`` runs the
+  top's ECO on a copy whose constraints take 1.5 ns of setup uncertainty on
+  ``clk`` in place of 0.231 ns. On the layout at 3044e7c that left one endpoint
+  at -0.047 ns under the updated kit. The round added 17 cells, resized 18 and
+  moved 23 (58 of 15,275, 0.38%), and left setup at +0.465 ns with no wiring,
+  antenna or router violation.
 - ``make eco-checks`` reads the top's currents from the ECO top's whole run
   (``build/signoff/soapberry_acq_eco``).

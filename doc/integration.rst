@@ -103,26 +103,27 @@ tree to the block's insertion delays below.
      - Typical
      - Fast
    * - ``clk`` to the block's registers, mean
-     - 3.20
-     - 2.05
-     - 1.39
+     - 3.15
+     - 2.01
+     - 1.35
    * - ``fe_clk`` to the block's registers, mean
-     - 1.11
-     - 0.68
-     - 0.44
+     - 1.21
+     - 0.76
+     - 0.50
    * - ``clk`` pin to ``axi_aclk`` pin, rising edge
-     - 3.18
-     - 2.03
+     - 3.21
+     - 2.04
      - 1.37
 
-These come from the sign-off run soapberry_acq at 2a029b5, the register means
+These come from the sign-off run soapberry_acq at 3044e7c, the register means
 from its clock arrival figures and the ``axi_aclk`` delay from the arrival of
 the capturing ``axi_aclk`` edge at the pin in its functional setup reports.
-Release 1.1 shortened the ``clk`` insertion by 0.12 ns at the slow corner and
-0.10 ns at the fast corner, and lengthened the ``fe_clk`` insertion by 0.15 ns
-and 0.02 ns, against release 1.0.1 (3.32, 2.15 and 1.49 ns; 0.96, 0.62 and
-0.42 ns). Under the updated kit the ECO top's delays are up to 0.10 ns longer
-(sign-off run soapberry_acq_eco at 2a029b5). The corners are slow (1.08 V, 125 C), typical
+The registers behind the top's clock gates are balanced with the others and
+are counted in the means. Release 1.2 shortened the ``clk`` insertion by
+0.05 ns at the slow corner and 0.04 ns at the fast corner, and lengthened the
+``fe_clk`` insertion by 0.10 ns and 0.06 ns, against release 1.1 (3.20, 2.05
+and 1.39 ns; 1.11, 0.68 and 0.44 ns). Under the updated kit the ECO top's
+delays are up to 0.09 ns longer (sign-off run soapberry_acq_eco at 3044e7c). The corners are slow (1.08 V, 125 C), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 Resets
@@ -220,11 +221,11 @@ the resets, ``chip_*``, ``cand_*``, ``s_axi_*``, ``scan_in`` and ``scan_out``,
 all against ``clk`` at the registers. ``fe_clk`` is not used in shift.
 
 Every port budget was met at all three corners in both modes in the sign-off
-run soapberry_acq at 2a029b5 (slack, 48 of 48 items, with setup +1.299 ns slow
-and hold +0.055 ns fast). Timed flat across the slices, the final layouts give
-setup +1.035 ns slow and hold +0.055 ns fast in functional mode, and
-+20.248 ns and +0.055 ns in shift (own flat timing check on the layouts of the
-sign-off runs acq_slice at 038cc34 and soapberry_acq at 2a029b5).
+run soapberry_acq at 3044e7c (slack, 48 of 48 items, with setup +1.153 ns slow
+and hold +0.045 ns fast). Timed flat across the slices, the final layouts give
+setup +1.035 ns slow and hold +0.057 ns fast in functional mode, and
++21.493 ns and +0.040 ns in shift (own flat timing check on the layouts of the
+sign-off runs acq_slice at 176eb08 and soapberry_acq at 3044e7c).
 
 Scan
 ----
@@ -250,8 +251,9 @@ on a register of the front-end domain.
      - ``clk`` at up to 25 MHz, so a full load takes 1,997 cycles (80 us)
 
 The chain figures come from the project's scan shift check on the layouts of
-the sign-off runs acq_slice at 038cc34 and soapberry_acq at 2a029b5, which
-shifted a random pattern through every chain with no mismatch.
+the sign-off runs acq_slice at 176eb08 and soapberry_acq at 3044e7c, which
+shifted a random pattern through every chain with no mismatch, the top's
+clock gates held open by ``scan_en``.
 
 To shift, hold ``test_mode`` and ``scan_en`` high, and hold ``rst_n``,
 ``fe_rst_n`` and ``axi_rst_n`` high as well. With ``test_mode`` high, every
@@ -311,19 +313,21 @@ points of each net. The rest is the chip's, from its supply to the strap ends.
      - sign-off runs acq_slice and acq_slice_eco at 038cc34
    * - top
      - 1.5%
-     - 0.287%
-     - 0.294%
-     - sign-off runs soapberry_acq and soapberry_acq_eco at 2a029b5
+     - 0.152%
+     - 0.155%
+     - sign-off runs soapberry_acq and soapberry_acq_eco at 3044e7c
    * - block
      - 2.5%
-     - 0.32%
-     - 0.32%
+     - 0.18%
+     - 0.19%
      - sum of the two
 
-The block draws 78.95 mW over the bench's sustained workload at the typical
-corner, slices included, and 79.54 mW after the ECO (the same two top runs).
-Each slice draws 12.99 mW of it (sign-off run acq_slice at 038cc34), and the
-top's own logic, clock tree and chip buffers 26.98 mW.
+The block draws 61.55 mW over the bench's sustained workload at the typical
+corner, slices included, and 62.09 mW after the ECO (the same two top runs).
+Each slice draws 12.99 mW of it (sign-off run acq_slice at 176eb08), and the
+top's own logic, clock tree and chip buffers 9.57 mW. Release 1.1 drew
+78.95 mW, 26.98 mW of it at the top, before the top's registers got clock
+gates.
 
 .. list-table::
    :header-rows: 1
@@ -334,20 +338,20 @@ top's own logic, clock tree and chip buffers 26.98 mW.
      - Top, outside the slices
    * - clock network
      - 2.31
-     - 6.62
+     - 3.90
    * - registers
      - 5.30
-     - 19.84
+     - 5.18
    * - combinational logic
      - 1.92
-     - 0.33
+     - 0.32
    * - SRAMs
      - 3.46
      - 0.18
 
 No supply segment or via of either level exceeds the kit's DC limit. The worst,
-at the top, carries 20.8% of the Metal1 limit (own current density check on
-the currents of the sign-off run soapberry_acq at 2a029b5).
+at the top, carries 16.0% of the Metal1 limit (own current density check on
+the currents of the sign-off run soapberry_acq at 3044e7c).
 
 Hand-off views
 --------------
@@ -407,9 +411,9 @@ SPEF files (manifest of ``make handoff`` at a68f4c2, in a clean clone after its
 ``make signoff``).
 
 The frozen set belongs to the layouts of the sign-off runs acq_slice at
-038cc34 and soapberry_acq at 2a029b5, and the ECO set to those of
-acq_slice_eco at 038cc34 and soapberry_acq_eco at 2a029b5. The release's own
-runs at a68f4c2 read the same layouts.
+176eb08 and soapberry_acq at 3044e7c, and the ECO set to those of
+acq_slice_eco at 176eb08 and soapberry_acq_eco at 3044e7c (release 1.2). The
+slice's files are those of release 1.1, whose layout it keeps.
 The slice needed no ECO change. Its ECO GDS has
 the same geometry as the frozen one (an XOR of the two finds no polygon), and
 its ECO LEF and netlists hold the same lines in another order, so these files
@@ -419,10 +423,12 @@ updated kit raises wire capacitance.
 What is not signed off
 ----------------------
 
-In release 1.1 every level gives SIGNOFF PASS: the frozen slice and top on the
+In release 1.2 every level gives SIGNOFF PASS: the frozen slice and top on the
 original kit, and the ECO slice and top on the updated kit (sign-off runs
-acq_slice and acq_slice_eco at 038cc34, soapberry_acq and soapberry_acq_eco at
-2a029b5, and the release's own runs at a68f4c2). The slice's ECO changes
+acq_slice and acq_slice_eco at 176eb08, soapberry_acq and soapberry_acq_eco at
+3044e7c). One target of the specification is open: the top places at 53.4%
+against its 61% utilization, since its clock gates removed the enable
+multiplexers of 2,813 flops in the outline of release 1.1. The slice's ECO changes
 nothing, so it is signed off under the updated kit as its unchanged layout,
 with no frozen comparison, and ``make eco`` fails if its layout changes at all.
 The top's ECO changes no cell either, and its frozen comparison keeps ports,

@@ -31,7 +31,7 @@ Levels
    * - top
      - ``soapberry_acq``
      - 1
-     - 12,861 and 17,325 (estimate 26,000)
+     - 9,175 and 15,275 (estimate 26,000)
      - 4 x RM_IHPSG13_1P_256x48_c2_bm_bist (chip buffers)
    * - slice
      - ``acq_slice``
@@ -40,8 +40,8 @@ Levels
      - 4 x RM_IHPSG13_1P_256x64_c2_bm_bist (work buffers),
        2 x RM_IHPSG13_1P_512x64_c2_bm_bist (accumulators)
 
-The cell counts are those of the sign-off runs acq_slice at 038cc34 and
-soapberry_acq at 2a029b5. The estimates were counts before synthesis, and
+The cell counts are those of the sign-off runs acq_slice at 176eb08 and
+soapberry_acq at 3044e7c (release 1.2). The estimates were counts before synthesis, and
 `Cell counts and area`_ gives why the measured counts differ.
 
 The top holds the clock divider and clock muxes, the reset synchronizers, the
@@ -720,26 +720,32 @@ enable paths as their own class, with their count and worst slack at each
 corner and mode (``6_final_gates.rpt``).
 
 **Area.** The gates remove the enable multiplexers of 2,813 flops. The outline
-is kept from release 1.1, so the top's strip places at about 53% against its
-61% target (flow run soapberry_acq in the run record). The outline is fitted
+is kept from release 1.1, so the top's strip places at 53.4% against its 61%
+target (flow run soapberry_acq at 3044e7c). The outline is fitted
 to the smaller netlist in a later release. Until then the miss stands in
 signoff/pending, and no cell is added to make up the area.
 
 **Checks.** Each gated bank's unit asserts that the bank sees no clock edge
 outside reset and shift while its enable, written out again from the unit's
-own signals, is low. A mutant that holds a gate's enable high then fails the
-bench, even where the extra loads would leave the outputs unchanged. A load
-that an enable leaves out does not fire that assertion, so the top's netlist
-is also proved equivalent to the RTL of release 1.1 (``make
-gating-equivalence``), which shows that every register loads in the same
-cycles as before. The bank activity run shows every gate's enable high and low
-on the bench's runs. The scan shift check runs through the gated banks with
-``scan_en`` high.
+own signals, is low, so a held-open gate fails the bench even where the extra
+loads would leave the outputs unchanged. Sign-off's mutants run without the
+RTL's assertions. A mutant that holds a gate's enable high is caught there by
+what it does: with the multiplexer gone, its bank loads on every cycle. A load
+that an enable leaves out does not fire the assertions. ``make
+check-gating-lockstep`` therefore runs the gated top and its release 1.1 RTL
+on all ten bench runs and compares every register bit of the top at every
+``clk`` edge. An equivalence proof against the release 1.1 RTL (``make
+gating-equivalence``) was also written, and fails for a cause not yet found
+(listed in signoff/pending). The bank activity run shows every gate's enable
+high and low on the bench's runs. The scan shift check runs through the gated
+banks with ``scan_en`` high.
 
 **Expected figures.** On sign-off's reading the gated banks' 14.8 mW falls to
 about 0.2 mW for the gates, and the leaf buffers below them idle. The top's
 own power should fall from 26.98 mW to about 10 mW, and the block's from
-78.95 mW to about 62 mW (estimates from the release 1.1 runs).
+78.95 mW to about 62 mW (estimates from the release 1.1 runs). The sign-off
+run soapberry_acq at 3044e7c measured 9.57 mW and 61.55 mW, with the top's
+registers at 5.18 mW and its clock network at 3.90 mW (`Measured figures`_).
 
 Timing margins
 --------------
@@ -985,8 +991,12 @@ repair, about 18,600 um2 in all, which make up that difference. The slice's
 placement therefore keeps the coupling reading of release 1.0.1 and places at
 62.9%. The later stages read as sign-off does, and take out 231 of those cures,
 which do not pay there, so 994 remain. The top placed with the plain
-reading already, and places at 60.5%. A smaller slice outline would let the
-slice drop those buffers, but the outline stays fixed in this release.
+reading already, and placed at 60.5% in release 1.1. Release 1.2's clock gates
+took out the enable multiplexers of 2,813 flops, and the top now places at
+53.4% (flow run soapberry_acq at 3044e7c), outside the project's window of 59%
+to 63%. Smaller outlines would let the slice drop those buffers and bring the
+top back to its target, but the outline stays fixed in this release, so the
+top's miss is listed in signoff/pending (`Clock gating`_).
 
 Cell counts and area
 ~~~~~~~~~~~~~~~~~~~~
@@ -1006,24 +1016,24 @@ lanes that the specification accepts, gave these figures.
      - Top
    * - cells after synthesis
      - 21,809
-     - 12,861
+     - 9,175
    * - flops, share of the cells
      - 3,021, 14%
      - 3,884, 30%
    * - area after synthesis, every flop as a scan flop
      - 374,060 um2, 17.2 um2 a cell
-     - 346,050 um2, 26.9 um2 a cell
+     - 300,234 um2, 32.7 um2 a cell
    * - utilization after placement
      - 62.9%
-     - 60.5%
+     - 53.4%
    * - cells placed and routed
      - 26,063
-     - 17,325
+     - 15,275
 
-These come from the flow runs acq_slice at 038cc34 and soapberry_acq at
-2a029b5, whose layouts the sign-off runs acq_slice at 038cc34 and soapberry_acq
-at 2a029b5 read. The top's synthesis reads the
-slice's timing view, so it changed by 11 cells with the slice's layout.
+These come from the flow runs acq_slice at 176eb08 and soapberry_acq at
+3044e7c, whose layouts the sign-off runs of the same names read. The slice's
+figures are those of release 1.1. The top had 12,861 cells after synthesis
+and 17,325 placed in release 1.1, before its clock gates.
 
 A slice synthesized to 9% fewer cells than estimated, but at 17.2 um2 a cell
 with scan flops against the 18 um2 allowed, so its area came close to the
@@ -1035,27 +1045,30 @@ broadcast pipeline 684, the candidate merge 572, the sequencer 441, the
 register file 437 and the address generator 370.
 
 The layout adds cells by class as below (``scripts/layout_figures.py`` on the
-final netlists of the flow runs at 4d4917a, rebuilt, and at 038cc34 and 2a029b5). Release 1.1
+final netlists of the flow runs at 4d4917a, rebuilt, at 038cc34 and 2a029b5, and at 3044e7c). Release 1.1
 reads timing as sign-off does from the clock tree on and repairs to the
 margins of `Timing margins`_, and the class counts follow from that.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 28 14 14 14 14 14
 
    * - Class
      - Slice, 1.0.1
-     - Slice, 1.1
+     - Slice, 1.1 and 1.2
      - Top, 1.0.1
      - Top, 1.1
+     - Top, 1.2
    * - synthesized, with rebuilt logic
      - 21,312
      - 21,045
      - 12,114
      - 12,062
+     - 8,763
    * - tie cells
      - 1,239
      - 1,239
+     - 490
      - 490
      - 490
    * - port buffers
@@ -1063,43 +1076,55 @@ margins of `Timing margins`_, and the class counts follow from that.
      - 178
      - 161
      - 157
+     - 165
    * - timing and electrical repair
      - 3,753
      - 3,069
      - 3,748
      - 3,084
+     - 2,734
    * - hold buffers
      - 1,051
      - 0
      - 4,175
      - 68
+     - 583
    * - clock tree
      - 532
      - 532
      - 712
      - 706
+     - 1,776
    * - antenna diodes and cells placed by hand
      - 1
      - 0
      - 773
      - 758
+     - 764
    * - placed
      - 28,066
      - 26,063
      - 22,173
      - 17,325
+     - 15,275
 
-At four lanes the block now holds 4 x 26,063 + 17,325 = 121,577 placed cells,
-against the specification's 122,000 and 134,437 in release 1.0.1, with the same
-28 SRAMs. What remains above synthesis, class by class:
+At four lanes the block now holds 4 x 26,063 + 15,275 = 119,527 placed cells,
+against the specification's 122,000, 121,577 in release 1.1 and 134,437 in
+release 1.0.1, with the same 28 SRAMs. The top's 70 clock gates count as
+synthesized. What remains above synthesis, class by class:
 
 - Tie cells: each constant input of an SRAM (its BIST inputs, byte masks and
   delay selects) has a tie cell of its own, 1,239 in a slice and 490 at the top.
 - Repair: the slice keeps 994 buffers that its placement adds against
   coupling (`Utilization`_) and 1,861 for setup. 2,855 of the top's 3,084
-  serve setup on the long nets of the 3,357 um strip.
+  served setup on the long nets of the 3,357 um strip in release 1.1.
 - Clock tree: the fan-out limit of 8 sets at least one leaf for every eight
-  registers (378 in a slice, 464 at the top).
+  registers (378 in a slice, 464 at the top). In release 1.2, 1,439 of the
+  top's 1,776 tree cells sit below its 70 clock gates, most of them delay that
+  balances the gated branches against the free ones, and they stop with their
+  gate.
+- Hold: at the top, 583 in release 1.2, most on scan inputs where a chain
+  passes between gated branches, since shift mode opens every gate.
 - Antenna diodes: one beside each slice pin and each gate that a slice drives,
   745 at the top, since the slices' abstracts carry no antenna values.
 
@@ -1198,16 +1223,16 @@ together. The estimates stay as the plan made them.
        9f1b848
    * - top cells after synthesis, scan flops counted
      - 26,000
-     - 12,861, 346,050 um2 with scan flops
-     - flow run soapberry_acq at 2a029b5
+     - 9,175, 300,234 um2 with scan flops (12,861 before the clock gates)
+     - flow run soapberry_acq at 3044e7c
    * - slice cells placed and routed
      - 24,000
      - 26,063
-     - flow and sign-off runs acq_slice at 038cc34
+     - flow and sign-off runs acq_slice at 176eb08
    * - top cells placed and routed
      - 26,000
-     - 17,325
-     - flow and sign-off runs soapberry_acq at 2a029b5
+     - 15,275 (17,325 before the clock gates)
+     - flow and sign-off runs soapberry_acq at 3044e7c
    * - flops a slice
      - 3,000
      - 3,021
@@ -1236,8 +1261,8 @@ together. The estimates stay as the plan made them.
      - flow run acq_slice at 038cc34
    * - top utilization after placement
      - 61%
-     - 60.5%
-     - flow run soapberry_acq at 2a029b5
+     - 53.4%, open (60.5% before the clock gates)
+     - flow run soapberry_acq at 3044e7c
    * - slot time (``BIN_CYCLES``)
      - about 1,330 cycles
      - 1,322 cycles
@@ -1250,31 +1275,39 @@ together. The estimates stay as the plan made them.
      - about 1.2 ns and 0.5 ns
      - slice 1.13 to 1.17 ns and 0.50 to 0.51 ns, chip buffers 1.23 to
        1.31 ns and 0.49 to 0.56 ns
-     - flow runs acq_slice at 038cc34 and soapberry_acq at 2a029b5
+     - flow runs acq_slice at 038cc34 and soapberry_acq at 2a029b5, release
+       1.1's layouts
    * - SRAM read slack, slow corner
      - 1.72 ns (512x64), 3.05 ns (256x64)
      - +1.157 ns (512x64), +2.091 ns (256x64), +1.777 ns (256x48 chip
        buffers)
-     - sign-off runs acq_slice at 038cc34 and soapberry_acq at 2a029b5
+     - sign-off runs acq_slice at 038cc34 and soapberry_acq at 2a029b5,
+       release 1.1's layouts
    * - SRAM input hold slack, slow and fast corners
      - about 0.4 ns
      - slice +0.388 ns and +0.178 ns, chip buffers +0.688 ns and +0.236 ns
-     - sign-off runs acq_slice at 038cc34 and soapberry_acq at 2a029b5
+     - sign-off runs acq_slice at 038cc34 and soapberry_acq at 2a029b5,
+       release 1.1's layouts
    * - Metal5 overflow over the SRAM strips
      - none
      - none, global routing ends 2 tracks over on two Metal2 edges only
      - flow run acq_slice at a46fbd5
    * - static IR drop, slice and top
      - within 1.0% and 1.5%
-     - 0.031% and 0.287%, after the ECO 0.032% and 0.294%
-     - sign-off runs acq_slice and acq_slice_eco at 038cc34, soapberry_acq
-       and soapberry_acq_eco at 2a029b5
+     - 0.031% and 0.152%, after the ECO 0.032% and 0.155%
+     - sign-off runs acq_slice and acq_slice_eco at 176eb08, soapberry_acq
+       and soapberry_acq_eco at 3044e7c
    * - banned cell types, slice and top
      - under 3%
-     - 0 of 26,063 and 0 of 17,325 cells
-     - own targets check on the final layouts at 2a029b5
+     - 0 of 26,063 and 0 of 15,275 cells
+     - own targets check on the final layouts at 3044e7c
    * - top's clock tree, slow corner
      - none
-     - 19 cells deep, register insertion 3.20 ns (3.32 ns and 20 cells in
-       release 1.0.1), clock network 6.62 mW over the workload (9.27 mW)
-     - sign-off run soapberry_acq at 2a029b5
+     - 19 cells deep, register insertion 3.15 ns (3.20 ns in release 1.1,
+       3.32 ns and 20 cells in 1.0.1), clock network 3.90 mW over the
+       workload (6.62 mW in 1.1, 9.27 mW in 1.0.1)
+     - sign-off run soapberry_acq at 3044e7c
+   * - top's own power over the workload, outside the slices
+     - about 10 mW with the clock gates
+     - 9.57 mW (26.98 mW in release 1.1), block 61.55 mW (78.95 mW)
+     - sign-off run soapberry_acq at 3044e7c

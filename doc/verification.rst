@@ -85,6 +85,11 @@ Checks in every run
      - No control output is unknown once the resets have acted.
    * - Watchdog
      - Each run ends within its simulated time, or fails.
+   * - Clock gates
+     - Each gated bank of the top sees a clock edge only while its enable,
+       written out again in its unit's assertion from the unit's own signals,
+       is high, outside reset and scan shift. The assertions are part of the
+       RTL and run in every bench run on the RTL.
 
 Runs
 ----
@@ -324,10 +329,10 @@ accepts either order where the specification allows both. ``DROPPED`` is not
 driven to its saturation at 0xFFFF, which takes 65,535 dropped dwells, and the
 slot and period timers are not driven to theirs.
 
-Coverage is 100% of lines at both levels (1,069 at the top and 446 in the
-slice), and 99.8% of branches at the top (431 of 432 over all ten runs) and
-99.4% in the slice (154 of 155), in the sign-off runs soapberry_acq and
-acq_slice at b9961bc (``build/signoff/soapberry_acq`` and
+Coverage is 100% of lines at both levels (1,098 at the top and 446 in the
+slice), and 99.8% of branches at the top (423 of 424 over all ten runs) and
+99.4% in the slice (154 of 155), in the sign-off runs soapberry_acq at 3044e7c
+and acq_slice at b9961bc (``build/signoff/soapberry_acq`` and
 ``build/signoff/acq_slice``). The one branch at the top that no run takes is a
 ``CTRL.clear`` in the cycle in which a slot ends, which cannot be aimed at from
 the ports. The ``test_mode`` run takes the reset synchronizers' test-mode
@@ -349,12 +354,20 @@ reached a dwell's eight ranks, so the records did not change. The case ``head_pa
 both. The control change that survives is explained below.
 
 At the top, the ten runs catch 27 of 30 changes over all modules, against the
-bar of 26, and 18 of 20 in control logic, against the bar of 14, in the
-sign-off run soapberry_acq at b9961bc (``build/signoff/soapberry_acq``). The
+bar of 26, and 19 of 20 in control logic, against the bar of 14, in the
+sign-off run soapberry_acq at 3044e7c (``build/signoff/soapberry_acq``, with
+the clock gates of release 1.2; 27 and 18 at b9961bc). Eight of the fifty
+changes fall on the gates' enables. Six are caught, among them a reset term
+stuck at 1, which holds a rank's gate open. The mutants run without the RTL's
+assertions, so it is caught by what it does: with no multiplexer left, the
+rank loads on every cycle and the records change. Two stick a reset term at 0,
+and a proof shows that they change no output from a start of zeros, so others
+are drawn in their place. The four that survive are
+the timers' high bits and the SRAM enables below. The
 ``fifo_full`` run catches three changes that no run at the specified rate
 reaches: the chip FIFO's full flag stuck at 0, bit 0 of the read pointer that
 the front-end side synchronizes inverted, and the first slice's reset
-synchronizer stuck released. No port test reaches the five
+synchronizer stuck released. No port test reaches the
 changes that survive, for these reasons:
 
 - The slot and period timers are read only at the end of a slot, at most about
