@@ -406,8 +406,8 @@ and sign-off run. Take exact file names from the manifest.
      - none
      - The north edge, west to east.
 
-Each set holds 21 files. Each set takes 253.4 MB, most of it in the GDS and
-SPEF files (manifest of ``make handoff`` at a68f4c2, in a clean clone after its
+Each set holds 21 files. Each set takes 248.1 MB, most of it in the GDS and
+SPEF files (manifest of ``make handoff`` at d7d614f, in a clean clone after its
 ``make signoff``).
 
 The frozen set belongs to the layouts of the sign-off runs acq_slice at
