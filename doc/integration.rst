@@ -119,7 +119,11 @@ These come from the sign-off run soapberry_acq at 3044e7c, the register means
 from its clock arrival figures and the ``axi_aclk`` delay from the arrival of
 the capturing ``axi_aclk`` edge at the pin in its functional setup reports.
 The registers behind the top's clock gates are balanced with the others and
-are counted in the means. Release 1.2 shortened the ``clk`` insertion by
+are counted in the means. The top's tree holds 1,776 buffers and its 70 clock
+gates, and reaches its deepest register through 19 cells from ``clk`` (706
+buffers and 19 cells in release 1.1); each slice's holds 532 buffers and 4
+gates, 16 cells deep (final netlists of the flow runs at 3044e7c and 176eb08,
+``scripts/layout_figures.py``). Release 1.2 shortened the ``clk`` insertion by
 0.05 ns at the slow corner and 0.04 ns at the fast corner, and lengthened the
 ``fe_clk`` insertion by 0.10 ns and 0.06 ns, against release 1.1 (3.20, 2.05
 and 1.39 ns; 1.11, 0.68 and 0.44 ns). Under the updated kit the ECO top's
