@@ -8,13 +8,12 @@ read_db $::env(BUILD)/2_floorplan.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM)/setRC.tcl
 
-# Read timing at placement with the terms for coupling, as in release 1.0.1
-# This reading is 0.4 ns or more below sign-off's setup slack and adds cures of coupled nets, which no
-# limit asks for, but the specification's 63% utilization is judged after placement and counts them.
-# Read as sign-off does, the slice placed at 60.0% of its rows, under the project's window of two points,
-# and its outline is frozen. From the clock tree on the flow reads timing as sign-off does, and its
-# repairs take out the buffers that do not pay.
-set_signoff_aim
+# Read timing as sign-off does: the cells' tables on the wires, with no terms for coupling
+set_signoff_aim -plain
+
+# Leave out the cures of crosstalk
+# Sign-off sets no limit on noise, so placement adds no buffer against coupling.
+set_signoff_parts -noise_cures 0
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # Leave room for routes where pins crowd the lower layers

@@ -10,10 +10,11 @@ set utilization_target 0.63
 set placement_growth 1.11
 
 # Size the core
-# The width fits four slices and three 40 um channels in the top's 3,400 um. The height is the one
-# derived from the synthesized area at RTL freeze (die 824.16 x 1,712.34 um), frozen so that the outline
-# no longer follows later synthesis.
-set core_width 820.32
+# The height is the one derived from the synthesized area at RTL freeze, which the two SRAM strips and
+# the north band need. The width was 820.32 um up to release 1.2 (die 824.16 x 1,712.34 um); placed as
+# sign-off reads timing, without cures of coupling, the slice filled 60.0% of those rows, and 802.08 um
+# brings it to the 63% target.
+set core_width 802.08
 set core_height 1704.78
 set north_band_least 60.0
 

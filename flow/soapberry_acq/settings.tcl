@@ -24,9 +24,10 @@ set die_margin 10.0
 set north_margin 6.0
 
 # Size the strip
-# The height is the one derived from the synthesized area at RTL freeze (rows 291.06 um tall, die
-# 3,377.28 x 2,036.16 um), frozen so that the top's outline no longer follows later synthesis.
-set strip_height 309.06
+# The height was 309.06 um up to release 1.2 (die 3,377.28 x 2,036.16 um), derived from the synthesized
+# area at RTL freeze. Release 1.2's clock gates took out the enable multiplexers of 2,813 flops, and the
+# top placed at 53.4% of those rows; 292 um, with the narrower slices, brings it back to its 61%.
+set strip_height 292.0
 
 # Row the chip buffers across the middle of the strip
 # Pins face south toward the broadcast registers. The gaps between buffers pass wires and cells from the
