@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Soapberry-ACQ is a hard block of 3,377.28 x 2,036.16 um on IHP SG13G2, with
+Soapberry-ACQ is a hard block of 3,304.32 x 2,017.26 um on IHP SG13G2, with
 every signal pin on its north edge and its supply brought in on TopMetal2 at
 its west and east edges. It takes two clocks from the chip, ``clk`` at 130 MHz
 and ``fe_clk`` at 81.84 MHz, and gives the channel processor its AXI4-Lite
@@ -9,13 +9,17 @@ clock on ``axi_aclk``. What you see at the ports and in the registers is in
 the Soapberry-ACQ interface. This page gives what you need to place the block,
 feed it and time it against its neighbours.
 
+Each of its four hardened slices is 805.92 x 1,712.34 um (824.16 x
+1,712.34 um up to release 1.2), with its pins on its own north edge under the
+top's strip.
+
 Figures name the run that measured them, by level and commit as in "Runs".
 
 Placement and pins
 ------------------
 
 The block sits with its north edge toward the channel processor. Its 203
-signal pins are on Metal4, 0.2 x 0.72 um, at a pitch of 16.32 um, in the order
+signal pins are on Metal4, 0.2 x 0.72 um, at a pitch of 15.84 um, in the order
 of the Soapberry-ACQ interface (section Pin order). That order is the channel
 processor's own, so its AXI4-Lite bus drops straight onto the west part of the
 edge with no crossing, channel by channel (write address, write data, write
@@ -32,24 +36,27 @@ the top's port list. The hand-off carries the same list.
      - x of first and last pin (um)
    * - clocks and resets
      - ``clk``, ``rst_n``, ``axi_rst_n``, ``axi_aclk``
-     - 40.32 to 89.28
+     - 52.32 to 99.84
    * - AXI4-Lite
      - ``s_axi_awvalid`` to ``s_axi_rresp[0]`` (104 pins)
-     - 105.60 to 1,786.56
+     - 115.68 to 1,747.20
    * - front end
      - ``fe_clk``, ``fe_rst_n``, ``chip_valid``, ``chip_i``, ``chip_q``
-     - 1,802.88 to 1,966.08
+     - 1,763.04 to 1,921.44
    * - candidate stream
      - ``cand_valid``, ``cand_ready``, ``cand_data`` (66 pins)
-     - 1,982.40 to 3,043.20
+     - 1,937.28 to 2,966.88
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 3,059.52 to 3,336.96
+     - 2,982.72 to 3,252.00
 
-Positions are those of the layout signed off in the sign-off run
-soapberry_acq at b9961bc, and the pins have not moved since (release 1.1 keeps
-them). The ECO kept every pin where it was (its sign-off run's ``frozen``
-check, pins and pin order kept).
+Positions are those of release 1.3's layout (flow run soapberry_acq at
+9339389). Release 1.3 fitted the outline to the netlist: the block is 73 um
+narrower and 19 um lower than the 3,377.28 x 2,036.16 um of releases 1.0 to
+1.2, the pitch fell from 16.32 to 15.84 um, and every pin moved along the north
+edge in the same order (first pin at 40.32 um and last at 3,336.96 um before).
+The ECO keeps every pin where it is (its sign-off run's ``frozen`` check, pins
+and pin order kept).
 
 Treat the whole outline as blocked on every routing layer, Metal1 to
 TopMetal2. The block's signals are routed up to TopMetal1, the slices block
@@ -103,27 +110,31 @@ tree to the block's insertion delays below.
      - Typical
      - Fast
    * - ``clk`` to the block's registers, mean
-     - 3.15
-     - 2.01
-     - 1.35
+     - 3.36
+     - 2.11
+     - 1.40
    * - ``fe_clk`` to the block's registers, mean
-     - 1.21
-     - 0.76
-     - 0.50
+     - 1.20
+     - 0.75
+     - 0.49
    * - ``clk`` pin to ``axi_aclk`` pin, rising edge
-     - 3.21
-     - 2.04
-     - 1.37
+     - 3.89
+     - 2.45
+     - 1.63
 
-These come from the sign-off run soapberry_acq at 3044e7c, the register means
-from its clock arrival figures and the ``axi_aclk`` delay from the arrival of
-the capturing ``axi_aclk`` edge at the pin in its functional setup reports.
-The registers behind the top's clock gates are balanced with the others and
-are counted in the means. The top's tree holds 1,776 buffers and its 70 clock
-gates, and reaches its deepest register through 19 cells from ``clk`` (706
-buffers and 19 cells in release 1.1); each slice's holds 532 buffers and 4
-gates, 16 cells deep (final netlists of the flow runs at 3044e7c and 176eb08,
-``scripts/layout_figures.py``). Release 1.2 shortened the ``clk`` insertion by
+These come from the sign-off run soapberry_acq at 15eebd3, on release 1.3's
+outline, the register means from its clock arrival figures and the
+``axi_aclk`` delay from the arrival of the capturing ``axi_aclk`` edge at the
+pin in its functional setup reports. The registers behind the top's clock
+gates are balanced with the others and are counted in the means. The top's
+tree holds 1,273 buffers and its 70 clock gates, 20 cells deep, and each
+slice's 521 buffers and 4 gates, 16 cells deep (final netlists of the flow runs
+at 9339389, ``scripts/layout_figures.py``).
+
+Release 1.2's layout (sign-off run soapberry_acq at 3044e7c) gave 3.15, 2.01
+and 1.35 ns for ``clk``, 1.21, 0.76 and 0.50 ns for ``fe_clk`` and 3.21, 2.04
+and 1.37 ns for ``axi_aclk``, with 1,776 tree buffers at the top, 19 cells
+deep, and 532 in each slice. Release 1.2 shortened the ``clk`` insertion by
 0.05 ns at the slow corner and 0.04 ns at the fast corner, and lengthened the
 ``fe_clk`` insertion by 0.10 ns and 0.06 ns, against release 1.1 (3.20, 2.05
 and 1.39 ns; 1.11, 0.68 and 0.44 ns). Under the updated kit the ECO top's
@@ -282,11 +293,12 @@ Power
 
 The block has one supply pair, VDD and VSS, at 1.2 V. The top's grid runs
 horizontal TopMetal2 straps over the whole die, 8 um wide, with VDD and VSS
-10 um apart and a pair every 60 um. There are 34 straps of each net, and their
+10 um apart and a pair every 60 um. There are 33 straps of each net, and their
 ends at the west and east die edges are the block's supply pins. Feed every
 strap at both ends. VDD straps lie at y = 49.34 + 60k um and VSS straps at
-y = 31.34 + 60k um (k from 0 to 33), with the feed points at x = 1.00 and
-3,376.28 um. The TopMetal2 straps join the slices' TopMetal1 supply pins and
+y = 31.34 + 60k um (k from 0 to 32), with the feed points at x = 1.00 and
+3,303.32 um. Up to release 1.2 the die held 34 of each, fed at x = 3,376.28 um
+in the east. The TopMetal2 straps join the slices' TopMetal1 supply pins and
 the top's TopMetal1 straps, and through them the Metal1 rails and the SRAM
 supply pins.
 
@@ -294,11 +306,12 @@ Keep your own TopMetal2 lines 5 um from the block's straps wherever one of
 them is wider than 5 um and they run side by side for over 50 um (the kit's
 TM2.bR). The block's straps are 8 um wide and keep 10 um between VDD and VSS.
 The project's TopMetal2 spacing check found no place closer than 5 um in the
-layout of the sign-off run soapberry_acq at cbd01c9.
+layout of the sign-off run soapberry_acq at cbd01c9, and the flow's own
+measure finds 10 um as the least gap in release 1.3's layout.
 
 The specification's static IR-drop limit is 2.5% on each rail, and the drops
 of the levels add. The block's share is 1.0% in a slice and 1.5% at the top,
-with ideal supplies at the slice's TopMetal1 pins and at the top's 68 feed
+with ideal supplies at the slice's TopMetal1 pins and at the top's 66 feed
 points of each net. The rest is the chip's, from its supply to the strap ends.
 
 .. list-table::

@@ -765,7 +765,8 @@ corner hold by up to 0.4 ns. The reading by tables alone came within 0.09 ns of
 sign-off on average in every class of the slice. At the top it came within
 0.07 ns in hold and 0.21 ns in setup, reading setup high at resets and SRAM
 inputs, which keep over 2.6 ns. The repairs from the clock tree on now use
-that reading at both levels. The slice's placement is the one exception
+that reading at both levels. The slice's placement kept the coupling reading
+through release 1.2, and reads tables alone from release 1.3 on
 (`Utilization`_).
 
 **Hold margin.** The hold repair pads only endpoints below the margin, and only
@@ -830,10 +831,11 @@ the margin, removes both causes.
 **Setup margin.** Setup is repaired until the stage's reading meets its margin.
 The margin is the final reading's largest excess over sign-off's setup slack on
 endpoints under 1.5 ns, plus the stage's largest excess over the final reading,
-rounded up. The table below gives the terms. The slice's placement keeps the
-coupling reading of release 1.0.1 and its repair to zero slack by that reading.
-On the slice's registers and ports that reading lies 0.4 to 1.0 ns below
-sign-off's on average.
+rounded up. The table below gives the terms. Through release 1.2 the slice's
+placement kept the coupling reading of release 1.0.1 and its repair to zero
+slack by that reading, which lies 0.4 to 1.0 ns below sign-off's on average on
+the slice's registers and ports. From release 1.3 it repairs to zero slack by
+the tables' reading, and the clock tree stage repairs to its margin.
 
 .. list-table::
    :header-rows: 1
@@ -843,7 +845,7 @@ sign-off's on average.
      - Slice
      - Top
    * - placement
-     - none, coupling reading
+     - none, tables' reading (coupling reading to release 1.2)
      - 0.45 ns (ports 0.40), ideal clocks
    * - clock tree
      - 0.15 ns (0.06 + 0.09)
@@ -938,6 +940,44 @@ strip north to south. A strip is 784.48 um tall, which is 1,868 Metal5 tracks at
 the 0.42 um pitch. About 800 of them lie clear of the SRAM pin rows and the
 supply via stacks, against a demand of about 300 (estimate).
 
+Outlines
+~~~~~~~~
+
+The outlines were fixed at RTL freeze from the synthesized area, and kept
+through release 1.2. Release 1.3 fits them to the netlists of release 1.2,
+which place with fewer cells: the slice no longer keeps buffers against
+coupling (`Utilization`_), and the top lost the enable multiplexers of its
+gated banks (`Clock gating`_). The SRAM strips and the north band set the
+slice's height, so the slice narrows, and the top's strip gets lower. The data
+flow, the pin order on the north edge, the chip buffers in the strip and the
+slices below it stay as they were. Pins move only along their edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - RTL freeze to release 1.2
+     - Release 1.3
+   * - slice die
+     - 824.16 x 1,712.34 um (core 820.32 um wide)
+     - 805.92 x 1,712.34 um (core 802.08 um wide)
+   * - top die
+     - 3,377.28 x 2,036.16 um, 6.877 mm2, 1.66:1
+     - 3,304.32 x 2,017.26 um, 6.666 mm2, 1.64:1
+   * - top strip
+     - 309.06 um, rows 291.06 um
+     - 292.0 um, rows 272.16 um
+   * - channels between slices
+     - 20.16 um
+     - 20.16 um
+   * - utilization after placement, slice and top
+     - 62.9% (with 994 cures) and 53.4%
+     - 63.0% and 61.5%
+   * - runs
+     - sign-off runs acq_slice at 176eb08 and soapberry_acq at 3044e7c
+     - flow runs and sign-off runs acq_slice and soapberry_acq at 9339389
+
 Utilization
 ~~~~~~~~~~~
 
@@ -990,13 +1030,14 @@ buffers at placement against coupling on nets over the SRAMs, and more setup
 repair, about 18,600 um2 in all, which make up that difference. The slice's
 placement therefore keeps the coupling reading of release 1.0.1 and places at
 62.9%. The later stages read as sign-off does, and take out 231 of those cures,
-which do not pay there, so 994 remain. The top placed with the plain
-reading already, and placed at 60.5% in release 1.1. Release 1.2's clock gates
-took out the enable multiplexers of 2,813 flops, and the top now places at
-53.4% (flow run soapberry_acq at 3044e7c), outside the project's window of 59%
-to 63%. Smaller outlines would let the slice drop those buffers and bring the
-top back to its target, but the outline stays fixed in this release, so the
-top's miss is listed in signoff/pending (`Clock gating`_).
+which do not pay there, so 994 remained through release 1.2. The top placed
+with the plain reading already, and placed at 60.5% in release 1.1. Release
+1.2's clock gates took out the enable multiplexers of 2,813 flops, and the top
+placed at 53.4% (flow run soapberry_acq at 3044e7c), outside the project's
+window of 59% to 63%. Release 1.3 fits the outlines instead (`Outlines`_). The
+slice's placement now reads timing as sign-off does and adds no cure of
+coupling, in a core 802.08 um wide, and places at 63.0%. The top's strip is
+292 um tall and places at 61.5% (flow runs at 9339389).
 
 Cell counts and area
 ~~~~~~~~~~~~~~~~~~~~
@@ -1115,9 +1156,10 @@ synthesized. What remains above synthesis, class by class:
 
 - Tie cells: each constant input of an SRAM (its BIST inputs, byte masks and
   delay selects) has a tie cell of its own, 1,239 in a slice and 490 at the top.
-- Repair: the slice keeps 994 buffers that its placement adds against
-  coupling (`Utilization`_) and 1,861 for setup. 2,855 of the top's 3,084
-  served setup on the long nets of the 3,357 um strip in release 1.1.
+- Repair: through release 1.2 the slice kept 994 buffers that its placement
+  added against coupling (`Utilization`_) and 1,861 for setup. In release 1.3
+  it keeps 9 against slew and 2,489 for setup, of 2,760. 2,855 of the top's
+  3,084 served setup on the long nets of the 3,357 um strip in release 1.1.
 - Clock tree: the fan-out limit of 8 sets at least one leaf for every eight
   registers (378 in a slice, 464 at the top). In release 1.2, 1,439 of the
   top's 1,776 tree cells sit below its 70 clock gates, most of them delay that
