@@ -1286,12 +1286,13 @@ together. The estimates stay as the plan made them.
        soapberry_acq at b9961bc
    * - outline
      - 3,400 x 2,050 um, 6.97 mm2
-     - 3,377.28 x 2,036.16 um, 6.877 mm2, 1.66:1
-     - sign-off run soapberry_acq at b9961bc
+     - 3,304.32 x 2,017.26 um, 6.666 mm2, 1.64:1 (3,377.28 x 2,036.16 um,
+       6.877 mm2 up to release 1.2)
+     - sign-off run soapberry_acq at 15eebd3 (b9961bc before)
    * - slice outline
      - 820 x 1,750 um
-     - 824.16 x 1,712.34 um
-     - sign-off run acq_slice at b9961bc
+     - 805.92 x 1,712.34 um (824.16 x 1,712.34 um up to release 1.2)
+     - sign-off run acq_slice at 9339389 (b9961bc before)
    * - channels between slices
      - 40 um
      - 20.16 um
@@ -1299,12 +1300,12 @@ together. The estimates stay as the plan made them.
        b9961bc
    * - slice utilization after placement
      - 63%
-     - 62.9%
-     - flow run acq_slice at 038cc34
+     - 63.0%, with no cures of coupling (62.9% with 994 up to release 1.2)
+     - flow run acq_slice at 9339389
    * - top utilization after placement
      - 61%
-     - 53.4%, open (60.5% before the clock gates)
-     - flow run soapberry_acq at 3044e7c
+     - 61.5% (53.4% in release 1.2's outline, 60.5% before the clock gates)
+     - flow run soapberry_acq at 9339389
    * - slot time (``BIN_CYCLES``)
      - about 1,330 cycles
      - 1,322 cycles
