@@ -54,7 +54,7 @@ Findings of the first review
      - high
      - Each reset wrapper selects its pin in test mode.
      - Scan shift simulation through every chain at both levels.
-     - closed at placement: the scan shift simulation passes both levels; to repeat on the final layouts
+     - closed: the scan shift simulation passes both levels at placement, and on the final layouts of release 1.3, frozen and ECO (own checks at 77a7a0a on the layouts of the sign-off runs at 9339389 and 15eebd3)
    * - DR-5
      - A multi-register update tears across a dwell boundary, and one switch
        point cannot serve both the chip writes and the processing.
@@ -90,7 +90,8 @@ Findings of the first review
      - The outline is derived from the first synthesis with every flop
        counted as a scan flop.
      - First synthesis area; utilization after placement with scan flops.
-     - closed: 62.9% slice and 61.1% top after placement with scan flops
+     - closed: 63.0% slice and 61.5% top after placement with scan flops
+       (flow runs acq_slice and soapberry_acq at 9339389)
    * - DR-9
      - With the SRAM clock 0.7 ns early, SRAM input hold fails.
      - medium
@@ -102,9 +103,11 @@ Findings of the first review
      - medium
      - Synthesis and repair never use the cell types that the update bans.
      - The banned-cell count at every synthesis and placement.
-     - closed: 0 banned instances at every stage of both levels; the
-       kit-update ECO changed 0 slice cells and 58 top cells (0.31%), none
-       of them to replace a banned cell (see "Late kit update and its ECO")
+     - closed: 0 banned instances at every stage of both levels (flow runs
+       at 9339389), and 0 of 25,517 and 0 of 14,808 cells in the own
+       targets check at 77a7a0a; the kit-update ECO changes no cell at
+       either level (``make eco`` on the layouts at 9339389, see "Late kit
+       update and its ECO")
    * - DR-11
      - A queue that takes part of a dwell loses its last-record flag.
      - medium
@@ -345,7 +348,7 @@ faults below, and the test written for the fourth found the fifth.
        this margin is paid twice under ``set_signoff_aim`` (``RSZ-9967``).
        The margin is not changed in this release.
      - Whole runs of both ECO levels; ``make eco``.
-     - closed: ``doc/eco.rst`` gives the ECO at 20a79eb, whose layouts are those of b9961bc
+     - closed: "Late kit update and its ECO" gave the ECO at 20a79eb, whose layouts are those of b9961bc, and now gives that of release 1.3 (``make eco`` on the layouts at 9339389, sign-off runs acq_slice_eco at 9339389 and soapberry_acq_eco at 15eebd3)
    * - RH-5
      - In test mode an AXI4-Lite read returns the word of the read before it,
        and the first read after a core reset returns 0, because with
@@ -388,7 +391,7 @@ alone before the layouts were built.
        the class's excess over sign-off (0.063 ns).
      - ``make checks CHECK_STAGE=final`` (flat timing); sign-off hold at
        every corner in both modes.
-     - closed: sign-off hold passes at every corner in both modes, fast +0.055 ns (run soapberry_acq at 2a029b5); flat timing passes (``make checks CHECK_STAGE=final`` at 2a029b5)
+     - closed: sign-off hold passes at every corner in both modes, fast +0.055 ns (run soapberry_acq at 2a029b5); flat timing passes (``make checks CHECK_STAGE=final`` at 2a029b5). In release 1.3 fast +0.078 ns (run soapberry_acq at 15eebd3), and flat timing passes at 77a7a0a
    * - RC-2
      - The hold margins are derived at the fast corner alone, while hold is
        checked at the slow corner too.
@@ -407,7 +410,7 @@ alone before the layouts were built.
        budgets), and the chip balances its tree to the insertion delays in
        the integration notes, which give the new figures.
      - Sign-off output setup and hold at every corner.
-     - closed: sign-off slack, 48 of 48 items, output ports included (run soapberry_acq at 2a029b5)
+     - closed: sign-off slack, 48 of 48 items, output ports included (run soapberry_acq at 2a029b5, and again at 15eebd3)
    * - RC-4
      - The plan leaves out the divider and the clock muxes. ``axi_clk``
        registers could run late against the ``clk`` register file, and shift
@@ -418,7 +421,7 @@ alone before the layouts were built.
        hold is repaired in the shift scenes at both corners.
      - Sign-off clocks, crossings and shift-mode hold; flat timing in shift
        mode; ``make check-handshake-edges-timed``.
-     - closed: sign-off clocks, crossings and shift-mode hold pass (run soapberry_acq at 2a029b5); flat timing in shift mode and the timed handshake edge check pass at 2a029b5
+     - closed: sign-off clocks, crossings and shift-mode hold pass (run soapberry_acq at 2a029b5); flat timing in shift mode and the timed handshake edge check pass at 2a029b5. In release 1.3 the same pass in the run soapberry_acq at 15eebd3 and in the own checks at 77a7a0a
    * - RC-5
      - The cost of clocking the top's registers at the slices' pins was
        overstated. Paths out of a slice gain hold there, and lose setup.
@@ -447,7 +450,7 @@ alone before the layouts were built.
        repair the flow reads setup under the updated kit, and the ECO
        document gives that reading.
      - ``make eco`` (start timing); sign-off runs of both ECO levels.
-     - closed: before repair the flow reads setup +0.957 ns (slice) and +1.402 ns (top) under the updated kit, and the ECO changes no cell; both ECO runs pass at 038cc34 and 2a029b5
+     - closed: before repair the flow reads setup +0.957 ns (slice) and +1.402 ns (top) under the updated kit, and the ECO changes no cell; both ECO runs pass at 038cc34 and 2a029b5. In release 1.3 the flow reads +0.629 ns and +0.802 ns (``make eco`` on the layouts at 9339389), the ECO changes no cell, and acq_slice_eco at 9339389 and soapberry_acq_eco at 15eebd3 pass
    * - RC-8
      - The margins do not follow the stated rule (0.45 ns against 0.40 ns
        after routing at the top). The top's stage terms are missing, and so
@@ -506,7 +509,11 @@ specification and the plan alone before the RTL changed. The plan then gated
        signoff/pending under ``soapberry_acq-check.utilization`` until the
        outline is fitted to the netlist. The plan's Area paragraph says so.
      - Placement check of the top (``make soapberry_acq-check``).
-     - open: 53.4% (flow run soapberry_acq at 3044e7c)
+     - closed in release 1.3: the outline is fitted to the netlist, and
+       the top places at 61.5% (flow run soapberry_acq at 9339389), inside
+       the window of 59% to 63%; the row left signoff/pending at 9339389.
+       Open through release 1.2 at 53.4% (flow run soapberry_acq at
+       3044e7c)
    * - RG-2
      - The plan said that the tree loses about 400 leaf buffers. The buffers
        below a gate stay and stop only while it is closed, and the tree gains
@@ -515,7 +522,8 @@ specification and the plan alone before the RTL changed. The plan then gated
      - Corrected. The tree's cells are counted by class after the change.
      - Cells by class and clock tree cells in the run record.
      - closed: 1,776 tree cells, 1,439 of them below the gates (flow run
-       soapberry_acq at 3044e7c)
+       soapberry_acq at 3044e7c); in release 1.3, 1,273 tree cells, 991 of
+       them below the gates (flow run soapberry_acq at 9339389)
    * - RG-3
      - The plan put a flop's clock power at 5 uW in the text and 3.4 uW in
        its table. The expected figures used the larger, which the table does
@@ -526,7 +534,8 @@ specification and the plan alone before the RTL changed. The plan then gated
      - Sign-off power runs before and after.
      - closed: the gated flops drew 14.8 mW and now 0.09 mW, the gates
        0.14 mW, and the top's own power is 9.57 mW (sign-off run
-       soapberry_acq at 3044e7c)
+       soapberry_acq at 3044e7c); 9.24 mW in release 1.3 (sign-off run
+       soapberry_acq at 15eebd3)
    * - RG-4
      - The record queue's head loads on ``move``, which follows
        ``cand_ready``. Its enable would be timed against the gate's earlier
@@ -536,7 +545,8 @@ specification and the plan alone before the RTL changed. The plan then gated
      - Banks that drive a port or take their enable from one keep their
        clock. The head keeps its multiplexers.
      - Sign-off port budgets and skew at the top.
-     - closed: slack 48 of 48 items (sign-off run soapberry_acq at 3044e7c)
+     - closed: slack 48 of 48 items (sign-off runs soapberry_acq at 3044e7c
+       and 15eebd3)
    * - RG-5
      - The slice's slot settings are the input registers of its control
        ports, and their enable is the port ``ctl_start``. A gate there takes
@@ -547,7 +557,8 @@ specification and the plan alone before the RTL changed. The plan then gated
        keeps its RTL of release 1.1.
      - Whole run acq_slice in release 1.2.
      - closed: SIGNOFF PASS, layout byte for byte release 1.1's (run acq_slice
-       at 176eb08)
+       at 176eb08); release 1.3 places the same RTL in a narrower outline,
+       SIGNOFF PASS (run acq_slice at 9339389)
    * - RG-6
      - The reason given for leaving ``axi_clk`` ungated, a divider register
        clocked ahead by hand, contradicts the section Clock tree, where the
@@ -568,7 +579,7 @@ specification and the plan alone before the RTL changed. The plan then gated
        gate's reset term opens it while the same reset clears its bank.
      - Bench runs ``test=resets`` and ``test=reset_min``, and the reset
        order check.
-     - closed: bench runs ``test=resets`` and ``test=reset_min`` pass (sign-off run soapberry_acq at 3044e7c), and the reset order check passes 160 runs over four orders on the RTL
+     - closed: bench runs ``test=resets`` and ``test=reset_min`` pass (sign-off runs soapberry_acq at 3044e7c and 15eebd3), and the reset order check passes 160 runs over four orders on the RTL (again at 77a7a0a)
    * - RG-8
      - The assertions fire only on an edge while the enable is low. A load
        condition that an enable leaves out goes unseen, and the claim that
@@ -603,7 +614,9 @@ specification and the plan alone before the RTL changed. The plan then gated
      - ``6_final_gates.rpt`` of the top.
      - closed: flow setup +2.021 ns slow and hold +0.394 ns fast, sign-off
        +1.861 ns and +0.387 ns over the 70 enables (run soapberry_acq at
-       3044e7c)
+       3044e7c); in release 1.3 flow +1.885 ns and +0.336 ns (flow run
+       soapberry_acq at 9339389), sign-off +1.412 ns and +0.324 ns (run
+       soapberry_acq at 15eebd3)
    * - RG-12
      - The plan named the slice's second gate the work buffer's, the
        architecture the butterfly's.

@@ -53,9 +53,11 @@ line does not have four fields. It was run once on a platform whose slow
 Liberty already lacked the banned cells, and stopped with ``has no cell
 sg13g2_mux4_1``.
 
-The sign-off command measured the effect on the slice's unchanged layout:
-wire capacitance at the slow corner rose from 203.65 pF (whole run at 2fca09e)
-to 219.93 pF (``build/signoff/slice_eco_timing``), or 8.0%.
+The sign-off command measures the effect on each level's unchanged layout.
+At the slow corner, wire capacitance rises from 204.7 pF to 221.1 pF in the
+slice, or 8.0% (sign-off runs acq_slice and acq_slice_eco at 9339389), and
+from 325.9 pF to 351.7 pF at the top, or 7.9% (soapberry_acq and
+soapberry_acq_eco at 15eebd3).
 
 The ECO stage
 -------------
@@ -137,12 +139,15 @@ a copy of the ECO DEF in which one ``sg13g2_buf_1`` is given the master
 Results
 -------
 
-The ECO figures below come from ``make eco`` at 3044e7c, on the frozen layouts
-of release 1.2, and the sign-off figures from the whole runs acq_slice_eco at
-176eb08 and soapberry_acq_eco at 3044e7c under
-the updated kit (``build/signoff/acq_slice_eco`` and
-``build/signoff/soapberry_acq_eco``). The slice's layout is that of release
-1.1. The top's has the clock gates of release 1.2.
+Release 1.3 lays both levels out again from the netlists of release 1.2 in
+smaller outlines, and the ECO was run again on them. The ECO figures below
+come from ``make eco`` on the frozen layouts of the flow runs acq_slice and
+soapberry_acq at 9339389, and the sign-off figures from the whole runs
+acq_slice_eco at 9339389 and soapberry_acq_eco at 15eebd3 under the updated
+kit (``build/signoff/acq_slice_eco`` and ``build/signoff/soapberry_acq_eco``),
+against the frozen runs acq_slice at 9339389 and soapberry_acq at 15eebd3.
+Release 1.2's figures (``make eco`` at 3044e7c, sign-off runs at 176eb08 and
+3044e7c) are given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -152,17 +157,19 @@ the updated kit (``build/signoff/acq_slice_eco`` and
      - ``acq_slice``
      - ``soapberry_acq``
    * - Frozen layout under the updated kit, flow timing before any repair
-     - setup +0.957 ns (slow), hold +0.080 ns (fast), no limit broken
-     - setup +1.222 ns (slow), hold +0.097 ns (fast), no limit broken
+     - setup +0.629 ns (slow), hold +0.078 ns (fast), no limit broken
+       (release 1.2: +0.957 ns, +0.080 ns)
+     - setup +0.802 ns (slow), hold +0.095 ns (fast), no limit broken
+       (release 1.2: +1.222 ns, +0.097 ns)
    * - Cells added, removed, resized, moved (ECO stage)
      - 0, 0, 0, 0
      - 0, 0, 0, 0
    * - Cells changed (ECO stage)
-     - 0 of 26,063 (0.00%)
-     - 0 of 15,275 (0.00%)
+     - 0 of 25,517 (0.00%)
+     - 0 of 14,808 (0.00%)
    * - Cells changed (sign-off command, ``eco_changed_percent``)
      - not measured, no frozen comparison (see above)
-     - 0 of 15,275 placed (0.00%): none added, resized or moved
+     - 0 of 14,808 placed (0.00%): none added, removed, resized or moved
    * - Macros moved
      - 0 of 6
      - 0 of 8 (4 chip buffers, 4 slices)
@@ -170,25 +177,49 @@ the updated kit (``build/signoff/acq_slice_eco`` and
      - 0
      - 0
    * - Setup, slow corner (sign-off, updated kit)
-     - +0.936 ns (frozen: +0.953)
-     - +1.021 ns (frozen: +1.153)
+     - +0.636 ns (frozen: +0.675; release 1.2: +0.936, frozen +0.953)
+     - +0.479 ns (frozen: +0.667; release 1.2: +1.021, frozen +1.153)
    * - Hold, fast corner (sign-off, updated kit)
-     - +0.053 ns (frozen: +0.057)
-     - +0.043 ns (frozen: +0.045)
+     - +0.057 ns (frozen: +0.058; release 1.2: +0.053, frozen +0.057)
+     - +0.075 ns (frozen: +0.078; release 1.2: +0.043, frozen +0.045)
+   * - Static IR drop (sign-off, updated kit)
+     - 0.025% (frozen: 0.024%)
+     - 0.173% (frozen: 0.170%)
+   * - Power over the workload (sign-off, updated kit)
+     - 12.87 mW (frozen: 12.76 mW)
+     - 60.84 mW with the slices (frozen: 60.30 mW)
 
 The update raises wire capacitance by 8% and bans cells that the frozen flow
-never used. The layouts of releases 1.1 and 1.2 meet setup, hold and every
-limit under it in the flow's reading, which since this release times by the cells' tables
-as sign-off does. It keeps a setup margin of 0.10 ns in the slice and 0.45 ns at
-the top, and at the top slews 10% under their limits (design plan, section
-Timing margins). Neither level needed a change, so the repair round did not
-run. The slice's ECO DEF equals its frozen DEF byte for byte, and its GDS XOR
-is empty. The top's ECO DEF differs from its frozen DEF only in the order of
-the cells listed in its placement groups, so the sign-off command compares
-them. It finds no change in ports, logic, clock tree, pins, pin order or
-outline, and no cell added, removed, resized or moved.
+never used. The layouts of releases 1.1 to 1.3 meet setup, hold and every
+limit under it in the flow's reading, which since release 1.1 times by the
+cells' tables as sign-off does. It keeps a setup margin of 0.10 ns in the slice
+and 0.45 ns at the top, and at the top slews 10% under their limits (design
+plan, section Timing margins). Neither level needed a change, so the repair
+round did not run. The slice's ECO DEF equals its frozen DEF byte for byte,
+and its GDS XOR is empty (``7_eco_unchanged.rpt``). The top's ECO DEF differs
+from its frozen DEF only in the order of the cells listed in its placement
+groups, so the sign-off command compares them. It finds no change in ports,
+logic, clock tree, pins, pin order or outline, and no cell added, removed,
+resized or moved.
 
-Two earlier layouts of this release did need the ECO at the top. At 038cc34 a
+Release 1.3's layouts leave less setup slack at both levels than release
+1.2's did, and the updated kit takes 0.038 ns of it in the slice and
+0.188 ns at the top at sign-off (0.017 ns and 0.132 ns in release 1.2). Both
+ECO levels keep over 0.47 ns. The top's worst endpoint at sign-off, frozen
+and after the ECO, is the path from the ``scan_en`` port to a chip FIFO
+register. The ECO stage reads that endpoint at +0.85 ns under the updated kit,
+0.37 ns above sign-off. That is the excess on input ports that the port
+margin of 0.40 ns covers (design plan, section Timing margins).
+
+The project's own checks pass on the ECO layouts (``make eco-checks`` at
+77a7a0a): flat timing across the slices (setup +0.615 ns slow and hold
++0.057 ns fast in functional mode, +21.656 ns and +0.057 ns in shift), scan
+shift through every chain, current density (Metal1 at 17.4% of its limit at
+the top and 9.5% in the slice), TopMetal2 spacing, the timed handshake edge
+runs at both corners with early and late delays, and the unchanged-layout
+step's bad input, which fails as it must.
+
+Two layouts built during release 1.1 did need the ECO at the top. At 038cc34 a
 chip buffer read-data pin reached the ECO's 60 fF limit under the update, and
 the ECO added one buffer. At 4db19b5 a chip buffer address pin went over its
 slew limit, and the ECO resized its driver. The frozen top at 4db19b5 already
@@ -197,8 +228,8 @@ that mends it also removed the ECO's one change.
 
 In release 1.0.1 the top's ECO added 972 hold buffers. They padded endpoints
 that met hold but by less than the repair's 0.1 ns margin, which the coupling
-reading counted twice. This release's ECO reads hold by the tables and repairs
-only endpoints under the margin, and it found none.
+reading counted twice. Since release 1.1 the ECO reads hold by the tables and
+repairs only endpoints under the margin, and it has found none.
 
 Open points
 -----------
@@ -207,13 +238,17 @@ Open points
   instead of repairing one, so a design that held banned cells would need a
   replacement step that this ECO does not have.
 - The ECO's repair round does not run on the final layouts of releases 1.1
-  and 1.2. It changed one cell at 038cc34 and one at 4db19b5, and its setup and
+  to 1.3. It changed one cell at 038cc34 and one at 4db19b5, and its setup and
   hold repair on the routed database last changed cells in release 1.0.1. To
   show that the round still works, ``make soapberry_acq-eco-planted`` runs the
   top's ECO on a copy whose constraints take 1.5 ns of setup uncertainty on
-  ``clk`` in place of 0.231 ns. On the layout at 3044e7c that left one endpoint
-  at -0.047 ns under the updated kit. The round added 17 cells, resized 18 and
-  moved 23 (58 of 15,275, 0.38%), and left setup at +0.465 ns with no wiring,
-  antenna or router violation.
+  ``clk`` in place of 0.231 ns. On release 1.3's layout (flow run
+  soapberry_acq at 9339389, the planted run at 77a7a0a) that left four
+  endpoints failing under the updated kit, the worst at -0.467 ns and
+  -0.971 ns in all. The round added 51 cells, resized 34 and moved 63 (148 of
+  14,808, 1.00%), and left setup at +0.358 ns slow and hold at +0.098 ns fast,
+  with no wiring, antenna or router violation and no unrouted net. On release
+  1.2's layout at 3044e7c it had found one endpoint at -0.047 ns and changed
+  58 of 15,275 cells (0.38%), leaving +0.465 ns.
 - ``make eco-checks`` reads the top's currents from the ECO top's whole run
   (``build/signoff/soapberry_acq_eco``).

@@ -134,12 +134,18 @@ at 9339389, ``scripts/layout_figures.py``).
 Release 1.2's layout (sign-off run soapberry_acq at 3044e7c) gave 3.15, 2.01
 and 1.35 ns for ``clk``, 1.21, 0.76 and 0.50 ns for ``fe_clk`` and 3.21, 2.04
 and 1.37 ns for ``axi_aclk``, with 1,776 tree buffers at the top, 19 cells
-deep, and 532 in each slice. Release 1.2 shortened the ``clk`` insertion by
-0.05 ns at the slow corner and 0.04 ns at the fast corner, and lengthened the
-``fe_clk`` insertion by 0.10 ns and 0.06 ns, against release 1.1 (3.20, 2.05
-and 1.39 ns; 1.11, 0.68 and 0.44 ns). Under the updated kit the ECO top's
-delays are up to 0.09 ns longer (sign-off run soapberry_acq_eco at 3044e7c). The corners are slow (1.08 V, 125 C), typical
-(1.20 V, 25 C) and fast (1.32 V, -40 C).
+deep, and 532 in each slice. Release 1.3 lengthens the ``clk`` insertion by
+0.21 ns at the slow corner and 0.05 ns at the fast corner against release 1.2,
+and its ``axi_aclk`` delay by 0.68 ns and 0.26 ns, while ``fe_clk`` stays
+within 0.01 ns. Release 1.2 had shortened the ``clk`` insertion by 0.05 ns
+and 0.04 ns, and lengthened the ``fe_clk`` insertion by 0.10 ns and 0.06 ns,
+against release 1.1 (3.20, 2.05 and 1.39 ns; 1.11, 0.68 and 0.44 ns).
+
+Under the updated kit the ECO top's delays are up to 0.12 ns longer: 3.47,
+2.18 and 1.44 ns for ``clk``, 1.24, 0.78 and 0.51 ns for ``fe_clk`` and
+4.01, 2.52 and 1.67 ns for ``axi_aclk`` (sign-off run soapberry_acq_eco at
+15eebd3). The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+fast (1.32 V, -40 C).
 
 Resets
 ------
@@ -236,11 +242,17 @@ the resets, ``chip_*``, ``cand_*``, ``s_axi_*``, ``scan_in`` and ``scan_out``,
 all against ``clk`` at the registers. ``fe_clk`` is not used in shift.
 
 Every port budget was met at all three corners in both modes in the sign-off
-run soapberry_acq at 3044e7c (slack, 48 of 48 items, with setup +1.153 ns slow
-and hold +0.045 ns fast). Timed flat across the slices, the final layouts give
-setup +1.035 ns slow and hold +0.057 ns fast in functional mode, and
-+21.493 ns and +0.040 ns in shift (own flat timing check on the layouts of the
-sign-off runs acq_slice at 176eb08 and soapberry_acq at 3044e7c).
+run soapberry_acq at 15eebd3 (slack, 48 of 48 items, with setup +0.667 ns slow
+and hold +0.078 ns fast). Timed flat across the slices, the final layouts give
+setup +0.674 ns slow and hold +0.057 ns fast in functional mode, and
++21.939 ns and +0.057 ns in shift (own flat timing check at 77a7a0a on the
+layouts of the sign-off runs acq_slice at 9339389 and soapberry_acq at
+15eebd3). The ECO layouts give +0.615 ns and +0.057 ns in functional mode,
+and +21.656 ns and +0.057 ns in shift (the same check at 77a7a0a on the
+layouts of acq_slice_eco at 9339389 and soapberry_acq_eco at 15eebd3).
+Release 1.2's layouts gave +1.153 ns and +0.045 ns at sign-off, and
++1.035 ns and +0.057 ns in the flat check (sign-off runs acq_slice at 176eb08
+and soapberry_acq at 3044e7c, and the flat check on their layouts).
 
 Scan
 ----
@@ -265,10 +277,12 @@ on a register of the front-end domain.
    * - shift clock
      - ``clk`` at up to 25 MHz, so a full load takes 1,997 cycles (80 us)
 
-The chain figures come from the project's scan shift check on the layouts of
-the sign-off runs acq_slice at 176eb08 and soapberry_acq at 3044e7c, which
-shifted a random pattern through every chain with no mismatch, the top's
-clock gates held open by ``scan_en``.
+The chain figures come from the project's scan shift check at 77a7a0a on the
+layouts of the sign-off runs acq_slice at 9339389 and soapberry_acq at
+15eebd3, which shifted a random pattern through every chain with no mismatch,
+the top's clock gates held open by ``scan_en``. The same check passes on the
+ECO layouts (acq_slice_eco at 9339389 and soapberry_acq_eco at 15eebd3), with
+the same chains.
 
 To shift, hold ``test_mode`` and ``scan_en`` high, and hold ``rst_n``,
 ``fe_rst_n`` and ``axi_rst_n`` high as well. With ``test_mode`` high, every
@@ -305,9 +319,10 @@ supply pins.
 Keep your own TopMetal2 lines 5 um from the block's straps wherever one of
 them is wider than 5 um and they run side by side for over 50 um (the kit's
 TM2.bR). The block's straps are 8 um wide and keep 10 um between VDD and VSS.
-The project's TopMetal2 spacing check found no place closer than 5 um in the
-layout of the sign-off run soapberry_acq at cbd01c9, and the flow's own
-measure finds 10 um as the least gap in release 1.3's layout.
+The project's TopMetal2 spacing check at 77a7a0a found no place closer than
+5 um in the GDS of the sign-off run soapberry_acq at 15eebd3, nor in that of
+soapberry_acq_eco, and the flow's own measure gives 10 um as the least gap
+(flow run soapberry_acq at 9339389).
 
 The specification's static IR-drop limit is 2.5% on each rail, and the drops
 of the levels add. The block's share is 1.0% in a slice and 1.5% at the top,
@@ -325,50 +340,70 @@ points of each net. The rest is the chip's, from its supply to the strap ends.
      - Runs
    * - slice
      - 1.0%
-     - 0.031%
-     - 0.032%
-     - sign-off runs acq_slice and acq_slice_eco at 038cc34
+     - 0.024%
+     - 0.025%
+     - sign-off runs acq_slice and acq_slice_eco at 9339389
    * - top
      - 1.5%
-     - 0.152%
-     - 0.155%
-     - sign-off runs soapberry_acq and soapberry_acq_eco at 3044e7c
+     - 0.170%
+     - 0.173%
+     - sign-off runs soapberry_acq and soapberry_acq_eco at 15eebd3
    * - block
      - 2.5%
-     - 0.18%
      - 0.19%
+     - 0.20%
      - sum of the two
 
-The block draws 61.55 mW over the bench's sustained workload at the typical
-corner, slices included, and 62.09 mW after the ECO (the same two top runs).
-Each slice draws 12.99 mW of it (sign-off run acq_slice at 176eb08), and the
-top's own logic, clock tree and chip buffers 9.57 mW. Release 1.1 drew
-78.95 mW, 26.98 mW of it at the top, before the top's registers got clock
-gates.
+The top's worst drop is 2.04 mV, on VSS at x = 2,007 um in the strip. Release
+1.2's layouts gave 0.031% and 0.152% (0.032% and 0.155% after the ECO) in the
+sign-off runs acq_slice at 176eb08 and soapberry_acq at 3044e7c.
+
+The block draws 60.30 mW over the bench's sustained workload at the typical
+corner, slices included, and 60.84 mW after the ECO (sign-off runs
+soapberry_acq and soapberry_acq_eco at 15eebd3). Each slice draws 12.76 mW of
+it (sign-off run acq_slice at 9339389), and the top's own logic, clock tree
+and chip buffers 9.24 mW, the block's figure less four slices before rounding.
+Release 1.2 drew 61.55 mW, 9.57 mW of it at the top (sign-off runs acq_slice
+at 176eb08 and soapberry_acq at 3044e7c), and release 1.1 drew 78.95 mW,
+26.98 mW of it at the top, before the top's registers got clock gates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 32 17 17 17 17
 
    * - Power over the workload (mW)
-     - Slice
-     - Top, outside the slices
+     - Slice, 1.3
+     - Slice, 1.2
+     - Top outside the slices, 1.3
+     - Top outside the slices, 1.2
    * - clock network
+     - 2.16
      - 2.31
+     - 3.58
      - 3.90
    * - registers
+     - 5.42
      - 5.30
      - 5.18
+     - 5.18
    * - combinational logic
+     - 1.73
      - 1.92
+     - 0.30
      - 0.32
    * - SRAMs
      - 3.46
+     - 3.46
+     - 0.18
      - 0.18
 
 No supply segment or via of either level exceeds the kit's DC limit. The worst,
-at the top, carries 16.0% of the Metal1 limit (own current density check on
-the currents of the sign-off run soapberry_acq at 3044e7c).
+at the top, carries 16.8% of the Metal1 limit, and the slice's worst 9.3%
+(own current density check at 77a7a0a on the currents of the sign-off runs
+soapberry_acq at 15eebd3 and acq_slice at 9339389). After the ECO they carry
+17.4% and 9.5% (the same check on the currents of soapberry_acq_eco at
+15eebd3 and acq_slice_eco at 9339389). Release 1.2's top carried 16.0%
+(sign-off run soapberry_acq at 3044e7c).
 
 Hand-off views
 --------------
@@ -423,33 +458,44 @@ and sign-off run. Take exact file names from the manifest.
      - none
      - The north edge, west to east.
 
-Each set holds 21 files. Each set takes 248.1 MB, most of it in the GDS and
-SPEF files (manifest of ``make handoff`` at d7d614f, in a clean clone after its
-``make signoff``).
+``make handoff`` has not yet been run on the layouts of release 1.3, so
+their views are not built yet. In release 1.2 each set held 21 files
+and took 248.1 MB, most of it in the GDS and SPEF files (manifest of ``make
+handoff`` at d7d614f, in a clean clone after its ``make signoff``). The frozen
+set belonged to the layouts of the sign-off runs acq_slice at 176eb08 and
+soapberry_acq at 3044e7c, and the ECO set to those of acq_slice_eco at 176eb08
+and soapberry_acq_eco at 3044e7c. The slice's files were those of release 1.1,
+whose layout it kept.
 
-The frozen set belongs to the layouts of the sign-off runs acq_slice at
-176eb08 and soapberry_acq at 3044e7c, and the ECO set to those of
-acq_slice_eco at 176eb08 and soapberry_acq_eco at 3044e7c (release 1.2). The
-slice's files are those of release 1.1, whose layout it keeps.
-The slice needed no ECO change. Its ECO GDS has
-the same geometry as the frozen one (an XOR of the two finds no polygon), and
-its ECO LEF and netlists hold the same lines in another order, so these files
-match in size but not in checksum. Its Liberty and SPEF differ, since the
-updated kit raises wire capacitance.
+The slice needs no ECO change. Its ECO DEF equals its frozen DEF byte for
+byte, and an XOR of the two GDS files finds no polygon (``make eco`` on the
+layout of the flow run acq_slice at 9339389). In release 1.2's hand-off its
+ECO LEF and netlists held the same lines as the frozen ones in another order,
+so these files matched in size but not in checksum. Its Liberty and SPEF
+differ, since the updated kit raises wire capacitance.
 
 What is not signed off
 ----------------------
 
-In release 1.2 every level gives SIGNOFF PASS: the frozen slice and top on the
-original kit, and the ECO slice and top on the updated kit (sign-off runs
-acq_slice and acq_slice_eco at 176eb08, soapberry_acq and soapberry_acq_eco at
-3044e7c). One target of the specification is open: the top places at 53.4%
-against its 61% utilization, since its clock gates removed the enable
-multiplexers of 2,813 flops in the outline of release 1.1. The slice's ECO changes
-nothing, so it is signed off under the updated kit as its unchanged layout,
-with no frozen comparison, and ``make eco`` fails if its layout changes at all.
-The top's ECO changes no cell either, and its frozen comparison keeps ports,
-logic, clock tree, pins, pin order and outline.
+In release 1.3 every level gives SIGNOFF PASS in a whole run with
+``--record``: the frozen slice and top on the original kit, and the ECO slice
+and top on the updated kit (sign-off runs acq_slice and acq_slice_eco at
+9339389, soapberry_acq and soapberry_acq_eco at 15eebd3). The project's own
+checks pass on both sets of layouts (``make -k checks CHECK_STAGE=final`` and
+``make eco-checks`` at 77a7a0a). The top's utilization, the one target of the
+specification that release 1.2 left open at 53.4%, is met: the top places at
+61.5% in its fitted outline (flow run soapberry_acq at 9339389). ``make
+signoff`` from a clean clone, CI from a clean clone and ``make handoff`` have
+not yet been run for release 1.3, so the release is not yet signed off as a
+whole.
+
+The slice's ECO changes nothing, so it is signed off under the updated kit as
+its unchanged layout, with no frozen comparison, and ``make eco`` fails if its
+layout changes at all. The top's ECO changes no cell either, and its frozen
+comparison keeps ports, logic, clock tree, pins, pin order and outline.
+``signoff/pending`` still lists the equivalence proof of the gated top against
+the release 1.1 RTL, which ends not equivalent for a cause not found (see
+"Design review", row RG-8).
 
 In test mode an AXI4-Lite read returns the word of the read before it (see the
 interface specification, "Test mode"), so registers cannot be read back while

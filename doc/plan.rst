@@ -31,17 +31,17 @@ Levels
    * - top
      - ``soapberry_acq``
      - 1
-     - 9,175 and 15,275 (estimate 26,000)
+     - 9,187 and 14,808 (estimate 26,000)
      - 4 x RM_IHPSG13_1P_256x48_c2_bm_bist (chip buffers)
    * - slice
      - ``acq_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 21,809 and 26,063 each (estimate 24,000)
+     - 21,809 and 25,517 each (estimate 24,000)
      - 4 x RM_IHPSG13_1P_256x64_c2_bm_bist (work buffers),
        2 x RM_IHPSG13_1P_512x64_c2_bm_bist (accumulators)
 
-The cell counts are those of the sign-off runs acq_slice at 176eb08 and
-soapberry_acq at 3044e7c (release 1.2). The estimates were counts before synthesis, and
+The cell counts are those of the sign-off runs acq_slice at 9339389 and
+soapberry_acq at 15eebd3 (release 1.3). The estimates were counts before synthesis, and
 `Cell counts and area`_ gives why the measured counts differ.
 
 The top holds the clock divider and clock muxes, the reset synchronizers, the
@@ -719,11 +719,12 @@ a clock gating check at the slow and fast corners. The flow reports the
 enable paths as their own class, with their count and worst slack at each
 corner and mode (``6_final_gates.rpt``).
 
-**Area.** The gates remove the enable multiplexers of 2,813 flops. The outline
-is kept from release 1.1, so the top's strip places at 53.4% against its 61%
-target (flow run soapberry_acq at 3044e7c). The outline is fitted
-to the smaller netlist in a later release. Until then the miss stands in
-signoff/pending, and no cell is added to make up the area.
+**Area.** The gates remove the enable multiplexers of 2,813 flops. Release 1.2
+kept the outline of release 1.1, so the top's strip placed at 53.4% against
+its 61% target (flow run soapberry_acq at 3044e7c), a miss that stood in
+signoff/pending, and no cell was added to make up the area. Release 1.3 fits
+the outline to the smaller netlist (`Outlines`_), and the strip places at
+61.5% (flow run soapberry_acq at 9339389).
 
 **Checks.** Each gated bank's unit asserts that the bank sees no clock edge
 outside reset and shift while its enable, written out again from the unit's
@@ -745,7 +746,9 @@ about 0.2 mW for the gates, and the leaf buffers below them idle. The top's
 own power should fall from 26.98 mW to about 10 mW, and the block's from
 78.95 mW to about 62 mW (estimates from the release 1.1 runs). The sign-off
 run soapberry_acq at 3044e7c measured 9.57 mW and 61.55 mW, with the top's
-registers at 5.18 mW and its clock network at 3.90 mW (`Measured figures`_).
+registers at 5.18 mW and its clock network at 3.90 mW. In release 1.3's
+outline the sign-off run soapberry_acq at 15eebd3 measured 9.24 mW and
+60.30 mW, with the clock network at 3.58 mW (`Measured figures`_).
 
 Timing margins
 --------------
@@ -864,6 +867,26 @@ trial the repairs resized cells and added 530 in all. The slice's margins
 therefore stay as derived from release 1.0.1, and this excess is left as an
 open point.
 
+On release 1.3's layouts (``make correlate`` against the sign-off runs
+acq_slice at 9339389 and soapberry_acq at 15eebd3, tables in
+``runs/correlation/``) the final reading exceeded sign-off's fast-corner hold
+slack, on the endpoints that it read below 0.25 ns, by at most 0.0495 ns in
+the slice (scan inputs; registers 0.025 ns) and 0.084 ns at the top
+(registers; scan inputs 0.081 ns, cross-level paths 0.044 ns). Both lie inside
+the hold margins of 0.05 and 0.10 ns, the slice's by 0.0005 ns only. At the
+top the reading exceeded slow-corner setup by at most 0.349 ns, on input ports
+under 1.5 ns, inside their 0.40 ns margin, and it read no register under
+1.5 ns. Over all endpoints its largest setup excess at the top is 0.489 ns
+(broadcast registers, read at +3.1 ns or more by sign-off), and 0.474 ns at
+the enable of a broadcast repeater's clock gate, which sign-off reads at
++1.412 ns and the flow at +1.885 ns. Both lie above the 0.45 ns margin, on
+endpoints out of its reach; a later netlist that brought them under 1.5 ns
+would need the margin derived again. In the slice it exceeded setup by up to 0.313 ns on registers under
+1.5 ns (0.16 ns at 038cc34). The flow reads the slice's worst setup slack at
++0.661 ns after the clock tree and +0.669 ns after routing, against +0.675 ns
+at sign-off, so no repair reaches the slice's setup margins, and the open
+point stands with the larger excess. The margins are kept.
+
 At the top the only endpoints that the table reading puts within 1.5 ns of
 setup, and above sign-off, are input ports. There the reading is up to 0.40 ns
 too high, because the port budgets follow the tree. Its registers keep over
@@ -976,7 +999,17 @@ slices below it stay as they were. Pins move only along their edge.
      - 63.0% and 61.5%
    * - runs
      - sign-off runs acq_slice at 176eb08 and soapberry_acq at 3044e7c
-     - flow runs and sign-off runs acq_slice and soapberry_acq at 9339389
+     - flow runs acq_slice and soapberry_acq at 9339389, sign-off runs
+       acq_slice at 9339389 and soapberry_acq at 15eebd3
+
+The RTL is that of release 1.2, and the slice's synthesized netlist is byte
+for byte release 1.2's. The top's synthesis reads the slice's timing view and
+abstract, which follow the slice's layout, so the top is synthesized again from
+the same RTL against the new views: 9,187 cells against 9,175, and 300,231 um2
+with scan flops against 300,234 um2 (flow runs soapberry_acq at 3044e7c and
+9339389). Its worst path at synthesis is now the address generator's code
+check (slack 1.652 ns), where it was the path from the port ``cand_ready`` into
+the record queue (1.110 ns).
 
 Utilization
 ~~~~~~~~~~~
@@ -1057,23 +1090,25 @@ lanes that the specification accepts, gave these figures.
      - Top
    * - cells after synthesis
      - 21,809
-     - 9,175
+     - 9,187
    * - flops, share of the cells
      - 3,021, 14%
      - 3,884, 30%
    * - area after synthesis, every flop as a scan flop
      - 374,060 um2, 17.2 um2 a cell
-     - 300,234 um2, 32.7 um2 a cell
+     - 300,231 um2, 32.7 um2 a cell
    * - utilization after placement
-     - 62.9%
-     - 53.4%
+     - 63.0%
+     - 61.5%
    * - cells placed and routed
-     - 26,063
-     - 15,275
+     - 25,517
+     - 14,808
 
-These come from the flow runs acq_slice at 176eb08 and soapberry_acq at
-3044e7c, whose layouts the sign-off runs of the same names read. The slice's
-figures are those of release 1.1. The top had 12,861 cells after synthesis
+These come from the flow runs acq_slice and soapberry_acq at 9339389, whose
+layouts the sign-off runs acq_slice at 9339389 and soapberry_acq at 15eebd3
+read. The slice's synthesis is that of release 1.1. In release 1.2 the slice
+placed at 62.9% with 26,063 cells, and the top had 9,175 cells after
+synthesis and placed 15,275 at 53.4%. The top had 12,861 cells after synthesis
 and 17,325 placed in release 1.1, before its clock gates.
 
 A slice synthesized to 9% fewer cells than estimated, but at 17.2 um2 a cell
@@ -1086,72 +1121,91 @@ broadcast pipeline 684, the candidate merge 572, the sequencer 441, the
 register file 437 and the address generator 370.
 
 The layout adds cells by class as below (``scripts/layout_figures.py`` on the
-final netlists of the flow runs at 4d4917a, rebuilt, at 038cc34 and 2a029b5, and at 3044e7c). Release 1.1
-reads timing as sign-off does from the clock tree on and repairs to the
-margins of `Timing margins`_, and the class counts follow from that.
+final netlists of the flow runs at 4d4917a, rebuilt, at 038cc34 and 2a029b5,
+at 3044e7c, and at 9339389). Release 1.1 reads timing as sign-off does from
+the clock tree on, release 1.3's slice from placement on, and both repair to
+the margins of `Timing margins`_; the class counts follow from that.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 14 14 14 14
+   :widths: 24 11 11 11 11 11 11 10
 
    * - Class
      - Slice, 1.0.1
      - Slice, 1.1 and 1.2
+     - Slice, 1.3
      - Top, 1.0.1
      - Top, 1.1
      - Top, 1.2
+     - Top, 1.3
    * - synthesized, with rebuilt logic
      - 21,312
      - 21,045
+     - 20,806
      - 12,114
      - 12,062
      - 8,763
+     - 8,768
    * - tie cells
      - 1,239
      - 1,239
+     - 1,239
+     - 490
      - 490
      - 490
      - 490
    * - port buffers
      - 178
      - 178
+     - 185
      - 161
      - 157
      - 165
+     - 161
    * - timing and electrical repair
      - 3,753
      - 3,069
+     - 2,760
      - 3,748
      - 3,084
      - 2,734
+     - 2,726
    * - hold buffers
      - 1,051
      - 0
+     - 6
      - 4,175
      - 68
      - 583
+     - 632
    * - clock tree
      - 532
      - 532
+     - 521
      - 712
      - 706
      - 1,776
+     - 1,273
    * - antenna diodes and cells placed by hand
      - 1
+     - 0
      - 0
      - 773
      - 758
      - 764
+     - 758
    * - placed
      - 28,066
      - 26,063
+     - 25,517
      - 22,173
      - 17,325
      - 15,275
+     - 14,808
 
-At four lanes the block now holds 4 x 26,063 + 15,275 = 119,527 placed cells,
-against the specification's 122,000, 121,577 in release 1.1 and 134,437 in
-release 1.0.1, with the same 28 SRAMs. The top's 70 clock gates count as
+At four lanes the block now holds 4 x 25,517 + 14,808 = 116,876 placed cells,
+against the specification's 122,000, 119,527 in release 1.2, 121,577 in
+release 1.1 and 134,437 in release 1.0.1, with the same 28 SRAMs. The top's 70 clock gates count as
 synthesized. What remains above synthesis, class by class:
 
 - Tie cells: each constant input of an SRAM (its BIST inputs, byte masks and
@@ -1159,16 +1213,19 @@ synthesized. What remains above synthesis, class by class:
 - Repair: through release 1.2 the slice kept 994 buffers that its placement
   added against coupling (`Utilization`_) and 1,861 for setup. In release 1.3
   it keeps 9 against slew and 2,489 for setup, of 2,760. 2,855 of the top's
-  3,084 served setup on the long nets of the 3,357 um strip in release 1.1.
+  3,084 served setup on the long nets of the 3,357 um strip in release 1.1,
+  and 2,492 of its 2,726 in release 1.3.
 - Clock tree: the fan-out limit of 8 sets at least one leaf for every eight
   registers (378 in a slice, 464 at the top). In release 1.2, 1,439 of the
-  top's 1,776 tree cells sit below its 70 clock gates, most of them delay that
+  top's 1,776 tree cells sat below its 70 clock gates, most of them delay that
   balances the gated branches against the free ones, and they stop with their
-  gate.
-- Hold: at the top, 583 in release 1.2, most on scan inputs where a chain
-  passes between gated branches, since shift mode opens every gate.
+  gate. In release 1.3's shorter strip 991 of 1,273 sit below the gates.
+- Hold: at the top, 583 in release 1.2 and 632 in release 1.3, most on scan
+  inputs where a chain passes between gated branches, since shift mode opens
+  every gate. The slice has 6 in release 1.3.
 - Antenna diodes: one beside each slice pin and each gate that a slice drives,
-  745 at the top, since the slices' abstracts carry no antenna values.
+  750 at the top in release 1.3, since the slices' abstracts carry no antenna
+  values.
 
 Power grid
 ----------
@@ -1265,16 +1322,18 @@ together. The estimates stay as the plan made them.
        9f1b848
    * - top cells after synthesis, scan flops counted
      - 26,000
-     - 9,175, 300,234 um2 with scan flops (12,861 before the clock gates)
-     - flow run soapberry_acq at 3044e7c
+     - 9,187, 300,231 um2 with scan flops (9,175 in release 1.2, 12,861
+       before the clock gates)
+     - flow run soapberry_acq at 9339389
    * - slice cells placed and routed
      - 24,000
-     - 26,063
-     - flow and sign-off runs acq_slice at 176eb08
+     - 25,517 (26,063 up to release 1.2)
+     - flow and sign-off runs acq_slice at 9339389
    * - top cells placed and routed
      - 26,000
-     - 15,275 (17,325 before the clock gates)
-     - flow and sign-off runs soapberry_acq at 3044e7c
+     - 14,808 (15,275 in release 1.2, 17,325 before the clock gates)
+     - flow run soapberry_acq at 9339389, sign-off run soapberry_acq at
+       15eebd3
    * - flops a slice
      - 3,000
      - 3,021
@@ -1297,7 +1356,7 @@ together. The estimates stay as the plan made them.
      - 40 um
      - 20.16 um
      - own targets check on the layout of sign-off run soapberry_acq at
-       b9961bc
+       15eebd3 (b9961bc before)
    * - slice utilization after placement
      - 63%
      - 63.0%, with no cures of coupling (62.9% with 994 up to release 1.2)
@@ -1337,20 +1396,24 @@ together. The estimates stay as the plan made them.
      - flow run acq_slice at a46fbd5
    * - static IR drop, slice and top
      - within 1.0% and 1.5%
-     - 0.031% and 0.152%, after the ECO 0.032% and 0.155%
-     - sign-off runs acq_slice and acq_slice_eco at 176eb08, soapberry_acq
-       and soapberry_acq_eco at 3044e7c
+     - 0.024% and 0.170%, after the ECO 0.025% and 0.173% (0.031% and
+       0.152% in release 1.2)
+     - sign-off runs acq_slice and acq_slice_eco at 9339389, soapberry_acq
+       and soapberry_acq_eco at 15eebd3
    * - banned cell types, slice and top
      - under 3%
-     - 0 of 26,063 and 0 of 15,275 cells
-     - own targets check on the final layouts at 3044e7c
+     - 0 of 25,517 and 0 of 14,808 cells
+     - own targets check on the layouts of sign-off runs acq_slice at
+       9339389 and soapberry_acq at 15eebd3
    * - top's clock tree, slow corner
      - none
-     - 19 cells deep, register insertion 3.15 ns (3.20 ns in release 1.1,
-       3.32 ns and 20 cells in 1.0.1), clock network 3.90 mW over the
-       workload (6.62 mW in 1.1, 9.27 mW in 1.0.1)
-     - sign-off run soapberry_acq at 3044e7c
+     - 20 cells deep, register insertion 3.36 ns (3.15 ns and 19 cells in
+       release 1.2, 3.20 ns in 1.1, 3.32 ns and 20 cells in 1.0.1), clock
+       network 3.58 mW over the workload (3.90 mW in 1.2, 6.62 mW in 1.1,
+       9.27 mW in 1.0.1)
+     - sign-off run soapberry_acq at 15eebd3
    * - top's own power over the workload, outside the slices
      - about 10 mW with the clock gates
-     - 9.57 mW (26.98 mW in release 1.1), block 61.55 mW (78.95 mW)
-     - sign-off run soapberry_acq at 3044e7c
+     - 9.24 mW (9.57 mW in release 1.2, 26.98 mW in 1.1), block 60.30 mW
+       (61.55 mW and 78.95 mW)
+     - sign-off run soapberry_acq at 15eebd3

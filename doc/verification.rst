@@ -331,9 +331,10 @@ slot and period timers are not driven to theirs.
 
 Coverage is 100% of lines at both levels (1,098 at the top and 446 in the
 slice), and 99.8% of branches at the top (423 of 424 over all ten runs) and
-99.4% in the slice (154 of 155), in the sign-off runs soapberry_acq at 3044e7c
-and acq_slice at b9961bc (``build/signoff/soapberry_acq`` and
-``build/signoff/acq_slice``). The one branch at the top that no run takes is a
+99.4% in the slice (154 of 155), in the sign-off runs soapberry_acq at 15eebd3
+and acq_slice at 9339389 (``build/signoff/soapberry_acq`` and
+``build/signoff/acq_slice``), as in the runs soapberry_acq at 3044e7c and
+acq_slice at b9961bc before. The one branch at the top that no run takes is a
 ``CTRL.clear`` in the cycle in which a slot ends, which cannot be aimed at from
 the ports. The ``test_mode`` run takes the reset synchronizers' test-mode
 select at the top. The slice's bench lists its own eight runs, without
@@ -342,21 +343,23 @@ same select.
 
 The slice's mutant bars are met, with 28 of 30 changes caught against the bar
 of 26, and 19 of 20 in control logic against the bar of 14 (sign-off run
-acq_slice at 20a79eb). Two control changes in the candidate list's
-insertion, ``!passes[j][c]`` stuck at 0 and ``move[3]`` stuck at 0, survived
-the runs at b9961bc. Both remove the head entry's move down three places, which
-is taken when exactly three of the four sums of one cycle are strictly higher
-than the head. A copy of the RTL that prints each such move showed the
-``axi`` run making it 44 times over the four slices (4 in the first slice,
-where the mutants are drawn), but each time with a weak head that never
-reached a dwell's eight ranks, so the records did not change. The case ``head_passed_by_three`` at the end of the
-``axi`` run now makes the move with a head that must stay rank 3, and catches
-both. The control change that survives is explained below.
+acq_slice at 20a79eb, and again at 9339389). Two control changes in the
+candidate list's insertion, ``!passes[j][c]`` stuck at 0 and ``move[3]`` stuck
+at 0, survived the runs at b9961bc. Both remove the head entry's move down
+three places, which is taken when exactly three of the four sums of one cycle
+are strictly higher than the head. A copy of the RTL that prints each such move
+showed the ``axi`` run making it 44 times over the four slices (4 in the first
+slice, where the mutants are drawn), but each time with a weak head that never
+reached a dwell's eight ranks, so the records did not change. The case
+``head_passed_by_three`` at the end of the ``axi`` run now makes the move with
+a head that must stay rank 3, and catches both. The control change that
+survives is explained below.
 
 At the top, the ten runs catch 27 of 30 changes over all modules, against the
 bar of 26, and 19 of 20 in control logic, against the bar of 14, in the
-sign-off run soapberry_acq at 3044e7c (``build/signoff/soapberry_acq``, with
-the clock gates of release 1.2; 27 and 18 at b9961bc). Eight of the fifty
+sign-off runs soapberry_acq at 3044e7c and at 15eebd3
+(``build/signoff/soapberry_acq``, with the clock gates of release 1.2; 27 and
+18 at b9961bc), and both runs leave the same survivors. Eight of the fifty
 changes fall on the gates' enables. Six are caught, among them a reset term
 stuck at 1, which holds a rank's gate open. The mutants run without the RTL's
 assertions, so it is caught by what it does: with no multiplexer left, the
@@ -410,19 +413,17 @@ The multicycle path of the handshake opening (the top's functional constraints,
 slave's handshake outputs change at rising edges of ``axi_aclk``. The main
 bench does not check that within three ``clk`` edges of a reset, so the
 project's handshake edge check does (see "Own checks", section "Handshake
-edges"). On the RTL it fails, and stays listed as a miss: after
-``axi_rst_n`` alone, where the slave's reset synchronizer releases at a ``clk``
-edge that also raises ``axi_aclk``, the simulator has no delays, so the
-handshake registers leave reset at that edge and take the pending request, and
-``handshake_enable`` opens them at the next ``clk`` edge, which is not an
-``axi_aclk`` edge. In the layout the removal check holds those registers in
-reset at that edge. The same bench on the routed top with the delays of its
-layout (slow and fast corners, early and late delays, frozen and ECO tops)
-passes, and it stands for the exception. The RTL simulation therefore differs
-from the layout by one ``axi_aclk`` cycle in when a request pending across an
-AXI4-Lite reset is first taken. Both are as late as "Soapberry-ACQ
-interface", section "Resets", requires (no transfer before the edge after the
-second ``clk`` edge after the reset pin rises).
+edges"). On the RTL before b8e49c7 it failed: after ``axi_rst_n`` alone, where
+the slave's reset synchronizer released at a ``clk`` edge that also raised
+``axi_aclk``, the simulator has no delays, so the handshake registers left
+reset at that edge, and ``handshake_enable`` opened them at the next ``clk``
+edge, which is not an ``axi_aclk`` edge. The slave now releases those
+registers only at a ``clk`` edge at which ``axi_clk`` is high, so every
+opening comes at an ``axi_aclk`` edge ("Design review", row RV-1). In the own
+checks at 77a7a0a the check passes on the RTL, and on the routed tops of the
+sign-off runs soapberry_acq and soapberry_acq_eco at 15eebd3 with the delays
+of their layouts (slow and fast corners, early and late delays). It stands
+for the exception.
 
 Interpretations
 ---------------
