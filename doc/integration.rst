@@ -458,21 +458,22 @@ and sign-off run. Take exact file names from the manifest.
      - none
      - The north edge, west to east.
 
-``make handoff`` has not yet been run on the layouts of release 1.3, so
-their views are not built yet. In release 1.2 each set held 21 files
-and took 248.1 MB, most of it in the GDS and SPEF files (manifest of ``make
-handoff`` at d7d614f, in a clean clone after its ``make signoff``). The frozen
-set belonged to the layouts of the sign-off runs acq_slice at 176eb08 and
-soapberry_acq at 3044e7c, and the ECO set to those of acq_slice_eco at 176eb08
-and soapberry_acq_eco at 3044e7c. The slice's files were those of release 1.1,
-whose layout it kept.
+Each set holds 21 files. The frozen set takes 241.8 MB and the ECO set
+241.7 MB, most of it in the GDS and SPEF files (manifest of ``make handoff``
+at e110144, in a clean clone after its ``make signoff``, every file judged by
+a run with the verdict PASS). The frozen set belongs to the layouts of the
+sign-off runs acq_slice at 9339389 and soapberry_acq at 15eebd3, and the ECO
+set to those of acq_slice_eco at 9339389 and soapberry_acq_eco at 15eebd3
+(release 1.3), which the clean clone rebuilt byte for byte. In release 1.2
+each set held the same 21 files and took 248.1 MB (manifest of ``make
+handoff`` at d7d614f).
 
 The slice needs no ECO change. Its ECO DEF equals its frozen DEF byte for
 byte, and an XOR of the two GDS files finds no polygon (``make eco`` on the
-layout of the flow run acq_slice at 9339389). In release 1.2's hand-off its
-ECO LEF and netlists held the same lines as the frozen ones in another order,
-so these files matched in size but not in checksum. Its Liberty and SPEF
-differ, since the updated kit raises wire capacitance.
+layout of the flow run acq_slice at 9339389). In the hand-off its ECO GDS,
+LEF and netlists match the frozen ones in size but not in checksum, as in
+release 1.2, where the LEF and netlists held the same lines in another order.
+Its Liberty and SPEF differ, since the updated kit raises wire capacitance.
 
 What is not signed off
 ----------------------
@@ -485,9 +486,9 @@ checks pass on both sets of layouts (``make -k checks CHECK_STAGE=final`` and
 ``make eco-checks`` at 77a7a0a). The top's utilization, the one target of the
 specification that release 1.2 left open at 53.4%, is met: the top places at
 61.5% in its fitted outline (flow run soapberry_acq at 9339389). ``make
-signoff`` from a clean clone, CI from a clean clone and ``make handoff`` have
-not yet been run for release 1.3, so the release is not yet signed off as a
-whole.
+signoff`` from a clean clone of the release commit e110144 ends with exit
+status 0 and SIGNOFF PASS at all four levels, with the record check passing
+and every own check passing on both sets ("Runs", section "Release 1.3").
 
 The slice's ECO changes nothing, so it is signed off under the updated kit as
 its unchanged layout, with no frozen comparison, and ``make eco`` fails if its
