@@ -32,7 +32,7 @@ TOP_SRAM_LIBS_FAST = $(filter-out %/acq_slice_fast.lib,$(soapberry_acq_MACRO_LIB
 
 checks: $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-targets-$(level) check-current-density-$(level)) \
         check-four-state check-handshake-edges check-handshake-edges-timed check-reset-order check-flat-timing \
-        check-tm2-spacing
+        check-tm2-spacing check-gating-lockstep
 
 # Shift through every chain of the slice
 check-scan-acq_slice: $(acq_slice_MACRO_LIBS_SLOW)
@@ -432,6 +432,7 @@ bank-activity: $(BANK_LIBS)
 LOCKSTEP_OUT ?= build/checks/gating_lockstep
 LOCKSTEP_TESTS ?= $(foreach run,$(shell python3 -c "import json; print(' '.join(p.replace(' ', '@') for p in json.load(open('design.json'))['bench']['plusargs']))"),"$(subst @, ,$(run))")
 LOCKSTEP_PATCH := checks/clock_gates/release_1.1_rtl.patch
+LOCKSTEP_ACTIVITY_FLAGS ?=
 
 .PHONY: check-gating-lockstep check-gating-lockstep-bad
 check-gating-lockstep: $(BANK_LIBS)
@@ -441,9 +442,11 @@ check-gating-lockstep: $(BANK_LIBS)
 	@patch -s -d $(LOCKSTEP_OUT)/reference -p1 < $(LOCKSTEP_PATCH) || { echo "gating-lockstep: FAIL, the patch does not apply"; exit 1; }
 	@echo "gating-lockstep: release 1.1 units rebuilt from $(LOCKSTEP_PATCH)"
 	@$(CHECK_PYTHON) checks/clock_gates/gate_activity.py --rtl $(addprefix $(LOCKSTEP_OUT)/reference/,$(soapberry_acq_RTL)) \
-	  --out $(LOCKSTEP_OUT)/release_1.1 --tests $(LOCKSTEP_TESTS) --threads $(THREADS) > $(LOCKSTEP_OUT)/release_1.1.log 2>&1 & \
+	  --out $(LOCKSTEP_OUT)/release_1.1 --tests $(LOCKSTEP_TESTS) --threads $(THREADS) $(LOCKSTEP_ACTIVITY_FLAGS) \
+	  > $(LOCKSTEP_OUT)/release_1.1.log 2>&1 & \
 	  $(CHECK_PYTHON) checks/clock_gates/gate_activity.py --rtl $(LOCKSTEP_RTL) --out $(LOCKSTEP_OUT)/design \
-	  --tests $(LOCKSTEP_TESTS) --threads $(THREADS) > $(LOCKSTEP_OUT)/design.log 2>&1; design=$$?; wait $$!; reference=$$?; \
+	  --tests $(LOCKSTEP_TESTS) --threads $(THREADS) $(LOCKSTEP_ACTIVITY_FLAGS) > $(LOCKSTEP_OUT)/design.log 2>&1; \
+	  design=$$?; wait $$!; reference=$$?; \
 	  tail -n 3 $(LOCKSTEP_OUT)/release_1.1.log $(LOCKSTEP_OUT)/design.log; \
 	  [ $$design -eq 0 ] && [ $$reference -eq 0 ] || { echo "gating-lockstep: FAIL, a bench run did not pass"; exit 1; }
 	@$(CHECK_PYTHON) checks/clock_gates/compare_signatures.py $(LOCKSTEP_OUT)/release_1.1/signatures.tsv \
@@ -453,7 +456,8 @@ LOCKSTEP_RTL ?= $(soapberry_acq_RTL)
 
 # Show that the comparison fails on a queue whose entries also load while no record is pushed
 # The entry at the write pointer is the next to be written, so the bench's outputs do not change, but the
-# entry's flops do.
+# entry's flops do. It runs the workload alone, which the fault passes (backpressure fails it), so the gates'
+# activity is listed but not judged: one run does not raise every enable.
 LOCKSTEP_BAD_OUT = build/checks/gating_lockstep_bad
 check-gating-lockstep-bad:
 	@rm -rf $(LOCKSTEP_BAD_OUT)
@@ -464,6 +468,7 @@ check-gating-lockstep-bad:
 	@if diff -q rtl/top/acq_record_queue.sv $(LOCKSTEP_BAD_OUT)/rtl/top/acq_record_queue.sv > /dev/null; then \
 	  echo "gating-lockstep bad input: FAIL, the fault could not be written into the queue"; exit 1; fi
 	@if $(MAKE) --no-print-directory check-gating-lockstep LOCKSTEP_OUT=$(LOCKSTEP_BAD_OUT)/run LOCKSTEP_TESTS=+test=workload \
+	  LOCKSTEP_ACTIVITY_FLAGS=--gates-not-judged \
 	  LOCKSTEP_RTL="$(addprefix $(LOCKSTEP_BAD_OUT)/,$(soapberry_acq_RTL))" > $(LOCKSTEP_BAD_OUT)/run.log 2>&1; then \
 	  echo "gating-lockstep bad input: FAIL, the check passed a queue that loads without a push"; exit 1; \
 	elif grep -q "^gating-lockstep: differs in run workload: u_record_queue.entry" $(LOCKSTEP_BAD_OUT)/run.log; then \

@@ -43,6 +43,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--tests", nargs="+", default=["+test=workload"])
     parser.add_argument("--threads", default="4")
+    # A run set that is too small to raise every enable, such as one bench run, still writes its tables
+    # and signatures; the gates are then listed but not judged, and the output says so.
+    parser.add_argument("--gates-not-judged", action="store_true")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -137,11 +140,17 @@ def main():
             cells = "\t".join(f"{counts.get(label, (0, 0))[0]}\t{counts.get(label, (0, 0))[1]}" for label in gates_labels(gates))
             handle.write(f"{name}\t{cells}\n")
             if high == 0 or low == 0:
-                print(f"gate-activity: FAIL, the enable of {name} was {'never high' if high == 0 else 'never low'}")
+                verdict = "NOT JUDGED" if args.gates_not_judged else "FAIL"
+                print(f"gate-activity: {verdict}, the enable of {name} was {'never high' if high == 0 else 'never low'}")
                 failed += 1
     print(f"gate-activity: {len(gates)} clock gates, {len(gates) - failed} with the enable seen high and low, "
           f"table {os.path.join(args.out, 'gates.tsv')}")
-    if failed or not gates:
+    if not gates:
+        sys.exit("gate-activity: FAIL, no clock gate found")
+    if args.gates_not_judged:
+        print("gate-activity: gates not judged (--gates-not-judged), the runs passed the bench")
+        return
+    if failed:
         sys.exit("gate-activity: FAIL")
     print("gate-activity: PASS")
 
