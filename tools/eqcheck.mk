@@ -23,6 +23,8 @@ soapberry_acq_EQCHECK_GOLDEN_X ?= dont_care
 EQCHECK_NOTE_CLOCKS = several clocks, so glitches and clock crossings go unchecked (control_rule off)
 EQCHECK_NOTE_X = an x of the reference may take any value (golden_x dont_care, see ref.findings)
 EQCHECK_NOTE_GATES = each clock gate of the netlist stands for an enable of its registers (clock_gates as_enables)
+EQCHECK_NOTE_RACE = a clock edge does not count as a reset ends (race hold): each reset of the top is released by a \
+  synchronizer a clock-to-output after an edge, and sign-off's removal checks hold every register's reset pin past it
 
 comma := ,
 empty :=
@@ -37,6 +39,7 @@ $(1)_EQCHECK_NETLIST ?= build/$(1)/$$($(1)_VIEWS_STAGE).v
 $(1)_EQCHECK_DIR ?= build/eqcheck/$(1)
 $(1)_EQCHECK_GOLDEN_X ?= free
 $(1)_EQCHECK_CLOCK_GATES ?= as_cells
+$(1)_EQCHECK_RACE ?=
 $(1)_EQCHECK_LIBS = $$(CELL_LIB_SLOW) \
                     $$(filter-out $$(foreach box,$$($(1)_BLACKBOXES),%/$$(box)_slow.lib),$$($(1)_MACRO_LIBS_SLOW))
 $(1)_EQCHECK_CONTROL_RULE = $$(if $$(word 2,$$($(1)_EQCHECK_CLOCKS)),off,on)
@@ -63,10 +66,12 @@ $(1)-eqcheck: $$(filter build/kit/%,$$($(1)_EQCHECK_LIBS))
 	  -e "s|@BUDGET@|$$(EQCHECK_BUDGET)|" \
 	  -e "s|@CLOCK_GATES@|$$($(1)_EQCHECK_CLOCK_GATES)|" \
 	  $$(EQCHECK_JOB) > $$($(1)_EQCHECK_DIR)/job.yaml
+	@$$(if $$($(1)_EQCHECK_RACE),echo "race: $$($(1)_EQCHECK_RACE)" >> $$($(1)_EQCHECK_DIR)/job.yaml)
 	@echo "equivalence of $(1): functional mode, $$(EQCHECK_CONSTANTS), without $$(EQCHECK_REMOVED_PORTS)"
 	@$$(if $$(filter off,$$($(1)_EQCHECK_CONTROL_RULE)),echo "equivalence of $(1): $$(EQCHECK_NOTE_CLOCKS)")
 	@$$(if $$(filter dont_care,$$($(1)_EQCHECK_GOLDEN_X)),echo "equivalence of $(1): $$(EQCHECK_NOTE_X)")
 	@$$(if $$(filter as_enables,$$($(1)_EQCHECK_CLOCK_GATES)),echo "equivalence of $(1): $$(EQCHECK_NOTE_GATES)")
+	@$$(if $$(filter hold,$$($(1)_EQCHECK_RACE)),echo "equivalence of $(1): $$(EQCHECK_NOTE_RACE)")
 	@(cd $$$$(readlink -f $$($(1)_EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1); \
 	  status=$$$$?; \
 	  grep -h "Verdict:" $$($(1)_EQCHECK_DIR)/eqcheck.out | sed 's/^.*Verdict: /equivalence of $(1): /'; \
@@ -80,17 +85,38 @@ $(foreach level,$(LEVELS),$(eval $(call eqcheck_rules,$(level))))
 # Prove the top's netlist equal to the RTL of release 1.1
 # The patch turns the gated units back into those of release 1.1, whose banks load through multiplexers,
 # so a pass shows that every gated bank loads in the same cycles as before. Gates that open in reset
-# differ only while the reset clears their banks.
-GATING_REFERENCE := build/eqcheck/gating_reference
+# differ only while the reset clears their banks, and at the edge that ends the reset: there a gated bank
+# sees an edge that the release 1.1 bank ignores, which only counts if the edge could also end the reset.
+# The job therefore takes race hold, which the reset synchronizers and sign-off's removal checks bear out.
+GATING_REFERENCE ?= build/eqcheck/gating_reference
 GATING_PATCH := checks/clock_gates/release_1.1_rtl.patch
+GATING_DIR ?= build/eqcheck/gating_soapberry_acq
+GATING_FAULT ?= true
 
-.PHONY: gating-equivalence
+.PHONY: gating-equivalence gating-equivalence-bad
 gating-equivalence:
 	@rm -rf $(GATING_REFERENCE)
 	@mkdir -p $(GATING_REFERENCE)
 	@cp -r rtl $(GATING_REFERENCE)/
 	@patch -s -d $(GATING_REFERENCE) -p1 < $(GATING_PATCH) || { echo "gating equivalence: FAIL, the patch does not apply"; exit 1; }
+	@$(GATING_FAULT)
 	@echo "gating equivalence: $(soapberry_acq_EQCHECK_NETLIST) against the RTL of release 1.1"
-	@$(MAKE) --no-print-directory soapberry_acq-eqcheck soapberry_acq_EQCHECK_DIR=build/eqcheck/gating_soapberry_acq \
-	  soapberry_acq_EQCHECK_CLOCK_GATES=as_enables \
+	@$(MAKE) --no-print-directory soapberry_acq-eqcheck soapberry_acq_EQCHECK_DIR=$(GATING_DIR) \
+	  soapberry_acq_EQCHECK_CLOCK_GATES=as_enables soapberry_acq_EQCHECK_RACE=hold \
 	  soapberry_acq_RTL="$(addprefix $(GATING_REFERENCE)/,$(soapberry_acq_RTL))"
+
+# Show that the proof fails on a reference whose code word also loads on a write to the dwell word
+# That load condition differs from the netlist's gate enable, and a read of the code word shows it.
+GATING_BAD := build/eqcheck/gating_bad
+gating-equivalence-bad:
+	@rm -rf $(GATING_BAD)
+	@if $(MAKE) --no-print-directory gating-equivalence GATING_REFERENCE=$(GATING_BAD)/reference \
+	  GATING_DIR=$(GATING_BAD)/proof \
+	  GATING_FAULT="perl -0pi -e 's/if \(write_word == ADDRESS_CODE\) begin/if (write_word == ADDRESS_DWELL) begin/ or die' \
+	    $(GATING_BAD)/reference/rtl/top/acq_register_file.sv" > $(GATING_BAD).log 2>&1; then \
+	  echo "gating equivalence bad input: FAIL, the proof passed a reference whose code word loads on a dwell write"; \
+	  exit 1; \
+	elif grep -q "^equivalence of soapberry_acq: NOT-EQUIVALENT" $(GATING_BAD).log; then \
+	  echo "gating equivalence bad input: PASS, the proof failed: $$(python3 -c "import json; \
+	    print(json.load(open('$(GATING_BAD)/proof/report.json'))['why'])")"; \
+	else echo "gating equivalence bad input: FAIL, the proof failed for another reason, see $(GATING_BAD).log"; exit 1; fi
