@@ -32,7 +32,7 @@ TOP_SRAM_LIBS_FAST = $(filter-out %/acq_slice_fast.lib,$(soapberry_acq_MACRO_LIB
 
 checks: $(foreach level,$(CHECK_LEVELS),check-scan-$(level) check-targets-$(level) check-current-density-$(level)) \
         check-four-state check-handshake-edges check-handshake-edges-timed check-reset-order check-flat-timing \
-        check-tm2-spacing check-gating-lockstep
+        check-tm2-spacing check-gating-lockstep gating-equivalence
 
 # Shift through every chain of the slice
 check-scan-acq_slice: $(acq_slice_MACRO_LIBS_SLOW)

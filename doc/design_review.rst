@@ -590,11 +590,12 @@ specification and the plan alone before the RTL changed. The plan then gated
        bit of the top is compared at every ``clk`` edge. An equivalence proof
        against the release 1.1 RTL was written too.
      - ``make check-gating-lockstep``; ``make gating-equivalence``.
-     - partly: the comparison passes on 3,880 bits in ten runs (again on
-       the patch written anew in release 1.3, after ee45af2 had left the
-       first one unapplied; it is one of ``make checks`` since); the proof
-       ends not equivalent for a cause not found, and stays listed in
-       signoff/pending
+     - closed in release 1.3: the comparison passes on 3,880 bits in ten
+       runs (again on the patch written anew, after ee45af2 had left the
+       first one unapplied); the proof passes in modes replace, reset and
+       settled once a clock edge is taken not to count as the reset ends
+       (``race: hold``, borne out by the synchronizers and sign-off's removal
+       checks), and fails on its bad input; both are in ``make checks``
    * - RG-9
      - The eight-flop and 10% limits do not follow from the cost figures.
      - low

@@ -736,8 +736,13 @@ that an enable leaves out does not fire the assertions. ``make
 check-gating-lockstep`` therefore runs the gated top and its release 1.1 RTL
 on all ten bench runs and compares every register bit of the top at every
 ``clk`` edge. An equivalence proof against the release 1.1 RTL (``make
-gating-equivalence``) was also written, and fails for a cause not yet found
-(listed in signoff/pending). The bank activity run shows every gate's enable
+gating-equivalence``) stands beside it. Each gate opens for reset, so at the
+edge that ends the synchronized reset a gated bank sees an edge that release
+1.1's bank, with its enable low, ignores; it matters only if that edge could
+also count as the reset ends. The synchronizers release the reset a
+clock-to-output after an edge, and sign-off's removal checks hold every reset
+pin past it, so the proof takes the edge as not counting (``race: hold``) and
+passes; without that it ended not equivalent. The bank activity run shows every gate's enable
 high and low on the bench's runs. The scan shift check runs through the gated
 banks with ``scan_en`` high.
 
