@@ -592,10 +592,9 @@ specification and the plan alone before the RTL changed. The plan then gated
      - ``make check-gating-lockstep``; ``make gating-equivalence``.
      - closed in release 1.3: the comparison passes on 3,880 bits in ten
        runs (again on the patch written anew, after ee45af2 had left the
-       first one unapplied); the proof passes in modes replace, reset and
-       settled once a clock edge is taken not to count as the reset ends
-       (``race: hold``, borne out by the synchronizers and sign-off's removal
-       checks), and fails on its bad input; both are in ``make checks``
+       first one unapplied); the proof passes from any power-up, after a
+       reset and after a few settling cycles, once a clock edge is taken not to count as the reset ends
+       (borne out by the synchronizers and sign-off's removal checks), and fails on its bad input; both are in ``make checks``
    * - RG-9
      - The eight-flop and 10% limits do not follow from the cost figures.
      - low

@@ -741,7 +741,7 @@ edge that ends the synchronized reset a gated bank sees an edge that release
 1.1's bank, with its enable low, ignores; it matters only if that edge could
 also count as the reset ends. The synchronizers release the reset a
 clock-to-output after an edge, and sign-off's removal checks hold every reset
-pin past it, so the proof takes the edge as not counting (``race: hold``) and
+pin past it, so the proof takes the edge as not counting, and
 passes; without that it ended not equivalent. The bank activity run shows every gate's enable
 high and low on the bench's runs. The scan shift check runs through the gated
 banks with ``scan_en`` high.
