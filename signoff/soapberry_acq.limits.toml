@@ -69,7 +69,8 @@ max = 1600
 figure = "bench_period_cycles"
 max = 13000
 
-# Outline fixed at RTL freeze (3,377.28 x 2,036.16 um)
+# Outline fixed at RTL freeze (3,377.28 x 2,036.16 um = 6,876,682 um2), neither larger nor smaller
 [[goal]]
 figure = "die_area_um2"
+min = 6876000
 max = 6877000
