@@ -114,7 +114,7 @@ reason = "the top's flops are swapped to scan flops and stitched by location in 
 
 # Supply feed points
 # The parent feeds each TopMetal2 strap at its west and east ends, on the die edges; the points are the
-# centres of the strap ends that the grid gives as pins, 33 straps of each net in the outline of release 1.3.
+# centres of the strap ends that the grid gives as pins, 34 straps of each net in the frozen outline.
 [power]
 sources.VDD = [
   ["TopMetal2", 1.00, 49.34], ["TopMetal2", 1.00, 109.34], ["TopMetal2", 1.00, 169.34],
@@ -128,17 +128,18 @@ sources.VDD = [
   ["TopMetal2", 1.00, 1489.34], ["TopMetal2", 1.00, 1549.34], ["TopMetal2", 1.00, 1609.34],
   ["TopMetal2", 1.00, 1669.34], ["TopMetal2", 1.00, 1729.34], ["TopMetal2", 1.00, 1789.34],
   ["TopMetal2", 1.00, 1849.34], ["TopMetal2", 1.00, 1909.34], ["TopMetal2", 1.00, 1969.34],
-  ["TopMetal2", 3303.32, 49.34], ["TopMetal2", 3303.32, 109.34], ["TopMetal2", 3303.32, 169.34],
-  ["TopMetal2", 3303.32, 229.34], ["TopMetal2", 3303.32, 289.34], ["TopMetal2", 3303.32, 349.34],
-  ["TopMetal2", 3303.32, 409.34], ["TopMetal2", 3303.32, 469.34], ["TopMetal2", 3303.32, 529.34],
-  ["TopMetal2", 3303.32, 589.34], ["TopMetal2", 3303.32, 649.34], ["TopMetal2", 3303.32, 709.34],
-  ["TopMetal2", 3303.32, 769.34], ["TopMetal2", 3303.32, 829.34], ["TopMetal2", 3303.32, 889.34],
-  ["TopMetal2", 3303.32, 949.34], ["TopMetal2", 3303.32, 1009.34], ["TopMetal2", 3303.32, 1069.34],
-  ["TopMetal2", 3303.32, 1129.34], ["TopMetal2", 3303.32, 1189.34], ["TopMetal2", 3303.32, 1249.34],
-  ["TopMetal2", 3303.32, 1309.34], ["TopMetal2", 3303.32, 1369.34], ["TopMetal2", 3303.32, 1429.34],
-  ["TopMetal2", 3303.32, 1489.34], ["TopMetal2", 3303.32, 1549.34], ["TopMetal2", 3303.32, 1609.34],
-  ["TopMetal2", 3303.32, 1669.34], ["TopMetal2", 3303.32, 1729.34], ["TopMetal2", 3303.32, 1789.34],
-  ["TopMetal2", 3303.32, 1849.34], ["TopMetal2", 3303.32, 1909.34], ["TopMetal2", 3303.32, 1969.34],
+  ["TopMetal2", 1.00, 2029.34], ["TopMetal2", 3376.28, 49.34], ["TopMetal2", 3376.28, 109.34],
+  ["TopMetal2", 3376.28, 169.34], ["TopMetal2", 3376.28, 229.34], ["TopMetal2", 3376.28, 289.34],
+  ["TopMetal2", 3376.28, 349.34], ["TopMetal2", 3376.28, 409.34], ["TopMetal2", 3376.28, 469.34],
+  ["TopMetal2", 3376.28, 529.34], ["TopMetal2", 3376.28, 589.34], ["TopMetal2", 3376.28, 649.34],
+  ["TopMetal2", 3376.28, 709.34], ["TopMetal2", 3376.28, 769.34], ["TopMetal2", 3376.28, 829.34],
+  ["TopMetal2", 3376.28, 889.34], ["TopMetal2", 3376.28, 949.34], ["TopMetal2", 3376.28, 1009.34],
+  ["TopMetal2", 3376.28, 1069.34], ["TopMetal2", 3376.28, 1129.34], ["TopMetal2", 3376.28, 1189.34],
+  ["TopMetal2", 3376.28, 1249.34], ["TopMetal2", 3376.28, 1309.34], ["TopMetal2", 3376.28, 1369.34],
+  ["TopMetal2", 3376.28, 1429.34], ["TopMetal2", 3376.28, 1489.34], ["TopMetal2", 3376.28, 1549.34],
+  ["TopMetal2", 3376.28, 1609.34], ["TopMetal2", 3376.28, 1669.34], ["TopMetal2", 3376.28, 1729.34],
+  ["TopMetal2", 3376.28, 1789.34], ["TopMetal2", 3376.28, 1849.34], ["TopMetal2", 3376.28, 1909.34],
+  ["TopMetal2", 3376.28, 1969.34], ["TopMetal2", 3376.28, 2029.34],
 ]
 sources.VSS = [
   ["TopMetal2", 1.00, 31.34], ["TopMetal2", 1.00, 91.34], ["TopMetal2", 1.00, 151.34],
@@ -152,15 +153,16 @@ sources.VSS = [
   ["TopMetal2", 1.00, 1471.34], ["TopMetal2", 1.00, 1531.34], ["TopMetal2", 1.00, 1591.34],
   ["TopMetal2", 1.00, 1651.34], ["TopMetal2", 1.00, 1711.34], ["TopMetal2", 1.00, 1771.34],
   ["TopMetal2", 1.00, 1831.34], ["TopMetal2", 1.00, 1891.34], ["TopMetal2", 1.00, 1951.34],
-  ["TopMetal2", 3303.32, 31.34], ["TopMetal2", 3303.32, 91.34], ["TopMetal2", 3303.32, 151.34],
-  ["TopMetal2", 3303.32, 211.34], ["TopMetal2", 3303.32, 271.34], ["TopMetal2", 3303.32, 331.34],
-  ["TopMetal2", 3303.32, 391.34], ["TopMetal2", 3303.32, 451.34], ["TopMetal2", 3303.32, 511.34],
-  ["TopMetal2", 3303.32, 571.34], ["TopMetal2", 3303.32, 631.34], ["TopMetal2", 3303.32, 691.34],
-  ["TopMetal2", 3303.32, 751.34], ["TopMetal2", 3303.32, 811.34], ["TopMetal2", 3303.32, 871.34],
-  ["TopMetal2", 3303.32, 931.34], ["TopMetal2", 3303.32, 991.34], ["TopMetal2", 3303.32, 1051.34],
-  ["TopMetal2", 3303.32, 1111.34], ["TopMetal2", 3303.32, 1171.34], ["TopMetal2", 3303.32, 1231.34],
-  ["TopMetal2", 3303.32, 1291.34], ["TopMetal2", 3303.32, 1351.34], ["TopMetal2", 3303.32, 1411.34],
-  ["TopMetal2", 3303.32, 1471.34], ["TopMetal2", 3303.32, 1531.34], ["TopMetal2", 3303.32, 1591.34],
-  ["TopMetal2", 3303.32, 1651.34], ["TopMetal2", 3303.32, 1711.34], ["TopMetal2", 3303.32, 1771.34],
-  ["TopMetal2", 3303.32, 1831.34], ["TopMetal2", 3303.32, 1891.34], ["TopMetal2", 3303.32, 1951.34],
+  ["TopMetal2", 1.00, 2011.34], ["TopMetal2", 3376.28, 31.34], ["TopMetal2", 3376.28, 91.34],
+  ["TopMetal2", 3376.28, 151.34], ["TopMetal2", 3376.28, 211.34], ["TopMetal2", 3376.28, 271.34],
+  ["TopMetal2", 3376.28, 331.34], ["TopMetal2", 3376.28, 391.34], ["TopMetal2", 3376.28, 451.34],
+  ["TopMetal2", 3376.28, 511.34], ["TopMetal2", 3376.28, 571.34], ["TopMetal2", 3376.28, 631.34],
+  ["TopMetal2", 3376.28, 691.34], ["TopMetal2", 3376.28, 751.34], ["TopMetal2", 3376.28, 811.34],
+  ["TopMetal2", 3376.28, 871.34], ["TopMetal2", 3376.28, 931.34], ["TopMetal2", 3376.28, 991.34],
+  ["TopMetal2", 3376.28, 1051.34], ["TopMetal2", 3376.28, 1111.34], ["TopMetal2", 3376.28, 1171.34],
+  ["TopMetal2", 3376.28, 1231.34], ["TopMetal2", 3376.28, 1291.34], ["TopMetal2", 3376.28, 1351.34],
+  ["TopMetal2", 3376.28, 1411.34], ["TopMetal2", 3376.28, 1471.34], ["TopMetal2", 3376.28, 1531.34],
+  ["TopMetal2", 3376.28, 1591.34], ["TopMetal2", 3376.28, 1651.34], ["TopMetal2", 3376.28, 1711.34],
+  ["TopMetal2", 3376.28, 1771.34], ["TopMetal2", 3376.28, 1831.34], ["TopMetal2", 3376.28, 1891.34],
+  ["TopMetal2", 3376.28, 1951.34], ["TopMetal2", 3376.28, 2011.34],
 ]

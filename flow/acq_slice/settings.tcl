@@ -10,12 +10,12 @@ set utilization_target 0.63
 set placement_growth 1.11
 
 # Size the core
-# The height is the one derived from the synthesized area at RTL freeze, which the two SRAM strips and
-# the north band need. The width was 820.32 um up to release 1.2 (die 824.16 x 1,712.34 um); placed as
-# sign-off reads timing, without cures of coupling, the slice filled 60.0% of those rows, and 802.08 um
-# brings it to the 63% target.
-set core_width 802.08
-set core_height 1704.78
+# The frozen die holds more than the slices and the strip need at their targets, so both levels place
+# below them. The slice's core is six rows taller than the 1,704.78 um that the two SRAM strips and the
+# north band took from the synthesized area at RTL freeze, and its width shares the rest between the
+# slices and the strip, each within two points of its target.
+set core_width 799.20
+set core_height 1727.46
 set north_band_least 60.0
 
 # Keep cells off the macros

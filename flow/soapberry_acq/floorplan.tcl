@@ -51,38 +51,32 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set track_y 0.42
 
-# Size the die across four slices and three channels
-# Slice origins stand on the site grid and on a row, so that the slices' pins meet the top's tracks.
-set margin_x [snap $die_margin $site_width ceil]
+# Stand the slices in the frozen die
+# Slice origins stand on the site grid and on a row, so that the slices' pins meet the top's tracks. The
+# west margin takes half of what the slices and channels leave, and the east margin the rest.
 set margin_y [snap $die_margin $row_height ceil]
-set slice_pitch [snap [expr {$slice_width + $channel_width}] $site_width ceil]
-set die_width [snap [expr {2 * $margin_x + 3 * $slice_pitch + $slice_width}] $site_width ceil]
-
-# Size the strip from the synthesized area
-# The rows must hold the cells, with every flop counted as a scan flop and room for placement repair, at
-# the utilization target, beside the chip buffers and their halos. A buffer stands on a row edge, so its
-# halo cuts whole rows below it and the row that its top halo reaches.
-set cell_area [report_cell_area $::env(BUILD)/reports/2_floorplan_area.rpt]
-set row_length [expr {$die_width - 2 * $margin_x}]
-set buffer_rows [expr {int(ceil($macro_halo / $row_height)) + int(ceil(($buffer_height + $macro_halo) / $row_height))}]
-set buffer_blocked [expr {[llength $buffers] * ($buffer_width + 2 * $macro_halo) * $buffer_rows * $row_height}]
-if {$strip_height eq ""} {
-  set needed [expr {$cell_area * (1.0 + $placement_growth) / $utilization_target + $buffer_blocked}]
-  set rows_height [snap [expr {$needed / $row_length}] $row_height ceil]
-} else {
-  set rows_height [snap [expr {$strip_height - $macro_halo - $north_margin}] $row_height floor]
+set slice_pitch [snap [expr {$slice_width + $channel_width}] $site_width floor]
+set margin_x [snap [expr {($die_width - 3 * $slice_pitch - $slice_width) / 2.0}] $site_width floor]
+if {$margin_x < $die_margin} {
+  error [format "four slices %.2f um wide and three channels of %.2f um leave a margin of %.2f um" \
+    $slice_width [expr {$slice_pitch - $slice_width}] $margin_x]
 }
+
+# Give the strip the rows above the slices
+# The rows start one halo above the slices and end one margin below the north edge.
 set rows_y [expr {$margin_y + [snap [expr {$slice_height + $macro_halo}] $row_height ceil]}]
-set die_height [snap [expr {$rows_y + $rows_height + $north_margin}] $track_y ceil]
-puts [format "outline: %.2f x %.2f um (%.3f mm2), strip rows %.2f um tall" \
-  $die_width $die_height [expr {$die_width * $die_height / 1e6}] $rows_height]
+set rows_top [expr {$margin_y + [snap [expr {$die_height - $north_margin - $margin_y}] $row_height floor]}]
+set rows_height [expr {$rows_top - $rows_y}]
+report_cell_area $::env(BUILD)/reports/2_floorplan_area.rpt
+puts [format "outline: %.2f x %.2f um (%.3f mm2), channels %.2f um, strip rows %.2f um tall" \
+  $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$slice_pitch - $slice_width}] $rows_height]
 
 # Make the die and the rows
 # The core spans the whole die within the margin, so that the top straps cover the slices too, and only
 # the strip keeps its rows.
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$rows_y + $rows_height}]]
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] $rows_top]
 foreach row [$block getRows] {
   if {[[$row getBBox] yMin] < round($rows_y * $dbu)} {
     odb::dbRow_destroy $row

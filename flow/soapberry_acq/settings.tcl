@@ -2,17 +2,22 @@
 
 # Aim utilization
 # Cells with scan flops over the strip's rows, which leave out the slices, channels, chip buffers and
-# their halos, measured after placement.
+# their halos, measured after placement. The strip's height follows from the frozen die and the slices'
+# height, which is chosen for it.
 set utilization_target 0.61
 
-# Allow for placement repair
-# Synthesis area grows by the buffers and resizing of placement repair before utilization is measured.
-set placement_growth 0.07
+# Fix the outline
+# The die and its pins are those of RTL freeze, which the channel processor's floorplan is laid out
+# against. The slices stand in it as wide apart as the channels allow, and the strip takes the rows above
+# them.
+set die_width 3377.28
+set die_height 2036.16
 
 # Space the slices
-# No top cell or signal wire needs the channels, which carry only a supply strap pair each, so they
-# stay narrow.
-set channel_width 20.0
+# No top cell or signal wire needs the channels, which carry only a supply strap pair each. They are
+# as wide as the specification allows, and the die margins take what the slices and channels leave of
+# the frozen width.
+set channel_width 40.0
 
 # Keep cells off the macros
 # The halo leaves room to reach the pins of the chip buffers and of the slices' north edges.
@@ -22,12 +27,6 @@ set macro_halo 12.0
 # The west, east and south margins carry only the top straps, which run out to the die edges.
 set die_margin 10.0
 set north_margin 6.0
-
-# Size the strip
-# The height was 309.06 um up to release 1.2 (die 3,377.28 x 2,036.16 um), derived from the synthesized
-# area at RTL freeze. Release 1.2's clock gates took out the enable multiplexers of 2,813 flops, and the
-# top placed at 53.4% of those rows; 292 um, with the narrower slices, brings it back to its 61%.
-set strip_height 292.0
 
 # Row the chip buffers across the middle of the strip
 # Pins face south toward the broadcast registers. The gaps between buffers pass wires and cells from the
