@@ -344,6 +344,31 @@ check-targets-$(1):
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call targets_rule,$(level))))
 
+# Feed the top's targets check a layout whose die and one pin have moved off RTL freeze
+TARGETS_BAD_OUT = build/checks/targets_bad
+check-targets-bad:
+	@mkdir -p $(TARGETS_BAD_OUT)
+	@python3 checks/frozen_outline/plant.py $(call check_def,soapberry_acq) $(TARGETS_BAD_OUT)/moved.def
+	@env $(soapberry_acq_ENV) TARGETS_DEF=$(TARGETS_BAD_OUT)/moved.def TARGETS_STAGE=$(CHECK_STAGE) \
+	  $(OPENROAD_CHECK) checks/targets.tcl > $(TARGETS_BAD_OUT)/run.log 2>&1; status=$$?; \
+	  grep "^FAIL" $(TARGETS_BAD_OUT)/run.log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL  die " $(TARGETS_BAD_OUT)/run.log \
+	     && grep -q "^FAIL  pin-positions .* 1 pins missing or moved" $(TARGETS_BAD_OUT)/run.log; then \
+	    echo "targets bad input: PASS, the check failed on the moved die edge and the moved pin"; \
+	  else echo "targets bad input: FAIL, the check did not fail as expected (exit $$status)"; exit 1; fi
+
+# Write the reference of the frozen outline from the top's floorplan at RTL freeze
+FROZEN_COMMIT := 24af85a
+FROZEN_SOURCE = build/frozen_outline/source
+.PHONY: frozen-outline check-targets-bad
+frozen-outline:
+	@rm -rf $(FROZEN_SOURCE) && git clone -q . $(FROZEN_SOURCE) && git -C $(FROZEN_SOURCE) checkout -q $(FROZEN_COMMIT)
+	@$(MAKE) -C $(FROZEN_SOURCE) soapberry_acq-floorplan THREADS=$(THREADS)
+	@env PLATFORM=$(PLATFORM) FROZEN_COMMIT=$(FROZEN_COMMIT) FROZEN_DEF=$(FROZEN_SOURCE)/build/soapberry_acq/2_floorplan.def \
+	  FROZEN_LEFS="$(FROZEN_SOURCE)/build/acq_slice/views/acq_slice.lef $(TOP_SRAM_LEFS)" \
+	  FROZEN_OUT=checks/frozen_outline/reference.txt $(OPENROAD_CHECK) checks/frozen_outline/write_reference.tcl \
+	  | grep "^frozen outline"
+
 # Time the top and the four slices flat, per mode and corner
 # At the placed stage, parasitics are estimated from each level's DEF; at the final stage, sign-off's
 # extracted files are read.

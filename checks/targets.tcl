@@ -10,6 +10,7 @@ set outline_max_mm2 7.0
 set aspect_target 1.6
 set aspect_tolerance 0.1
 set banned_max_share 0.03
+set frozen_outline [expr {[info exists ::env(FROZEN_OUTLINE)] ? $::env(FROZEN_OUTLINE) : "checks/frozen_outline/reference.txt"}]
 set level $::env(LEVEL)
 set def_file $::env(TARGETS_DEF)
 set passed 0
@@ -169,6 +170,33 @@ if {[dict get $level_targets whole_outline]} {
     [format "%.3f : 1, about %.1f : 1 (within %.1f)" $aspect $aspect_target $aspect_tolerance]
 } else {
   puts [format "outline %.2f x %.2f um" $width $height]
+}
+
+# Hold the die and every pin shape to those of RTL freeze
+if {[dict get $level_targets whole_outline]} {
+  set reference_file $frozen_outline
+  if {![file readable $reference_file]} {
+    stop "cannot read $reference_file"
+  }
+  source checks/frozen_outline/outline.tcl
+  set reference [read_outline $reference_file]
+  set present [outline_lines]
+  if {[llength $reference] < 2 || [lindex $reference 0 0] ne "die"} {
+    stop "$reference_file holds no die and pins"
+  }
+  lassign [lrange [lindex $reference 0] 1 end] x0 y0 x1 y1
+  set frozen_width [expr {($x1 - $x0) / $dbu}]
+  set frozen_height [expr {($y1 - $y0) / $dbu}]
+  verdict [expr {[lindex $reference 0] eq [lindex $present 0]}] die \
+    [format "%.2f x %.2f um, at RTL freeze %.2f x %.2f um" $width $height $frozen_width $frozen_height]
+  set reference_pins [lrange $reference 1 end]
+  set present_pins [lrange $present 1 end]
+  set moved [lmap line $reference_pins {if {$line in $present_pins} continue; lindex $line 1}]
+  set added [lmap line $present_pins {if {$line in $reference_pins} continue; lindex $line 1}]
+  set moved [lsort -unique $moved]
+  set added [lsort -unique $added]
+  verdict [expr {[llength $moved] == 0 && [llength $added] == 0}] pin-positions \
+    [string trim "[llength $reference_pins] pin shapes of RTL freeze, [llength $moved] pins missing or moved [lrange $moved 0 4], [llength $added] pins with new shapes [lrange $added 0 4]"]
 }
 
 # Put every signal pin on the north edge
