@@ -83,7 +83,8 @@ set_multicycle_path -hold -start 1 -from $handshake_enable -to $handshake_output
 
 # Time the scan ports against the core clock
 # Scan enable is held low in this mode, so the ports get only a fifth of the core period outside. That
-# leaves its tree the time to reach the far slices by the slices' own input budget of 4.6 ns.
+# leaves its tree 1.5 ns to reach the far slices within the slices' own input budget of 3.0 ns for scan
+# enable, which they share with the reset.
 set_input_delay {*}$core -max 1.5 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 1.5 [get_ports scan_out*]
