@@ -112,10 +112,12 @@ Chip input
 
 The front end presents a chip by holding ``chip_valid`` high for one ``fe_clk``
 cycle, nominally every eighth cycle (10.23 Mchip/s). Chips may arrive closer
-together, down to one every two ``fe_clk`` cycles, for short bursts of up to
-eight chips. A chip that arrives while the engine is disabled, while ``rst_n``
-or ``fe_rst_n`` is asserted, or at or before the second ``fe_clk`` edge after
-the later of the two rises, is discarded. An AXI reset does not affect the chips.
+together, down to one every two ``fe_clk`` cycles, as long as no stretch of
+``fe_clk`` cycles holds more than eight chips beyond one for every eight
+cycles. A chip that enters the engine while it is disabled is discarded. So is
+a chip that arrives while ``rst_n`` or ``fe_rst_n`` is asserted, or at or
+before the second ``fe_clk`` edge after the later of the two rises. An AXI
+reset does not affect the chips.
 
 The chips cross into the ``clk`` domain through a FIFO of eight chips. The core
 side takes one chip in every ``clk`` cycle in which one is waiting, which is
@@ -142,6 +144,11 @@ sees the other's count through two edges of its own clock:
 - The core side takes one chip at each ``clk`` edge at which the chips stored,
   as they stood at the second ``clk`` edge before it, exceed the chips taken.
 - A core or front-end reset empties the FIFO.
+
+A chip enters the engine at the ``clk`` edge after the one at which the core
+side takes it. The engine judges it at that edge. It is discarded if
+``CTRL.enable`` is 0, and otherwise it starts a dwell or joins the dwell being
+received.
 
 Operation
 ---------
@@ -233,10 +240,12 @@ chip after the last chip of the previous one, with no gap, so dwells follow
 each other for as long as the engine stays enabled. Each dwell takes the
 configuration in force at its first chip (see `Staged configuration`_).
 
-Processing of a period starts once its last chip has been stored and runs
-while the next period is received, so the first record of a dwell leaves
-at most ``PERIOD_CYCLES`` plus 1,100 ``clk`` cycles after the dwell's last chip
-has been stored. The 1,100 cycles are mostly the code-phase mapping. Four lanes process all 16 bins in every period.
+Processing of a period starts once its last chip has entered the engine and
+runs while the next period is received. When no earlier record is waiting, the
+first record of a dwell is on ``cand_data`` at most ``PERIOD_CYCLES`` plus
+1,100 ``clk`` cycles after the ``fe_clk`` edge that stores the dwell's last
+chip in the chip FIFO. The 1,100 cycles are mostly the code-phase mapping. Four
+lanes process all 16 bins in every period.
 
 The RTL supports four lanes a slice only. ``LANES`` in the package sizes the
 broadcast and the slice's vectors, but the work of a slot does not follow it:
@@ -310,7 +319,9 @@ ignored. Bits that the table does not name read as 0, and every register,
 counters included, resets to the value given or else to 0. Both responses are always
 OKAY. Writes honour ``s_axi_wstrb`` byte by byte. Fields marked S are staged:
 writes go to a staged copy, reads return the staged copy, and the engine uses
-them only after a commit.
+them only after a commit. A write takes effect at the ``clk`` edge one cycle
+after its handshake. A chip that enters the engine at that edge sees the value
+before the write.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +342,8 @@ them only after a commit.
      - [1] commit
      - W1
      - Writing 1 requests a commit of the staged configuration. Reads as 1
-       while the commit is pending.
+       while a commit is pending, also one made by setting ``CTRL.enable``
+       from 0, until the next dwell's first chip.
    * -
      -
      - [2] clear
@@ -430,10 +442,15 @@ Requests on one address or resource
      - Outcome
    * - A read and a write of one register accepted in the same cycle
      - The read returns the value before the write.
+   * - A read accepted after a write's handshakes, before its response has
+       been taken
+     - The read returns the value after the write.
    * - Several outstanding writes or reads
      - The slave accepts one write and one read at a time. It raises
-       ``awready`` and ``wready`` together once both valids are high, and
-       takes no new write until ``bvalid`` has been accepted. Reads alike.
+       ``awready`` and ``wready`` together once both valids are high. For the
+       next write it raises them at the earliest on the edge after the one
+       that takes ``bvalid``. Reads work the same way, with ``arready`` and
+       ``rvalid``.
    * - A write of a staged field in the cycle of a dwell's first chip
      - The copy takes the value before the write. The write lands in the
        staged field and is used after the next commit.
@@ -468,17 +485,19 @@ the minimum lengths include the synchronizer delays.
        chip FIFO and chip input emptied, the dwell number 0. ``axi_aclk``
        makes no rising edge after the second ``clk`` edge that follows the
        falling pin, stops low by the third, without a short pulse, and
-       restarts after the release. The AXI4-Lite slave is
-       held in reset, with every ready and valid output low, and
+       restarts within 12 ``clk`` cycles after the pin rises. The AXI4-Lite
+       slave is held in reset, with every ready and valid output low, and
        ``cand_valid`` is low. ``cand_data`` is 0 from the second ``clk`` edge after the
        pin falls until the first record after the reset.
    * - ``fe_rst_n``
      - 6 ``fe_clk`` cycles (73 ns)
      - Empties the chip input register and the chip FIFO, and abandons the
-       dwell whose chips are being received. A dwell whose chips have all
-       been stored completes and sends its records. The abandoned dwell is not
-       counted, so the next dwell to be received takes its number. Registers,
-       the record queue and ``CTRL.enable`` keep their values. When the reset
+       dwell whose chips are being received. A dwell whose last chip enters
+       the engine at or before the second ``clk`` edge after the pin falls
+       completes and sends its records. Chips still in the FIFO are lost.
+       The abandoned dwell is not counted, so the next dwell to be received
+       takes its number. Registers, the record queue and ``CTRL.enable``
+       keep their values. When the reset
        ends and the engine is enabled, a new dwell starts at the next chip with
        the configuration in force (a pending commit applies there).
    * - ``axi_rst_n``
@@ -509,11 +528,14 @@ resets a domain. With ``scan_en`` high as well, the eight chains shift on
 ``c mod 2`` of slice ``c / 2`` and a share of the top level's registers to
 ``scan_out[c]``.
 
-Test mode is meant for scan. The AXI4-Lite port still hands shake in it, one
-transfer at a time, but a read returns the word of the read before it, and the
+Test mode is meant for scan. The AXI4-Lite port still takes one write and one
+read at a time in it, but a read returns the word of the read before it, and the
 first read after a core reset returns 0, because with ``axi_clk`` running
 from ``clk`` the slave takes the register file's read data at the same edge at
-which the register file loads it.
+which the register file loads it. Because the resets follow their pins, a
+reset in test mode discards chips only while ``rst_n`` or ``fe_rst_n`` is low.
+A chip sampled at the first ``clk`` edge after the later of the two rises is
+stored.
 
 Pin order
 ---------

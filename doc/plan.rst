@@ -310,13 +310,15 @@ The front-end clock is asynchronous to both, and only the FIFO crosses it.
      - Structure
    * - ``rst_n``
      - ``clk``
-     - Asserts at once and is released through a synchronizer. It stops the
-       divider through its D input, so ``axi_aclk`` stops low without a short
-       pulse. Its minimum length covers three ``fe_clk`` cycles and the
-       front-end synchronizer.
+     - Synchronized on both edges. The synchronizer has no reset of its own,
+       so the reset acts from the second ``clk`` edge after the pin falls. It
+       stops the divider through its D input, so ``axi_aclk`` stops low
+       without a short pulse. Its minimum length covers three ``fe_clk``
+       cycles and the front-end synchronizer.
    * - ``fe_rst_n``
      - ``fe_clk``
-     - Asserts at once and is released through a synchronizer. The chip input
+     - Synchronized on both edges in the same way, so it acts from the
+       second edge of each domain's clock after the pin falls. The chip input
        register and both FIFO sides are reset by either ``rst_n`` or
        ``fe_rst_n``, synchronized into each domain, so stale chips never lead
        a period.

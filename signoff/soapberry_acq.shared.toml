@@ -82,8 +82,10 @@ from = ["u_chip_fifo.memory*"]
 reason = "FIFO words, read only after the synchronized write pointer shows them written"
 
 # Reset inputs
-# Each reset asserts at once and is released through a two-stage synchronizer in its own domain. In
-# test mode every reset wrapper selects its pin in place of the synchronizer, so that scan shift never
+# Each reset pin is sampled on both edges by a two-stage synchronizer in every domain that it resets. The
+# stages have no reset of their own, so a reset acts from the second edge of each domain's clock after
+# the pin falls.
+# In test mode every reset wrapper selects its pin in place of the synchronizer, so that scan shift never
 # resets a domain, and shift mode holds the pins inactive.
 [[crossing]]
 scheme = "reset"
