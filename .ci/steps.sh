@@ -31,7 +31,7 @@ step model 5 python3 model/acq_model.py --selftest
 step function_acq_slice 60 signoff run signoff/acq_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_acq_slice
 step function_soapberry_acq 60 signoff run signoff/soapberry_acq.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function_soapberry_acq
 
-# flow at full size, as far as each level goes
+# flow at full size, as far as each level goes, with the routed-level check at its end
 step flow_acq_slice 60 make acq_slice
 step stream_merge_bad 10 make check-stream-merge-bad
 step early_acq_slice 20 signoff run signoff/acq_slice.toml --early build/acq_slice/3_place.def --out build/signoff/ci_early_acq_slice
@@ -40,8 +40,10 @@ step flow_soapberry_acq 60 make soapberry_acq
 step early_soapberry_acq 20 signoff run signoff/soapberry_acq.toml --early build/soapberry_acq/3_place.def --out build/signoff/ci_early_soapberry_acq
 step equivalence_soapberry_acq 30 make soapberry_acq-eqcheck
 
-# late kit update: the ECO of each level, its equivalence and its timing under the updated kit
+# late kit update: the ECO of each level with its routed-level check, that check on bad inputs, and
+# the ECO's equivalence and timing under the updated kit
 step eco 30 make eco
+step routed_level_bad 5 make check-route-bad
 step eco_equivalence_acq_slice 30 make acq_slice-eco-eqcheck
 step eco_equivalence_soapberry_acq 30 make soapberry_acq-eco-eqcheck
 step eco_timing_acq_slice 30 signoff run signoff/acq_slice_eco.toml --only slack,electrical,clocks --out build/signoff/ci_eco_timing_acq_slice

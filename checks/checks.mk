@@ -383,6 +383,24 @@ check-stream-merge-bad: build/acq_slice/final.gds
 	@checks/stream_merge/bad_inputs.sh build/acq_slice/6_stream.gds build/acq_slice/final.gds \
 	  build/checks/stream_merge_bad $(acq_slice_MACRO_GDS)
 
+# Give the scenes whose setup and hold slack each routed level reports, frozen and after the ECO
+ROUTE_SCENES_acq_slice := slow fast
+ROUTE_SCENES_soapberry_acq := slow fast shift_slow shift_fast
+
+# Feed the routed-level check planted copies of each level's final reports, frozen and after the ECO
+# Each case plants one fault in a copy of the real reports or one row in a pending list of its own, and all
+# but one must fail; a planted violation that its own row lists must be reported open.
+ROUTE_BAD_OUT := build/checks/route_bad
+ROUTE_BAD_LEVELS := acq_slice soapberry_acq
+
+.PHONY: check-route-bad
+check-route-bad: $(foreach level,$(ROUTE_BAD_LEVELS),build/$(level)/6_final.odb build/$(level)/eco/6_final.odb)
+	@rm -rf $(ROUTE_BAD_OUT)
+	@status=0; $(foreach level,$(ROUTE_BAD_LEVELS), \
+	  checks/routed_level/bad_inputs.sh $(level) build/$(level)/reports "$(ROUTE_SCENES_$(level))" $(ROUTE_BAD_OUT)/$(level) || status=1; \
+	  checks/routed_level/bad_inputs.sh $(level)_eco build/$(level)/eco/reports "$(ROUTE_SCENES_$(level))" $(ROUTE_BAD_OUT)/$(level)_eco || status=1;) \
+	  if [ $$status -eq 0 ]; then echo "route bad inputs: PASS"; else echo "route bad inputs: FAIL"; exit 1; fi
+
 # Measure TopMetal2 spacing beside wide lines in the top's GDS
 TM2_GDS ?= build/soapberry_acq/final.gds
 TM2_TOP ?= soapberry_acq

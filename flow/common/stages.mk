@@ -53,8 +53,9 @@ $(1)_ROUTED := $$(if $$($(1)_CTS),1)
 $(1)_VIEWS_STAGE := $$(if $$($(1)_ROUTED),6_final,3_place)
 
 .PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views \
-        $(1)-check $(1)-image $(1)-final-check $(1)-final-image clean-$(1)
-$(1): $(1)-place $(1)-views $(1)-image $(1)-check $$(if $$($(1)_ROUTED),$(1)-gds $(1)-final-check $(1)-final-image)
+        $(1)-check $(1)-image $(1)-final-check $(1)-final-image $(1)-route-check clean-$(1)
+$(1): $(1)-place $(1)-views $(1)-image $(1)-check \
+      $$(if $$($(1)_ROUTED),$(1)-gds $(1)-final-check $(1)-final-image $(1)-route-check)
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-place: build/$(1)/3_place.odb
@@ -184,6 +185,13 @@ $(1)-final-check: build/$(1)/6_final.odb
 	@env $$($(1)_ENV) CHECK_DEF=build/$(1)/6_final.def CHECK_STAGE=final openroad -exit -no_splash \
 	  -threads $$(THREADS) scripts/check_layout.tcl 2>&1 | tee build/$(1)/logs/6_final_check.log \
 	  | grep -E "^(PASS|OPEN|FAIL|NOTE|check:)"; exit $$$${PIPESTATUS[0]}
+
+# Fail the routed level on router violations, unrouted nets, wiring faults and negative slack on the
+# original kit, unless signoff/pending lists them
+$(1)-route-check: build/$(1)/6_final.odb
+	@env ROUTE_NAME=$(1) ROUTE_CHECKS=build/$(1)/reports/6_final_checks.rpt \
+	  ROUTE_TIMING=build/$(1)/reports/6_final_timing.rpt ROUTE_SCENES="$$(ROUTE_SCENES_$(1))" \
+	  ROUTE_PENDING=signoff/pending tclsh checks/routed_level.tcl
 
 build/$(1)/2_floorplan.def: build/$(1)/2_floorplan.odb ;
 build/$(1)/3_place.def build/$(1)/3_place.v: build/$(1)/3_place.odb ;

@@ -9,7 +9,8 @@ KIT_UPDATE_FILES := $(KIT_UPDATE)/banned_cells.txt
 ECO_SCRIPT := flow/eco/eco.tcl
 ECO_LEVELS := acq_slice soapberry_acq
 
-.PHONY: kit-update eco $(foreach level,$(ECO_LEVELS),$(level)-eco $(level)-eco-views $(level)-eco-check $(level)-eco-eqcheck)
+.PHONY: kit-update eco $(foreach level,$(ECO_LEVELS),$(level)-eco $(level)-eco-views $(level)-eco-check $(level)-eco-eqcheck \
+                                                   $(level)-eco-route-check)
 kit-update: $(KIT_UPDATE_FILES)
 eco: $(foreach level,$(ECO_LEVELS),$(level)-eco)
 
@@ -47,7 +48,8 @@ define eco_rules
 $(1)_ECO_ENV = $$($(1)_ENV) BUILD=build/$(1)/eco PLATFORM=$(KIT_UPDATE) FROZEN_BUILD=build/$(1) \
                ECO_LEVEL=flow/eco/$(1).tcl LAYOUT_TOOL=$(LAYOUT_TOOL) $$($(1)_ECO_MACROS)
 
-$(1)-eco: build/$(1)/eco/6_final.odb build/$(1)/eco/final.gds $(1)-eco-views $(1)-eco-check build/$(1)/eco/reports/6_final.png
+$(1)-eco: build/$(1)/eco/6_final.odb build/$(1)/eco/final.gds $(1)-eco-views $(1)-eco-check build/$(1)/eco/reports/6_final.png \
+          $(1)-eco-route-check
 $(1)-eco-views: $$(foreach corner,$$($(1)_VIEWS_CORNERS),build/$(1)/eco/views/$(1)_$$(corner).lib) build/$(1)/eco/views/$(1).lef
 
 build/$(1)/eco/stamps/7_eco.hash: build/$(1)/6_final.def $(ECO_SCRIPT) $(LAYOUT_TOOL) flow/eco/$(1).tcl $$($(1)_DEPS) $$(ROUTE_COMMON) \
@@ -106,6 +108,13 @@ $(1)-eco-check: build/$(1)/eco/6_final.odb
 	@env $$($(1)_ECO_ENV) CHECK_DEF=build/$(1)/eco/6_final.def CHECK_STAGE=final openroad -exit -no_splash \
 	  -threads $$(THREADS) scripts/check_layout.tcl 2>&1 | tee build/$(1)/eco/logs/6_final_check.log \
 	  | grep -E "^(PASS|FAIL|NOTE|check:)"; exit $$$${PIPESTATUS[0]}
+
+# Fail the ECO layout on router violations, unrouted nets, wiring faults and negative slack on the
+# updated kit, unless signoff/pending lists them under the ECO's name
+$(1)-eco-route-check: build/$(1)/eco/6_final.odb
+	@env ROUTE_NAME=$(1)_eco ROUTE_CHECKS=build/$(1)/eco/reports/6_final_checks.rpt \
+	  ROUTE_TIMING=build/$(1)/eco/reports/6_final_timing.rpt ROUTE_SCENES="$$(ROUTE_SCENES_$(1))" \
+	  ROUTE_PENDING=signoff/pending tclsh checks/routed_level.tcl
 
 build/$(1)/eco/stamps/6_image.hash: build/$(1)/eco/6_final.def $$(IMAGE_SCRIPT) $$($(1)_MACRO_LEFS) $$(KIT_UPDATE_READ) FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^)
