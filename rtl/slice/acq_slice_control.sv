@@ -55,32 +55,35 @@ module acq_slice_control
 
   // Count three reset edges, then the checks' past depth
   // The synchronized reset is unknown for two edges after power-up. Only checks read this, so it has no cells.
-  localparam int AGE_BITS = $clog2(BEATS + 4);
-
-  logic [AGE_BITS-1:0] reset_age = '0;
+  logic [2:0] reset_age = '0;
 
   always_ff @(posedge clk) begin
-    if (reset_age < AGE_BITS'(BEATS + 3) && (!rst_n || reset_age >= AGE_BITS'(3))) begin
+    if (reset_age < 3'd4 && (!rst_n || reset_age >= 3'd3)) begin
       reset_age <= reset_age + 1'b1;
     end
   end
 
-  // Keep the slot starts of the checks' past depth
-  // Only checks read this, so it has no cells. A shift of one wide word keeps the simulator fast.
+  // Keep the slot starts since the last reset
+  // Only checks read this, so it has no cells. A shift of one wide word keeps the simulator fast. Clear it
+  // in every reset, because a start from before a reset would expect beats that the reset has removed.
   logic [BEATS-1:0] start_history = '0;
 
   always_ff @(posedge clk) begin
-    start_history <= {start_history[BEATS-2:0], slot_start};
+    if (!rst_n) begin
+      start_history <= '0;
+    end else begin
+      start_history <= {start_history[BEATS-2:0], slot_start};
+    end
   end
 
   // Check the broadcast: beat 0 with the start, then 256 beats without a gap
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < AGE_BITS'(3))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < 3'd3)
     slot_start == (broadcast_valid && broadcast_first));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < AGE_BITS'(4))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < 3'd4)
     broadcast_valid && !broadcast_first |-> $past(broadcast_valid));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < AGE_BITS'(BEATS + 2))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < 3'd3)
     start_history[BEATS-2] |-> broadcast_valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < AGE_BITS'(BEATS + 3))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || reset_age < 3'd3)
     start_history[BEATS-1] |-> !broadcast_valid);
 
 endmodule
