@@ -76,6 +76,7 @@
       "+test=workload",
       "+test=resets",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_slots",
       "+test=backpressure",
       "+test=axi",
       "+test=config",

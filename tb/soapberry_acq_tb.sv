@@ -21,6 +21,9 @@ module soapberry_acq_tb;
   // clk cycles from the last chip of a dwell to a core reset just after its first slot's last beat
   localparam int RESET_OFFSET = 272;
 
+  // clk cycles from the fe_clk edge that samples the last chip of a period to slot 0's first beat at the slices
+  localparam int SLOT_START = 14;
+
   // minimum reset lengths
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FE_RESET_CYCLES = 6;
@@ -1585,6 +1588,54 @@ module soapberry_acq_tb;
     wait_dwells(dwells_taken + 1);
   endtask
 
+  // Core reset alone at its minimum length early in each slot of a period being processed, with chips arriving
+  // The slots' timing comes from BIN_CYCLES and PERIOD_CYCLES of a period processed whole, so the resets follow the
+  // design's slot length. Each reset ends while its slot still has beats to broadcast.
+  task automatic test_reset_slots();
+    setting_t setting;
+    int content[$];
+    logic [31:0] bin_cycles;
+    logic [31:0] period_cycles;
+    int spacing;
+    int offset;
+    realtime stored_time;
+    power_up(POWER_ALL, 1);
+    setting = make_setting(10'h204, 10'h3FF, 700, 140, 10, 0, 0);
+    make_contents(content, 2, 10'h204, 10'h3FF, 700, 2.2, 1.6);
+    configure(setting);
+    enable_engine();
+    ready_mode = READY_RANDOM;
+    feed_list = content;
+    feed_count = feed_list.size();
+    feeding = 1;
+
+    // time the slots from the first dwell, which is processed whole
+    wait_dwells(1);
+    wait_records(16000, "the first dwell");
+    read_register(ADDRESS_BIN_CYCLES, bin_cycles);
+    read_register(ADDRESS_PERIOD_CYCLES, period_cycles);
+    spacing = (int'(period_cycles[15:0]) - int'(bin_cycles[15:0])) / 3;
+    note($sformatf("BIN_CYCLES %0d, PERIOD_CYCLES %0d, so a slot starts every %0d clk cycles", bin_cycles[15:0],
+                   period_cycles[15:0], spacing));
+    if (bin_cycles[15:0] == 0 || spacing < int'(bin_cycles[15:0]) || spacing > int'(bin_cycles[15:0]) + 16)
+      fail($sformatf("BIN_CYCLES %0d and PERIOD_CYCLES %0d do not place the slots closely enough for the resets",
+                     bin_cycles[15:0], period_cycles[15:0]));
+
+    // Reset 40 k + 40 clk cycles into slot k of a period, then check the reset state and the next dwell's records.
+    // The trial adds up to seven cycles to pick the phase of axi_aclk and start a write.
+    for (int k = 0; k < 4; k++) begin
+      wait_dwells(dwells_taken + 1);
+      stored_time = last_chip_time;
+      offset = SLOT_START + k * spacing;
+      note($sformatf("slot %0d of dwell %0d starts about %0d clk cycles after its last chip, reset %0d cycles into it",
+                     k, view_number - 1, offset, 40 * k + 40));
+      while ($realtime < stored_time + real'(offset + 40 * k + 40) * clk_period) @(posedge clk);
+      core_reset_trial(k % 2, real'(random.range(100, 7000)) / 1000.0, CORE_RESET_CYCLES, setting);
+      wait_dwells(dwells_taken + 1);
+      wait_records(16000, $sformatf("the first dwell after a core reset in slot %0d", k));
+    end
+  endtask
+
   // Long back-pressure drops whole dwells
   task automatic test_backpressure();
     setting_t setting;
@@ -2597,6 +2648,7 @@ module soapberry_acq_tb;
       "workload": test_workload();
       "resets": test_resets();
       "reset_min": test_reset_min();
+      "reset_slots": test_reset_slots();
       "backpressure": test_backpressure();
       "axi": test_axi();
       "config": test_config();
