@@ -10,10 +10,49 @@ source $::env(LEVEL_FLOW)/tm2_spacing.tcl
 # extraction saw no violation. The tighter limit makes the ECO repair them with room to spare.
 proc read_level_constraints {} {
   read_modes
+  set limits [output_capacitance_limits $::env(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  set instances [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $limits $master]} {
+      dict lappend instances $master [$inst getName]
+    }
+  }
   foreach mode {shift func} {
     set_mode $mode
     set_max_capacitance 0.060 [get_pins -hierarchical */A_DOUT*]
+    dict for {master names} $instances {
+      dict for {pin limit} [dict get $limits $master] {
+        set_max_capacitance [expr {0.85 * $limit}] [get_pins [lmap name $names {string cat $name / $pin}]]
+      }
+    }
   }
+}
+
+# Read each standard cell output's capacitance limit from the slow Liberty
+# Sign-off's slow corner takes the wire capacitance 1.12 times the extraction rules' nominal figure, which
+# the ECO's own extraction reads. Under the update a repeater's net read 282.7 fF here and 314.6 fF at
+# sign-off, against its 300 fF limit, so the ECO holds every output to 85% of its limit.
+proc output_capacitance_limits {library} {
+  set limits [dict create]
+  set handle [open $library]
+  set cell ""
+  set pin ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set cell $name
+      set pin ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set pin $name
+    } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $cell $pin $value
+    }
+  }
+  close $handle
+  if {[dict size $limits] == 0} {
+    error "no output capacitance limit in $library"
+  }
+  return $limits
 }
 
 proc set_level_routing {} {
@@ -38,3 +77,4 @@ proc check_level {file} {
 }
 
 set eco_top_routing_layer TopMetal1
+
