@@ -141,6 +141,15 @@ chip buffers included, at that value.
        of a crossing, the AXI4-Lite reset alone at four cycles, and all three
        together in mid-traffic.
      - DR-1, DR-3, resets
+   * - ``reset_slots``
+     - The core reset alone at 16 cycles, with the other two resets high and
+       a write under way, early in each slot of a period being processed in
+       turn: about 40, 80, 120 and 160 cycles into slots 0 to 3, placed from
+       ``BIN_CYCLES`` and ``PERIOD_CYCLES``. After each reset every register
+       is at its reset value, the engine is configured and enabled again, and
+       the next dwell's records are compared with the reference. The slices'
+       broadcast assertions must hold across every reset.
+     - Resets, the RTL's own assertions
    * - ``backpressure``
      - ``cand_ready`` held low over five dwells of 8, 5, 4, 3 and 6 records.
        Dwells 0, 1 and 3 fill the 16 places exactly and arrive, dwells 2 and 4
