@@ -195,12 +195,12 @@ eco-checks:
 	  HANDSHAKE_TIMED_SLICE_VIEWS=build/acq_slice/eco/views HANDSHAKE_TIMED_OUT=build/checks/eco_handshake_timed
 
 # Run the top's ECO repair round once on a copy with a planted setup violation
-# The ECO of the frozen top changes no cell, so its repair round does not run there. This copy's
-# constraints take 1.5 ns of setup uncertainty on clk in place of 0.231 ns, which leaves the paths with
-# under about 1.3 ns of slack failing under the updated kit. The round must close them within the ECO's
-# bounds, and its changes are counted as in the ECO itself.
+# The top's ECO repairs only capacitance and hold, so its setup repair does not run there. This copy's
+# constraints take 2.0 ns of setup uncertainty on clk in place of 0.231 ns, which leaves the paths with
+# under about 1.8 ns of slack failing under the updated kit. The copy must start with setup failing, and
+# the round must close it within the ECO's bounds; its changes are counted as in the ECO itself.
 ECO_PLANT_OUT := build/soapberry_acq/eco_planted
-ECO_PLANT_UNCERTAINTY := 1.5
+ECO_PLANT_UNCERTAINTY := 2.0
 
 .PHONY: soapberry_acq-eco-planted
 soapberry_acq-eco-planted: build/soapberry_acq/6_final.def $(ECO_SCRIPT) $(KIT_UPDATE_READ) $(soapberry_acq_ECO_INPUTS)
@@ -215,6 +215,8 @@ soapberry_acq-eco-planted: build/soapberry_acq/6_final.def $(ECO_SCRIPT) $(KIT_U
 	@grep -hE "^(slow|fast)" $(ECO_PLANT_OUT)/reports/7_eco_start_timing.rpt | sed 's/^/before the round: /'
 	@cat $(ECO_PLANT_OUT)/reports/7_eco_changes.rpt $(ECO_PLANT_OUT)/reports/6_final_checks.rpt
 	@grep -hE "^(slow|fast)" $(ECO_PLANT_OUT)/reports/6_final_timing.rpt | sed 's/^/after the round: /'
+	@grep -hE "^slow  setup" $(ECO_PLANT_OUT)/reports/7_eco_start_timing.rpt | grep -q "failing *[1-9]" \
+	  || { echo "the copy starts with no setup violation"; exit 1; }
 	@grep -q "^repair round            run$$" $(ECO_PLANT_OUT)/reports/7_eco_changes.rpt \
 	  || { echo "the planted violation did not start the repair round"; exit 1; }
 	@! grep -hE "^slow  setup" $(ECO_PLANT_OUT)/reports/6_final_timing.rpt | grep -q "failing *[1-9]" \
