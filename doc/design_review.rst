@@ -54,7 +54,7 @@ Findings of the first review
      - high
      - Each reset wrapper selects its pin in test mode.
      - Scan shift simulation through every chain at both levels.
-     - closed: the scan shift simulation passes both levels at placement, and on the final layouts of release 1.3, frozen and ECO (own checks at 77a7a0a on the layouts of the sign-off runs at 9339389 and 15eebd3)
+     - closed: the scan shift simulation passes both levels at placement and on the final layouts (own checks at 7445a09 on the layouts of the whole runs at 0f50e0e); and on the ECO layouts (``make eco-checks`` at 7445a09)
    * - DR-5
      - A multi-register update tears across a dwell boundary, and one switch
        point cannot serve both the chip writes and the processing.
@@ -90,8 +90,9 @@ Findings of the first review
      - The outline is derived from the first synthesis with every flop
        counted as a scan flop.
      - First synthesis area; utilization after placement with scan flops.
-     - closed: 63.0% slice and 61.5% top after placement with scan flops
-       (flow runs acq_slice and soapberry_acq at 9339389)
+     - closed: 61.4% slice and 60.0% top after placement with scan flops,
+       in the outline of RTL freeze (own targets check on the placed layouts
+       of the flow at 6651c28)
    * - DR-9
      - With the SRAM clock 0.7 ns early, SRAM input hold fails.
      - medium
@@ -103,11 +104,12 @@ Findings of the first review
      - medium
      - Synthesis and repair never use the cell types that the update bans.
      - The banned-cell count at every synthesis and placement.
-     - closed: 0 banned instances at every stage of both levels (flow runs
-       at 9339389), and 0 of 25,517 and 0 of 14,808 cells in the own
-       targets check at 77a7a0a; the kit-update ECO changes no cell at
-       either level (``make eco`` on the layouts at 9339389, see "Late kit
-       update and its ECO")
+     - closed: 0 banned instances at every stage of both levels (flow at
+       0f50e0e), and 0 of 25,519 and 0 of 15,186 cells in the own targets
+       check at 7445a09; the kit-update ECO replaces no cell at either level
+       and adds only buffers and one diode at the top (``make eco`` at
+       ac16e8e on the layouts of the flow at 0f50e0e, see "Late kit update
+       and its ECO")
    * - DR-11
      - A queue that takes part of a dwell loses its last-record flag.
      - medium
@@ -348,7 +350,7 @@ faults below, and the test written for the fourth found the fifth.
        this margin is paid twice under ``set_signoff_aim`` (``RSZ-9967``).
        The margin is not changed in this release.
      - Whole runs of both ECO levels; ``make eco``.
-     - closed: "Late kit update and its ECO" gave the ECO at 20a79eb, whose layouts are those of b9961bc, and now gives that of release 1.3 (``make eco`` on the layouts at 9339389, sign-off runs acq_slice_eco at 9339389 and soapberry_acq_eco at 15eebd3)
+     - closed: "Late kit update and its ECO" gave the ECO at 20a79eb, whose layouts are those of b9961bc, and now gives the current one (``make eco`` at ac16e8e on the layouts of the flow at 0f50e0e, whole runs acq_slice_eco at 0f50e0e and soapberry_acq_eco at 7445a09)
    * - RH-5
      - In test mode an AXI4-Lite read returns the word of the read before it,
        and the first read after a core reset returns 0, because with
@@ -391,7 +393,7 @@ alone before the layouts were built.
        the class's excess over sign-off (0.063 ns).
      - ``make checks CHECK_STAGE=final`` (flat timing); sign-off hold at
        every corner in both modes.
-     - closed: sign-off hold passes at every corner in both modes, fast +0.055 ns (run soapberry_acq at 2a029b5); flat timing passes (``make checks CHECK_STAGE=final`` at 2a029b5). In release 1.3 fast +0.078 ns (run soapberry_acq at 15eebd3), and flat timing passes at 77a7a0a
+     - closed: sign-off hold passes at every corner in both modes, fast +0.055 ns (run soapberry_acq at 2a029b5); flat timing passes (``make checks CHECK_STAGE=final`` at 2a029b5). On the current layouts fast +0.055 ns (whole run soapberry_acq at 0f50e0e), and flat timing passes (own checks at 7445a09)
    * - RC-2
      - The hold margins are derived at the fast corner alone, while hold is
        checked at the slow corner too.
@@ -410,7 +412,7 @@ alone before the layouts were built.
        budgets), and the chip balances its tree to the insertion delays in
        the integration notes, which give the new figures.
      - Sign-off output setup and hold at every corner.
-     - closed: sign-off slack, 48 of 48 items, output ports included (run soapberry_acq at 2a029b5, and again at 15eebd3)
+     - closed: sign-off slack, 48 of 48 items, output ports included (run soapberry_acq at 2a029b5, and again in the whole run soapberry_acq at 0f50e0e)
    * - RC-4
      - The plan leaves out the divider and the clock muxes. ``axi_clk``
        registers could run late against the ``clk`` register file, and shift
@@ -421,7 +423,7 @@ alone before the layouts were built.
        hold is repaired in the shift scenes at both corners.
      - Sign-off clocks, crossings and shift-mode hold; flat timing in shift
        mode; ``make check-handshake-edges-timed``.
-     - closed: sign-off clocks, crossings and shift-mode hold pass (run soapberry_acq at 2a029b5); flat timing in shift mode and the timed handshake edge check pass at 2a029b5. In release 1.3 the same pass in the run soapberry_acq at 15eebd3 and in the own checks at 77a7a0a
+     - closed: sign-off clocks, crossings and shift-mode hold pass (run soapberry_acq at 2a029b5); flat timing in shift mode and the timed handshake edge check pass at 2a029b5. On the current layouts the same pass in the whole run soapberry_acq at 0f50e0e and in the own checks at 7445a09
    * - RC-5
      - The cost of clocking the top's registers at the slices' pins was
        overstated. Paths out of a slice gain hold there, and lose setup.
@@ -450,7 +452,7 @@ alone before the layouts were built.
        repair the flow reads setup under the updated kit, and the ECO
        document gives that reading.
      - ``make eco`` (start timing); sign-off runs of both ECO levels.
-     - closed: before repair the flow reads setup +0.957 ns (slice) and +1.402 ns (top) under the updated kit, and the ECO changes no cell; both ECO runs pass at 038cc34 and 2a029b5. In release 1.3 the flow reads +0.629 ns and +0.802 ns (``make eco`` on the layouts at 9339389), the ECO changes no cell, and acq_slice_eco at 9339389 and soapberry_acq_eco at 15eebd3 pass
+     - closed: before repair the flow reads setup +0.957 ns (slice) and +1.402 ns (top) under the updated kit, and the ECO changes no cell; both ECO runs pass at 038cc34 and 2a029b5. On the current layouts the flow reads +0.800 ns and +1.206 ns (``make eco`` at ac16e8e on the layouts of the flow at 0f50e0e), the ECO repairs no setup path at either level, and acq_slice_eco at 0f50e0e and soapberry_acq_eco at 7445a09 pass
    * - RC-8
      - The margins do not follow the stated rule (0.45 ns against 0.40 ns
        after routing at the top). The top's stage terms are missing, and so
@@ -503,17 +505,16 @@ specification and the plan alone before the RTL changed. The plan then gated
        60.5% to about 53%, outside the 59% to 63% of the project's check. The
        plan did not mention area.
      - high
-     - None in this release. The multiplexers serve nothing once the gate
+     - None in the netlist. The multiplexers serve nothing once the gate
        holds the bank, and no cell is kept or added to reach a size. The
-       outline stays as release 1.1 left it, so the miss is listed in
-       signoff/pending under ``soapberry_acq-check.utilization`` until the
-       outline is fitted to the netlist. The plan's Area paragraph says so.
+       floorplan shares the die of RTL freeze between the slices and the
+       strip so that both levels place within two points of their targets
+       (design plan, section Outlines).
      - Placement check of the top (``make soapberry_acq-check``).
-     - closed in release 1.3: the outline is fitted to the netlist, and
-       the top places at 61.5% (flow run soapberry_acq at 9339389), inside
-       the window of 59% to 63%; the row left signoff/pending at 9339389.
-       Open through release 1.2 at 53.4% (flow run soapberry_acq at
-       3044e7c)
+     - closed: the top places at 60.0% in the outline of RTL freeze (own
+       targets check on the placed layout of the flow at 6651c28), within
+       the project's window of 59% to 63%, and signoff/pending lists
+       nothing
    * - RG-2
      - The plan said that the tree loses about 400 leaf buffers. The buffers
        below a gate stay and stop only while it is closed, and the tree gains
@@ -522,8 +523,8 @@ specification and the plan alone before the RTL changed. The plan then gated
      - Corrected. The tree's cells are counted by class after the change.
      - Cells by class and clock tree cells in the run record.
      - closed: 1,776 tree cells, 1,439 of them below the gates (flow run
-       soapberry_acq at 3044e7c); in release 1.3, 1,273 tree cells, 991 of
-       them below the gates (flow run soapberry_acq at 9339389)
+       soapberry_acq at 3044e7c); on the current layout 1,770 tree cells,
+       1,473 of them below the gates (flow at 0f50e0e)
    * - RG-3
      - The plan put a flop's clock power at 5 uW in the text and 3.4 uW in
        its table. The expected figures used the larger, which the table does
@@ -534,8 +535,8 @@ specification and the plan alone before the RTL changed. The plan then gated
      - Sign-off power runs before and after.
      - closed: the gated flops drew 14.8 mW and now 0.09 mW, the gates
        0.14 mW, and the top's own power is 9.57 mW (sign-off run
-       soapberry_acq at 3044e7c); 9.24 mW in release 1.3 (sign-off run
-       soapberry_acq at 15eebd3)
+       soapberry_acq at 3044e7c); 9.44 mW on the current layout (whole run
+       soapberry_acq at 0f50e0e)
    * - RG-4
      - The record queue's head loads on ``move``, which follows
        ``cand_ready``. Its enable would be timed against the gate's earlier
@@ -545,8 +546,8 @@ specification and the plan alone before the RTL changed. The plan then gated
      - Banks that drive a port or take their enable from one keep their
        clock. The head keeps its multiplexers.
      - Sign-off port budgets and skew at the top.
-     - closed: slack 48 of 48 items (sign-off runs soapberry_acq at 3044e7c
-       and 15eebd3)
+     - closed: slack 48 of 48 items (sign-off run soapberry_acq at 3044e7c
+       and whole run soapberry_acq at 0f50e0e)
    * - RG-5
      - The slice's slot settings are the input registers of its control
        ports, and their enable is the port ``ctl_start``. A gate there takes
@@ -557,8 +558,8 @@ specification and the plan alone before the RTL changed. The plan then gated
        keeps its RTL of release 1.1.
      - Whole run acq_slice in release 1.2.
      - closed: SIGNOFF PASS, layout byte for byte release 1.1's (run acq_slice
-       at 176eb08); release 1.3 places the same RTL in a narrower outline,
-       SIGNOFF PASS (run acq_slice at 9339389)
+       at 176eb08); the current layout of the same netlist gives SIGNOFF PASS
+       (whole run acq_slice at 0f50e0e)
    * - RG-6
      - The reason given for leaving ``axi_clk`` ungated, a divider register
        clocked ahead by hand, contradicts the section Clock tree, where the
@@ -579,20 +580,20 @@ specification and the plan alone before the RTL changed. The plan then gated
        gate's reset term opens it while the same reset clears its bank.
      - Bench runs ``test=resets`` and ``test=reset_min``, and the reset
        order check.
-     - closed: bench runs ``test=resets`` and ``test=reset_min`` pass (sign-off runs soapberry_acq at 3044e7c and 15eebd3), and the reset order check passes 160 runs over four orders on the RTL (again at 77a7a0a)
+     - closed: bench runs ``test=resets`` and ``test=reset_min`` pass (sign-off run soapberry_acq at 3044e7c and whole run soapberry_acq at 0f50e0e), and the reset order check passes 160 runs over four orders on the RTL (again in the own checks at 7445a09)
    * - RG-8
      - The assertions fire only on an edge while the enable is low. A load
        condition that an enable leaves out goes unseen, and the claim that
        every bank loads in the same cycles as in release 1.1 is unproved.
      - medium
      - The gated top and the RTL of release 1.1, whose banks load through
-       multiplexers, run all ten bench runs side by side, and every register
+       multiplexers, run every bench run side by side, and every register
        bit of the top is compared at every ``clk`` edge. An equivalence proof
        against the release 1.1 RTL was written too.
      - ``make check-gating-lockstep``; ``make gating-equivalence``.
-     - closed in release 1.3: the comparison passes on 3,880 bits in ten
-       runs (again on the patch written anew, after ee45af2 had left the
-       first one unapplied); the proof passes from any power-up, after a
+     - closed: the comparison passes on the top's 3,880 register bits in
+       each of the 11 bench runs, 42,680 in all (``make
+       check-gating-lockstep``, again in the own checks at 7445a09); the proof passes from any power-up, after a
        reset and after a few settling cycles, once a clock edge is taken not to count as the reset ends
        (borne out by the synchronizers and sign-off's removal checks), and fails on its bad input; both are in ``make checks``
    * - RG-9
@@ -616,9 +617,9 @@ specification and the plan alone before the RTL changed. The plan then gated
      - ``6_final_gates.rpt`` of the top.
      - closed: flow setup +2.021 ns slow and hold +0.394 ns fast, sign-off
        +1.861 ns and +0.387 ns over the 70 enables (run soapberry_acq at
-       3044e7c); in release 1.3 flow +1.885 ns and +0.336 ns (flow run
-       soapberry_acq at 9339389), sign-off +1.412 ns and +0.324 ns (run
-       soapberry_acq at 15eebd3)
+       3044e7c); on the current layout flow +1.835 ns and +0.444 ns (flow at
+       0f50e0e), sign-off +1.498 ns and +0.437 ns (whole run soapberry_acq
+       at 0f50e0e)
    * - RG-12
      - The plan named the slice's second gate the work buffer's, the
        architecture the butterfly's.

@@ -53,11 +53,11 @@ line does not have four fields. It was run once on a platform whose slow
 Liberty already lacked the banned cells, and stopped with ``has no cell
 sg13g2_mux4_1``.
 
-The sign-off command measures the effect on each level's unchanged layout.
-At the slow corner, wire capacitance rises from 204.7 pF to 221.1 pF in the
-slice, or 8.0% (sign-off runs acq_slice and acq_slice_eco at 9339389), and
-from 325.9 pF to 351.7 pF at the top, or 7.9% (soapberry_acq and
-soapberry_acq_eco at 15eebd3).
+The sign-off command measures the effect. At the slow corner, wire
+capacitance rises from 206.1 pF to 222.6 pF on the slice's unchanged layout,
+or 8.0% (whole runs acq_slice and acq_slice_eco at 0f50e0e), and from
+340.8 pF to 367.9 pF at the top, or 7.9%, with the ECO's few added cells
+(whole runs soapberry_acq at 0f50e0e and soapberry_acq_eco at 7445a09).
 
 The ECO stage
 -------------
@@ -85,7 +85,8 @@ updated kit.
    out, repairs on the routed database and routes only what changed,
    extracting again after each round. It then fills the rows again. This is
    the same repair, with the same reading and margins, that the frozen
-   routing stage used.
+   routing stage used, and at the top with a tighter capacitance limit
+   (below).
 4. It compares the result with the frozen layout: standard cells added,
    removed, resized and moved (fillers not counted), and macros moved. It
    fails if a macro moved or more than 10% of the cells changed. A run of the
@@ -93,6 +94,17 @@ updated kit.
 5. It checks placement, wiring, antennas, router violations and unrouted nets,
    and the TopMetal2 spacing at the top. It then writes the database, DEF and
    netlist and reports timing, limits, area and banned cells.
+
+The top's settings hold every standard-cell output to 85% of its
+``max_capacitance`` in the slow Liberty of the updated kit, and the chip
+buffers' read data pins to 60 fF. Sign-off's slow corner takes the wire
+capacitance 1.12 times the nominal figure of the extraction rules, which the
+ECO's own extraction reads, so a net that the ECO reads just under a limit can
+read over it at sign-off. Under the update the repeater ``rebuffer1077`` drove
+282.7 fF by the ECO's extraction and 314.6 fF at sign-off, against its 300 fF
+limit, when the ECO still held outputs to their full limit (whole run
+soapberry_acq_eco at 0f50e0e). Since 0.85 x 1.12 is 0.95, a net held to 85%
+stays under its limit at sign-off even where all of its load is wire.
 
 The top's ECO reads the slice's ECO views. They are written by the frozen
 flow's view script, one corner a session, from the slice's ECO database under
@@ -139,15 +151,11 @@ a copy of the ECO DEF in which one ``sg13g2_buf_1`` is given the master
 Results
 -------
 
-Release 1.3 lays both levels out again from the netlists of release 1.2 in
-smaller outlines, and the ECO was run again on them. The ECO figures below
-come from ``make eco`` on the frozen layouts of the flow runs acq_slice and
-soapberry_acq at 9339389, and the sign-off figures from the whole runs
-acq_slice_eco at 9339389 and soapberry_acq_eco at 15eebd3 under the updated
+The ECO figures below come from ``make eco`` at ac16e8e on the frozen layouts
+of the flow at 0f50e0e, and the sign-off figures from the whole runs
+acq_slice_eco at 0f50e0e and soapberry_acq_eco at 7445a09 under the updated
 kit (``build/signoff/acq_slice_eco`` and ``build/signoff/soapberry_acq_eco``),
-against the frozen runs acq_slice at 9339389 and soapberry_acq at 15eebd3.
-Release 1.2's figures (``make eco`` at 3044e7c, sign-off runs at 176eb08 and
-3044e7c) are given beside them.
+against the frozen whole runs acq_slice and soapberry_acq at 0f50e0e.
 
 .. list-table::
    :header-rows: 1
@@ -157,19 +165,22 @@ Release 1.2's figures (``make eco`` at 3044e7c, sign-off runs at 176eb08 and
      - ``acq_slice``
      - ``soapberry_acq``
    * - Frozen layout under the updated kit, flow timing before any repair
-     - setup +0.629 ns (slow), hold +0.078 ns (fast), no limit broken
-       (release 1.2: +0.957 ns, +0.080 ns)
-     - setup +0.802 ns (slow), hold +0.095 ns (fast), no limit broken
-       (release 1.2: +1.222 ns, +0.097 ns)
+     - setup +0.800 ns (slow), hold +0.093 ns (fast), no limit broken
+     - setup +1.206 ns (slow), hold +0.095 ns (fast), 6 outputs over 85% of
+       their capacitance limit
+   * - Repair round
+     - not run
+     - 8 buffers on 8 nets, 15 hold buffers, 1 antenna diode
    * - Cells added, removed, resized, moved (ECO stage)
      - 0, 0, 0, 0
-     - 0, 0, 0, 0
+     - 24, 0, 0, 1
    * - Cells changed (ECO stage)
-     - 0 of 25,517 (0.00%)
-     - 0 of 14,808 (0.00%)
+     - 0 of 25,519 (0.00%)
+     - 25 of 15,186 (0.16%)
    * - Cells changed (sign-off command, ``eco_changed_percent``)
      - not measured, no frozen comparison (see above)
-     - 0 of 14,808 placed (0.00%): none added, removed, resized or moved
+     - 0.158%: 23 added and 1 moved, over the 15,210 placed cells of the ECO
+       layout, 58 nets routed again
    * - Macros moved
      - 0 of 6
      - 0 of 8 (4 chip buffers, 4 slices)
@@ -177,47 +188,51 @@ Release 1.2's figures (``make eco`` at 3044e7c, sign-off runs at 176eb08 and
      - 0
      - 0
    * - Setup, slow corner (sign-off, updated kit)
-     - +0.636 ns (frozen: +0.675; release 1.2: +0.936, frozen +0.953)
-     - +0.479 ns (frozen: +0.667; release 1.2: +1.021, frozen +1.153)
+     - +0.814 ns (frozen: +0.848)
+     - +0.804 ns (frozen: +0.975)
    * - Hold, fast corner (sign-off, updated kit)
-     - +0.057 ns (frozen: +0.058; release 1.2: +0.053, frozen +0.057)
-     - +0.075 ns (frozen: +0.078; release 1.2: +0.043, frozen +0.045)
+     - +0.073 ns (frozen: +0.073)
+     - +0.043 ns (frozen: +0.055)
    * - Static IR drop (sign-off, updated kit)
-     - 0.025% (frozen: 0.024%)
-     - 0.173% (frozen: 0.170%)
+     - 0.027% (frozen: 0.026%)
+     - 0.155% (frozen: 0.152%)
    * - Power over the workload (sign-off, updated kit)
-     - 12.87 mW (frozen: 12.76 mW)
-     - 60.84 mW with the slices (frozen: 60.30 mW)
+     - 12.95 mW (frozen: 12.84 mW)
+     - 61.36 mW with the slices (frozen: 60.81 mW)
 
 The update raises wire capacitance by 8% and bans cells that the frozen flow
-never used. The layouts of releases 1.1 to 1.3 meet setup, hold and every
-limit under it in the flow's reading, which since release 1.1 times by the
-cells' tables as sign-off does. It keeps a setup margin of 0.10 ns in the slice
-and 0.45 ns at the top, and at the top slews 10% under their limits (design
-plan, section Timing margins). Neither level needed a change, so the repair
-round did not run. The slice's ECO DEF equals its frozen DEF byte for byte,
-and its GDS XOR is empty (``7_eco_unchanged.rpt``). The top's ECO DEF differs
-from its frozen DEF only in the order of the cells listed in its placement
-groups, so the sign-off command compares them. It finds no change in ports,
-logic, clock tree, pins, pin order or outline, and no cell added, removed,
-resized or moved.
+never used. The slice meets setup, hold and every limit under it in the flow's
+reading, which times by the cells' tables as sign-off does and keeps a setup
+margin of 0.10 ns (design plan, section Timing margins), so its repair round
+does not run. Its ECO DEF equals its frozen DEF byte for byte, and its GDS XOR
+is empty (``7_eco_unchanged.rpt``).
 
-Release 1.3's layouts leave less setup slack at both levels than release
-1.2's did, and the updated kit takes 0.038 ns of it in the slice and
-0.188 ns at the top at sign-off (0.017 ns and 0.132 ns in release 1.2). Both
-ECO levels keep over 0.47 ns. The top's worst endpoint at sign-off, frozen
-and after the ECO, is the path from the ``scan_en`` port to a chip FIFO
-register. The ECO stage reads that endpoint at +0.85 ns under the updated kit,
-0.37 ns above sign-off. That is the excess on input ports that the port
-margin of 0.40 ns covers (design plan, section Timing margins).
+At the top the repair round runs. Six outputs read over 85% of their
+capacitance limit under the update, the worst ``rebuffer1077/X``, and the
+repair adds a buffer on each of 8 nets. With the round open, the hold repair
+adds 15 buffers where the update had taken hold under the 0.10 ns margin
+(+0.095 ns fast before the round). One antenna diode is added and one cell
+moved. After the round the ECO reads setup +1.205 ns slow and hold +0.100 ns
+fast, with no router violation, unrouted net or wiring fault and an empty
+limit report. The sign-off command compares the ECO DEF with the frozen one
+and finds no change in ports, logic, clock tree, pins, pin order or outline
+(``frozen``, 6 of 6).
 
-The project's own checks pass on the ECO layouts (``make eco-checks`` at
-77a7a0a): flat timing across the slices (setup +0.615 ns slow and hold
-+0.057 ns fast in functional mode, +21.656 ns and +0.057 ns in shift), scan
-shift through every chain, current density (Metal1 at 17.4% of its limit at
-the top and 9.5% in the slice), TopMetal2 spacing, the timed handshake edge
-runs at both corners with early and late delays, and the unchanged-layout
-step's bad input, which fails as it must.
+The updated kit takes 0.034 ns of setup slack from the slice and 0.171 ns from
+the top at sign-off, and both ECO levels keep over 0.80 ns. The top's worst
+endpoint at sign-off, frozen and after the ECO, is the path from the
+``scan_en`` port to a chip FIFO register. The ECO stage reads that endpoint at
++1.21 ns under the updated kit, 0.40 ns above sign-off, which is as large as
+the port margin of 0.40 ns that covers the excess on input ports (design plan,
+section Timing margins).
+
+The project's own checks on the ECO layouts (``make eco-checks`` at 7445a09)
+pass: flat timing across the slices (functional setup +0.813 ns slow, hold
++0.072 ns fast; shift hold +0.072 ns), scan shift through every chain, current
+density (Metal1 at 21.9% of its limit at the top, 9.1% in the slice),
+TopMetal2 spacing, the timed handshake edge runs at both corners with early
+and late delays, and the unchanged-layout step's bad input, which fails as it
+must.
 
 Two layouts built during release 1.1 did need the ECO at the top. At 038cc34 a
 chip buffer read-data pin reached the ECO's 60 fF limit under the update, and
@@ -229,7 +244,8 @@ that mends it also removed the ECO's one change.
 In release 1.0.1 the top's ECO added 972 hold buffers. They padded endpoints
 that met hold but by less than the repair's 0.1 ns margin, which the coupling
 reading counted twice. Since release 1.1 the ECO reads hold by the tables and
-repairs only endpoints under the margin, and it has found none.
+repairs only endpoints under the margin, which on the current top takes the
+15 hold buffers above.
 
 Open points
 -----------
@@ -237,18 +253,18 @@ Open points
 - The ECO replaces no banned cell, because the frozen design has none. It stops
   instead of repairing one, so a design that held banned cells would need a
   replacement step that this ECO does not have.
-- The ECO's repair round does not run on the final layouts of releases 1.1
-  to 1.3. It changed one cell at 038cc34 and one at 4db19b5, and its setup and
-  hold repair on the routed database last changed cells in release 1.0.1. To
-  show that the round still works, ``make soapberry_acq-eco-planted`` runs the
-  top's ECO on a copy whose constraints take 1.5 ns of setup uncertainty on
-  ``clk`` in place of 0.231 ns. On release 1.3's layout (flow run
-  soapberry_acq at 9339389, the planted run at 77a7a0a) that left four
-  endpoints failing under the updated kit, the worst at -0.467 ns and
-  -0.971 ns in all. The round added 51 cells, resized 34 and moved 63 (148 of
-  14,808, 1.00%), and left setup at +0.358 ns slow and hold at +0.098 ns fast,
-  with no wiring, antenna or router violation and no unrouted net. On release
-  1.2's layout at 3044e7c it had found one endpoint at -0.047 ns and changed
-  58 of 15,275 cells (0.38%), leaving +0.465 ns.
+- The ECO's repair round runs at the top for capacitance and hold, but no
+  endpoint of either level fails setup under the updated kit, so its setup
+  repair on the routed database does not run on the current layouts. To show
+  that it still works, ``make soapberry_acq-eco-planted`` runs the top's ECO
+  on a copy whose constraints take 2.0 ns of setup uncertainty on ``clk`` in
+  place of 0.231 ns, and fails unless that copy starts with setup failing. On
+  the current layout (flow at 0f50e0e, the planted run with the ECO scripts of
+  ac16e8e) that left 25 endpoints failing under the updated kit, the worst at
+  -0.258 ns and -2.390 ns in all. The round added 23 cells, resized 121 and
+  moved 77 (221 of 15,186, 1.46%), and left setup at +0.108 ns slow and hold at
+  +0.099 ns fast, with no wiring, antenna or router violation and no unrouted
+  net. With the 1.5 ns of earlier releases the copy starts at +0.242 ns, and
+  the target stops with "the copy starts with no setup violation".
 - ``make eco-checks`` reads the top's currents from the ECO top's whole run
   (``build/signoff/soapberry_acq_eco``).

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Soapberry-ACQ is a hard block of 3,304.32 x 2,017.26 um on IHP SG13G2, with
+Soapberry-ACQ is a hard block of 3,377.28 x 2,036.16 um on IHP SG13G2, with
 every signal pin on its north edge and its supply brought in on TopMetal2 at
 its west and east edges. It takes two clocks from the chip, ``clk`` at 130 MHz
 and ``fe_clk`` at 81.84 MHz, and gives the channel processor its AXI4-Lite
@@ -9,9 +9,8 @@ clock on ``axi_aclk``. What you see at the ports and in the registers is in
 the Soapberry-ACQ interface. This page gives what you need to place the block,
 feed it and time it against its neighbours.
 
-Each of its four hardened slices is 805.92 x 1,712.34 um (824.16 x
-1,712.34 um up to release 1.2), with its pins on its own north edge under the
-top's strip.
+Each of its four hardened slices is 803.04 x 1,735.02 um, with its pins on its
+own north edge under the top's strip.
 
 Figures name the run that measured them, by level and commit as in "Runs".
 
@@ -19,7 +18,7 @@ Placement and pins
 ------------------
 
 The block sits with its north edge toward the channel processor. Its 203
-signal pins are on Metal4, 0.2 x 0.72 um, at a pitch of 15.84 um, in the order
+signal pins are on Metal4, 0.2 x 0.72 um, at a pitch of 16.32 um, in the order
 of the Soapberry-ACQ interface (section Pin order). That order is the channel
 processor's own, so its AXI4-Lite bus drops straight onto the west part of the
 edge with no crossing, channel by channel (write address, write data, write
@@ -36,27 +35,27 @@ the top's port list. The hand-off carries the same list.
      - x of first and last pin (um)
    * - clocks and resets
      - ``clk``, ``rst_n``, ``axi_rst_n``, ``axi_aclk``
-     - 52.32 to 99.84
+     - 40.32 to 89.28
    * - AXI4-Lite
      - ``s_axi_awvalid`` to ``s_axi_rresp[0]`` (104 pins)
-     - 115.68 to 1,747.20
+     - 105.60 to 1,786.56
    * - front end
      - ``fe_clk``, ``fe_rst_n``, ``chip_valid``, ``chip_i``, ``chip_q``
-     - 1,763.04 to 1,921.44
+     - 1,802.88 to 1,966.08
    * - candidate stream
      - ``cand_valid``, ``cand_ready``, ``cand_data`` (66 pins)
-     - 1,937.28 to 2,966.88
+     - 1,982.40 to 3,043.20
    * - test
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 2,982.72 to 3,252.00
+     - 3,059.52 to 3,336.96
 
-Positions are those of release 1.3's layout (flow run soapberry_acq at
-9339389). Release 1.3 fitted the outline to the netlist: the block is 73 um
-narrower and 19 um lower than the 3,377.28 x 2,036.16 um of releases 1.0 to
-1.2, the pitch fell from 16.32 to 15.84 um, and every pin moved along the north
-edge in the same order (first pin at 40.32 um and last at 3,336.96 um before).
-The ECO keeps every pin where it is (its sign-off run's ``frozen`` check, pins
-and pin order kept).
+Pin ``i`` of ``flow/pin_order.txt``, counted from 0 at the west end, has its
+centre at x = 40.32 + 16.32 i um. The die and every pin shape are those of RTL
+freeze (24af85a), and the project's targets check compares the layout's die
+and all 407 pin shapes, the supply pins included, with a listing taken from
+the floorplan at RTL freeze (own targets check at 7445a09 on the layout of the
+whole run soapberry_acq at 0f50e0e). The ECO keeps every pin where it is (its sign-off run's ``frozen``
+check, pins and pin order kept).
 
 Treat the whole outline as blocked on every routing layer, Metal1 to
 TopMetal2. The block's signals are routed up to TopMetal1, the slices block
@@ -110,41 +109,33 @@ tree to the block's insertion delays below.
      - Typical
      - Fast
    * - ``clk`` to the block's registers, mean
-     - 3.36
-     - 2.11
-     - 1.40
+     - 3.52
+     - 2.21
+     - 1.47
    * - ``fe_clk`` to the block's registers, mean
-     - 1.20
-     - 0.75
-     - 0.49
+     - 1.23
+     - 0.76
+     - 0.50
    * - ``clk`` pin to ``axi_aclk`` pin, rising edge
-     - 3.89
-     - 2.45
-     - 1.63
+     - 3.47
+     - 2.16
+     - 1.43
 
-These come from the sign-off run soapberry_acq at 15eebd3, on release 1.3's
-outline, the register means from its clock arrival figures and the
-``axi_aclk`` delay from the arrival of the capturing ``axi_aclk`` edge at the
-pin in its functional setup reports. The registers behind the top's clock
-gates are balanced with the others and are counted in the means. The top's
-tree holds 1,273 buffers and its 70 clock gates, 20 cells deep, and each
-slice's 521 buffers and 4 gates, 16 cells deep (final netlists of the flow runs
-at 9339389, ``scripts/layout_figures.py``).
+These come from the whole run soapberry_acq at 0f50e0e, the register means
+from its clock arrival figures and the ``axi_aclk`` delay from the arrival of
+the capturing ``axi_aclk`` edge at the pin in its functional setup reports. The
+registers behind the top's clock gates are balanced with the others and are
+counted in the means. The AXI4-Lite slave's registers on ``axi_clk`` are
+clocked 3.43, 2.14 and 1.42 ns after the ``clk`` pin on average, and its
+ports are timed against the ``axi_aclk`` pin. The top's tree holds 1,770
+buffers and its 70 clock gates, 21 cells deep, and each slice's 533 buffers
+and 4 gates, 18 cells deep (final netlists of the flow at 0f50e0e,
+``scripts/layout_figures.py``).
 
-Release 1.2's layout (sign-off run soapberry_acq at 3044e7c) gave 3.15, 2.01
-and 1.35 ns for ``clk``, 1.21, 0.76 and 0.50 ns for ``fe_clk`` and 3.21, 2.04
-and 1.37 ns for ``axi_aclk``, with 1,776 tree buffers at the top, 19 cells
-deep, and 532 in each slice. Release 1.3 lengthens the ``clk`` insertion by
-0.21 ns at the slow corner and 0.05 ns at the fast corner against release 1.2,
-and its ``axi_aclk`` delay by 0.68 ns and 0.26 ns, while ``fe_clk`` stays
-within 0.01 ns. Release 1.2 had shortened the ``clk`` insertion by 0.05 ns
-and 0.04 ns, and lengthened the ``fe_clk`` insertion by 0.10 ns and 0.06 ns,
-against release 1.1 (3.20, 2.05 and 1.39 ns; 1.11, 0.68 and 0.44 ns).
-
-Under the updated kit the ECO top's delays are up to 0.12 ns longer: 3.47,
-2.18 and 1.44 ns for ``clk``, 1.24, 0.78 and 0.51 ns for ``fe_clk`` and
-4.01, 2.52 and 1.67 ns for ``axi_aclk`` (sign-off run soapberry_acq_eco at
-15eebd3). The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+Under the updated kit the ECO top's delays are up to 0.12 ns longer: 3.64,
+2.29 and 1.52 ns for ``clk``, 1.28, 0.79 and 0.51 ns for ``fe_clk`` and
+3.57, 2.22 and 1.47 ns for ``axi_aclk`` (whole run soapberry_acq_eco at
+7445a09). The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
 fast (1.32 V, -40 C).
 
 Resets
@@ -241,18 +232,16 @@ tester gets 10 ns of input delay and 10 ns of output delay at every data port:
 the resets, ``chip_*``, ``cand_*``, ``s_axi_*``, ``scan_in`` and ``scan_out``,
 all against ``clk`` at the registers. ``fe_clk`` is not used in shift.
 
-Every port budget was met at all three corners in both modes in the sign-off
-run soapberry_acq at 15eebd3 (slack, 48 of 48 items, with setup +0.667 ns slow
-and hold +0.078 ns fast). Timed flat across the slices, the final layouts give
-setup +0.674 ns slow and hold +0.057 ns fast in functional mode, and
-+21.939 ns and +0.057 ns in shift (own flat timing check at 77a7a0a on the
-layouts of the sign-off runs acq_slice at 9339389 and soapberry_acq at
-15eebd3). The ECO layouts give +0.615 ns and +0.057 ns in functional mode,
-and +21.656 ns and +0.057 ns in shift (the same check at 77a7a0a on the
-layouts of acq_slice_eco at 9339389 and soapberry_acq_eco at 15eebd3).
-Release 1.2's layouts gave +1.153 ns and +0.045 ns at sign-off, and
-+1.035 ns and +0.057 ns in the flat check (sign-off runs acq_slice at 176eb08
-and soapberry_acq at 3044e7c, and the flat check on their layouts).
+Every port budget was met at all three corners in both modes in the whole run
+soapberry_acq at 0f50e0e (slack, 48 of 48 items, with setup +0.975 ns slow
+and hold +0.055 ns fast). Timed flat across the slices, the final layouts give
+setup +0.848 ns slow and hold +0.073 ns fast in functional mode, and
++21.165 ns and +0.073 ns in shift (own flat timing check at 7445a09 on the
+layouts of the whole runs acq_slice and soapberry_acq at 0f50e0e). The ECO
+layouts pass the slack check as well (whole run soapberry_acq_eco at 7445a09,
+48 of 48 items, setup +0.804 ns slow and hold +0.043 ns fast), and give
++0.813 ns setup and +0.072 ns hold in the flat timing check (``make
+eco-checks`` at 7445a09).
 
 Scan
 ----
@@ -277,12 +266,11 @@ on a register of the front-end domain.
    * - shift clock
      - ``clk`` at up to 25 MHz, so a full load takes 1,997 cycles (80 us)
 
-The chain figures come from the project's scan shift check at 77a7a0a on the
-layouts of the sign-off runs acq_slice at 9339389 and soapberry_acq at
-15eebd3, which shifted a random pattern through every chain with no mismatch,
-the top's clock gates held open by ``scan_en``. The same check passes on the
-ECO layouts (acq_slice_eco at 9339389 and soapberry_acq_eco at 15eebd3), with
-the same chains.
+The chain figures come from the project's scan shift check at 7445a09 on the
+layouts of the whole runs acq_slice and soapberry_acq at 0f50e0e, which
+shifted a random pattern through every chain with no mismatch, the top's clock
+gates held open by ``scan_en``. On the ECO layouts the same check passes
+(``make eco-checks`` at 7445a09).
 
 To shift, hold ``test_mode`` and ``scan_en`` high, and hold ``rst_n``,
 ``fe_rst_n`` and ``axi_rst_n`` high as well. With ``test_mode`` high, every
@@ -307,26 +295,25 @@ Power
 
 The block has one supply pair, VDD and VSS, at 1.2 V. The top's grid runs
 horizontal TopMetal2 straps over the whole die, 8 um wide, with VDD and VSS
-10 um apart and a pair every 60 um. There are 33 straps of each net, and their
+10 um apart and a pair every 60 um. There are 34 straps of each net, and their
 ends at the west and east die edges are the block's supply pins. Feed every
 strap at both ends. VDD straps lie at y = 49.34 + 60k um and VSS straps at
-y = 31.34 + 60k um (k from 0 to 32), with the feed points at x = 1.00 and
-3,303.32 um. Up to release 1.2 the die held 34 of each, fed at x = 3,376.28 um
-in the east. The TopMetal2 straps join the slices' TopMetal1 supply pins and
+y = 31.34 + 60k um (k from 0 to 33), with the feed points at x = 1.00 and
+3,376.28 um. The TopMetal2 straps join the slices' TopMetal1 supply pins and
 the top's TopMetal1 straps, and through them the Metal1 rails and the SRAM
 supply pins.
 
 Keep your own TopMetal2 lines 5 um from the block's straps wherever one of
 them is wider than 5 um and they run side by side for over 50 um (the kit's
 TM2.bR). The block's straps are 8 um wide and keep 10 um between VDD and VSS.
-The project's TopMetal2 spacing check at 77a7a0a found no place closer than
-5 um in the GDS of the sign-off run soapberry_acq at 15eebd3, nor in that of
-soapberry_acq_eco, and the flow's own measure gives 10 um as the least gap
-(flow run soapberry_acq at 9339389).
+The project's TopMetal2 spacing check at 7445a09 found no place closer than
+5 um in the GDS of the whole run soapberry_acq at 0f50e0e (on the ECO's GDS
+too, ``make eco-checks`` at 7445a09), and the flow's own measure gives 10 um as the least gap,
+before and after the ECO (flow at 0f50e0e, ``make eco`` at ac16e8e).
 
 The specification's static IR-drop limit is 2.5% on each rail, and the drops
 of the levels add. The block's share is 1.0% in a slice and 1.5% at the top,
-with ideal supplies at the slice's TopMetal1 pins and at the top's 66 feed
+with ideal supplies at the slice's TopMetal1 pins and at the top's 68 feed
 points of each net. The rest is the chip's, from its supply to the strap ends.
 
 .. list-table::
@@ -340,70 +327,55 @@ points of each net. The rest is the chip's, from its supply to the strap ends.
      - Runs
    * - slice
      - 1.0%
-     - 0.024%
-     - 0.025%
-     - sign-off runs acq_slice and acq_slice_eco at 9339389
+     - 0.026%
+     - 0.027%
+     - whole runs acq_slice and acq_slice_eco at 0f50e0e
    * - top
      - 1.5%
-     - 0.170%
-     - 0.173%
-     - sign-off runs soapberry_acq and soapberry_acq_eco at 15eebd3
+     - 0.152%
+     - 0.155%
+     - whole runs soapberry_acq at 0f50e0e and soapberry_acq_eco at 7445a09
    * - block
      - 2.5%
-     - 0.19%
-     - 0.20%
+     - 0.18%
+     - 0.18%
      - sum of the two
 
-The top's worst drop is 2.04 mV, on VSS at x = 2,007 um in the strip. Release
-1.2's layouts gave 0.031% and 0.152% (0.032% and 0.155% after the ECO) in the
-sign-off runs acq_slice at 176eb08 and soapberry_acq at 3044e7c.
+The top's worst drop is 1.82 mV, on VSS at x = 1,455 um in the strip (whole
+run soapberry_acq at 0f50e0e).
 
-The block draws 60.30 mW over the bench's sustained workload at the typical
-corner, slices included, and 60.84 mW after the ECO (sign-off runs
-soapberry_acq and soapberry_acq_eco at 15eebd3). Each slice draws 12.76 mW of
-it (sign-off run acq_slice at 9339389), and the top's own logic, clock tree
-and chip buffers 9.24 mW, the block's figure less four slices before rounding.
-Release 1.2 drew 61.55 mW, 9.57 mW of it at the top (sign-off runs acq_slice
-at 176eb08 and soapberry_acq at 3044e7c), and release 1.1 drew 78.95 mW,
-26.98 mW of it at the top, before the top's registers got clock gates.
+The block draws 60.81 mW over the bench's sustained workload at the typical
+corner, slices included, and 61.36 mW after the ECO (whole runs soapberry_acq
+at 0f50e0e and soapberry_acq_eco at 7445a09). Each slice draws 12.84 mW of it
+(whole run acq_slice at 0f50e0e), and the top's own logic, clock tree and chip
+buffers 9.44 mW, the block's figure less four slices before rounding.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 40 30 30
 
    * - Power over the workload (mW)
-     - Slice, 1.3
-     - Slice, 1.2
-     - Top outside the slices, 1.3
-     - Top outside the slices, 1.2
+     - Slice
+     - Top outside the slices
    * - clock network
-     - 2.16
-     - 2.31
-     - 3.58
-     - 3.90
+     - 2.22
+     - 3.75
    * - registers
-     - 5.42
-     - 5.30
-     - 5.18
-     - 5.18
+     - 5.43
+     - 5.17
    * - combinational logic
      - 1.73
-     - 1.92
-     - 0.30
-     - 0.32
+     - 0.35
    * - SRAMs
      - 3.46
-     - 3.46
-     - 0.18
      - 0.18
 
 No supply segment or via of either level exceeds the kit's DC limit. The worst,
-at the top, carries 16.8% of the Metal1 limit, and the slice's worst 9.3%
-(own current density check at 77a7a0a on the currents of the sign-off runs
-soapberry_acq at 15eebd3 and acq_slice at 9339389). After the ECO they carry
-17.4% and 9.5% (the same check on the currents of soapberry_acq_eco at
-15eebd3 and acq_slice_eco at 9339389). Release 1.2's top carried 16.0%
-(sign-off run soapberry_acq at 3044e7c).
+at the top, carries 21.1% of the Metal1 limit, and the slice's worst 8.9%
+(own current density check at 7445a09 on the currents of the whole runs
+soapberry_acq and acq_slice at 0f50e0e). After the ECO they carry
+21.9% and 9.1% (the same check on the currents of soapberry_acq_eco at
+7445a09 and acq_slice_eco at 0f50e0e).
 
 Hand-off views
 --------------
@@ -458,45 +430,41 @@ and sign-off run. Take exact file names from the manifest.
      - none
      - The north edge, west to east.
 
-Each set holds 21 files. The frozen set takes 241.8 MB and the ECO set
-241.7 MB, most of it in the GDS and SPEF files (manifest of ``make handoff``
-at e110144, in a clean clone after its ``make signoff``, every file judged by
-a run with the verdict PASS). The frozen set belongs to the layouts of the
-sign-off runs acq_slice at 9339389 and soapberry_acq at 15eebd3, and the ECO
-set to those of acq_slice_eco at 9339389 and soapberry_acq_eco at 15eebd3
-(release 1.3), which the clean clone rebuilt byte for byte. In release 1.2
-each set held the same 21 files and took 248.1 MB (manifest of ``make
-handoff`` at d7d614f).
+Each set holds 21 files, most of their size in the GDS and SPEF files. The
+frozen set belongs to the layouts of the whole runs acq_slice and
+soapberry_acq at 0f50e0e, and the ECO set to those of acq_slice_eco at
+0f50e0e and soapberry_acq_eco at 7445a09. The sizes and checksums of the
+release are those of the manifest that ``make handoff`` writes in a clean clone
+of the release ("Runs", section "Release 1.4").
 
 The slice needs no ECO change. Its ECO DEF equals its frozen DEF byte for
 byte, and an XOR of the two GDS files finds no polygon (``make eco`` on the
-layout of the flow run acq_slice at 9339389). In the hand-off its ECO GDS,
-LEF and netlists match the frozen ones in size but not in checksum, as in
-release 1.2, where the LEF and netlists held the same lines in another order.
-Its Liberty and SPEF differ, since the updated kit raises wire capacitance.
+layout of the flow at 0f50e0e). Its Liberty and SPEF differ between the sets,
+since the updated kit raises wire capacitance. The top's ECO changes 25 of its
+cells (see "Late kit update and its ECO"), so every top view of the ECO set is
+written from that layout.
 
 What is not signed off
 ----------------------
 
-In release 1.3 every level gives SIGNOFF PASS in a whole run with
-``--record``: the frozen slice and top on the original kit, and the ECO slice
-and top on the updated kit (sign-off runs acq_slice and acq_slice_eco at
-9339389, soapberry_acq and soapberry_acq_eco at 15eebd3). The project's own
-checks pass on both sets of layouts (``make -k checks CHECK_STAGE=final`` and
-``make eco-checks`` at 77a7a0a). The top's utilization, the one target of the
-specification that release 1.2 left open at 53.4%, is met: the top places at
-61.5% in its fitted outline (flow run soapberry_acq at 9339389). ``make
-signoff`` from a clean clone of the release commit e110144 ends with exit
-status 0 and SIGNOFF PASS at all four levels, with the record check passing
-and every own check passing on both sets ("Runs", section "Release 1.3").
+Every level gives SIGNOFF PASS in a whole run with ``--record``: the frozen
+slice and top on the original kit (acq_slice and soapberry_acq at 0f50e0e),
+and the ECO slice and top on the updated kit (acq_slice_eco at 0f50e0e and
+soapberry_acq_eco at 7445a09). The project's own checks pass on the frozen
+layouts (``make -k checks CHECK_STAGE=final`` at 7445a09), and ``make
+eco-checks`` at 7445a09 passes on the ECO layouts. Both levels place
+within two points of their utilization targets in the die of RTL freeze, the
+slice at 61.4% and the top at 60.0% (own targets check on the placed layouts
+of the flow at 6651c28).
 
 The slice's ECO changes nothing, so it is signed off under the updated kit as
 its unchanged layout, with no frozen comparison, and ``make eco`` fails if its
-layout changes at all. The top's ECO changes no cell either, and its frozen
-comparison keeps ports, logic, clock tree, pins, pin order and outline.
-``signoff/pending`` lists nothing. The equivalence proof of the gated top
-against the release 1.1 RTL passes with a clock edge taken not to count as a
-reset ends (see "Design review", row RG-8).
+layout changes at all. The top's ECO adds 8 buffers on nets over the
+capacitance limit that it holds, 15 hold buffers and 1 antenna diode, and
+moves 1 cell, and its frozen comparison keeps ports, logic, clock tree, pins,
+pin order and outline. ``signoff/pending`` lists nothing. The equivalence
+proof of the gated top against the release 1.1 RTL passes with a clock edge
+taken not to count as a reset ends (see "Design review", row RG-8).
 
 In test mode an AXI4-Lite read returns the word of the read before it (see the
 interface specification, "Test mode"), so registers cannot be read back while

@@ -31,18 +31,18 @@ Levels
    * - top
      - ``soapberry_acq``
      - 1
-     - 9,187 and 14,808 (estimate 26,000)
+     - 9,179 and 15,186 (estimate 26,000)
      - 4 x RM_IHPSG13_1P_256x48_c2_bm_bist (chip buffers)
    * - slice
      - ``acq_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 21,809 and 25,517 each (estimate 24,000)
+     - 21,809 and 25,519 each (estimate 24,000)
      - 4 x RM_IHPSG13_1P_256x64_c2_bm_bist (work buffers),
        2 x RM_IHPSG13_1P_512x64_c2_bm_bist (accumulators)
 
-The cell counts are those of the sign-off runs acq_slice at 9339389 and
-soapberry_acq at 15eebd3 (release 1.3). The estimates were counts before synthesis, and
-`Cell counts and area`_ gives why the measured counts differ.
+The cell counts are those of the whole runs acq_slice and soapberry_acq at
+0f50e0e. The estimates were counts before synthesis, and `Cell counts and
+area`_ gives why the measured counts differ.
 
 The top holds the clock divider and clock muxes, the reset synchronizers, the
 AXI4-Lite slave and register file, the chip FIFO from the front-end clock, the
@@ -407,12 +407,12 @@ Clock tree
 
 The tree is planned from the floorplan. ``clk`` enters at the north-west corner
 of the die, on the north edge 40 um from the west edge. The top's 3,711
-registers on ``clk`` fill the strip, 3,357 um long and 309 um tall, along the
+registers on ``clk`` fill the strip, 3,332 um long and 290 um tall, along the
 north edge. The four slices hang below the strip. Each slice has its clock pin
-on its north edge, 1,723 um above the die's south edge, at 353, 1,198, 2,042 and
-2,886 um from the west edge. The four chip buffer SRAMs stand in a row across
-the middle of the strip. Their clock pins are at 1,818 um, at 668, 1,345, 2,021
-and 2,697 um.
+on its north edge, 1,746 um above the die's south edge, at 355, 1,198, 2,041 and
+2,884 um from the west edge. The four chip buffer SRAMs stand in a row across
+the middle of the strip. Their clock pins are at 1,830 um, at 668, 1,345, 2,021
+and 2,697 um (floorplan of the flow at 0f50e0e).
 
 Inside a slice the registers are clocked about 1.9 to 2.1 ns after the slice's
 clock pin at the slow corner. The SRAM branch takes about 0.8 ns to reach the
@@ -477,7 +477,7 @@ soapberry_acq at 2a029b5). Sign-off gives each of those flops about 5.2 uW
 whether or not it loads, because its clock pin toggles on every edge. Most of
 the top's banks load a few times in a dwell: configuration copies, the record
 queue, the register file, the candidate merge and the phase map. Release 1.2
-gates those banks. The slice keeps its RTL and layout of release 1.1, with its
+gates those banks. The slice keeps the gating of release 1.1, with its
 four gates on the rotators, the butterfly and its work buffer, the squarers
 and the candidate list.
 
@@ -721,12 +721,9 @@ a clock gating check at the slow and fast corners. The flow reports the
 enable paths as their own class, with their count and worst slack at each
 corner and mode (``6_final_gates.rpt``).
 
-**Area.** The gates remove the enable multiplexers of 2,813 flops. Release 1.2
-kept the outline of release 1.1, so the top's strip placed at 53.4% against
-its 61% target (flow run soapberry_acq at 3044e7c), a miss that stood in
-signoff/pending, and no cell was added to make up the area. Release 1.3 fits
-the outline to the smaller netlist (`Outlines`_), and the strip places at
-61.5% (flow run soapberry_acq at 9339389).
+**Area.** The gates remove the enable multiplexers of 2,813 flops, and no
+cell is added to make up the area. In the outline of RTL freeze the strip
+places at 60.0% against its 61% target (`Utilization`_).
 
 **Checks.** Each gated bank's unit asserts that the bank sees no clock edge
 outside reset and shift while its enable, written out again from the unit's
@@ -736,7 +733,7 @@ RTL's assertions. A mutant that holds a gate's enable high is caught there by
 what it does: with the multiplexer gone, its bank loads on every cycle. A load
 that an enable leaves out does not fire the assertions. ``make
 check-gating-lockstep`` therefore runs the gated top and its release 1.1 RTL
-on all ten bench runs and compares every register bit of the top at every
+on every bench run and compares every register bit of the top at every
 ``clk`` edge. An equivalence proof against the release 1.1 RTL (``make
 gating-equivalence``) stands beside it. Each gate opens for reset, so at the
 edge that ends the synchronized reset a gated bank sees an edge that release
@@ -751,11 +748,10 @@ banks with ``scan_en`` high.
 **Expected figures.** On sign-off's reading the gated banks' 14.8 mW falls to
 about 0.2 mW for the gates, and the leaf buffers below them idle. The top's
 own power should fall from 26.98 mW to about 10 mW, and the block's from
-78.95 mW to about 62 mW (estimates from the release 1.1 runs). The sign-off
-run soapberry_acq at 3044e7c measured 9.57 mW and 61.55 mW, with the top's
-registers at 5.18 mW and its clock network at 3.90 mW. In release 1.3's
-outline the sign-off run soapberry_acq at 15eebd3 measured 9.24 mW and
-60.30 mW, with the clock network at 3.58 mW (`Measured figures`_).
+78.95 mW to about 62 mW (estimates from the release 1.1 runs). The whole run
+soapberry_acq at 0f50e0e measures 9.44 mW at the top outside the slices and
+60.81 mW for the block, with the top's registers at 5.17 mW and its clock
+network at 3.75 mW (`Measured figures`_).
 
 Timing margins
 --------------
@@ -774,10 +770,8 @@ Setup was lower by 0.1 to 1.5 ns on average per class of endpoint, and fast-
 corner hold by up to 0.4 ns. The reading by tables alone came within 0.09 ns of
 sign-off on average in every class of the slice. At the top it came within
 0.07 ns in hold and 0.21 ns in setup, reading setup high at resets and SRAM
-inputs, which keep over 2.6 ns. The repairs from the clock tree on now use
-that reading at both levels. The slice's placement kept the coupling reading
-through release 1.2, and reads tables alone from release 1.3 on
-(`Utilization`_).
+inputs, which keep over 2.6 ns. Every repair stage of both levels, placement
+included, now uses that reading.
 
 **Hold margin.** The hold repair pads only endpoints below the margin, and only
 up to it. Nothing is kept in hand at endpoints that already meet the margin.
@@ -841,11 +835,9 @@ the margin, removes both causes.
 **Setup margin.** Setup is repaired until the stage's reading meets its margin.
 The margin is the final reading's largest excess over sign-off's setup slack on
 endpoints under 1.5 ns, plus the stage's largest excess over the final reading,
-rounded up. The table below gives the terms. Through release 1.2 the slice's
-placement kept the coupling reading of release 1.0.1 and its repair to zero
-slack by that reading, which lies 0.4 to 1.0 ns below sign-off's on average on
-the slice's registers and ports. From release 1.3 it repairs to zero slack by
-the tables' reading, and the clock tree stage repairs to its margin.
+rounded up. The table below gives the terms. The slice's placement repairs
+to zero slack by the tables' reading, and its clock tree stage repairs to its
+margin.
 
 .. list-table::
    :header-rows: 1
@@ -855,7 +847,7 @@ the tables' reading, and the clock tree stage repairs to its margin.
      - Slice
      - Top
    * - placement
-     - none, tables' reading (coupling reading to release 1.2)
+     - none, zero slack by the tables' reading
      - 0.45 ns (ports 0.40), ideal clocks
    * - clock tree
      - 0.15 ns (0.06 + 0.09)
@@ -874,25 +866,32 @@ trial the repairs resized cells and added 530 in all. The slice's margins
 therefore stay as derived from release 1.0.1, and this excess is left as an
 open point.
 
-On release 1.3's layouts (``make correlate`` against the sign-off runs
-acq_slice at 9339389 and soapberry_acq at 15eebd3, tables in
-``runs/correlation/``) the final reading exceeded sign-off's fast-corner hold
-slack, on the endpoints that it read below 0.25 ns, by at most 0.0495 ns in
-the slice (scan inputs; registers 0.025 ns) and 0.084 ns at the top
-(registers; scan inputs 0.081 ns, cross-level paths 0.044 ns). Both lie inside
-the hold margins of 0.05 and 0.10 ns, the slice's by 0.0005 ns only. At the
-top the reading exceeded slow-corner setup by at most 0.349 ns, on input ports
-under 1.5 ns, inside their 0.40 ns margin, and it read no register under
-1.5 ns. Over all endpoints its largest setup excess at the top is 0.489 ns
-(broadcast registers, read at +3.1 ns or more by sign-off), and 0.474 ns at
-the enable of a broadcast repeater's clock gate, which sign-off reads at
-+1.412 ns and the flow at +1.885 ns. Both lie above the 0.45 ns margin, on
-endpoints out of its reach; a later netlist that brought them under 1.5 ns
-would need the margin derived again. In the slice it exceeded setup by up to 0.313 ns on registers under
-1.5 ns (0.16 ns at 038cc34). The flow reads the slice's worst setup slack at
-+0.661 ns after the clock tree and +0.669 ns after routing, against +0.675 ns
-at sign-off, so no repair reaches the slice's setup margins, and the open
-point stands with the larger excess. The margins are kept.
+On the current layouts (``make correlate`` at 7445a09 against the whole runs
+acq_slice and soapberry_acq at 0f50e0e, tables in ``runs/correlation/``) the
+final reading exceeds sign-off's fast-corner hold slack, on the endpoints that
+it reads below 0.25 ns, by at most 0.04996 ns in the slice (the scan input of
+``u_work_buffer.u_butterfly.result_i[20]``; registers 0.043 ns) and 0.069 ns
+at the top (cross-level paths; registers 0.055 ns, scan inputs 0.056 ns). Both
+lie inside the hold margins of 0.05 and 0.10 ns, the slice's by 0.00004 ns
+only, so a slice layout that reads higher there needs its hold margin derived
+again.
+
+At the top the reading exceeds slow-corner setup by at most 0.380 ns on the
+endpoints that it reads under 1.5 ns, all of them input ports, inside their
+0.40 ns margin, and it reads no register under 1.5 ns. Over all endpoints its
+largest setup excess at the top is 0.594 ns, at the slice reset input
+``u_slice3/rst_n`` (+1.160 ns at sign-off, +1.754 ns in the flow), and
+0.543 ns at broadcast registers (+2.58 ns at sign-off). Both lie above the
+0.45 ns margin, on endpoints out of its reach. A netlist that brought them
+under 1.5 ns would need the margin derived again. The clock gate enables
+exceed sign-off by at most 0.425 ns (``u_sequencer.u_period_gate``, +1.826 ns
+at sign-off and +2.250 ns in the flow), inside the 0.45 ns margin.
+
+In the slice the reading exceeds setup by up to 0.222 ns on input ports and
+0.144 ns on registers under 1.5 ns, more than the 0.06 ns that set its
+margins. The flow reads the slice's worst setup slack at +0.836 ns after
+routing, against +0.848 ns at sign-off, so no repair reaches the slice's setup
+margins, and the open point stands. The margins are kept.
 
 At the top the only endpoints that the table reading puts within 1.5 ns of
 setup, and above sign-off, are input ports. There the reading is up to 0.40 ns
@@ -902,8 +901,9 @@ coupling, and the repairs from the clock tree on add none.
 
 The margins leave the kit update's higher wire capacitance to the ECO, which
 repairs what it breaks (`Late kit update`_). Under the updated kit, before any
-repair, the flow reads the new layouts' setup slack at the slow corner as
-+0.96 ns in the slice and +1.40 ns at the top (flow runs at 2a029b5).
+repair, the flow reads the frozen layouts' setup slack at the slow corner as
++0.800 ns in the slice and +1.206 ns at the top (``make eco`` at ac16e8e on
+the layouts of the flow at 0f50e0e).
 
 Floorplan
 ---------
@@ -973,50 +973,54 @@ supply via stacks, against a demand of about 300 (estimate).
 Outlines
 ~~~~~~~~
 
-The outlines were fixed at RTL freeze from the synthesized area, and kept
-through release 1.2. Release 1.3 fits them to the netlists of release 1.2,
-which place with fewer cells: the slice no longer keeps buffers against
-coupling (`Utilization`_), and the top lost the enable multiplexers of its
-gated banks (`Clock gating`_). The SRAM strips and the north band set the
-slice's height, so the slice narrows, and the top's strip gets lower. The data
-flow, the pin order on the north edge, the chip buffers in the strip and the
-slices below it stay as they were. Pins move only along their edge.
+The die and every pin shape are those of RTL freeze (24af85a), and the
+targets check holds the layout to them (Own checks, section Targets). The
+top's floorplan takes the die as fixed, stands the four slices in it below the
+strip, and derives the channels, the die margins and the strip from the
+slice's size.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 36 64
 
    * - Figure
-     - RTL freeze to release 1.2
-     - Release 1.3
-   * - slice die
-     - 824.16 x 1,712.34 um (core 820.32 um wide)
-     - 805.92 x 1,712.34 um (core 802.08 um wide)
+     - Layout
    * - top die
-     - 3,377.28 x 2,036.16 um, 6.877 mm2, 1.66:1
-     - 3,304.32 x 2,017.26 um, 6.666 mm2, 1.64:1
-   * - top strip
-     - 309.06 um, rows 291.06 um
-     - 292.0 um, rows 272.16 um
+     - 3,377.28 x 2,036.16 um, 6.877 mm2, 1.659:1
+   * - signal pins
+     - 203 on Metal4 along the north edge, 16.32 um apart, from x = 40.32 um
+       to 3,336.96 um
+   * - supply pins
+     - the ends of 34 TopMetal2 straps of each net at the west and east edges
+   * - slice die
+     - 803.04 x 1,735.02 um (core 799.20 x 1,727.46 um)
    * - channels between slices
-     - 20.16 um
-     - 20.16 um
+     - 39.84 um
+   * - die margins west and east of the slices
+     - 22.56 um and 23.04 um
+   * - top strip
+     - 71 rows (268.38 um) from y = 1,761.48 um to 2,029.86 um, 6.3 um below
+       the north edge
    * - utilization after placement, slice and top
-     - 62.9% (with 994 cures) and 53.4%
-     - 63.0% and 61.5%
-   * - runs
-     - sign-off runs acq_slice at 176eb08 and soapberry_acq at 3044e7c
-     - flow runs acq_slice and soapberry_acq at 9339389, sign-off runs
-       acq_slice at 9339389 and soapberry_acq at 15eebd3
+     - 61.4% and 60.0% (`Utilization`_)
 
-The RTL is that of release 1.2, and the slice's synthesized netlist is byte
-for byte release 1.2's. The top's synthesis reads the slice's timing view and
-abstract, which follow the slice's layout, so the top is synthesized again from
-the same RTL against the new views: 9,187 cells against 9,175, and 300,231 um2
-with scan flops against 300,234 um2 (flow runs soapberry_acq at 3044e7c and
-9339389). Its worst path at synthesis is now the address generator's code
-check (slack 1.652 ns), where it was the path from the port ``cand_ready`` into
-the record queue (1.110 ns).
+These are the floorplans of the flow at 0f50e0e, whose layouts the whole runs
+acq_slice and soapberry_acq at 0f50e0e sign off.
+
+Channels may be 40 um wide at most. No top cell or signal wire needs them,
+since each carries only a supply strap pair, so the slices stand as far apart
+as that allows on the 0.48 um site grid. The die margins take what the four
+slices and three channels leave of the frozen width.
+
+The frozen die holds more area than the two netlists need at their
+utilization targets, and the floorplan shares the rest between the slices and
+the strip. The two SRAM strips and the north band of a slice need a core
+1,704.78 um tall, as derived from the synthesized area at RTL freeze. The
+slice's core is six rows (22.68 um) taller than that, so that the strip above
+it keeps only the 71 rows that the top needs. The slice's width then divides
+what is left. A narrower slice places denser, and its wider die margins
+shorten the strip's rows as well. With a core 799.20 um wide both levels place
+within two points of their targets.
 
 Utilization
 ~~~~~~~~~~~
@@ -1061,23 +1065,17 @@ every flop counted as a scan flop. If it still exceeds 7.0 mm2, the floorplan
 is reworked first and ``LANES`` lowered second, before RTL freeze. The top's
 own logic is likely below its estimate, which would shorten the strip.
 
-The outline has been fixed since RTL freeze, so utilization after placement now
-follows only from what placement adds. Release 1.1 stops the repairs from
-padding what sign-off does not need (`Timing margins`_). Read that way at
-placement too, the slice placed at 60.0% of its rows, under the 61% at which
-the project's own check holds the 63% target. The coupling reading adds 1,225
-buffers at placement against coupling on nets over the SRAMs, and more setup
-repair, about 18,600 um2 in all, which make up that difference. The slice's
-placement therefore keeps the coupling reading of release 1.0.1 and places at
-62.9%. The later stages read as sign-off does, and take out 231 of those cures,
-which do not pay there, so 994 remained through release 1.2. The top placed
-with the plain reading already, and placed at 60.5% in release 1.1. Release
-1.2's clock gates took out the enable multiplexers of 2,813 flops, and the top
-placed at 53.4% (flow run soapberry_acq at 3044e7c), outside the project's
-window of 59% to 63%. Release 1.3 fits the outlines instead (`Outlines`_). The
-slice's placement now reads timing as sign-off does and adds no cure of
-coupling, in a core 802.08 um wide, and places at 63.0%. The top's strip is
-292 um tall and places at 61.5% (flow runs at 9339389).
+The outline is fixed, so utilization after placement follows from the
+netlists and from what placement adds. Placement reads timing by the cells'
+tables at both levels, as sign-off does, and adds no buffer against coupling
+(`Timing margins`_). The slice places at 61.4% (394,761 um2 of cells over
+643,029 um2 placeable) and the top at 60.0% (324,188 um2 over 539,917 um2),
+both below their targets because the frozen die is larger than the netlists
+need (`Outlines`_). Each lies within two points of its target, the window of
+the project's targets check (own targets check on the placed layouts of the
+flow at 6651c28). The flow's own reading, cell area over the area of the rows,
+gives 61.7% in the slice and 61.4% at the top on the same layouts. No cell is
+added to reach a size.
 
 Cell counts and area
 ~~~~~~~~~~~~~~~~~~~~
@@ -1097,142 +1095,97 @@ lanes that the specification accepts, gave these figures.
      - Top
    * - cells after synthesis
      - 21,809
-     - 9,187
+     - 9,179
    * - flops, share of the cells
      - 3,021, 14%
-     - 3,884, 30%
+     - 3,884, 42%
    * - area after synthesis, every flop as a scan flop
      - 374,060 um2, 17.2 um2 a cell
-     - 300,231 um2, 32.7 um2 a cell
+     - 300,263 um2, 32.7 um2 a cell
    * - utilization after placement
-     - 63.0%
-     - 61.5%
+     - 61.4%
+     - 60.0%
    * - cells placed and routed
-     - 25,517
-     - 14,808
+     - 25,519
+     - 15,186
 
-These come from the flow runs acq_slice and soapberry_acq at 9339389, whose
-layouts the sign-off runs acq_slice at 9339389 and soapberry_acq at 15eebd3
-read. The slice's synthesis is that of release 1.1. In release 1.2 the slice
-placed at 62.9% with 26,063 cells, and the top had 9,175 cells after
-synthesis and placed 15,275 at 53.4%. The top had 12,861 cells after synthesis
-and 17,325 placed in release 1.1, before its clock gates.
+These come from the flow at 0f50e0e, whose layouts the whole runs acq_slice
+and soapberry_acq at 0f50e0e sign off, and utilization from the own targets
+check on the placed layouts of the flow at 6651c28.
 
 A slice synthesized to 9% fewer cells than estimated, but at 17.2 um2 a cell
 with scan flops against the 18 um2 allowed, so its area came close to the
-budget and placement met the 63% target. The top synthesized to half its
-estimate. Most of its units are registers rather than logic, so flops make up
-30% of its cells against 14% in a slice, and about 70% of its area once they
-are scan flops. In its final netlist the record queue holds 830 flops, the
-broadcast pipeline 684, the candidate merge 572, the sequencer 441, the
-register file 437 and the address generator 370.
+budget. The top synthesized to about a third of its estimate. Most of its
+units are registers rather than logic, so flops make up 42% of its cells
+against 14% in a slice, and about 80% of its area once they are scan flops.
+In its final netlist the record queue holds 830 flops, the broadcast pipeline
+684, the candidate merge 572, the sequencer 441, the register file 437 and the
+address generator 370.
 
 The layout adds cells by class as below (``scripts/layout_figures.py`` on the
-final netlists of the flow runs at 4d4917a, rebuilt, at 038cc34 and 2a029b5,
-at 3044e7c, and at 9339389). Release 1.1 reads timing as sign-off does from
-the clock tree on, release 1.3's slice from placement on, and both repair to
-the margins of `Timing margins`_; the class counts follow from that.
+final netlists of the flow at 0f50e0e). Every stage reads timing as sign-off
+does and repairs to the margins of `Timing margins`_, and the class counts
+follow from that.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 11 11 11 11 11 11 10
+   :widths: 50 25 25
 
    * - Class
-     - Slice, 1.0.1
-     - Slice, 1.1 and 1.2
-     - Slice, 1.3
-     - Top, 1.0.1
-     - Top, 1.1
-     - Top, 1.2
-     - Top, 1.3
-   * - synthesized, with rebuilt logic
-     - 21,312
-     - 21,045
-     - 20,806
-     - 12,114
-     - 12,062
-     - 8,763
-     - 8,768
+     - Slice
+     - Top
+   * - synthesized
+     - 20,725
+     - 8,734
+   * - rebuilt logic
+     - 85
+     - 30
    * - tie cells
      - 1,239
-     - 1,239
-     - 1,239
-     - 490
-     - 490
-     - 490
      - 490
    * - port buffers
-     - 178
-     - 178
      - 185
-     - 161
-     - 157
-     - 165
-     - 161
+     - 160
    * - timing and electrical repair
-     - 3,753
-     - 3,069
-     - 2,760
-     - 3,748
-     - 3,084
-     - 2,734
-     - 2,726
+     - 2,739
+     - 2,836
    * - hold buffers
-     - 1,051
-     - 0
-     - 6
-     - 4,175
-     - 68
-     - 583
-     - 632
+     - 13
+     - 397
    * - clock tree
-     - 532
-     - 532
-     - 521
-     - 712
-     - 706
-     - 1,776
-     - 1,273
-   * - antenna diodes and cells placed by hand
-     - 1
+     - 533
+     - 1,770
+   * - antenna diodes
      - 0
+     - 752
+   * - cells placed by hand
      - 0
-     - 773
-     - 758
-     - 764
-     - 758
+     - 17
    * - placed
-     - 28,066
-     - 26,063
-     - 25,517
-     - 22,173
-     - 17,325
-     - 15,275
-     - 14,808
+     - 25,519
+     - 15,186
 
-At four lanes the block now holds 4 x 25,517 + 14,808 = 116,876 placed cells,
-against the specification's 122,000, 119,527 in release 1.2, 121,577 in
-release 1.1 and 134,437 in release 1.0.1, with the same 28 SRAMs. The top's 70 clock gates count as
-synthesized. What remains above synthesis, class by class:
+At four lanes the block holds 4 x 25,519 + 15,186 = 117,262 placed cells,
+against the specification's 122,000, with 28 SRAMs. The top's 70 clock gates
+count as synthesized. What remains above synthesis, class by class:
 
 - Tie cells: each constant input of an SRAM (its BIST inputs, byte masks and
   delay selects) has a tie cell of its own, 1,239 in a slice and 490 at the top.
-- Repair: through release 1.2 the slice kept 994 buffers that its placement
-  added against coupling (`Utilization`_) and 1,861 for setup. In release 1.3
-  it keeps 9 against slew and 2,489 for setup, of 2,760. 2,855 of the top's
-  3,084 served setup on the long nets of the 3,357 um strip in release 1.1,
-  and 2,492 of its 2,726 in release 1.3.
+- Repair: setup repair placed 2,408 of the slice's 2,739 buffers and 2,576 of
+  the top's 2,836. The rest mend slew, capacitance and fan-out (instance names
+  in the final netlists of the whole runs at 0f50e0e).
 - Clock tree: the fan-out limit of 8 sets at least one leaf for every eight
-  registers (378 in a slice, 464 at the top). In release 1.2, 1,439 of the
-  top's 1,776 tree cells sat below its 70 clock gates, most of them delay that
-  balances the gated branches against the free ones, and they stop with their
-  gate. In release 1.3's shorter strip 991 of 1,273 sit below the gates.
-- Hold: at the top, 583 in release 1.2 and 632 in release 1.3, most on scan
-  inputs where a chain passes between gated branches, since shift mode opens
-  every gate. The slice has 6 in release 1.3.
+  registers (378 in a slice, 464 at the top). 1,473 of the top's 1,770 tree
+  cells sit below its 70 clock gates, most of them delay that balances the
+  gated branches against the free ones, and they stop with their gate. The
+  slice's tree holds 533 cells, 450 of them below its four gates. The deepest
+  register is 21 cells from ``clk`` at the top and 18 in a slice.
+- Hold: 397 buffers at the top and 13 in a slice pad the endpoints that read
+  under the hold margin at either corner (`Timing margins`_).
 - Antenna diodes: one beside each slice pin and each gate that a slice drives,
-  750 at the top in release 1.3, since the slices' abstracts carry no antenna
-  values.
+  752 at the top, since the slices' abstracts carry no antenna values.
+- Placed by hand: the 16 buffers of the divider's scan step and the driver of
+  the scan enable branch to the slices, at the top.
 
 Power grid
 ----------
@@ -1325,61 +1278,57 @@ together. The estimates stay as the plan made them.
    * - slice cells after synthesis, scan flops counted
      - 24,000
      - 21,809, 374,060 um2 with scan flops
-     - sign-off run acq_slice at b9961bc, area from flow run acq_slice at
-       9f1b848
+     - whole run acq_slice at 0f50e0e, area from the flow at 0f50e0e
    * - top cells after synthesis, scan flops counted
      - 26,000
-     - 9,187, 300,231 um2 with scan flops (9,175 in release 1.2, 12,861
-       before the clock gates)
-     - flow run soapberry_acq at 9339389
+     - 9,179, 300,263 um2 with scan flops
+     - whole run soapberry_acq at 0f50e0e, area from the flow at 0f50e0e
    * - slice cells placed and routed
      - 24,000
-     - 25,517 (26,063 up to release 1.2)
-     - flow and sign-off runs acq_slice at 9339389
+     - 25,519
+     - flow and whole run acq_slice at 0f50e0e
    * - top cells placed and routed
      - 26,000
-     - 14,808 (15,275 in release 1.2, 17,325 before the clock gates)
-     - flow run soapberry_acq at 9339389, sign-off run soapberry_acq at
-       15eebd3
+     - 15,186
+     - flow and whole run soapberry_acq at 0f50e0e
    * - flops a slice
      - 3,000
      - 3,021
-     - sign-off run acq_slice at b9961bc
+     - whole run acq_slice at 0f50e0e
    * - flops a slice chain
      - about 1,500
      - 1,511 and 1,510, top chains 1,992 to 1,997
-     - own scan shift check on the layouts of sign-off runs acq_slice and
-       soapberry_acq at b9961bc
+     - own scan shift check at 7445a09 on the layouts of the whole runs
+       acq_slice and soapberry_acq at 0f50e0e
    * - outline
      - 3,400 x 2,050 um, 6.97 mm2
-     - 3,304.32 x 2,017.26 um, 6.666 mm2, 1.64:1 (3,377.28 x 2,036.16 um,
-       6.877 mm2 up to release 1.2)
-     - sign-off run soapberry_acq at 15eebd3 (b9961bc before)
+     - 3,377.28 x 2,036.16 um, 6.877 mm2, 1.659:1, the die of RTL freeze
+     - whole run soapberry_acq at 0f50e0e
    * - slice outline
      - 820 x 1,750 um
-     - 805.92 x 1,712.34 um (824.16 x 1,712.34 um up to release 1.2)
-     - sign-off run acq_slice at 9339389 (b9961bc before)
+     - 803.04 x 1,735.02 um
+     - whole run acq_slice at 0f50e0e
    * - channels between slices
      - 40 um
-     - 20.16 um
-     - own targets check on the layout of sign-off run soapberry_acq at
-       15eebd3 (b9961bc before)
+     - 39.84 um
+     - own targets check at 7445a09 on the layout of the whole run
+       soapberry_acq at 0f50e0e
    * - slice utilization after placement
      - 63%
-     - 63.0%, with no cures of coupling (62.9% with 994 up to release 1.2)
-     - flow run acq_slice at 9339389
+     - 61.4%
+     - own targets check on the placed layout of the flow at 6651c28
    * - top utilization after placement
      - 61%
-     - 61.5% (53.4% in release 1.2's outline, 60.5% before the clock gates)
-     - flow run soapberry_acq at 9339389
+     - 60.0%
+     - own targets check on the placed layout of the flow at 6651c28
    * - slot time (``BIN_CYCLES``)
      - about 1,330 cycles
      - 1,322 cycles
-     - bench ``test=workload`` in sign-off run soapberry_acq at b9961bc
+     - bench ``test=workload`` in the whole run soapberry_acq at 0f50e0e
    * - period busy time (``PERIOD_CYCLES``)
      - about 5,320 cycles
      - 5,291 cycles
-     - bench ``test=workload`` in sign-off run soapberry_acq at b9961bc
+     - bench ``test=workload`` in the whole run soapberry_acq at 0f50e0e
    * - SRAM clock lead, slow and fast corners
      - about 1.2 ns and 0.5 ns
      - slice 1.13 to 1.17 ns and 0.50 to 0.51 ns, chip buffers 1.23 to
@@ -1403,24 +1352,21 @@ together. The estimates stay as the plan made them.
      - flow run acq_slice at a46fbd5
    * - static IR drop, slice and top
      - within 1.0% and 1.5%
-     - 0.024% and 0.170%, after the ECO 0.025% and 0.173% (0.031% and
-       0.152% in release 1.2)
-     - sign-off runs acq_slice and acq_slice_eco at 9339389, soapberry_acq
-       and soapberry_acq_eco at 15eebd3
+     - 0.026% and 0.152%, after the ECO 0.027% and 0.155%
+     - whole runs acq_slice, acq_slice_eco and soapberry_acq at 0f50e0e,
+       soapberry_acq_eco at 7445a09
    * - banned cell types, slice and top
      - under 3%
-     - 0 of 25,517 and 0 of 14,808 cells
-     - own targets check on the layouts of sign-off runs acq_slice at
-       9339389 and soapberry_acq at 15eebd3
+     - 0 of 25,519 and 0 of 15,186 cells
+     - own targets check at 7445a09 on the layouts of the whole runs
+       acq_slice and soapberry_acq at 0f50e0e
    * - top's clock tree, slow corner
      - none
-     - 20 cells deep, register insertion 3.36 ns (3.15 ns and 19 cells in
-       release 1.2, 3.20 ns in 1.1, 3.32 ns and 20 cells in 1.0.1), clock
-       network 3.58 mW over the workload (3.90 mW in 1.2, 6.62 mW in 1.1,
-       9.27 mW in 1.0.1)
-     - sign-off run soapberry_acq at 15eebd3
+     - 21 cells deep, register insertion 3.52 ns, clock network 3.75 mW
+       over the workload
+     - whole run soapberry_acq at 0f50e0e, depth from the flow at 0f50e0e
    * - top's own power over the workload, outside the slices
      - about 10 mW with the clock gates
-     - 9.24 mW (9.57 mW in release 1.2, 26.98 mW in 1.1), block 60.30 mW
-       (61.55 mW and 78.95 mW)
-     - sign-off run soapberry_acq at 15eebd3
+     - 9.44 mW (9.26 mW in its clock network, registers and logic, 0.18 mW
+       in the chip buffers), block 60.81 mW
+     - whole run soapberry_acq at 0f50e0e
